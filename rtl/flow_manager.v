@@ -3,7 +3,8 @@
 // ============================================================================
 
 module flow_manager #(
-    parameter PORTS = 6
+    parameter PORTS       = 6,
+    parameter BUCKET_BITS = 15
 ) (
     input  wire                  core_clk,
     input  wire                  core_reset,
@@ -697,7 +698,9 @@ module flow_manager #(
         .value  (fetched));
 
     wire        key_bank      = event_key[0];
-    wire [14:0] key_bucket    = event_key[15:1];
+    // A smaller table for simulation keeps the low bucket bits only
+    localparam [14:0] BUCKET_MASK = 15'h7FFF >> (15 - BUCKET_BITS);
+    wire [14:0] key_bucket    = event_key[15:1] & BUCKET_MASK;
     wire [31:0] key_signature = event_key[63:32];
 
     // Bucket and signature for the fetch stage, in distributed RAM

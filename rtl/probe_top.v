@@ -5,7 +5,8 @@
 module probe_top #(
     parameter VARIANT        = 0,
     parameter SLOTS          = 64,
-    parameter PHY_DELAY_LOG2 = 15
+    parameter PHY_DELAY_LOG2 = 15,
+    parameter BUCKET_BITS    = 15
 ) (
     input  wire        clk25,
 
@@ -219,7 +220,8 @@ module probe_top #(
     // The tap export is not built, so its event streams are taken and
     // dropped here.
     flow_manager #(
-        .PORTS (PORTS)
+        .PORTS       (PORTS),
+        .BUCKET_BITS (BUCKET_BITS)
     ) manager (
         .core_clk         (core_clk),
         .core_reset       (core_reset),
@@ -323,7 +325,8 @@ module probe_top #(
     // Bank 0 serves hash bit 0 = 0 and uses SRAM A.
 
     flow_bank #(
-        .BANK (0)
+        .BANK        (0),
+        .BUCKET_BITS (BUCKET_BITS)
     ) bank_a (
         .core_clk         (core_clk),
         .core_reset       (core_reset),
@@ -347,7 +350,8 @@ module probe_top #(
     );
 
     flow_bank #(
-        .BANK (1)
+        .BANK        (1),
+        .BUCKET_BITS (BUCKET_BITS)
     ) bank_b (
         .core_clk         (core_clk),
         .core_reset       (core_reset),
