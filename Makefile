@@ -19,7 +19,7 @@ VARIANT_inline := 1
 export TMPDIR := /tmp
 
 .PHONY: all lint unit pin-plan \
-        synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline FORCE
+        synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -86,23 +86,49 @@ pack-inline: $(BUILD)/pack-inline/summary.txt
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# One folder a variant and seed (build/pnr-tap-s1). STRICT=1 drops
+# --timing-allow-fail, as a release needs; without it a failing clock is
+# reported by report.py and the run still writes its results.
 
-$(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-%/probe_top.json FORCE
-	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) $(PLACER) --timing-allow-fail" \
-	    $(BUILD)/synth-$*/probe_top.json $(PLAN) $(LPF) flow/pin_plan.py
+STRICT ?= 0
+ALLOW  := $(if $(filter 1,$(STRICT)),,--timing-allow-fail)
+SEEDS  := 1 2 3 4
+
+.SECONDEXPANSION:
+pnr_variant = $(word 1,$(subst -s, ,$*))
+pnr_seed    = $(word 2,$(subst -s, ,$*))
+
+$(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-$$(word 1,$$(subst -s, ,$$*))/probe_top.json FORCE
+	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) $(ALLOW)" \
+	    $< $(PLAN) $(LPF) flow/pin_plan.py
 
 $(BUILD)/pnr-%/report.json: $(BUILD)/pnr-%/inputs.sha256
-	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$*/probe_top.json --lpf $(@D)/probe.lpf
+	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(@D)/probe.lpf
 	diff $(@D)/probe.lpf $(LPF)
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$*/probe_top.json --lpf $(LPF) \
-	    $(PLACER) --timing-allow-fail --report $@ \
-	    --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(LPF) \
+	    --placer static --seed $(pnr_seed) $(ALLOW) --report $@ --detailed-timing-report \
+	    --write $(@D)/routed.json --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q
 
+# figures.txt is kept when a clock fails; summary.txt only when all are met.
 $(BUILD)/pnr-%/summary.txt: $(BUILD)/pnr-%/report.json
-	python3 flow/report.py --synth $(BUILD)/synth-$*/stat.txt --device $< --routed --output $@
+	python3 flow/report.py --synth $(BUILD)/synth-$(pnr_variant)/stat.txt --device $< --routed --output $(@D)/figures.txt
+	cp $(@D)/figures.txt $@
 
-pnr-tap: $(BUILD)/pnr-tap/summary.txt
-pnr-inline: $(BUILD)/pnr-inline/summary.txt
+$(BUILD)/pnr-%/crossings.txt: $(BUILD)/pnr-%/report.json
+	python3 flow/crossings.py $(@D)/routed.json --timing $< --lpf $(LPF) > $@.new
+	mv $@.new $@
+
+$(BUILD)/pnr-%/placement.png: $(BUILD)/pnr-%/report.json
+	python3 flow/placement_png.py $(@D)/routed.json $@
+
+$(BUILD)/pnr-%/probe_top.bit: $(BUILD)/pnr-%/report.json
+	ecppack --compress $(@D)/probe_top.config $@
+
+pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt placement.png)
+
+pnr-tap: $(call pnr_outputs,tap,$(SEED))
+pnr-inline: $(call pnr_outputs,inline,$(SEED))
+pnr-seeds: $(foreach seed,$(SEEDS),$(call pnr_outputs,tap,$(seed)) $(call pnr_outputs,inline,$(seed)))
 
 FORCE:
 

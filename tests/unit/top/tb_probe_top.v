@@ -205,6 +205,38 @@ module tb_probe_top;
     end
 
     // ------------------------------------------------------------------------
+    // Unknown control values
+    // ------------------------------------------------------------------------
+    // Sampled every nanosecond once every domain has left its first reset,
+    // and on through the later reset pulse. The forwarded clocks are X in the
+    // primitive models until their PLL runs, so sampling waits for that. Only
+    // a four-state simulator can see an X here.
+
+    wire [59:0] pin_controls = {phy_txc, phy_txd, phy_tx_ctl, phy_mdc, phy_reset_n, relay,
+                                sram_a_clk, sram_a_ce_n, sram_a_we_n, sram_a_bw_n,
+                                sram_b_clk, sram_b_ce_n, sram_b_we_n, sram_b_bw_n,
+                                bridge_wr_n, bridge_rd_n, bridge_oe_n, bridge_reset_n, bridge_siwu_n};
+    wire [47:0] unit_controls = {dut.key_valid, dut.key_ready, dut.window_valid, dut.window_ready,
+                                 dut.tail_valid, dut.tail_ready,
+                                 dut.request_valid, dut.request_ready, dut.response_valid, dut.response_ready,
+                                 dut.bank_down, dut.bank_ready};
+    wire [5:0]  core_controls = {dut.compare_valid, dut.compare_ready, dut.result_valid,
+                                 dut.stat_valid, dut.stat_ready, dut.core_reset};
+    integer unknown_samples = 0;
+    reg     resets_done     = 1'b0;
+
+    always #1000 begin
+        if ({dut.rx_reset, dut.tx_reset, dut.core_reset, dut.sram_reset, dut.host_reset} === 10'd0)
+            resets_done = 1'b1;
+        if (resets_done && ^{pin_controls, unit_controls, core_controls} === 1'bx) begin
+            if (unknown_samples == 0)
+                $display("FAIL: unknown control value at %0t ps: pins %b units %b core %b",
+                         $time, pin_controls, unit_controls, core_controls);
+            unknown_samples = unknown_samples + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -256,6 +288,7 @@ module tb_probe_top;
         #20000000;
         check(phy_reset_n === 1'b1, "PHY reset released");
 
+        check(resets_done && unknown_samples == 0, "no unknown control value after the first reset");
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end
