@@ -10,18 +10,20 @@ JOBS      ?= 2
 SEED      ?= 1
 # SRAM edge that takes BW_N: 0 with the address, 2 with the write data
 SRAM_BW_EDGE ?= 0
+# Buckets a bank, log2, of the small-table build that runs the wrap case
+SMALL_BUCKET_BITS ?= 7
 
 # Instances observed inside probe_top (contract ports only)
 PATHS     ?= +define+PATH_MANAGER=dut.manager +define+PATH_BANK_A=dut.bank_a \
-             +define+PATH_BANK_B=dut.bank_b
+             +define+PATH_BANK_B=dut.bank_b +define+PATH_BRIDGE=dut.bridge
 
 MODEL_LIB := $(BUILD)/model/libribbonfish.a
 RTL_DIRECTORY ?= $(ROOT)/rtl
 RTL       := $(sort $(wildcard $(RTL_DIRECTORY)/*.v))
 CELLS     := $(sort $(wildcard $(ROOT)/sim/cells_*.v))
-BOARD     := tb_top.v phy_rgmii.v sram_zbt.v bridge_chip.v
+BOARD     := tb_top.v phy_rgmii.v sram_zbt.v bridge_chip.v crossing_watch.v
 COMMON    := src/bench.cpp src/phy.cpp src/host.cpp src/sram.cpp
-BENCH_CPP := $(COMMON) src/sram_access.cpp src/frames.cpp src/scoreboard.cpp src/observe.cpp \
+BENCH_CPP := $(COMMON) src/sram_access.cpp src/frames.cpp src/scoreboard.cpp src/observe.cpp src/crossings.cpp \
              src/probe.cpp src/cases.cpp src/main.cpp
 HEADERS   := $(wildcard src/*.hpp) $(wildcard $(ROOT)/model/include/ribbonfish/*.hpp)
 
@@ -41,30 +43,38 @@ $(MODEL_LIB): $(wildcard $(ROOT)/model/src/*.cpp) $(wildcard $(ROOT)/model/inclu
 	$(MAKE) -C $(ROOT)/model BUILD=$(BUILD)/model library
 
 # ----------------------------------------------------------------------------
-# Probe testbench, tap and inline
+# Probe testbench: tap, inline, and the tap with a small table
 # ----------------------------------------------------------------------------
-build: $(BUILD)/tap/tb_probe $(BUILD)/inline/tb_probe
+BINARIES := $(BUILD)/tap/tb_probe $(BUILD)/inline/tb_probe $(BUILD)/small/tb_probe
+build: $(BINARIES)
+
+variant_of      = $(if $(filter inline,$(1)),1,0)
+bucket_bits_of  = $(if $(filter small,$(1)),$(SMALL_BUCKET_BITS),15)
 
 $(BUILD)/%/tb_probe: $(BOARD) $(BENCH_CPP) $(HEADERS) $(RTL) $(CELLS) $(MODEL_LIB)
 	@mkdir -p $(BUILD)/$*
-	$(VERILATOR) $(VFLAGS) -GVARIANT=$(if $(filter inline,$*),1,0) -GSRAM_BW_EDGE=$(SRAM_BW_EDGE) $(PATHS) \
-	    -CFLAGS "$(CXXOPT) -DTB_VARIANT=$(if $(filter inline,$*),1,0)" -LDFLAGS "$(MODEL_LIB)" \
+	$(VERILATOR) $(VFLAGS) -GVARIANT=$(call variant_of,$*) -GSRAM_BW_EDGE=$(SRAM_BW_EDGE) \
+	    -GBUCKET_BITS=$(call bucket_bits_of,$*) $(PATHS) \
+	    -CFLAGS "$(CXXOPT) -DTB_VARIANT=$(call variant_of,$*)" \
+	    -LDFLAGS "$(MODEL_LIB)" \
 	    -Mdir $(BUILD)/$*/obj -o ../tb_probe $(BOARD) $(RTL) $(CELLS) \
 	    $(addprefix $(CURDIR)/,$(BENCH_CPP)) $(EXTRA_CPP) > $(BUILD)/$*/build.log 2>&1 || \
 	    (tail -40 $(BUILD)/$*/build.log; exit 1)
 
 SIGNATURES := --signatures $(ROOT)/tests/cases/signatures.txt
 
-test: $(BUILD)/tap/tb_probe $(BUILD)/inline/tb_probe
+test: $(BINARIES)
 	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --set ci --jobs $(JOBS) \
 	    --logs $(BUILD)/logs/tap --seed $(SEED) \
 	    --binary-inline $(BUILD)/inline/tb_probe --inline-cases handshake_greeting \
+	    --binary-small $(BUILD)/small/tb_probe \
 	    --misses known_misses.txt -- $(SIGNATURES)
 
-full: $(BUILD)/tap/tb_probe $(BUILD)/inline/tb_probe
+full: $(BINARIES)
 	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --set full --jobs $(JOBS) \
 	    --logs $(BUILD)/logs/tap-full --seed $(SEED) \
-	    --binary-inline $(BUILD)/inline/tb_probe -- $(SIGNATURES)
+	    --binary-inline $(BUILD)/inline/tb_probe --binary-small $(BUILD)/small/tb_probe \
+	    --misses known_misses.txt -- $(SIGNATURES)
 
 # ----------------------------------------------------------------------------
 # Self-tests of the board models, and every check seen to fail
@@ -93,8 +103,8 @@ selftest: $(foreach name,$(SELFTESTS),$(BUILD)/$(name)/$(name))
 	python3 selftest/run_selftests.py --build $(BUILD)
 
 # Each check of the probe testbench run once with a planted fault
-faults: $(BUILD)/tap/tb_probe
-	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --faults --jobs $(JOBS) \
+faults: $(BUILD)/tap/tb_probe $(BUILD)/small/tb_probe
+	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --binary-small $(BUILD)/small/tb_probe --faults --jobs $(JOBS) \
 	    --logs $(BUILD)/logs/faults -- $(SIGNATURES)
 
 clean:

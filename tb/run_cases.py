@@ -9,25 +9,35 @@ import subprocess
 import sys
 import time
 
-# Checks seen to fail: the fault planted in a case's expectations and the
-# check that must report it
+# Checks seen to fail: the fault planted in a case's expectations, the check
+# that must report it, the case and the build it runs on
 FAULTS = [
-    ("verdict", "verdict"),
-    ("record", "record_tail"),
-    ("bank", "bank_response"),
-    ("image", "sram_image"),
-    ("counters", "port_counters"),
-    ("statistics", "statistics"),
-    ("comparator", "comparator"),
-    ("pins", "pins"),
-    ("timeout", "timeout"),
-    ("model", "model"),
-    ("stream", "statistics"),
-    ("flow_start", "flow_start"),
-    ("bank_link", "bank_link"),
-    ("seq", "record_seq"),
+    ("verdict", "verdict", "handshake_greeting", "tap"),
+    ("record", "record_tail", "handshake_greeting", "tap"),
+    ("bank", "bank_response", "handshake_greeting", "tap"),
+    ("image", "sram_image", "handshake_greeting", "tap"),
+    ("counters", "port_counters", "handshake_greeting", "tap"),
+    ("statistics", "statistics", "handshake_greeting", "tap"),
+    ("comparator", "comparator", "handshake_greeting", "tap"),
+    ("pins", "pins", "handshake_greeting", "tap"),
+    ("timeout", "timeout", "handshake_greeting", "tap"),
+    ("model", "model", "handshake_greeting", "tap"),
+    ("stream", "statistics", "handshake_greeting", "tap"),
+    ("flow_start", "flow_start", "handshake_greeting", "tap"),
+    ("bank_link", "bank_link", "handshake_greeting", "tap"),
+    ("seq", "record_seq", "handshake_greeting", "tap"),
+    ("first_cycle", "first_cycle", "handshake_greeting", "tap"),
+    ("reset_transfer", "reset_transfer", "handshake_greeting", "tap"),
+    ("first_transfer", "first_cycle", "first_cycle_core", "tap"),
+    ("no_wait", "case", "first_cycle_core", "tap"),
+    ("first_frame", "first_cycle", "first_cycle_rx", "tap"),
+    ("no_request", "case", "first_cycle_sram", "tap"),
+    ("tx_down", "reset_transfer", "first_cycle_tx", "tap"),
+    ("verdict_time", "verdict_time", "verdict_time_long_header", "tap"),
+    ("image_outside", "sram_image", "handshake_greeting", "small"),
+    ("expected_class", "verdict", "short_tick_wraps", "small"),
+    ("wraps", "case", "short_tick_wraps", "small"),
 ]
-FAULT_CASE = "handshake_greeting"
 
 
 def run_one(binary, name, logs, seed, extra, inject, timeout):
@@ -55,6 +65,8 @@ def main():
     parser.add_argument("--binary", required=True)
     parser.add_argument("--binary-inline")
     parser.add_argument("--inline-cases", nargs="*")
+    parser.add_argument("--binary-small")
+    parser.add_argument("--small-cases", nargs="*")
     parser.add_argument("--set", default="ci")
     parser.add_argument("--cases", nargs="*")
     parser.add_argument("--jobs", type=int, default=2)
@@ -74,13 +86,24 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # The small-table build runs first, because its case is the longest
     jobs = []
+    builds = {"tap": options.binary, "small": options.binary_small}
     if options.faults:
-        jobs = [(options.binary, FAULT_CASE, inject) for inject, check in FAULTS]
+        for inject, check, case, build in FAULTS:
+            if not builds[build]:
+                print(f"FAIL fault {case}+{inject} (no {build} build given)")
+                print("0 passed, 1 failed")
+                return 1
+            jobs.append((builds[build], case, inject))
+        jobs.sort(key=lambda job: job[0] != options.binary_small)
     else:
+        if options.binary_small:
+            small = options.small_cases or [name for group, name in known if group == "small"]
+            jobs += [(options.binary_small, name, "") for name in small]
         names = options.cases or [name for group, name in known
-                                  if group == "ci" or options.set == "full"]
-        jobs = [(options.binary, name, "") for name in names]
+                                  if group == "ci" or (options.set == "full" and group == "full")]
+        jobs += [(options.binary, name, "") for name in names]
         if options.binary_inline:
             inline = options.inline_cases or [name for group, name in known if group == "ci"]
             jobs += [(options.binary_inline, name, "") for name in inline]
@@ -100,7 +123,11 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         futures = []
         for binary, name, inject in jobs:
-            logs = options.logs if binary == options.binary else options.logs + "-inline"
+            logs = options.logs
+            if binary == options.binary_inline:
+                logs += "-inline"
+            elif binary == options.binary_small:
+                logs += "-small"
             os.makedirs(logs, exist_ok=True)
             futures.append(pool.submit(run_one, binary, name, logs, options.seed, options.extra,
                                        inject, options.timeout))
@@ -109,7 +136,7 @@ def main():
             if options.faults:
                 # a planted fault must make its case fail on the planted check
                 inject = label.split("+", 1)[1]
-                check = dict(FAULTS)[inject]
+                check = {fault[0]: fault[1] for fault in FAULTS}[inject]
                 caught = (not case_pass and "never injected" not in text
                           and f" {check}: " in text)
                 print(f"{'PASS' if caught else 'FAIL'} fault {label} "
@@ -117,7 +144,8 @@ def main():
                 passed += caught
                 failed += not caught
                 continue
-            variant = "inline " if "-inline" in log_path else ""
+            variant = ("inline " if "-inline" in log_path else
+                       "small " if "-small" in log_path else "")
             full_label = f"{variant}{label}"
             if full_label in misses:
                 if case_pass:

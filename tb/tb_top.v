@@ -13,11 +13,15 @@
 `ifndef PATH_BANK_B
 `define PATH_BANK_B dut.u_bank_b
 `endif
+`ifndef PATH_BRIDGE
+`define PATH_BRIDGE dut.bridge
+`endif
 
 module tb_top #(
     parameter VARIANT      = 0,
     parameter SLOTS        = 64,
-    parameter SRAM_BW_EDGE = 0
+    parameter SRAM_BW_EDGE = 0,
+    parameter BUCKET_BITS  = 15
 );
 
     // ------------------------------------------------------------------------
@@ -117,8 +121,9 @@ module tb_top #(
     // Probe
     // ------------------------------------------------------------------------
     probe_top #(
-        .VARIANT (VARIANT),
-        .SLOTS   (SLOTS)
+        .VARIANT     (VARIANT),
+        .SLOTS       (SLOTS),
+        .BUCKET_BITS (BUCKET_BITS)
     ) dut (
         .clk25          (clk25),
         .phy_rxc        (phy_rxc),
@@ -153,6 +158,12 @@ module tb_top #(
         .bridge_oe_n    (bridge_oe_n),
         .bridge_reset_n (bridge_reset_n),
         .bridge_siwu_n  (bridge_siwu_n));
+
+    // Table size for the harness's model banks
+    export "DPI-C" function tb_bucket_bits;
+    function int tb_bucket_bits();
+        tb_bucket_bits = BUCKET_BITS;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Pins seen by the board
@@ -284,5 +295,93 @@ module tb_top #(
         if (`PATH_MANAGER.sample_valid)
             tb_sample(`PATH_MANAGER.sample_data);
     end
+
+    // ------------------------------------------------------------------------
+    // Crossing ports around the domain resets
+    // ------------------------------------------------------------------------
+    // Ports 0-5 record writes, 6-11 manager intake, 12-15 manager bank ports,
+    // 16-19 engine ports, 20-23 bridge FIFO ports, 24 bridge chip reads.
+    wire [5:0] rx_reset   = dut.rx_reset;
+    wire       sram_reset_domain = dut.sram_reset;
+    wire       host_reset = dut.host_reset;
+    wire [5:0] intake_fire = key_fire | window_fire | tail_fire;
+
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : g_port_watch
+            crossing_watch #(.INDEX(index), .STRICT(1)) u_write (
+                .clk (phy_rxc[index]), .reset (rx_reset[index]), .other_reset (core_reset),
+                .down (dut.receive[index].port.records.write_down),
+                .valid (dut.receive[index].port.records.write_valid),
+                .ready (dut.receive[index].port.records.write_ready),
+                .transfer (dut.receive[index].port.records.write_valid &&
+                           dut.receive[index].port.records.write_ready));
+            crossing_watch #(.INDEX(6 + index), .STRICT(0)) u_intake (
+                .clk (core_clk), .reset (core_reset), .other_reset (rx_reset[index]),
+                .down (`PATH_MANAGER.port_down[index]), .valid (`PATH_MANAGER.key_valid[index]),
+                .ready (`PATH_MANAGER.key_ready[index]), .transfer (intake_fire[index]));
+        end
+    endgenerate
+
+    crossing_watch #(.INDEX(12), .STRICT(1)) u_request_a_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (sram_reset_domain), .down (bank_down[0]),
+        .valid (`PATH_MANAGER.request_valid[0]), .ready (`PATH_MANAGER.request_ready[0]),
+        .transfer (`PATH_MANAGER.request_valid[0] && `PATH_MANAGER.request_ready[0]));
+    crossing_watch #(.INDEX(13), .STRICT(1)) u_request_b_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (sram_reset_domain), .down (bank_down[1]),
+        .valid (`PATH_MANAGER.request_valid[1]), .ready (`PATH_MANAGER.request_ready[1]),
+        .transfer (`PATH_MANAGER.request_valid[1] && `PATH_MANAGER.request_ready[1]));
+    crossing_watch #(.INDEX(14), .STRICT(0)) u_response_a_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (sram_reset_domain), .down (bank_down[0]),
+        .valid (`PATH_MANAGER.response_valid[0]), .ready (`PATH_MANAGER.response_ready[0]),
+        .transfer (`PATH_MANAGER.response_valid[0] && `PATH_MANAGER.response_ready[0]));
+    crossing_watch #(.INDEX(15), .STRICT(0)) u_response_b_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (sram_reset_domain), .down (bank_down[1]),
+        .valid (`PATH_MANAGER.response_valid[1]), .ready (`PATH_MANAGER.response_ready[1]),
+        .transfer (`PATH_MANAGER.response_valid[1] && `PATH_MANAGER.response_ready[1]));
+
+    crossing_watch #(.INDEX(16), .STRICT(0)) u_engine_request_a_watch (
+        .clk (`PATH_BANK_A.sram_clk), .reset (sram_reset_domain), .other_reset (core_reset),
+        .down (`PATH_BANK_A.request_down_sram), .valid (`PATH_BANK_A.engine_request_valid),
+        .ready (`PATH_BANK_A.engine_request_ready),
+        .transfer (`PATH_BANK_A.engine_request_valid && `PATH_BANK_A.engine_request_ready));
+    crossing_watch #(.INDEX(17), .STRICT(0)) u_engine_request_b_watch (
+        .clk (`PATH_BANK_B.sram_clk), .reset (sram_reset_domain), .other_reset (core_reset),
+        .down (`PATH_BANK_B.request_down_sram), .valid (`PATH_BANK_B.engine_request_valid),
+        .ready (`PATH_BANK_B.engine_request_ready),
+        .transfer (`PATH_BANK_B.engine_request_valid && `PATH_BANK_B.engine_request_ready));
+    crossing_watch #(.INDEX(18), .STRICT(1)) u_engine_response_a_watch (
+        .clk (`PATH_BANK_A.sram_clk), .reset (sram_reset_domain), .other_reset (core_reset),
+        .down (`PATH_BANK_A.response_down_sram), .valid (`PATH_BANK_A.engine_response_valid),
+        .ready (`PATH_BANK_A.engine_response_ready),
+        .transfer (`PATH_BANK_A.engine_response_valid && `PATH_BANK_A.engine_response_ready));
+    crossing_watch #(.INDEX(19), .STRICT(1)) u_engine_response_b_watch (
+        .clk (`PATH_BANK_B.sram_clk), .reset (sram_reset_domain), .other_reset (core_reset),
+        .down (`PATH_BANK_B.response_down_sram), .valid (`PATH_BANK_B.engine_response_valid),
+        .ready (`PATH_BANK_B.engine_response_ready),
+        .transfer (`PATH_BANK_B.engine_response_valid && `PATH_BANK_B.engine_response_ready));
+
+    crossing_watch #(.INDEX(20), .STRICT(1)) u_command_write_watch (
+        .clk (bridge_clk), .reset (host_reset), .other_reset (core_reset),
+        .down (`PATH_BRIDGE.command_fifo.write_down), .valid (`PATH_BRIDGE.command_push),
+        .ready (`PATH_BRIDGE.command_write_ready),
+        .transfer (`PATH_BRIDGE.command_push && `PATH_BRIDGE.command_write_ready));
+    crossing_watch #(.INDEX(21), .STRICT(0)) u_command_read_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (host_reset),
+        .down (`PATH_BRIDGE.command_fifo.read_down), .valid (`PATH_BRIDGE.command_read_valid),
+        .ready (`PATH_BRIDGE.command_read_ready),
+        .transfer (`PATH_BRIDGE.command_read_valid && `PATH_BRIDGE.command_read_ready));
+    crossing_watch #(.INDEX(22), .STRICT(1)) u_response_write_watch (
+        .clk (core_clk), .reset (core_reset), .other_reset (host_reset),
+        .down (`PATH_BRIDGE.response_fifo.write_down), .valid (`PATH_BRIDGE.response_write_valid),
+        .ready (`PATH_BRIDGE.response_write_ready),
+        .transfer (`PATH_BRIDGE.response_write_valid && `PATH_BRIDGE.response_write_ready));
+    crossing_watch #(.INDEX(23), .STRICT(0)) u_response_read_watch (
+        .clk (bridge_clk), .reset (host_reset), .other_reset (core_reset),
+        .down (`PATH_BRIDGE.response_fifo.read_down), .valid (`PATH_BRIDGE.response_read_valid),
+        .ready (!`PATH_BRIDGE.response_staged),
+        .transfer (`PATH_BRIDGE.response_read_valid && !`PATH_BRIDGE.response_staged));
+    crossing_watch #(.INDEX(24), .STRICT(0)) u_chip_watch (
+        .clk (bridge_clk), .reset (host_reset), .other_reset (1'b0), .down (host_reset),
+        .valid (!bridge_rxf_n), .ready (!bridge_rd_n), .transfer (!bridge_rd_n && !bridge_rxf_n));
 
 endmodule

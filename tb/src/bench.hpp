@@ -23,6 +23,9 @@ constexpr Time ns = 1000 * ps;
 constexpr Time us = 1000 * ns;
 constexpr Time ms = 1000 * us;
 
+// Buckets a bank, log2, of the probe built into this binary
+int bucket_bits();
+
 // ----------------------------------------------------------------------------
 // Failure log of the running case
 // ----------------------------------------------------------------------------

@@ -6,9 +6,11 @@
 #include <algorithm>
 #include <array>
 #include <cstdio>
+#include <map>
 #include <random>
 #include <set>
 
+#include "crossings.hpp"
 #include "host.hpp"
 #include "phy.hpp"
 #include "probe.hpp"
@@ -45,7 +47,7 @@ HashSplit flow_split(const Flow& flow)
     tuple.source_port = flow.client.port;
     tuple.destination_port = flow.server.port;
     tuple.protocol = flow.protocol;
-    return split_hash(flow_hash(canonical_key(tuple)));
+    return split_hash(flow_hash(canonical_key(tuple)), bucket_bits());
 }
 
 std::vector<uint8_t> dns_query(uint16_t id, int length = 18)
@@ -92,6 +94,67 @@ void steady_traffic(const std::vector<int>& ports, int frames_each, uint32_t gap
                            gap + uint32_t(random() % 40));
         }
     }
+}
+
+// ----------------------------------------------------------------------------
+// Verdict time
+// ----------------------------------------------------------------------------
+// Sums of the specification's allowances from the start of frame through the
+// verdict release, for the shortest and the longest header
+constexpr Time budget_short_header = 1481 * ns;
+constexpr Time budget_long_header  = 1833 * ns;
+constexpr Time verdict_deadline    = 1850 * ns;
+
+// From the first preamble byte at the pins to the verdict at the manager's
+// port, for every frame looked up that got a verdict
+void verdict_times(const std::string& label, Time budget)
+{
+    std::vector<Time> times, key_times;
+    int without = 0;
+    for (int port = 0; port < port_count; ++port) {
+        std::map<int, Time> starts(phy(port).frame_starts.begin(), phy(port).frame_starts.end());
+        for (const Frame& frame : scoreboard().frames(port)) {
+            if (!frame.key_seen || !frame.key.lookup)
+                continue;
+            auto start_time = starts.find(frame.id);
+            if (!frame.verdict_seen || start_time == starts.end()) {
+                ++without;
+                continue;
+            }
+            times.push_back(frame.verdict_time - start_time->second);
+            key_times.push_back(frame.key_time - start_time->second);
+        }
+    }
+    if (times.empty()) {
+        log().fail("verdict_time", label + ": no verdict to measure");
+        return;
+    }
+    if (scoreboard().inject == "verdict_time" && !scoreboard().injected) {
+        scoreboard().injected = true;
+        times.front() += budget;
+    }
+    std::sort(times.begin(), times.end());
+    auto late = [&](Time limit) {
+        return int(times.end() - std::upper_bound(times.begin(), times.end(), limit));
+    };
+    int over_budget = late(budget), over_deadline = late(verdict_deadline);
+    char line[320];
+    std::snprintf(line, sizeof line,
+                  "verdict time, %s: %zu verdicts, min %.0f ns, median %.0f ns, max %.0f ns; "
+                  "%d above the %.0f ns budget, %d above the 1.85 us deadline, %d lookups without a verdict",
+                  label.c_str(), times.size(), double(times.front()) / double(ns),
+                  double(times[times.size() / 2]) / double(ns), double(times.back()) / double(ns), over_budget,
+                  double(budget) / double(ns), over_deadline, without);
+    std::printf("  %s\n", line);
+    std::sort(key_times.begin(), key_times.end());
+    std::snprintf(line, sizeof line, "of which start of frame to the key taken by the manager: min %.0f ns, median %.0f ns, "
+                  "max %.0f ns", double(key_times.front()) / double(ns),
+                  double(key_times[key_times.size() / 2]) / double(ns), double(key_times.back()) / double(ns));
+    std::printf("  %s\n", line);
+    if (over_budget)
+        log().fail("verdict_time", std::to_string(over_budget) + " verdicts later than the budget of " +
+                                       std::to_string(budget / ns) + " ns (latest " +
+                                       std::to_string(times.back() / ns) + " ns)");
 }
 
 // ----------------------------------------------------------------------------
@@ -295,6 +358,70 @@ void line_rate()
             log().fail("line_rate", "port " + std::to_string(port) + " dropped " +
                                         std::to_string(scoreboard().drops_accumulated[size_t(port)]) +
                                         " frames at intake at line rate");
+    verdict_times("38-byte headers at line rate", budget_short_header);
+}
+
+// Frames with 82-byte headers start together on all six ports, all in one
+// bank, while sweep passes run back to back
+void verdict_time_long_header()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    unit.write(reg::tick_period, 1024);
+
+    std::vector<Flow> flows;
+    for (uint32_t trial = 0; flows.size() < 6 * 8 && trial < 100000; ++trial) {
+        Flow flow = tcp_flow(0x0A0B0000u + trial, uint16_t(20000 + trial % 4000), 0x0A0B8001, 80, 0, 0);
+        if (flow_split(flow).bank == 0)
+            flows.push_back(flow);
+    }
+    if (flows.size() < 6 * 8) {
+        log().fail("case", "too few flows of bank 0 found");
+        return;
+    }
+
+    // Each round of new flows is followed by three rounds of repeats, which
+    // hit and queue timestamp writes
+    Time spread = 0;
+    for (int round = 0; round < 32; ++round) {
+        int group = round / 4;
+        bool repeat = round % 4 != 0;
+        std::vector<size_t> before(port_count);
+        for (int port = 0; port < port_count; ++port)
+            before[size_t(port)] = phy(port).frame_starts.size();
+        for (int port = 0; port < port_count; ++port) {
+            const Flow& flow = flows[size_t(group * 6 + port) % flows.size()];
+            FrameSpec spec;
+            spec.source      = flow.client;
+            spec.destination = flow.server;
+            spec.vlan        = true;
+            spec.ip_options  = 10;
+            spec.payload     = text(repeat ? "more data" : "GET /long HTTP/1.1");
+            scoreboard().send(port, build_frame(spec), 12, false, repeat ? "82-byte header repeat" : "82-byte header");
+        }
+        unit.wait_verdicts();
+        Time first = ~Time(0), last = 0;
+        for (int port = 0; port < port_count; ++port)
+            if (phy(port).frame_starts.size() > before[size_t(port)]) {
+                Time time = phy(port).frame_starts[before[size_t(port)]].second;
+                first = std::min(first, time);
+                last = std::max(last, time);
+            }
+        spread = std::max(spread, last - first);
+        simulation().run_for(2 * us);
+    }
+    char text_line[96];
+    std::snprintf(text_line, sizeof text_line, "frames of a round start within %.1f ns of each other",
+                  double(spread) / double(ns));
+    log().note(text_line);
+    unit.write(reg::tick_period, 1000000000u);
+    simulation().run_until([] {
+        Scoreboard& board = scoreboard();
+        return board.sweep_dones[0] >= board.sweep_starts[0] && board.sweep_dones[1] >= board.sweep_starts[1];
+    }, 12 * ms, "last sweep pass done");
+    unit.finish();
+    verdict_times("82-byte headers, six ports together, one bank", budget_long_header);
 }
 
 void bad_fcs_greeting()
@@ -455,6 +582,282 @@ void short_tick(int ticks)
     unit.finish();
 }
 
+// Several wraps of the timestamp at the minimum tick period, on the small
+// table, where a sweep pass takes about 10 us
+void tick_wraps(int ticks)
+{
+    if (bucket_bits() >= 15) {
+        log().fail("case", "short_tick_wraps runs on the small-table build only");
+        return;
+    }
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+    constexpr uint8_t theta = 4;
+    unit.set_theta(theta);
+    unit.write(reg::tick_period, 1024);
+    if (unit.read(reg::tick_period) != 1024)
+        log().fail("register", "tick period did not take 1024");
+
+    // Expected classes, checked besides the model
+    std::vector<std::pair<Frame*, int>> expected;
+    auto send = [&](const Flow& flow, const std::string& payload, const std::string& note, int want) {
+        Frame& frame = unit.client(flow, text(payload), 0x18, note);
+        if (want >= 0)
+            expected.emplace_back(&frame, want);
+    };
+    constexpr int hit = 1, miss = 2;
+
+    Flow live = tcp_flow(0x0A0C0001, 48100, 0x0A0C0101, 80, 0, 1);
+    std::vector<Flow> idle;
+    for (int index = 0; index < 4; ++index)
+        idle.push_back(tcp_flow(0x0A0C0010u + uint32_t(index), uint16_t(48200 + index), 0x0A0C0101, 80,
+                                2 + index % 4, 1));
+    send(live, "GET /live HTTP/1.1", "live greeting", miss);
+    for (const Flow& flow : idle)
+        send(flow, "GET /idle HTTP/1.1", "idle greeting", miss);
+    unit.wait_verdicts();
+
+    // Flows inserted just before each wrap: A is refreshed after the wrap and
+    // B is left to expire across it; both must be gone by now 8
+    auto wrap_flow = [](int wrap, int which) {
+        return tcp_flow(0x0A0D0000u + uint32_t(wrap * 16 + which), uint16_t(48300 + wrap * 2 + which), 0x0A0C0102,
+                        80, 4 + which, 3);
+    };
+    uint8_t last = board.now;
+    int seen = 0, wraps = 0, wrap = 0;
+    while (seen < ticks) {
+        if (!simulation().run_until([&] { return board.now != last; }, 1 * ms, "next tick"))
+            break;
+        uint8_t now = board.now;
+        if (uint8_t(now - last) != 1)
+            log().fail("case", "now went from " + std::to_string(last) + " to " + std::to_string(now));
+        seen += uint8_t(now - last);
+        if (now < last)
+            ++wraps;
+        last = now;
+
+        if (now % 2 == 0)
+            send(live, "keepalive", "live refresh", seen > 1 ? hit : -1);
+        if (now == 254)
+            send(wrap_flow(wrap, 0), "GET /a HTTP/1.1", "inserted at now 254", miss);
+        if (now == 255)
+            send(wrap_flow(wrap, 1), "GET /b HTTP/1.1", "inserted at now 255", miss);
+        if (now == 0 && seen > 2)
+            send(wrap_flow(wrap, 0), "refresh", "refreshed at now 0", hit);
+        if (now == 8 && seen > 8) {
+            send(wrap_flow(wrap, 0), "GET /a again", "after its expiry", miss);
+            send(wrap_flow(wrap, 1), "GET /b again", "after its expiry", miss);
+            ++wrap;
+        }
+        if (now == 100)
+            for (const Flow& flow : idle)
+                send(flow, "GET /idle HTTP/1.1", "idle after expiry", miss);
+    }
+    if (board.inject == "wraps" && !board.injected) {
+        board.injected = true;
+        --wraps;
+    }
+    if (wraps < 3)
+        log().fail("case", "only " + std::to_string(wraps) + " wraps of now in " + std::to_string(seen) + " ticks");
+    log().note(std::to_string(seen) + " ticks, " + std::to_string(wraps) + " wraps");
+
+    // Ticks stop and the running pass ends before the SRAMs are compared
+    unit.write(reg::tick_period, 1000000000u);
+    simulation().run_until([&] {
+        return board.sweep_dones[0] >= board.sweep_starts[0] && board.sweep_dones[1] >= board.sweep_starts[1];
+    }, 1 * ms, "last sweep pass done");
+    unit.finish();
+    if (board.inject == "expected_class" && !board.injected && !expected.empty()) {
+        board.injected = true;
+        expected.front().second ^= 3;
+    }
+    for (const auto& [frame, want] : expected)
+        if (frame->verdict_seen && frame->verdict_class != want)
+            log().fail("verdict", frame->name() + ": class " + std::to_string(frame->verdict_class) +
+                                      ", expected " + std::to_string(want));
+}
+
+// ----------------------------------------------------------------------------
+// First access after a domain reset
+// ----------------------------------------------------------------------------
+Time reset_asserted(int port, Time since)
+{
+    simulation().run_until([&] { return !crossings().periods(port, since).empty(); }, 20 * us,
+                           "reset seen at the " + crossings().name(port));
+    std::vector<CrossingPeriod> periods = crossings().periods(port, since);
+    return periods.empty() ? 0 : periods.front().down;
+}
+
+// The ports named must have gone down after since, and the first of them
+// must have come up with a transfer waiting, taken in its first cycle up
+void report_periods(const std::vector<int>& ports, Time since, int waiting_port, bool first_edge = true)
+{
+    for (int port : ports)
+        for (const CrossingPeriod& period : crossings().periods(port, since))
+            log().note(crossings().name(port) + ": " + crossings().describe(period));
+    if (waiting_port < 0)
+        return;
+    std::vector<CrossingPeriod> periods = crossings().periods(waiting_port, since);
+    if (periods.empty()) {
+        log().fail("first_cycle", crossings().name(waiting_port) + " never went down");
+        return;
+    }
+    const CrossingPeriod& period = periods.front();
+    if (!period.waiting)
+        log().fail("case", crossings().name(waiting_port) + ": no transfer was waiting when the reset ended");
+    int first_cycles = period.first_cycles;
+    if (scoreboard().inject == "first_transfer" && !scoreboard().injected) {
+        scoreboard().injected = true;
+        ++first_cycles;
+    }
+    if (period.waiting && first_edge && first_cycles != 0)
+        log().fail("first_cycle", crossings().name(waiting_port) + ": the waiting transfer was taken " +
+                                      std::to_string(first_cycles) + " edges after the port came up");
+}
+
+void first_cycle(uint32_t mask)
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Crossings& watch = crossings();
+    Time begin = simulation().now();
+    int reset_port = mask < reset_bit::tx ? __builtin_ctz(mask) : -1;
+
+    if (mask & reset_bit::core) {
+        // A read reaches the bridge while the core is in reset and waits
+        // there for the command FIFO
+        unit.domain_reset(mask);
+        reset_asserted(crossing::command_write, begin);
+        if (scoreboard().inject == "no_wait") {
+            scoreboard().injected = true;
+            simulation().run_until([&] { return watch.periods(crossing::command_write, begin).front().up != 0; },
+                                   20 * us, "command FIFO up");
+        }
+        uint64_t command = host().read(reg::theta);
+        simulation().run_until([&] { return host().done(command); }, 200 * us, "read behind the core reset");
+        report_periods({crossing::command_write, crossing::command_read, crossing::response_write,
+                        crossing::response_read, crossing::manager_request, crossing::manager_request + 1},
+                       begin, crossing::command_write);
+        steady_traffic({0, 1, 2, 3, 4, 5}, 20, 60, 7);
+    } else if (mask & reset_bit::host) {
+        // A read waits in the chip while the bridge is in reset. RXF_N
+        // stalls are held off so the chip offers it through the reset.
+        double stall_rate = host().rxf_stall_rate;
+        host().rxf_stall_rate = 0.0;
+        unit.domain_reset(mask);
+        reset_asserted(crossing::chip_read, begin);
+        uint64_t command = host().read(reg::theta);
+        simulation().run_until([&] { return host().done(command); }, 200 * us, "read behind the host reset");
+        host().rxf_stall_rate = stall_rate;
+        report_periods({crossing::chip_read}, begin, crossing::chip_read, false);
+        report_periods({crossing::command_write, crossing::command_read, crossing::response_write,
+                        crossing::response_read}, begin, crossing::command_write);
+        std::vector<CrossingPeriod> chip = watch.periods(crossing::chip_read, begin);
+        if (!chip.empty() && chip.front().first_cycles >= 0) {
+            char line[120];
+            std::snprintf(line, sizeof line, "first chip read %d CLK edges after the bridge left reset",
+                          chip.front().first_cycles);
+            log().note(line);
+        }
+        steady_traffic({0, 1, 2, 3, 4, 5}, 20, 60, 7);
+    } else if (mask & reset_bit::sram) {
+        // The manager answers keys unclassified while a bank is down and
+        // sends it nothing, so no request can wait through the reset. The
+        // first lookups after it are timed instead.
+        steady_traffic({0, 1, 2, 3, 4, 5}, 60, 12, 9);
+        simulation().run_for(20 * us);
+        unit.domain_reset(mask);
+        simulation().run_until([&] {
+            return !watch.periods(crossing::manager_request, begin).empty() &&
+                   watch.periods(crossing::manager_request, begin).front().up != 0 &&
+                   !watch.periods(crossing::manager_request + 1, begin).empty() &&
+                   watch.periods(crossing::manager_request + 1, begin).front().up != 0;
+        }, 200 * us, "both banks up again");
+        steady_traffic({0, 1, 2, 3, 4, 5}, 20, 60, 11);
+        simulation().run_for(30 * us);
+        report_periods({crossing::manager_request, crossing::manager_request + 1, crossing::manager_response,
+                        crossing::manager_response + 1, crossing::engine_request, crossing::engine_request + 1,
+                        crossing::engine_response, crossing::engine_response + 1}, begin, -1);
+        for (int bank = 0; bank < 2; ++bank) {
+            std::vector<CrossingPeriod> periods = watch.periods(crossing::manager_request + bank, begin);
+            bool taken = !periods.empty() && periods.front().first_cycles >= 0;
+            if (scoreboard().inject == "no_request" && !scoreboard().injected) {
+                scoreboard().injected = true;
+                taken = false;
+            }
+            if (!taken)
+                log().fail("case", watch.name(crossing::manager_request + bank) + " took no request after the reset");
+        }
+        simulation().run_until([&] { return (probe().read(reg::status) & 0xC) == 0xC; }, 2 * ms, "banks ready again");
+    } else if (mask & reset_bit::tx) {
+        // No crossing of the tap takes tx_clk, so nothing may go down
+        steady_traffic({0, 1, 2, 3, 4, 5}, 20, 12, 13);
+        simulation().run_for(10 * us);
+        if (scoreboard().inject == "tx_down") {
+            scoreboard().injected = true;
+            mask |= 1;
+        }
+        unit.domain_reset(mask);
+        uint64_t command = host().read(reg::theta);
+        simulation().run_until([&] { return host().done(command); }, 200 * us, "read behind the transmit reset");
+        int went_down = 0;
+        for (int port = 0; port < crossing::count; ++port)
+            if (!watch.periods(port, begin).empty()) {
+                ++went_down;
+                log().fail("reset_transfer", watch.name(port) + " went down at a transmit reset: " +
+                                                 watch.describe(watch.periods(port, begin).front()));
+            }
+        if (!went_down)
+            log().note("no crossing port went down at the transmit reset");
+    } else {
+        // Frames back to back on the port through its reset
+        steady_traffic({reset_port}, 40, 12, 17);
+        simulation().run_for(8 * us);
+        unit.domain_reset(mask);
+        int write_port = crossing::record_write + reset_port;
+        simulation().run_until([&] {
+            std::vector<CrossingPeriod> periods = watch.periods(write_port, begin);
+            return !periods.empty() && periods.front().up != 0;
+        }, 100 * us, "port up again");
+        report_periods({write_port, crossing::manager_intake + reset_port}, begin, -1);
+        unit.wait_verdicts();
+
+        // The first frame to start after the port is up must be taken
+        std::vector<CrossingPeriod> periods = watch.periods(write_port, begin);
+        if (!periods.empty() && periods.front().up != 0) {
+            Time up = periods.front().up;
+            const Frame* first = nullptr;
+            Time first_start = 0;
+            for (const Frame& frame : scoreboard().frames(reset_port))
+                for (const auto& [id, time] : phy(reset_port).frame_starts)
+                    if (id == frame.id && time >= up && (!first || time < first_start)) {
+                        first = &frame;
+                        first_start = time;
+                    }
+            bool taken = first && first->key_seen;
+            if (first && scoreboard().inject == "first_frame") {
+                scoreboard().injected = true;
+                taken = false;
+            }
+            if (!first)
+                log().fail("case", "no frame started after port " + std::to_string(reset_port) + " came up");
+            else if (!taken)
+                log().fail("first_cycle", first->name() + " started " +
+                                              std::to_string((first_start - up) / ns) +
+                                              " ns after the port came up and was not taken");
+            else
+                log().note(first->name() + " started " + std::to_string((first_start - up) / ns) +
+                           " ns after the port came up, key taken " +
+                           std::to_string((first->key_time - first_start) / ns) + " ns after its start");
+        }
+        steady_traffic({0, 1, 2, 3, 4, 5}, 10, 60, 19);
+    }
+    unit.finish();
+}
+
 void generated(const std::string& config_name, int flow_limit)
 {
     Probe& unit = probe();
@@ -512,7 +915,13 @@ const std::vector<Case>& cases()
         {"reset_host", "ci", [] { reset_case(reset_bit::host, -1); }},
         {"short_tick", "ci", [] { short_tick(3); }},
         {"generated_smoke", "ci", [] { generated("traffic_smoke.cfg", 0); }},
-        {"short_tick_wraps", "full", [] { short_tick(260); }},
+        {"first_cycle_rx", "ci", [] { first_cycle(1u << 3); }},
+        {"first_cycle_core", "ci", [] { first_cycle(reset_bit::core); }},
+        {"first_cycle_sram", "ci", [] { first_cycle(reset_bit::sram); }},
+        {"first_cycle_tx", "ci", [] { first_cycle(reset_bit::tx); }},
+        {"first_cycle_host", "ci", [] { first_cycle(reset_bit::host); }},
+        {"verdict_time_long_header", "ci", verdict_time_long_header},
+        {"short_tick_wraps", "small", [] { tick_wraps(800); }},
         {"generated_mixed", "full", [] { generated("traffic_mixed.cfg", 0); }},
         {"generated_line_rate", "full", [] { generated("traffic_linerate.cfg", 600); }},
     };

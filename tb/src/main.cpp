@@ -7,6 +7,7 @@
 
 #include "bench.hpp"
 #include "cases.hpp"
+#include "crossings.hpp"
 #include "host.hpp"
 #include "phy.hpp"
 #include "probe.hpp"
@@ -65,6 +66,8 @@ int main(int argc, char** argv)
     probe().variant = TB_VARIANT;
     probe().signature_path = signatures;
     scoreboard().inject = inject;
+    crossings().inject = inject;
+    crossings().injected = &scoreboard().injected;
     scoreboard().variant = TB_VARIANT;
 
     std::printf("case %s, variant %d, seed %llu\n", name.c_str(), TB_VARIANT, (unsigned long long)seed);

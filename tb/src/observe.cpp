@@ -3,6 +3,7 @@
 // ============================================================================
 #include "scoreboard.hpp"
 #include "svdpi.h"
+#include "Vtb__Dpi.h"
 
 #include <cstdio>
 #include <cstdlib>
@@ -25,6 +26,16 @@ Bits bits(int width, const svBitVecVal* data)
 }
 
 }  // namespace
+
+int tb::bucket_bits()
+{
+    static int bits = 0;
+    if (bits == 0) {
+        svSetScope(svGetScopeFromName("TOP.tb_top"));
+        bits = tb_bucket_bits();
+    }
+    return bits;
+}
 
 extern "C" {
 

@@ -88,7 +88,7 @@ std::string Frame::name() const
 // ============================================================================
 // Bank replay
 // ============================================================================
-BankReplay::BankReplay(int bank_index) : bank(bank_index), index(bank_index)
+BankReplay::BankReplay(int bank_index) : bank(bank_index, bucket_bits()), index(bank_index)
 {
     bank.reset();
 }
@@ -291,8 +291,8 @@ void BankReplay::finish()
 // ============================================================================
 Scoreboard::Scoreboard()
 {
-    model_banks_[0].reset(new Bank(0));
-    model_banks_[1].reset(new Bank(1));
+    model_banks_[0].reset(new Bank(0, bucket_bits()));
+    model_banks_[1].reset(new Bank(1, bucket_bits()));
     manager_.reset(new FlowManager(*model_banks_[0], *model_banks_[1], model_comparator_));
     for (int bank = 0; bank < 2; ++bank) {
         model_banks_[bank]->reset();
@@ -682,7 +682,7 @@ void Scoreboard::compare(int tag, const Window& window)
             if (!frame.window_seen || frame.compared || frame.window.window_bytes == 0 ||
                 frame.window.window != window || !frame.key.lookup)
                 continue;
-            if (hash != tag_hash_.end() && split_hash(frame.key.hash) != hash->second)
+            if (hash != tag_hash_.end() && split_hash(frame.key.hash, bucket_bits()) != hash->second)
                 continue;
             if (!owner || frame.key_time < owner->key_time)
                 owner = &frame;
@@ -892,7 +892,7 @@ void Scoreboard::core_cycle()
 // initializing, a bank reset) is recognized first.
 bool Scoreboard::explain_unclassified(const Frame& frame) const
 {
-    HashSplit split = split_hash(frame.key.hash);
+    HashSplit split = split_hash(frame.key.hash, bucket_bits());
     Time end = frame.verdict_seen ? frame.verdict_time : simulation().now();
     for (const Lookup& lookup : lookups_)
         if (lookup.time >= frame.key_time && lookup.time <= end && lookup.bank == split.bank &&
@@ -948,7 +948,7 @@ void Scoreboard::feed_one(const Feed& entry)
                 return;
             }
             if (frame.key.lookup) {
-                HashSplit split = split_hash(frame.key.hash);
+                HashSplit split = split_hash(frame.key.hash, bucket_bits());
                 Bank& bank = model.bank(split.bank);
                 if (frame.verdict_seen && frame.verdict_class == 3 && explain_unclassified(frame)) {
                     frame.model_skip = true;
@@ -1062,7 +1062,7 @@ void Scoreboard::apply_snapshot(int bank, uint32_t bucket, uint32_t signature)
         for (const Frame& frame : list) {
             if (!frame.key_fed || frame.model_verdict || !frame.key.lookup)
                 continue;
-            HashSplit split = split_hash(frame.key.hash);
+            HashSplit split = split_hash(frame.key.hash, bucket_bits());
             if (split.bank != bank || split.bucket != bucket || split.signature != signature)
                 continue;
             if (!owner || frame.key_time < owner->key_time)
@@ -1084,7 +1084,7 @@ void Scoreboard::apply_snapshot(int bank, uint32_t bucket, uint32_t signature)
 
 void Scoreboard::drop_snapshot(const Frame& frame)
 {
-    HashSplit split = split_hash(frame.key.hash);
+    HashSplit split = split_hash(frame.key.hash, bucket_bits());
     auto found = replay_[split.bank]->snapshots.find({split.bucket, split.signature});
     if (found == replay_[split.bank]->snapshots.end())
         return;
@@ -1314,6 +1314,23 @@ void Scoreboard::check_image(int bank)
                                                  " word " + std::to_string(word) + ": " + problem);
             }
         }
+
+    // A small table leaves the rest of the SRAM untouched
+    constexpr uint32_t sram_words = 1u << 18;
+    if (inject == "image_outside" && !injected && replay.bank.address_count() < sram_words) {
+        injected = true;
+        sram_poke(bank, sram_words - 8, 0x123456789ull, 0xF);
+    }
+    for (uint32_t address = replay.bank.address_count(); address < sram_words; ++address) {
+        SramWord seen = sram_peek(bank, address);
+        if (!seen.written)
+            continue;
+        ++differences;
+        if (reported++ < 12)
+            log().fail("sram_image", std::string(bank ? "SRAM B" : "SRAM A") + " address " + hex(address, 5) +
+                                         " outside the " + std::to_string(replay.bank.buckets()) +
+                                         " buckets written with " + hex(seen.value, 9));
+    }
     if (differences > 12)
         log().fail("sram_image", std::to_string(differences) + " words differ in all");
 }
