@@ -38,6 +38,18 @@ module comparator_array #(
     // ------------------------------------------------------------------------
     // Input stage and valid/tag pipeline
     // ------------------------------------------------------------------------
+    // The valid pipeline has its own registered copy of the core reset. Like
+    // the copies in the loader, it is released one clock after core_reset,
+    // and it must not be merged with them by synthesis.
+
+    reg pipeline_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            pipeline_reset <= 1'b1;
+        else
+            pipeline_reset <= 1'b0;
 
     wire window_hold;
 
@@ -47,17 +59,16 @@ module comparator_array #(
     reg [STAGES-1:0]   stage_valid;
     reg [8*STAGES-1:0] stage_tag;
 
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
         input_window <= window_data;
+        stage_tag    <= {stage_tag[8*STAGES-9:0], window_tag};
+    end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge pipeline_reset)
+        if (pipeline_reset)
             stage_valid <= {STAGES{1'b0}};
-            stage_tag   <= {8*STAGES{1'b0}};
-        end else begin
+        else
             stage_valid <= {stage_valid[STAGES-2:0], window_valid & ~window_hold};
-            stage_tag   <= {stage_tag[8*STAGES-9:0], window_tag};
-        end
 
     // Tables are read by the window in stage 1 and applications by the
     // window in stage 3, so those stages must be empty before a rebuild.

@@ -11,11 +11,13 @@ module comparator_config #(
     input  wire                 pipeline_empty,
     output reg                  window_hold,
 
-    output reg  [4*GROUPS-1:0]  table_write_address,
-    output reg  [255:0]         table_write_data,
-    output reg  [4*GROUPS-1:0]  table_write_enable,
-    output reg  [GROUPS-1:0]    application_load,
-    output reg  [31:0]          application_data,
+    // four per group of four slots, written out for tools that need the
+    // port widths before the local parameters
+    output reg  [4*((SLOTS+3)/4)-1:0] table_write_address,
+    output reg  [255:0]               table_write_data,
+    output reg  [4*((SLOTS+3)/4)-1:0] table_write_enable,
+    output reg  [(SLOTS+3)/4-1:0]     application_load,
+    output reg  [31:0]                application_data,
 
     input  wire                 bus_select,
     input  wire                 bus_write,
@@ -63,6 +65,30 @@ module comparator_config #(
     integer index;
 
     // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+    // The loader and the register side each take a registered copy of the
+    // core reset, released one clock after it like the copy of the valid
+    // pipeline. The copies must not be merged by synthesis.
+
+    reg loader_reset;
+    reg register_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            loader_reset <= 1'b1;
+        else
+            loader_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            register_reset <= 1'b1;
+        else
+            register_reset <= 1'b0;
+
+    // ------------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------------
 
@@ -79,6 +105,7 @@ module comparator_config #(
     reg                  rebuild;
     reg [SLOT_BITS-1:0]  commit_slot;
     reg                  commit_area;
+    reg [7:0]            commit_part;
     reg [GROUP_BITS-1:0] group;
     reg [5:0]            step;
 
@@ -179,15 +206,15 @@ module comparator_config #(
     reg  [31:0] staging_write_data;
     reg  [31:0] staging_read_register;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge register_reset)
+        if (register_reset)
             clear_count <= 5'd0;
         else if (staging_clear)
             clear_count <= clear_count + 5'd1;
 
     // write port registered; the next bus access comes two clocks later
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge register_reset)
+        if (register_reset)
             staging_write <= 1'b0;
         else
             staging_write <= staging_clear | (register_write & request_staging);
@@ -206,8 +233,8 @@ module comparator_config #(
         if (staging_write)
             staging_word[staging_write_address] <= staging_write_data;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge register_reset)
+        if (register_reset) begin
             staging_application <= 8'd0;
             staging_enable      <= 1'b0;
         end else if (register_write && request_control) begin
@@ -215,8 +242,8 @@ module comparator_config #(
             staging_enable      <= request_data[8];
         end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge register_reset)
+        if (register_reset) begin
             readback_slot  <= 7'd0;
             readback_valid <= 1'b1;
         end else if (register_write && request_readback) begin
@@ -236,75 +263,52 @@ module comparator_config #(
     wire                 last_group  = group == FINAL_GROUP[GROUP_BITS-1:0];
     wire                 group_ready = pipeline_empty & ~|capture_valid;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            loader_state     <= LOADER_SELECT;
-            loader_busy      <= 1'b1;
-            commit_start     <= 1'b0;
-            rebuild          <= 1'b1;
-            commit_slot      <= {SLOT_BITS{1'b0}};
-            commit_area      <= 1'b0;
-            group            <= {GROUP_BITS{1'b0}};
-            step             <= 6'd0;
-            window_hold      <= 1'b1;
-            application_load <= {GROUPS{1'b0}};
-            commit_count     <= 32'd0;
+    always @(posedge core_clk or posedge loader_reset)
+        if (loader_reset) begin
+            loader_state <= LOADER_SELECT;
+            loader_busy  <= 1'b1;
+            commit_start <= 1'b0;
+            rebuild      <= 1'b1;
+            group        <= {GROUP_BITS{1'b0}};
+            window_hold  <= 1'b1;
+            commit_count <= 32'd0;
         end else begin
-            application_load <= {GROUPS{1'b0}};
-            commit_start     <= commit_request;
+            commit_start <= commit_request;
 
-            // the commit is taken only while the loader is idle
-            if (~loader_busy)
-                commit_slot <= request_data[SLOT_BITS-1:0];
             if (commit_request)
                 loader_busy <= 1'b1;
 
             case (loader_state)
                 LOADER_IDLE:
-                    if (commit_start) begin
-                        commit_area  <= ~commit_part[request_data[6:4]];
-                        step         <= 6'd0;
+                    if (commit_start)
                         loader_state <= LOADER_COPY;
-                    end
 
                 // step 16 lets the last registered word reach the RAM
-                LOADER_COPY: begin
-                    step <= step + 6'd1;
+                LOADER_COPY:
                     if (step[4])
                         loader_state <= LOADER_SWITCH;
-                end
 
                 LOADER_SWITCH: begin
                     group        <= commit_slot[SLOT_BITS-1:2];
                     loader_state <= LOADER_SELECT;
                 end
 
-                LOADER_SELECT: begin
-                    step         <= 6'd0;
+                LOADER_SELECT:
                     loader_state <= LOADER_READ;
-                end
 
-                LOADER_READ: begin
-                    step <= step + 6'd1;
+                LOADER_READ:
                     if (step == 6'd63) begin
                         window_hold  <= 1'b1;
                         loader_state <= LOADER_DRAIN;
                     end
-                end
 
                 LOADER_DRAIN:
-                    if (group_ready) begin
-                        step         <= 6'd0;
+                    if (group_ready)
                         loader_state <= LOADER_WRITE;
-                    end
 
-                LOADER_WRITE: begin
-                    step <= step + 6'd1;
-                    if (step[3:0] == 4'd15) begin
-                        application_load[group] <= 1'b1;
-                        loader_state            <= LOADER_FINISH;
-                    end
-                end
+                LOADER_WRITE:
+                    if (step[3:0] == 4'd15)
+                        loader_state <= LOADER_FINISH;
 
                 LOADER_FINISH:
                     if (rebuild & ~last_group) begin
@@ -324,22 +328,62 @@ module comparator_config #(
             endcase
         end
 
+    // Step, commit slot and area are loaded before each use, and the reset
+    // state of the loader loads step first, so they need no reset.
+    always @(posedge core_clk) begin
+        // the commit is taken only while the loader is idle
+        if (~loader_busy)
+            commit_slot <= request_data[SLOT_BITS-1:0];
+
+        case (loader_state)
+            LOADER_IDLE:
+                if (commit_start) begin
+                    commit_area <= ~commit_part[request_data[6:4]];
+                    step        <= 6'd0;
+                end
+
+            LOADER_COPY, LOADER_READ:
+                step <= step + 6'd1;
+
+            LOADER_SELECT:
+                step <= 6'd0;
+
+            LOADER_DRAIN:
+                if (group_ready)
+                    step <= 6'd0;
+
+            LOADER_WRITE:
+                step <= step + 6'd1;
+
+            default: ;
+        endcase
+    end
+
+    // A load left over from a reset is harmless, because the rebuild after
+    // the reset loads every group again before a window enters.
+    generate
+        for (copy = 0; copy < GROUPS; copy = copy + 1) begin : loads
+            always @(posedge core_clk)
+                application_load[copy] <= loader_state == LOADER_WRITE && step[3:0] == 4'd15
+                                       && group == copy;
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Active areas
     // ------------------------------------------------------------------------
 
     // The switch is one flop write, one clock after the last word of the new
     // area was written, so a core reset leaves either the old or the new area.
+    // The select and commit_area have no reset: a select already set when a
+    // reset arrives still completes its switch to the fully written area.
     reg [SLOTS-1:0] switch_select;
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : switches
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
-                    switch_select[slot] <= 1'b0;
-                else
-                    switch_select[slot] <= loader_state == LOADER_COPY && step[4] &&
-                                           commit_slot == slot;
+            always @(posedge core_clk)
+                switch_select[slot] <= loader_state == LOADER_COPY && step[4] &&
+                                       commit_slot == slot;
 
             always @(posedge core_clk)
                 if (switch_select[slot])
@@ -352,7 +396,6 @@ module comparator_config #(
     // lookup a slot number written at least two clocks before it is used.
     wire [127:0] area_padded = {{(128 - SLOTS){1'b0}}, active_area};
 
-    reg [7:0] commit_part;
     reg [7:0] readback_part;
     reg [3:0] group_area;
     reg       readback_area;
@@ -388,8 +431,8 @@ module comparator_config #(
         endcase
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge loader_reset)
+        if (loader_reset)
             ram_write_enable <= 1'b0;
         else
             ram_write_enable <= loader_state == LOADER_COPY && !step[4];
@@ -409,8 +452,8 @@ module comparator_config #(
     // Group registers
     // ------------------------------------------------------------------------
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge loader_reset)
+        if (loader_reset)
             capture_valid <= 4'd0;
         else
             capture_valid <= {capture_valid[2:0], loader_state == LOADER_READ};
@@ -488,7 +531,9 @@ module comparator_config #(
         table_write_data <= entry;
 
     // Every group has its own address and four enables, one per 16 positions,
-    // to bound the fanout; the copies must not be merged by synthesis.
+    // to bound the fanout; the copies must not be merged by synthesis. A
+    // table write left over from a reset is harmless for the same reason as
+    // a left-over application load.
     generate
         for (copy = 0; copy < GROUPS; copy = copy + 1) begin : write_copies
             (* keep *)
@@ -496,12 +541,9 @@ module comparator_config #(
                 table_write_address[4*copy +: 4] <= step[3:0];
 
             (* keep *)
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
-                    table_write_enable[4*copy +: 4] <= 4'd0;
-                else
-                    table_write_enable[4*copy +: 4] <=
-                        {4{loader_state == LOADER_WRITE && group == copy}};
+            always @(posedge core_clk)
+                table_write_enable[4*copy +: 4] <=
+                    {4{loader_state == LOADER_WRITE && group == copy}};
         end
     endgenerate
 
@@ -523,15 +565,10 @@ module comparator_config #(
             read_value = commit_count;
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            bus_state     <= BUS_IDLE;
-            bus_ready     <= 1'b0;
-            bus_read_data <= 32'd0;
-            bus_delay     <= 2'd0;
-            bus_word      <= 4'd0;
-            bus_control   <= 1'b0;
-            bus_collect   <= 8'd0;
+    always @(posedge core_clk or posedge register_reset)
+        if (register_reset) begin
+            bus_state <= BUS_IDLE;
+            bus_ready <= 1'b0;
         end else begin
             bus_ready <= 1'b0;
 
@@ -545,51 +582,71 @@ module comparator_config #(
                         if (~request_write & request_staging) begin
                             bus_state <= BUS_STAGING;
                         end else if (~request_write & request_words & readback_valid) begin
-                            bus_control <= request_word[4];
-                            bus_word    <= request_word[4] ? 4'd0 : request_word[3:0];
-                            bus_state   <= BUS_ADDRESS;
+                            bus_state <= BUS_ADDRESS;
                         end else begin
-                            bus_ready     <= 1'b1;
-                            bus_read_data <= request_write ? 32'd0 : read_value;
-                            bus_state     <= BUS_IDLE;
+                            bus_ready <= 1'b1;
+                            bus_state <= BUS_IDLE;
                         end
                     end
 
                 BUS_STAGING: begin
-                    bus_ready     <= 1'b1;
-                    bus_read_data <= staging_read_register;
-                    bus_state     <= BUS_IDLE;
+                    bus_ready <= 1'b1;
+                    bus_state <= BUS_IDLE;
                 end
 
-                BUS_ADDRESS: begin
-                    bus_delay <= 2'd0;
+                BUS_ADDRESS:
                     bus_state <= BUS_WAIT;
-                end
 
-                BUS_WAIT: begin
-                    bus_delay <= bus_delay + 2'd1;
+                BUS_WAIT:
                     if (bus_delay == 2'd2)
                         bus_state <= BUS_DATA;
-                end
 
                 BUS_DATA:
-                    if (~bus_control) begin
-                        bus_ready     <= 1'b1;
-                        bus_read_data <= ram_read_data[31:0];
-                        bus_state     <= BUS_IDLE;
-                    end else if (bus_word == 4'd2) begin
-                        bus_ready     <= 1'b1;
-                        bus_read_data <= {23'd0, ram_read_data[32], bus_collect};
-                        bus_state     <= BUS_IDLE;
+                    if (~bus_control || bus_word == 4'd2) begin
+                        bus_ready <= 1'b1;
+                        bus_state <= BUS_IDLE;
                     end else begin
-                        bus_collect <= {ram_read_data[35:32], bus_collect[7:4]};
-                        bus_word    <= bus_word + 4'd1;
-                        bus_state   <= BUS_ADDRESS;
+                        bus_state <= BUS_ADDRESS;
                     end
 
                 default:
                     bus_state <= BUS_IDLE;
             endcase
         end
+
+    // read data, word counters and collected control bits, loaded before use
+    always @(posedge core_clk)
+        case (bus_state)
+            BUS_DECODE:
+                if (bus_take & (request_write | ~request_staging)) begin
+                    if (~request_write & request_words & readback_valid) begin
+                        bus_control <= request_word[4];
+                        bus_word    <= request_word[4] ? 4'd0 : request_word[3:0];
+                    end else begin
+                        bus_read_data <= request_write ? 32'd0 : read_value;
+                    end
+                end
+
+            BUS_STAGING:
+                bus_read_data <= staging_read_register;
+
+            BUS_ADDRESS:
+                bus_delay <= 2'd0;
+
+            BUS_WAIT:
+                bus_delay <= bus_delay + 2'd1;
+
+            BUS_DATA:
+                if (~bus_control) begin
+                    bus_read_data <= ram_read_data[31:0];
+                end else if (bus_word == 4'd2) begin
+                    bus_read_data <= {23'd0, ram_read_data[32], bus_collect};
+                end else begin
+                    bus_collect <= {ram_read_data[35:32], bus_collect[7:4]};
+                    bus_word    <= bus_word + 4'd1;
+                end
+
+            default: ;
+        endcase
 
 endmodule

@@ -60,52 +60,39 @@ module rx_mac (
     always @(posedge clk or posedge reset)
         if (reset) begin
             in_dv       <= 1'b0;
-            in_er       <= 1'b0;
-            in_data     <= 8'h00;
             in_sfd      <= 1'b0;
             in_preamble <= 1'b0;
         end else begin
             in_dv       <= rx_dv;
-            in_er       <= rx_er;
-            in_data     <= rx_data;
             in_sfd      <= rx_dv && rx_data == SFD_BYTE;
             in_preamble <= rx_dv && rx_data == PREAMBLE_BYTE;
         end
 
+    always @(posedge clk) begin
+        in_er   <= rx_er;
+        in_data <= rx_data;
+    end
+
     // ------------------------------------------------------------------------
-    // Framing, length and FCS
+    // Framing
     // ------------------------------------------------------------------------
+
+    wire start   = (state == IDLE || state == PREAMBLE) && in_sfd;
+    wire advance = in_dv && !at_limit;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            state        <= WAIT_IDLE;
-            frame_start  <= 1'b0;
-            byte_valid   <= 1'b0;
-            byte_data    <= 8'h00;
-            frame_end    <= 1'b0;
-            fcs_ok       <= 1'b0;
-            rx_error     <= 1'b0;
-            runt         <= 1'b0;
-            frame_length <= 16'h0000;
-            crc          <= 32'hFFFFFFFF;
-            length       <= 16'h0000;
-            at_limit     <= 1'b0;
-            error_seen   <= 1'b0;
-            delay_line   <= 32'h0;
-            buffered     <= 3'd0;
-        end else begin
+            state       <= WAIT_IDLE;
             frame_start <= 1'b0;
             byte_valid  <= 1'b0;
             frame_end   <= 1'b0;
+        end else begin
+            frame_start <= start;
+            byte_valid  <= !start && state == FRAME && advance && buffered == 3'd4;
+            frame_end   <= !start && state == FRAME && !advance;
 
-            if ((state == IDLE || state == PREAMBLE) && in_sfd) begin
-                frame_start <= 1'b1;
-                crc         <= 32'hFFFFFFFF;
-                length      <= 16'h0000;
-                at_limit    <= 1'b0;
-                error_seen  <= 1'b0;
-                buffered    <= 3'd0;
-                state       <= FRAME;
+            if (start) begin
+                state <= FRAME;
             end else begin
                 case (state)
                     WAIT_IDLE:
@@ -122,31 +109,45 @@ module rx_mac (
                         else
                             state <= WAIT_IDLE;
 
+                    // A frame at the length limit is cut short
                     default:
-                        if (in_dv && !at_limit) begin
-                            crc        <= crc32_byte(crc, in_data);
-                            length     <= length + 16'd1;
-                            at_limit   <= length == 16'hFFFE;
-                            error_seen <= error_seen | in_er;
-                            delay_line <= {delay_line[23:0], in_data};
-
-                            // The last four bytes are the FCS and never leave
-                            if (buffered == 3'd4) begin
-                                byte_valid <= 1'b1;
-                                byte_data  <= delay_line[31:24];
-                            end else begin
-                                buffered <= buffered + 3'd1;
-                            end
-                        end else begin
-                            // A frame at the length limit is cut short
-                            frame_end    <= 1'b1;
-                            fcs_ok       <= crc == CRC_RESIDUE;
-                            rx_error     <= error_seen || in_dv;
-                            runt         <= length < 16'd64;
-                            frame_length <= length;
-                            state        <= in_dv ? WAIT_IDLE : IDLE;
-                        end
+                        if (!advance)
+                            state <= in_dv ? WAIT_IDLE : IDLE;
                 endcase
+            end
+        end
+
+    // ------------------------------------------------------------------------
+    // Length, FCS and frame status
+    // ------------------------------------------------------------------------
+    // These are loaded at the frame start or taken with frame_end, so they
+    // need no reset.
+
+    always @(posedge clk)
+        if (start) begin
+            crc        <= 32'hFFFFFFFF;
+            length     <= 16'h0000;
+            at_limit   <= 1'b0;
+            error_seen <= 1'b0;
+            buffered   <= 3'd0;
+        end else if (state == FRAME) begin
+            if (advance) begin
+                crc        <= crc32_byte(crc, in_data);
+                length     <= length + 16'd1;
+                at_limit   <= length == 16'hFFFE;
+                error_seen <= error_seen | in_er;
+                delay_line <= {delay_line[23:0], in_data};
+
+                // The last four bytes are the FCS and never leave
+                if (buffered == 3'd4)
+                    byte_data <= delay_line[31:24];
+                else
+                    buffered <= buffered + 3'd1;
+            end else begin
+                fcs_ok       <= crc == CRC_RESIDUE;
+                rx_error     <= error_seen || in_dv;
+                runt         <= length < 16'd64;
+                frame_length <= length;
             end
         end
 

@@ -30,6 +30,72 @@ module rx_port (
                      TAIL   = 2'd2;
 
     // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+    // Each sub-block takes its own copy of its domain reset, asserted with it
+    // and released one clock later. All copies are one register deep, so the
+    // MAC, parser, writer and FIFO of a domain leave reset on the same edge
+    // and agree on the parity of the first frame. Synthesis must not merge
+    // the copies.
+
+    reg mac_reset;
+    reg parser_reset;
+    reg writer_reset;
+    reg fifo_write_reset;
+    reg fifo_read_reset;
+    reg split_reset;
+    reg drop_reset;
+
+    (* keep *)
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            mac_reset <= 1'b1;
+        else
+            mac_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            parser_reset <= 1'b1;
+        else
+            parser_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            writer_reset <= 1'b1;
+        else
+            writer_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            fifo_write_reset <= 1'b1;
+        else
+            fifo_write_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            fifo_read_reset <= 1'b1;
+        else
+            fifo_read_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            split_reset <= 1'b1;
+        else
+            split_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            drop_reset <= 1'b1;
+        else
+            drop_reset <= 1'b0;
+
+    // ------------------------------------------------------------------------
     // Capture, MAC and parser
     // ------------------------------------------------------------------------
 
@@ -69,7 +135,7 @@ module rx_port (
 
     rx_mac mac (
         .clk          (rx_clk),
-        .reset        (rx_reset),
+        .reset        (mac_reset),
         .rx_dv        (rx_dv),
         .rx_er        (rx_er),
         .rx_data      (rx_data),
@@ -85,7 +151,7 @@ module rx_port (
 
     parser parse (
         .clk                   (rx_clk),
-        .reset                 (rx_reset),
+        .reset                 (parser_reset),
         .frame_start           (frame_start),
         .byte_valid            (byte_valid),
         .byte_data             (byte_data),
@@ -120,14 +186,14 @@ module rx_port (
 
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) records (
         .write_clk   (rx_clk),
-        .write_reset (rx_reset),
+        .write_reset (fifo_write_reset),
         .write_valid (write_valid),
         .write_ready (write_ready),
         .write_data  (write_data),
         .write_down  (write_down),
         .write_free  (write_free),
         .read_clk    (core_clk),
-        .read_reset  (core_reset),
+        .read_reset  (fifo_read_reset),
         .read_valid  (read_valid),
         .read_ready  (read_ready),
         .read_data   (read_data),
@@ -270,10 +336,12 @@ module rx_port (
         if (tail_push)
             tail_entry[tail_tail] <= {owner_seq[start_parity], fcs_ok, rx_error, runt,
                                       frame_length};
+        if (frame_start && !fifo_down)
+            owner_seq[!start_parity] <= next_seq;
     end
 
-    always @(posedge rx_clk or posedge rx_reset)
-        if (rx_reset) begin
+    always @(posedge rx_clk or posedge writer_reset)
+        if (writer_reset) begin
             needed         <= FRAME_WORDS;
             room           <= 1'b0;
             fifo_down      <= 1'b1;
@@ -281,8 +349,6 @@ module rx_port (
             frames_open    <= 2'd0;
             start_parity   <= 1'b0;
             owner_accepted <= 2'b00;
-            owner_seq[0]   <= 8'd0;
-            owner_seq[1]   <= 8'd0;
             next_seq       <= 8'd0;
             phase          <= KEY;
             words_left     <= 4'd0;
@@ -332,7 +398,6 @@ module rx_port (
                 if (frame_start) begin
                     start_parity                  <= !start_parity;
                     owner_accepted[!start_parity] <= accept;
-                    owner_seq[!start_parity]      <= next_seq;
                 end
                 if (accept)
                     next_seq <= next_seq + 8'd1;
@@ -444,8 +509,8 @@ module rx_port (
             tail_hold <= word[26:0];
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge split_reset)
+        if (split_reset) begin
             buffer_head  <= 1'b0;
             buffer_tail  <= 1'b0;
             buffer_count <= 2'd0;
@@ -504,7 +569,7 @@ module rx_port (
 
     sync_bits #(.WIDTH(16)) drop_sync (
         .clk      (core_clk),
-        .reset    (core_reset),
+        .reset    (drop_reset),
         .data_in  (drop_gray),
         .data_out (drop_gray_seen)
     );
@@ -517,8 +582,8 @@ module rx_port (
             drop_decoded[i] = drop_decoded[i + 1] ^ drop_gray_seen[i];
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge drop_reset)
+        if (drop_reset)
             drop_core <= 16'd0;
         else
             drop_core <= drop_decoded;

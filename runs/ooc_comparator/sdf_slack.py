@@ -2,9 +2,11 @@
 # ============================================================================
 # sdf_slack.py  Endpoint slack by group from a nextpnr SDF file
 # ============================================================================
-"""usage: sdf_slack.py FILE.sdf PERIOD_NS [LIMIT_NS]
+"""usage: sdf_slack.py FILE.sdf PERIOD_NS [LIMIT_NS] [--from PATTERN]
 
-Delays are taken at the maximum corner. Design ports are not timed.
+Delays are taken at the maximum corner. Design ports are not timed. With
+--from, only paths launched by cells whose name matches the regular
+expression PATTERN are timed (for example the reset copies).
 """
 
 import re
@@ -93,9 +95,24 @@ def group_name(pin):
 
 
 def main():
-    path, period = sys.argv[1], float(sys.argv[2]) * 1000.0
-    limit = float(sys.argv[3]) * 1000.0 if len(sys.argv) > 3 else 0.0
+    arguments = sys.argv[1:]
+    pattern = None
+    if "--from" in arguments:
+        at = arguments.index("--from")
+        if at + 1 >= len(arguments):
+            sys.exit("--from needs a pattern")
+        pattern = re.compile(arguments[at + 1])
+        del arguments[at:at + 2]
+    if len(arguments) < 2:
+        sys.exit(__doc__)
+    path, period = arguments[0], float(arguments[1]) * 1000.0
+    limit = float(arguments[2]) * 1000.0 if len(arguments) > 2 else 0.0
     edges, launches, setups = read_sdf(path)
+    if pattern is not None:
+        launches = {pin: delay for pin, delay in launches.items()
+                    if pattern.search(pin.rsplit("/", 1)[0])}
+        if not launches:
+            sys.exit("no launching cell matches " + pattern.pattern)
     arrival, previous = arrival_times(edges, launches)
 
     groups = defaultdict(list)

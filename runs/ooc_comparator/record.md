@@ -9,15 +9,22 @@ leaves 2.5 ns of the 10 ns period for the full-chip placement. Every run uses th
 which `run.sh` in this folder wraps (`run.sh SLOTS SEED 133 NAME PLACER`).
 
 ```
-TMPDIR=/tmp yosys -p "read_verilog rtl/comparator_array.v rtl/comparator_config.v \
-    rtl/comparator_pipeline.v rtl/comparator_slot_ram.v;
-    chparam -set SLOTS 64 comparator_array;
-    synth_ecp5 -top comparator_array -nowidelut -json comparator_array.json"
+TMPDIR=/tmp yosys -p "read_verilog rtl/reset_sync.v rtl/comparator_array.v rtl/comparator_config.v \
+    rtl/comparator_pipeline.v rtl/comparator_slot_ram.v runs/ooc_comparator/comparator_array_ooc.v;
+    chparam -set SLOTS 64 comparator_array_ooc;
+    synth_ecp5 -top comparator_array_ooc -nowidelut -json comparator_array.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --json comparator_array.json --freq 133 --seed 1 --placer heap --threads 1 \
     --timing-allow-fail --report report.json --sdf routed.sdf
 python3 runs/ooc_comparator/sdf_slack.py routed.sdf 7.52 1.0
+python3 runs/ooc_comparator/sdf_slack.py routed.sdf 7.52 100 --from RESETS
 ```
+
+From run 11 on, `comparator_array_ooc.v` puts a reset bridge (`reset_sync`) in
+front of `core_reset`, as `reset_control` does in the device, so the paths
+from the core reset are timed. The last command lists every endpoint reached
+from the bridge and the local reset copies. `BUILD` and `RTL_DIRECTORY`
+override the output and source folders.
 
 nextpnr prints only the worst path. `sdf_slack.py` reads the routed SDF,
 recomputes the arrival time of every register and RAM input at the maximum
@@ -49,6 +56,10 @@ two write LUTs of each TRELLIS_DPR16X4.
 | 9 | same source | 70 | heap, 1 | 4,219 | 11,277 | 7,694 | 1,160 | 5 | 140.41 |
 | 10 | staging clear counter, staging read registered | 64 | heap, 1 and 2 | 4,116 | 10,384 | 7,201 | 1,032 | 4 | 155.67, 155.23 |
 | 10 | same source | 70 | heap, 1 | 4,199 | 11,263 | 7,700 | 1,160 | 5 | 148.28 |
+| 11 | run 10 source behind a reset bridge | 64 | heap, 1 to 4 | 4,116 | 10,384 | 7,201 | 1,032 | 4 | 155.09, 152.70, 151.93, 142.53 |
+| 11 | same source | 70 | heap, 1 and 2 | 4,199 | 11,263 | 7,700 | 1,160 | 5 | 143.78, 148.90 |
+| 12 | local reset copies, no reset on data and decoded enables | 64 | heap, 1 to 4 | 4,106 | 10,368 | 7,204 | 1,032 | 4 | 150.94, 141.48, 142.73, 155.86 |
+| 12 | same source | 70 | heap, 1 and 2 | 4,217 | 11,275 | 7,703 | 1,160 | 5 | 155.33, 138.60 |
 
 ## 3 Causes and fixes
 
@@ -138,7 +149,90 @@ Max frequency for clock 'core_clk': 148.28 MHz (PASS at 133.00 MHz)
     1.66 ns     7  pipes.pipeline.lowest_application
 ```
 
-## 4 Before and after
+## 4 Local resets
+
+In the first place and route of the full tap, `core_clk` reached 59 MHz.
+Every failing path started at a synchronous reset register and spent most of
+its delay in routing, because one net reached every control register of each
+unit. In the array the core reset drove 302 asynchronous reset pins, among
+them the tag pipeline, the 64 switch selects, the 64 table write enables,
+the application loads and the bus read data.
+
+The array now takes three registered copies of the core reset: one for the
+valid pipeline and, inside `comparator_config`, one for the loader and one
+for the register side. A copy is set asynchronously by the core reset and
+cleared on the next clock, and all three are one register deep, so the
+pipeline and the loader leave reset on the same edge. The copies carry
+`keep`, because synthesis would otherwise merge them. Data registers lost
+their reset: the tag pipeline, the bus read data and word counters, and the
+loader's step, commit slot and commit area. The switch selects, table write
+enables and application loads are decoded every clock from the loader state,
+so they lost theirs too. A select already set when a reset arrives completes
+its switch to the fully written area, which the specification allows. A
+table write or application load left over from a reset is overwritten by the
+rebuild that follows every reset before a window enters. The copies and
+their loads are listed below (yosys, asynchronous reset pins, 64 slots).
+
+| Copy             | Loads | Registers                                                    |
+|------------------|------:|--------------------------------------------------------------|
+| `pipeline_reset` |     7 | valid pipeline                                               |
+| `loader_reset`   |    53 | loader state, busy, rebuild, group, hold, commit count, RAM write enable, capture valid |
+| `register_reset` |    30 | staging control, readback slot, staging clear and write, bus state and ready |
+
+The register counts of the array are listed below (yosys `synth_ecp5
+-nowidelut`).
+
+| SLOTS | Netlist | LUT4  | Flip-flops | Asynchronous reset | Synchronous set or reset | No reset |
+|------:|---------|------:|-----------:|-------------------:|-------------------------:|---------:|
+|    64 | before  | 4,116 |      7,201 |                302 |                      109 |    6,790 |
+|    64 | after   | 4,106 |      7,204 |                 93 |                      117 |    6,994 |
+|    70 | before  | 4,199 |      7,700 |                314 |                      126 |    7,260 |
+|    70 | after   | 4,217 |      7,703 |                 94 |                      134 |    7,475 |
+
+After run 12 the port widths of `comparator_config` were written out in
+`SLOTS` and `commit_part` was declared ahead of its first use, so that Icarus
+Verilog elaborates the module. The change is in declarations only. yosys maps
+that source to 4,097 LUT4 at 64 slots and 4,211 at 70 slots, with the same
+flip-flops and reset classes, and it was not placed.
+
+The endpoints reached from the core reset fell from 303 to 94 at 64 slots and
+from 315 to 95 at 70 slots, and the worst of them gained about 1 ns of slack.
+
+```
+SLOTS 64, seed 1, run 11
+endpoints below 100.00 ns slack at 7.52 ns: 303
+    2.74 ns    48  array.stage_tag
+                 array.stage_tag <- array.config_unit.core_reset
+
+SLOTS 64, seed 1, run 12
+endpoints below 100.00 ns slack at 7.52 ns: 94
+    4.18 ns    33  array.config_unit.readback_slot
+                 array.config_unit.readback_slot <- array.config_unit.loader_reset
+```
+
+The bridge's output register is named after the first net it drives
+(`array.config_unit.core_reset`). The worst path of runs 11 and 12 is still
+the block RAM clock-to-output time into the register beside it, and its
+routing decides the result (2.02 ns on seed 2 of run 12, 1.40 ns on seed 1 of
+run 11). The spread between seeds, 139 to 156 MHz in both runs, is larger
+than the change between them, and every run meets 133 MHz at both slot
+counts. The block RAM output register (`REGMODE_B = "OUTREG"`) would take
+that routing away, but yosys maps the slot RAM without it, so it would need
+the DP16KD instantiated by hand.
+
+```
+SLOTS 64, seed 2, run 12
+clk-to-q  5.05  5.05 Source array.config_unit.slot_ram.banks[3].memory.0.0.DOB12
+routing   2.02  7.07 Net array.config_unit.slot_ram.banks[3].memory_output[30] (44,22) -> (44,5)
+Max frequency for clock 'core_clk': 141.48 MHz (PASS at 133.00 MHz)
+    0.45 ns    43  array.config_unit.slot_ram.banks.output_register
+```
+
+The static placer was tried once more on the run 11 netlist. After 2,500
+iterations (about 8 minutes) it still reported `RAM=50.0%` overlap and was
+stopped, so runs 11 and 12 use the heap placer like runs 7 to 10.
+
+## 5 Before and after
 
 The first and the final build compare as follows (SLOTS = 64, seed 1).
 
@@ -153,7 +247,7 @@ The first and the final build compare as follows (SLOTS = 64, seed 1).
 | TRELLIS_DPR16X4 | 1,024 | 1,032 |
 | DP16KD | 4 | 4 |
 
-## 5 Open points
+## 6 Open points
 
 The match path itself (window copy, table read, reductions, encoder and
 arbiter) never set the worst path. Its lowest slack over runs 7 to 10 was
