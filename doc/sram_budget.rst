@@ -42,12 +42,12 @@ read after write       A read of the same address at edge n+1 or n+2
 =====================  ====================================================
 
 The slot scheduler decides the operation of each ``sram_clk`` cycle. The
-decision is registered in the engine and then in the output registers of
-the I/O cells, so the SRAM takes it at the falling edge of ``sram_clk``
-two and a half cycles after the decision. Read data of a slot reaches the
-engine five cycles after the decision, three of them from the output
-register edge to the retiming register. One idle slot follows the last
-write before a read. A write may follow a read in the next slot.
+decision goes straight into the output registers of the I/O cells, so the
+SRAM takes it at the falling edge of ``sram_clk`` one and a half cycles
+after the decision. Read data of a slot reaches the engine four cycles
+after the decision, three of them from the output register edge to the
+retiming register. One idle slot follows the last write before a read. A
+write may follow a read in the next slot.
 
 2 Assumed figures
 =================
@@ -174,19 +174,18 @@ from the cycle in which the slot scheduler decides an operation.
 =============================================  ======
 Event                                          Cycles
 =============================================  ======
-engine command register loaded                 1
-I/O output registers loaded                    2
-SRAM takes address and control                 2.5
-SRAM takes write data                          4.5
-read data in the DQ input registers            4.5
-read data in the retiming register             5
-read data merged into the bucket buffer        6
+I/O output registers loaded                    1
+SRAM takes address and control                 1.5
+SRAM takes write data                          3.5
+read data in the DQ input registers            3.5
+read data in the retiming register             4
+read data merged into the bucket buffer        5
 =============================================  ======
 
 A write slot is therefore followed by an idle slot before a read, and the
 write-to-read idle of section 5 matches the engine's rule. A read returns
 before any write issued after it reaches the SRAM array, and a write
 reaches the array in time for a read decided three or more slots later.
-The engine merges every write decided in the seven slots before a read's
+The engine merges every write decided in the six slots before a read's
 data returns, and every queued write, so it never depends on the SRAM's
 own forwarding.

@@ -45,7 +45,7 @@ type
   WayIx    : 0..WAYS-1;
   OpKind   : enum { LOOKUP, INSERT, CANCEL, SWEEP, VISIT };
   RespKind : enum { R_LOOKUP, R_INSERT, R_FLOWEND, R_DONE };
-  XState   : enum { XI, XD, XC, XE };
+  XState   : enum { XI, XK, XD, XC, XE };   -- idle, check, choose, commit, emit
   Mode     : enum { COLLIDE, SWEEPS, SPREAD };
 
   WriteEntry : record
@@ -105,6 +105,7 @@ var
 
   -- issue stage
   rd_active : boolean;
+  rd_lookup : boolean;             -- the current read is a lookup's, not a sweep visit's
   rd_buf    : BufIx;
   rd_bucket : Bucket;
   rd_word   : WordIx;
@@ -121,6 +122,7 @@ var
 
   bufs : array [BufIx] of record
     busy    : boolean;
+    stale   : boolean;              -- a commit rewrote it, so its arrival checks are void
     bucket  : Bucket;
     arrived : array [WordIx] of boolean;
     data    : Image;
@@ -135,6 +137,7 @@ var
   -- write queue (entry 0 oldest) and issued-write history (entry 1 newest)
   wq   : array [0..Q-1] of WriteEntry;
   wqn  : 0..Q;
+  held : record valid : boolean; w : WriteEntry; end;   -- second word of a group, pushed a cycle late
   hist : array [1..H] of record valid : boolean; w : WriteEntry; end;
 
   pend : array [PendIx] of record valid : boolean; bucket : Bucket; image : Image; end;
@@ -237,7 +240,9 @@ begin
       opq[i].seq := opq[i].seq - 1;
     endif;
   endfor;
-  if x_state != XI & (x_op.kind = LOOKUP | x_op.kind = INSERT) then
+  -- the executing operation, unless its result has already left
+  if x_state != XI & (x_op.kind = LOOKUP | x_op.kind = INSERT)
+     & (x_state = XK | x_state = XD | x_result) then
     x_op.seq := x_op.seq - 1;
   endif;
   env_out := env_out - 1;
@@ -386,6 +391,10 @@ var
   head        : Op;
   put_resp    : boolean;
   burst_start : boolean;
+  lookup_want : boolean;
+  first       : boolean;
+  early       : boolean;
+  checked     : boolean;
   new_resp    : Response;
   qi          : 0..Q;
   work        : boolean;
@@ -394,7 +403,7 @@ var
 begin
   flush := down_reg;
   if flush then down_seen := true; endif;
-  work := reqn > 0 | opn > 0 | x_state != XI | wqn > 0 | rd_active | sw_active | resp.valid
+  work := reqn > 0 | opn > 0 | x_state != XI | wqn > 0 | held.valid | rd_active | sw_active | resp.valid
         | exists k : 1..L do retp[k].valid endexists;
   env_wait := resp.valid & !resp_ready;
   progress := flush | (resp.valid & resp_ready);
@@ -418,15 +427,18 @@ begin
     undefine resp.r;
   endif;
 
-  -- slot scheduler: reads first; while a read waits, writes only in a burst
-  -- of Q/2 once the queue holds more than Q/2
-  read_want := rd_active & !flush;
-  burst_start := read_want & burst_left = 0 & wqn > Q / 2;
-  issue_write := wqn > 0 & (!read_want | burst_start | burst_left > 0);
+  -- slot scheduler: lookup reads first; while one waits, writes only in a
+  -- burst of Q/2 once the queue holds more than Q/2; sweep reads take only
+  -- the slots that queued writes leave free. A read may still issue in the
+  -- flush cycle, and its word is dropped.
+  read_want := rd_active;
+  lookup_want := rd_active & rd_lookup;
+  burst_start := lookup_want & burst_left = 0 & wqn > Q / 2;
+  issue_write := wqn > 0 & (!lookup_want | burst_start | burst_left > 0);
   issue_read := !issue_write & read_want & !last_write;
 
   -- execute stage commit condition, from the start-of-cycle state
-  commit := !flush & x_state = XC & wqn + group_words(x_gmask) <= Q;
+  commit := !flush & x_state = XC & !held.valid & wqn + group_words(x_gmask) <= Q;
 
   -- merge of the arriving read word with history, queue and this cycle's commit
   arrive := !flush & retp[L].valid;
@@ -450,6 +462,13 @@ begin
         endif;
       endif;
     endfor;
+    if held.valid then
+      if held.w.bucket = bufs[a_buf].bucket & held.w.word = a_word then
+        for l : LaneIx do
+          if held.w.mask[l] then merged[l] := held.w.data[l]; endif;
+        endfor;
+      endif;
+    endif;
     if commit & x_op.bucket = bufs[a_buf].bucket then
       for l : LaneIx do
         if x_gmask[a_word][l] then merged[l] := x_gdata[a_word][l]; endif;
@@ -472,7 +491,7 @@ begin
   -- issue stage choice
   rd_free := !rd_active;
   if issue_read then
-    if rd_word = WORDS - 1 then rd_free := true; endif;
+    if rd_word = WORDS - 2 then rd_free := true; endif;
   endif;
   free_buf := false;
   for b : BufIx do
@@ -526,9 +545,31 @@ begin
   if !flush & x_state = XI & opn > 0 then
     head := opq[0];
     if head.kind = LOOKUP | head.kind = VISIT then
-      load := forall w : WordIx do bufs[head.buf].arrived[w] endforall;
+      -- words are read age word first, and the last one loads in its
+      -- arrival cycle, taken from the merge
+      load := forall w : WordIx do bufs[head.buf].arrived[w] endforall
+            | (arrive & a_buf = head.buf & a_word = WORDS - 2
+               & forall w : WordIx do w = WORDS - 2 | bufs[head.buf].arrived[w] endforall);
     else
       load := true;
+    endif;
+  endif;
+
+  -- choose: a lookup without flow ends sends its result now when the
+  -- output is free and its commit follows in the next cycle
+  early := false;
+  if !flush & x_state = XD then
+    decide();
+    if !down & !resp.valid & x_op.kind = LOOKUP & x_ends = 0
+       & wqn + group_words(x_gmask) <= Q then
+      early := true;
+      new_resp.kind := R_LOOKUP;
+      new_resp.epoch := x_op.epoch;
+      new_resp.bucket := x_op.bucket;
+      new_resp.seq := x_op.seq;
+      new_resp.sig := x_op.sig;
+      new_resp.parked := x_park;
+      if x_park then new_resp.pend := x_pidx; endif;
     endif;
   endif;
 
@@ -554,8 +595,8 @@ begin
     endif;
   endif;
 
-  progress := progress | issue_write | issue_read | arrive | load | push_op | pop_req
-            | start_sweep | commit | put_resp | (x_state = XD);
+  progress := progress | issue_write | issue_read | arrive | load | push_op | pop_req | held.valid
+            | start_sweep | commit | put_resp | (x_state = XD) | (x_state = XK);
   if work & !progress & !env_wait then
     assert stall < 2 "engine stalled with work waiting";
     stall := stall + 1;
@@ -573,17 +614,17 @@ begin
         apply_group(pend[p].image, x_gmask, x_gdata);
       endif;
     endfor;
-    for b : BufIx do
-      if bufs[b].busy & bufs[b].bucket = x_op.bucket then
-        for w : WordIx do
-          if bufs[b].arrived[w] then
-            for l : LaneIx do
-              if x_gmask[w][l] then bufs[b].data[w][l] := x_gdata[w][l]; endif;
-            endfor;
-          endif;
-        endfor;
-      endif;
-    endfor;
+    -- a commit that writes takes its whole image into every busy buffer
+    -- of the bucket; words that arrive later overwrite theirs
+    if group_words(x_gmask) > 0 then
+      for b : BufIx do
+        if bufs[b].busy & bufs[b].bucket = x_op.bucket then
+          bufs[b].data := x_image;
+          apply_group(bufs[b].data, x_gmask, x_gdata);
+          bufs[b].stale := true;
+        endif;
+      endfor;
+    endif;
     if x_park then
       pend[x_pidx].valid := true;
       pend[x_pidx].bucket := x_op.bucket;
@@ -629,17 +670,31 @@ begin
   for k := H to 1 by -1 do
     if !hist[k].valid then undefine hist[k].w; endif;
   endfor;
+  if held.valid then
+    wq[wqn] := held.w;
+    wqn := wqn + 1;
+    held.valid := false;
+    undefine held.w;
+  endif;
   if commit then
+    first := true;
     for w : WordIx do
       if exists l : LaneIx do x_gmask[w][l] endexists then
-        qi := wqn;
-        wq[qi].bucket := x_op.bucket;
-        wq[qi].word := w;
-        wq[qi].mask := x_gmask[w];
+        undefine wr;
+        wr.bucket := x_op.bucket;
+        wr.word := w;
+        wr.mask := x_gmask[w];
         for l : LaneIx do
-          if x_gmask[w][l] then wq[qi].data[l] := x_gdata[w][l]; else wq[qi].data[l] := 0; endif;
+          if x_gmask[w][l] then wr.data[l] := x_gdata[w][l]; else wr.data[l] := 0; endif;
         endfor;
-        wqn := wqn + 1;
+        if first then
+          wq[wqn] := wr;
+          wqn := wqn + 1;
+          first := false;
+        else
+          held.valid := true;
+          held.w := wr;
+        endif;
       endif;
     endfor;
   endif;
@@ -665,9 +720,12 @@ begin
     retp[1].buf := rd_buf;
     retp[1].word := rd_word;
     retp[1].data := rdata;
-    if rd_word = WORDS - 1 then
+    if rd_word = WORDS - 2 then
       rd_active := false;
+      rd_lookup := false;
       undefine rd_buf; undefine rd_bucket; undefine rd_word;
+    elsif rd_word = WORDS - 1 then
+      rd_word := 0;
     else
       rd_word := rd_word + 1;
     endif;
@@ -680,8 +738,10 @@ begin
   if load then
     x_op := head;
     x_valid := false;
+    checked := false;
     switch head.kind
     case LOOKUP, VISIT:
+      checked := !bufs[head.buf].stale;
       x_image := bufs[head.buf].data;
       assert image_defined(x_image) "undefined lane reached the compare";
       assert x_image = golden[head.bucket] "bucket image differs from the table";
@@ -702,10 +762,17 @@ begin
     endfor;
     undefine opq[OQ - 1];
     opn := opn - 1;
+    -- checks made on arrival skip the check cycle
+    if checked then x_state := XD; else x_state := XK; endif;
+  elsif x_state = XK & !flush then
     x_state := XD;
   elsif x_state = XD & !flush then
-    decide();
     x_state := XC;
+    if early then
+      resp.valid := true;
+      resp.r := new_resp;
+      x_result := false;
+    endif;
   else
     if commit then
       if x_ends > 0 | x_result then
@@ -752,10 +819,12 @@ begin
   endif;
   if start_read then
     rd_active := true;
+    rd_lookup := !visit;
     rd_buf := nb;
     rd_bucket := new_op.bucket;
-    rd_word := 0;
+    rd_word := AGEWORD;
     bufs[nb].busy := true;
+    bufs[nb].stale := false;
     bufs[nb].bucket := new_op.bucket;
     for w : WordIx do bufs[nb].arrived[w] := false; endfor;
     if !visit & sw_active & sw_count < K then sw_count := sw_count + 1; endif;
@@ -774,6 +843,7 @@ begin
   -- link reset from the core side: abandon everything but the writes
   if flush then
     rd_active := false;
+    rd_lookup := false;
     undefine rd_buf; undefine rd_bucket; undefine rd_word;
     sw_active := false;
     undefine sw_bucket; undefine sw_now; undefine sw_epoch;
@@ -924,6 +994,7 @@ begin
   down_reg := false;
   reqn := 0;
   rd_active := false;
+  rd_lookup := false;
   sw_active := false;
   sw_count := 0;
   last_write := false;
@@ -941,6 +1012,7 @@ begin
     endfor;
   endfor;
   wqn := 0;
+  held.valid := false;
   for k := 1 to H do hist[k].valid := false; endfor;
   for p : PendIx do pend[p].valid := false; endfor;
   clear_x();
@@ -1008,4 +1080,4 @@ invariant "every index the core holds is parked"
   endforall;
 
 invariant "SRAM equals the table once the write queue is empty"
-  wqn = 0 -> forall b : Bucket do sram[b] = golden[b] endforall;
+  (wqn = 0 & !held.valid) -> forall b : Bucket do sram[b] = golden[b] endforall;

@@ -19,17 +19,17 @@ module flow_engine #(
 
     output reg          initializing,
 
-    output reg          command_valid,
-    output reg          command_write,
-    output reg  [17:0]  command_address,
-    output reg  [3:0]   command_lanes,
-    output reg  [35:0]  command_data,
+    output wire         command_valid,
+    output wire         command_write,
+    output wire [17:0]  command_address,
+    output wire [3:0]   command_lanes,
+    output wire [35:0]  command_data,
     input  wire [35:0]  read_data
 );
 
-    // Cycles from the slot decision to the merge of its read word: command
-    // register, I/O register, two SRAM edges, capture and retiming register.
-    localparam RETURN_STAGES = 5;
+    // Cycles from the slot decision to the merge of its read word: I/O
+    // register, two SRAM edges, capture and retiming register.
+    localparam RETURN_STAGES = 4;
     // Cycles after a write in which a read of the same word may miss it.
     localparam WRITE_DEPTH   = 2;
     localparam HISTORY_DEPTH = RETURN_STAGES + WRITE_DEPTH;
@@ -53,8 +53,8 @@ module flow_engine #(
     localparam [2:0] R_DONE    = 3'd3;
 
     localparam [2:0] X_IDLE   = 3'd0;
-    localparam [2:0] X_CHECK  = 3'd1;
-    localparam [2:0] X_CHOOSE = 3'd2;
+    localparam [2:0] X_CHOOSE = 3'd1;
+    localparam [2:0] X_CHECK  = 3'd2;
     localparam [2:0] X_COMMIT = 3'd3;
     localparam [2:0] X_EMIT   = 3'd4;
 
@@ -63,15 +63,76 @@ module flow_engine #(
         lane_of = {^value, value};
     endfunction
 
-    // A link reset is acted on one cycle after either FIFO reports it. Both
+    // ------------------------------------------------------------------------
+    // Local resets and link flush
+    // ------------------------------------------------------------------------
+    // Every block takes its own registered copy of the reset and of the
+    // link flush, so neither net fans out across the engine. The copies are
+    // kept, because synthesis would merge them back into one register. A
+    // link reset is acted on one cycle after either FIFO reports it. Both
     // FIFOs refuse transfers meanwhile, so nothing is lost or answered.
-    reg flush;
 
+    (* keep *) reg issue_reset;
+    (* keep *) reg slot_reset;
+    (* keep *) reg return_reset;
+    (* keep *) reg execute_reset;
+    (* keep *) reg queue_reset;
+    (* keep *) reg pending_reset;
+
+    (* keep *)
     always @(posedge clk or posedge reset)
-        if (reset)
-            flush <= 1'b1;
-        else
-            flush <= link_down;
+        if (reset) issue_reset <= 1'b1;
+        else       issue_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) slot_reset <= 1'b1;
+        else       slot_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) return_reset <= 1'b1;
+        else       return_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) execute_reset <= 1'b1;
+        else       execute_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) queue_reset <= 1'b1;
+        else       queue_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) pending_reset <= 1'b1;
+        else       pending_reset <= 1'b0;
+
+    (* keep *) reg flush;
+    (* keep *) reg return_flush;
+    (* keep *) reg execute_flush;
+    (* keep *) reg pending_flush;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) flush <= 1'b1;
+        else       flush <= link_down;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) return_flush <= 1'b1;
+        else       return_flush <= link_down;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) execute_flush <= 1'b1;
+        else       execute_flush <= link_down;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset) pending_flush <= 1'b1;
+        else       pending_flush <= link_down;
 
     // ------------------------------------------------------------------------
     // Request register
@@ -98,8 +159,8 @@ module flow_engine #(
             request_entry[1] <= request_data;
     end
 
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset)
             request_count <= 2'd0;
         else if (flush)
             request_count <= 2'd0;
@@ -129,6 +190,7 @@ module flow_engine #(
     reg [1:0]    read_buffer;
     reg [BW-1:0] read_bucket;
     reg [2:0]    read_word;
+    reg          read_last;
     reg          last_write;
 
     // sweep pass
@@ -154,6 +216,7 @@ module flow_engine #(
     reg [BUFFERS-1:0] buffer_busy;
     reg [BW-1:0]      buffer_bucket  [0:BUFFERS-1];
     reg [5:0]         buffer_arrived [0:BUFFERS-1];
+    wire [BUFFERS-1:0] buffer_stale;
     wire [215:0]      buffer_image   [0:BUFFERS-1];
 
     // read return tags
@@ -180,7 +243,7 @@ module flow_engine #(
     reg [3:0]    x_way_valid;
     reg [3:0]    x_way_match;
     reg [3:0]    x_way_expired;
-    reg [31:0]   x_way_age;
+    reg [1:0]    x_oldest;
     reg          x_parity;
 
     reg          x_hit;
@@ -209,6 +272,8 @@ module flow_engine #(
 
     wire          issue_write_queue;
     wire          commit;
+    wire          commit_writes;
+    wire          early_result;
     wire [BW-1:0] queue_head_bucket;
     wire [2:0]    queue_head_word;
     wire [3:0]    queue_head_lanes;
@@ -218,7 +283,7 @@ module flow_engine #(
     wire          queue_room;
     wire [1:0]    arrive_buffer = return_buffer[RETURN_STAGES];
     wire [2:0]    arrive_word   = return_word[RETURN_STAGES];
-    wire          arrive        = return_valid[RETURN_STAGES] && !flush;
+    wire          arrive        = return_valid[RETURN_STAGES] && !return_flush;
     wire [35:0]   merged_word;
 
     // bucket and word of the read words two cycles and one cycle from their
@@ -240,8 +305,9 @@ module flow_engine #(
         .HISTORY_DEPTH (HISTORY_DEPTH)
     ) write_queue (
         .clk           (clk),
-        .reset         (reset),
+        .reset         (queue_reset),
         .push_bucket   (x_bucket),
+        .group_has_a   (x_group_a),
         .push_a        (commit && x_group_a),
         .push_a_word   (x_group_a_word),
         .push_a_lanes  (x_group_a_lanes),
@@ -286,12 +352,11 @@ module flow_engine #(
         .BUCKET_BITS   (BW)
     ) pending_table (
         .clk           (clk),
-        .reset         (reset),
-        .clear         (flush),
+        .reset         (pending_reset),
+        .clear         (pending_flush),
         .write_image   (written_image),
-        .write_lanes   (group_lanes),
         .write_bucket  (x_bucket),
-        .snoop         (commit),
+        .snoop         (commit_writes),
         .park          (commit && x_park),
         .park_index    (x_slot),
         .free          (commit && x_found && (x_kind == K_INSERT || x_kind == K_CANCEL)),
@@ -305,52 +370,59 @@ module flow_engine #(
     );
 
     // loaded image with this operation's own writes laid over it
+    wire [8:0] written_app = x_kind == K_INSERT ? lane_of(x_app) : 9'd0;
+    wire [8:0] written_now = lane_of(x_now);
+
     integer word, lane;
     always @(*)
         for (word = 0; word < 6; word = word + 1)
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                group_lanes[4*word + lane] = (x_group_a && x_group_a_word == word[2:0] && x_group_a_lanes[lane])
-                                          || (x_group_b && x_group_b_word == word[2:0] && x_group_b_lanes[lane]);
+            for (lane = 0; lane < 4; lane = lane + 1)
                 if (!group_lanes[4*word + lane])
                     written_image[36*word + 9*lane +: 9] = x_image[36*word + 9*lane +: 9];
-                else if (x_group_a && x_group_a_word == word[2:0])
-                    written_image[36*word + 9*lane +: 9] = x_group_a_data[9*lane +: 9];
+                else if (word < 4)
+                    written_image[36*word + 9*lane +: 9] = lane_of(x_signature[8*lane +: 8]);
+                else if (lane % 2 == 1)
+                    written_image[36*word + 9*lane +: 9] = written_now;
                 else
-                    written_image[36*word + 9*lane +: 9] = x_group_b_data[9*lane +: 9];
-            end
+                    written_image[36*word + 9*lane +: 9] = written_app;
 
     // ------------------------------------------------------------------------
     // Slot scheduler
     // ------------------------------------------------------------------------
-    // Waiting reads go first. While a read waits, queued writes take the
-    // bank only when more than 8 are queued, and then for a burst of 8. A
-    // read never follows a write directly because the SRAM would turn its
+    // Waiting lookup reads go first. While one waits, queued writes take the
+    // bank only when more than 8 are queued, and then for a burst of 8.
+    // Sweep reads take only the slots that queued writes leave free. A read
+    // never follows a write directly because the SRAM would turn its
     // outputs on while the last write data is still driven.
 
     reg  [3:0] burst_left;
-    wire read_want   = read_busy && !flush;
-    wire burst_start = read_want && burst_left == 4'd0 && queue_over_half;
+    reg        burst_active;
+    reg        read_lookup;
+    wire read_want   = read_busy;
+    wire lookup_want = read_lookup;
+    wire burst_start = lookup_want && !burst_active && queue_over_half;
     assign issue_write_queue = !initializing && queue_not_empty
-                            && (!read_want || burst_start || burst_left != 4'd0);
+                            && (!lookup_want || burst_active || queue_over_half);
     wire issue_read  = !initializing && !issue_write_queue && read_want && !last_write;
     wire issue_write = initializing || issue_write_queue;
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            command_valid <= 1'b0;
-            command_write <= 1'b0;
+    always @(posedge clk or posedge slot_reset)
+        if (slot_reset) begin
             last_write    <= 1'b0;
             burst_left    <= 4'd0;
+            burst_active  <= 1'b0;
         end else begin
-            command_valid <= issue_write || issue_read;
-            command_write <= issue_write;
             last_write    <= issue_write;
-            if (burst_start)
-                burst_left <= 4'd7;
-            else if (burst_left != 4'd0 && issue_write_queue)
-                burst_left <= burst_left - 1'b1;
-            else if (!queue_not_empty)
-                burst_left <= 4'd0;
+            if (burst_start) begin
+                burst_left   <= 4'd7;
+                burst_active <= 1'b1;
+            end else if (burst_active && issue_write_queue) begin
+                burst_left   <= burst_left - 1'b1;
+                burst_active <= burst_left != 4'd1;
+            end else if (!queue_not_empty) begin
+                burst_left   <= 4'd0;
+                burst_active <= 1'b0;
+            end
         end
 
     wire [BW-1:0] slot_bucket = initializing ? init_bucket
@@ -358,18 +430,19 @@ module flow_engine #(
     wire [2:0]    slot_word   = initializing ? {2'b10, init_high}
                               : issue_write_queue ? queue_head_word : read_word;
 
-    always @(posedge clk) begin
-        command_address <= {{(15 - BW){1'b0}}, slot_bucket, slot_word};
-        command_lanes   <= initializing ? 4'b1111 : queue_head_lanes;
-        command_data    <= initializing ? 36'd0 : queue_head_data;
-    end
+    // The decision goes straight to the I/O registers of the SRAM port.
+    assign command_valid   = issue_write || issue_read;
+    assign command_write   = issue_write;
+    assign command_address = {{(15 - BW){1'b0}}, slot_bucket, slot_word};
+    assign command_lanes   = initializing ? 4'b1111 : queue_head_lanes;
+    assign command_data    = initializing ? 36'd0 : queue_head_data;
 
     // ------------------------------------------------------------------------
     // Initialization pass
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge clk or posedge slot_reset)
+        if (slot_reset) begin
             initializing <= 1'b1;
             init_bucket  <= {BW{1'b0}};
             init_high    <= 1'b0;
@@ -396,7 +469,7 @@ module flow_engine #(
     end
 
     wire buffer_free = !(&buffer_busy);
-    wire read_free   = !read_busy || (issue_read && read_word == 3'd5);
+    wire read_free   = !read_busy || (issue_read && read_last);
     wire op_room     = op_count != OPS;
     wire sweep_due   = sweep_active && !initializing && (!request_waiting || sweep_count == 8'd255);
     wire start_visit = !flush && op_room && sweep_due && read_free && buffer_free;
@@ -431,8 +504,16 @@ module flow_engine #(
     wire [1:0]    op_head_buffer = op_head[1:0];
 
     wire op_head_reads = (op_head_kind == K_LOOKUP && !op_head_init) || op_head_kind == K_VISIT;
-    wire load = !flush && x_state == X_IDLE && op_head_valid
-             && (!op_head_reads || buffer_arrived[op_head_buffer] == 6'b111111);
+    // A read operation loads in the cycle its last word arrives, with that
+    // word taken from the merge. The words are read in the order 4, 5, 0,
+    // 1, 2, 3, so the last one is a signature word.
+    wire head_arriving = arrive && arrive_buffer == op_head_buffer && arrive_word == 3'd3;
+    wire load = !execute_flush && x_state == X_IDLE && op_head_valid
+             && (!op_head_reads || buffer_arrived[op_head_buffer] == 6'b111111
+                 || (head_arriving && buffer_arrived[op_head_buffer] == 6'b110111));
+    // A read operation whose buffer no commit has rewritten takes the way
+    // checks made as its words arrived, and skips the check stage.
+    wire load_checked = load && op_head_reads && !buffer_stale[op_head_buffer];
 
     // The oldest operation waits in a register of its own, so the execute
     // stage reads its fields straight from flip-flops.
@@ -447,8 +528,8 @@ module flow_engine #(
             op_head <= unstore_op ? op_entry[op_read] : new_op;
     end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset) begin
             op_read       <= 2'd0;
             op_write      <= 2'd0;
             op_stored     <= 3'd0;
@@ -468,47 +549,40 @@ module flow_engine #(
                 op_head_valid <= unstore_op || push_op;
         end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset) begin
             read_busy   <= 1'b0;
-            read_buffer <= 2'd0;
-            read_bucket <= {BW{1'b0}};
-            read_word   <= 3'd0;
-        end else if (flush) begin
-            read_busy <= 1'b0;
+            read_lookup <= 1'b0;
+        end else if (flush || (!start_read && issue_read && read_last)) begin
+            read_busy   <= 1'b0;
+            read_lookup <= 1'b0;
         end else if (start_read) begin
             read_busy   <= 1'b1;
-            read_buffer <= free_buffer;
-            read_bucket <= start_visit ? sweep_bucket : request_bucket[BW-1:0];
-            read_word   <= 3'd0;
-        end else if (issue_read) begin
-            read_word <= read_word + 1'b1;
-            if (read_word == 3'd5)
-                read_busy <= 1'b0;
+            read_lookup <= !start_visit;
         end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge clk)
+        if (start_read) begin
+            read_buffer <= free_buffer;
+            read_bucket <= start_visit ? sweep_bucket : request_bucket[BW-1:0];
+            read_word   <= 3'd4;
+            read_last   <= 1'b0;
+        end else if (issue_read) begin
+            read_word <= read_word == 3'd5 ? 3'd0 : read_word + 1'b1;
+            read_last <= read_word == 3'd2;
+        end
+
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset) begin
             sweep_active <= 1'b0;
-            sweep_bucket <= {BW{1'b0}};
-            sweep_now    <= 8'd0;
-            sweep_theta  <= 8'd0;
-            sweep_epoch  <= 2'd0;
-            sweep_tag    <= 5'd0;
             sweep_count  <= 8'd0;
         end else if (flush) begin
             sweep_active <= 1'b0;
             sweep_count  <= 8'd0;
         end else if (start_sweep) begin
             sweep_active <= 1'b1;
-            sweep_bucket <= {BW{1'b0}};
-            sweep_now    <= request_now;
-            sweep_theta  <= request_theta;
-            sweep_epoch  <= request_epoch;
-            sweep_tag    <= request_tag;
             sweep_count  <= 8'd0;
         end else if (start_visit) begin
-            sweep_bucket <= sweep_bucket + 1'b1;
             sweep_count  <= 8'd0;
             if (sweep_bucket == LAST_BUCKET)
                 sweep_active <= 1'b0;
@@ -516,15 +590,26 @@ module flow_engine #(
             sweep_count <= sweep_count + 1'b1;
         end
 
+    always @(posedge clk)
+        if (start_sweep) begin
+            sweep_bucket <= {BW{1'b0}};
+            sweep_now    <= request_now;
+            sweep_theta  <= request_theta;
+            sweep_epoch  <= request_epoch;
+            sweep_tag    <= request_tag;
+        end else if (start_visit) begin
+            sweep_bucket <= sweep_bucket + 1'b1;
+        end
+
     // ------------------------------------------------------------------------
     // Read return and bucket buffers
     // ------------------------------------------------------------------------
 
     integer s;
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge return_reset)
+        if (return_reset)
             return_valid <= {RETURN_STAGES{1'b0}};
-        else if (flush)
+        else if (return_flush)
             return_valid <= {RETURN_STAGES{1'b0}};
         else
             return_valid <= {return_valid[RETURN_STAGES-1:1], issue_read};
@@ -539,8 +624,8 @@ module flow_engine #(
     end
 
     integer u;
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset)
             buffer_busy <= {BUFFERS{1'b0}};
         else if (flush)
             buffer_busy <= {BUFFERS{1'b0}};
@@ -551,21 +636,32 @@ module flow_engine #(
                 else if (load && op_head_reads && op_head_buffer == u[1:0])
                     buffer_busy[u] <= 1'b0;
 
-    // A word is written whole when it arrives and lane by lane by every
-    // commit to its bucket from its arrival cycle on. The bucket compare is
-    // registered: x_bucket holds from the load to the commit, and a buffer
-    // allocated in the cycle before a commit has no word to update yet.
+    // A word is written when it arrives, and the whole image by every
+    // commit that writes its bucket. Words that arrive after the commit
+    // carry its writes through the merge. The bucket compare is registered:
+    // x_bucket holds from the load to the commit, and a buffer allocated in
+    // the cycle before a commit has no word yet that a later arrival would
+    // not overwrite.
     genvar g;
     generate
         for (g = 0; g < BUFFERS; g = g + 1) begin : buffer
             reg         same_bucket;
             wire        arriving = arrive && arrive_buffer == g;
-            wire        snooped  = commit && buffer_busy[g] && same_bucket;
+            wire        snooped  = commit_writes && buffer_busy[g] && same_bucket;
 
             always @(posedge clk)
                 same_bucket <= buffer_bucket[g] == x_bucket;
+
+            reg stale;
+            always @(posedge clk)
+                if (start_read && free_buffer == g)
+                    stale <= 1'b0;
+                else if (snooped)
+                    stale <= 1'b1;
+            assign buffer_stale[g] = stale;
+
             reg [215:0] words;
-            integer     at;
+            integer     word_index;
 
             always @(posedge clk) begin
                 if (start_read && free_buffer == g) begin
@@ -574,12 +670,11 @@ module flow_engine #(
                 end else if (arriving) begin
                     buffer_arrived[g][arrive_word] <= 1'b1;
                 end
-                for (at = 0; at < 24; at = at + 1)
-                    if (snooped && group_lanes[at]
-                        && (buffer_arrived[g][at / 4] || (arriving && {29'd0, arrive_word} == at / 4)))
-                        words[9*at +: 9] <= written_image[9*at +: 9];
-                    else if (arriving && {29'd0, arrive_word} == at / 4)
-                        words[9*at +: 9] <= merged_word[9*(at % 4) +: 9];
+                for (word_index = 0; word_index < 6; word_index = word_index + 1)
+                    if (snooped)
+                        words[36*word_index +: 36] <= written_image[36*word_index +: 36];
+                    else if (arriving && arrive_word == word_index[2:0])
+                        words[36*word_index +: 36] <= merged_word;
             end
 
             assign buffer_image[g] = words;
@@ -587,25 +682,103 @@ module flow_engine #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Way checks of arriving words
+    // ------------------------------------------------------------------------
+    // Every word is checked as it arrives against the fields of the
+    // operation that owns its buffer, selected a cycle ahead. A commit that
+    // rewrites a buffer makes its checks stale.
+
+    reg [31:0] buffer_signature [0:BUFFERS-1];
+    reg [7:0]  buffer_now       [0:BUFFERS-1];
+    reg [7:0]  buffer_theta     [0:BUFFERS-1];
+    reg [31:0] arrive_signature;
+    reg [7:0]  arrive_now;
+    reg [7:0]  arrive_theta;
+
+    always @(posedge clk) begin
+        if (start_read) begin
+            buffer_signature[free_buffer] <= request_signature;
+            buffer_now[free_buffer]       <= start_visit ? sweep_now : request_now;
+            buffer_theta[free_buffer]     <= start_visit ? sweep_theta : request_theta;
+        end
+        arrive_signature <= buffer_signature[return_buffer[RETURN_STAGES-1]];
+        arrive_now       <= buffer_now[return_buffer[RETURN_STAGES-1]];
+        arrive_theta     <= buffer_theta[return_buffer[RETURN_STAGES-1]];
+    end
+
+    wire [31:0] arrive_word_signature = {merged_word[34:27], merged_word[25:18],
+                                         merged_word[16:9], merged_word[7:0]};
+    wire        arrive_match          = arrive_word_signature == arrive_signature;
+    wire        arrive_signature_bad  = (^merged_word[35:27]) || (^merged_word[26:18])
+                                     || (^merged_word[17:9]) || (^merged_word[8:0]);
+
+    // age word lanes: 0 app of the even way, 1 its timestamp, 2 app of the
+    // odd way, 3 its timestamp
+    reg [1:0] arrive_app_set;
+    reg [1:0] arrive_age_bad;
+    reg [1:0] arrive_expired;
+    reg [7:0] arrive_age;
+    integer a;
+    always @(*)
+        for (a = 0; a < 2; a = a + 1) begin
+            arrive_app_set[a] = merged_word[18*a +: 8] != 8'd0;
+            arrive_age_bad[a] = (^merged_word[18*a +: 9]) || (^merged_word[18*a + 9 +: 9]);
+            arrive_age        = arrive_now - merged_word[18*a + 9 +: 8];
+            arrive_expired[a] = arrive_age >= arrive_theta;
+        end
+
+    reg [3:0] check_match         [0:BUFFERS-1];
+    reg [3:0] check_signature_bad [0:BUFFERS-1];
+    reg [3:0] check_app_set       [0:BUFFERS-1];
+    reg [3:0] check_age_bad       [0:BUFFERS-1];
+    reg [3:0] check_expired       [0:BUFFERS-1];
+
+    always @(posedge clk)
+        if (arrive)
+            case (arrive_word)
+                3'd4: begin
+                    check_app_set[arrive_buffer][1:0] <= arrive_app_set;
+                    check_age_bad[arrive_buffer][1:0] <= arrive_age_bad;
+                    check_expired[arrive_buffer][1:0] <= arrive_expired;
+                end
+                3'd5: begin
+                    check_app_set[arrive_buffer][3:2] <= arrive_app_set;
+                    check_age_bad[arrive_buffer][3:2] <= arrive_age_bad;
+                    check_expired[arrive_buffer][3:2] <= arrive_expired;
+                end
+                default: begin
+                    check_match[arrive_buffer][arrive_word[1:0]]         <= arrive_match;
+                    check_signature_bad[arrive_buffer][arrive_word[1:0]] <= arrive_signature_bad;
+                end
+            endcase
+
+    // checks of the loading buffer, word 3 taken from the arriving word
+    reg [3:0] head_valid;
+    reg [3:0] head_match;
+    reg [3:0] head_expired;
+    reg [3:0] head_bad;
+    reg       head_signature_match;
+    reg       head_signature_bad;
+    integer   b;
+    always @(*)
+        for (b = 0; b < 4; b = b + 1) begin
+            head_signature_match = b == 3 && head_arriving ? arrive_match
+                                 : check_match[op_head_buffer][b];
+            head_signature_bad   = b == 3 && head_arriving ? arrive_signature_bad
+                                 : check_signature_bad[op_head_buffer][b];
+            head_bad[b]     = check_age_bad[op_head_buffer][b]
+                           || (check_app_set[op_head_buffer][b] && head_signature_bad);
+            head_valid[b]   = !head_bad[b] && check_app_set[op_head_buffer][b];
+            head_match[b]   = head_valid[b] && head_signature_match;
+            head_expired[b] = head_valid[b] && check_expired[op_head_buffer][b];
+        end
+
+    // ------------------------------------------------------------------------
     // Execute stage: load
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            x_kind      <= K_LOOKUP;
-            x_init      <= 1'b0;
-            x_last      <= 1'b0;
-            x_epoch     <= 2'd0;
-            x_tag       <= 5'd0;
-            x_pending   <= 4'd0;
-            x_bucket    <= {BW{1'b0}};
-            x_signature <= 32'd0;
-            x_app       <= 8'd0;
-            x_now       <= 8'd0;
-            x_theta     <= 8'd0;
-            x_found     <= 1'b0;
-            x_image     <= 216'd0;
-        end else if (load) begin
+    always @(posedge clk)
+        if (load) begin
             x_kind      <= op_head_kind;
             x_init      <= op_head_init;
             x_last      <= op_head_last;
@@ -622,7 +795,9 @@ module flow_engine #(
                 x_image  <= pending_image;
             end else begin
                 x_bucket <= op_head_bucket;
-                x_image  <= buffer_image[op_head_buffer];
+                x_image  <= {buffer_image[op_head_buffer][215:144],
+                             head_arriving ? merged_word : buffer_image[op_head_buffer][143:108],
+                             buffer_image[op_head_buffer][107:0]};
             end
         end
 
@@ -665,14 +840,34 @@ module flow_engine #(
         for (c = 0; c < 4; c = c + 1)
             way_age[c] = x_now - way_timestamp[c];
 
+    // oldest way, lowest way on a tie, from the six comparisons at once
+    wire [7:0] age0 = way_age[0];
+    wire [7:0] age1 = way_age[1];
+    wire [7:0] age2 = way_age[2];
+    wire [7:0] age3 = way_age[3];
+    wire       older10 = age1 > age0;
+    wire       older20 = age2 > age0;
+    wire       older30 = age3 > age0;
+    wire       older21 = age2 > age1;
+    wire       older31 = age3 > age1;
+    wire       older32 = age3 > age2;
+    wire [1:0] oldest  = (!older10 && !older20 && !older30) ? 2'd0
+                       : (older10 && !older21 && !older31)  ? 2'd1
+                       : (older20 && older21 && !older32)   ? 2'd2 : 2'd3;
+
     integer w;
     always @(posedge clk)
-        if (x_state == X_CHECK) begin
+        if (load_checked) begin
+            x_parity      <= |head_bad;
+            x_way_valid   <= head_valid;
+            x_way_match   <= head_match;
+            x_way_expired <= head_expired;
+        end else if (x_state == X_CHECK) begin
             x_parity <= |way_bad;
+            x_oldest <= oldest;
             for (w = 0; w < 4; w = w + 1) begin
                 x_way_valid[w]      <= way_valid[w];
                 x_way_match[w]      <= way_valid[w] && way_signature[w] == x_signature;
-                x_way_age[8*w +: 8] <= way_age[w];
                 x_way_expired[w]    <= way_valid[w] && way_age[w] >= x_theta;
             end
         end
@@ -690,20 +885,6 @@ module flow_engine #(
     wire [3:0] dead_match = x_way_match & x_way_expired;
     wire [3:0] empty_ways = ~x_way_valid;
 
-    // oldest way, lowest way on a tie, from the six comparisons at once
-    wire [7:0] age0 = x_way_age[7:0];
-    wire [7:0] age1 = x_way_age[15:8];
-    wire [7:0] age2 = x_way_age[23:16];
-    wire [7:0] age3 = x_way_age[31:24];
-    wire       older10 = age1 > age0;
-    wire       older20 = age2 > age0;
-    wire       older30 = age3 > age0;
-    wire       older21 = age2 > age1;
-    wire       older31 = age3 > age1;
-    wire       older32 = age3 > age2;
-    wire [1:0] oldest  = (!older10 && !older20 && !older30) ? 2'd0
-                       : (older10 && !older21 && !older31)  ? 2'd1
-                       : (older20 && older21 && !older32)   ? 2'd2 : 2'd3;
 
     reg [3:0] delete_ways;
     reg [3:0] victim;
@@ -732,7 +913,7 @@ module flow_engine #(
                     chosen        = lowest(x_way_expired);
                     chose_expired = 1'b1;
                 end else begin
-                    chosen         = oldest;
+                    chosen         = x_oldest;
                     chose_eviction = 1'b1;
                 end
             default: ;
@@ -771,8 +952,15 @@ module flow_engine #(
             x_created <= insert_write && !(|x_way_match);
             x_evicted <= insert_write && chose_eviction;
             x_deleted <= |delete_ways;
-            x_result  <= x_kind == K_LOOKUP || x_kind == K_INSERT || (x_kind == K_VISIT && x_last);
+            x_result  <= (x_kind == K_LOOKUP && !early_result) || x_kind == K_INSERT
+                      || (x_kind == K_VISIT && x_last);
             x_reason  <= x_kind == K_VISIT ? 2'd0 : chose_eviction ? 2'd2 : 2'd1;
+
+            if (insert_write)
+                group_lanes <= ({20'd0, 4'b1111} << (4*chosen))
+                             | ({20'd0, chosen[1] ? age_lanes[1] : age_lanes[0]} << (16 + 4*chosen[1]));
+            else
+                group_lanes <= {age_lanes[1], age_lanes[0], 16'd0};
 
             if (insert_write) begin
                 x_group_a       <= 1'b1;
@@ -804,19 +992,21 @@ module flow_engine #(
     // the room can only grow until this commit.
     reg commit_armed;
 
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge execute_reset)
+        if (execute_reset)
             commit_armed <= 1'b0;
         else
-            commit_armed <= !flush && queue_room
+            commit_armed <= !execute_flush && !link_down && queue_room
                          && (x_state == X_CHOOSE || (x_state == X_COMMIT && !commit));
 
-    assign commit = commit_armed && !flush;
+    // Arming takes link_down itself, so no commit falls in the flush cycle.
+    assign commit = commit_armed;
+    assign commit_writes = commit && (x_group_a || x_group_b);
 
     // The first response leaves in the commit cycle when the output is free.
     wire       response_free = !response_valid || response_ready;
     wire       has_response  = x_ends != 4'd0 || x_result;
-    wire       emit          = !flush && response_free && has_response
+    wire       emit          = !execute_flush && response_free && has_response
                             && (x_state == X_EMIT || commit);
     wire [1:0] end_way       = lowest(x_ends);
     wire       last_response = x_ends == 4'd0 || (x_ends == (4'b0001 << end_way) && !x_result);
@@ -826,6 +1016,18 @@ module flow_engine #(
     wire [7:0]  end_timestamp = way_timestamp[end_way];
     wire [31:0] end_signature = way_signature[end_way];
     wire [14:0] x_bucket_field = {{(15 - BW){1'b0}}, x_bucket};
+
+    // A lookup result without flow ends leaves in the choose cycle when the
+    // output is free and the arming terms make the commit follow at once.
+    wire choose_park  = x_kind == K_LOOKUP && !x_init && !lookup_hit && !pending_full;
+    wire choose_full  = x_kind == K_LOOKUP && !x_init && !lookup_hit && pending_full;
+    assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP && delete_ways == 4'd0
+                       && !execute_flush && !link_down && queue_room && response_free;
+
+    wire [86:0] early_response = {R_LOOKUP, x_epoch, x_tag, choose_park ? pending_slot : 4'd0,
+                                  2'd0, x_parity && !x_init, 1'b0, x_init, choose_full, choose_park,
+                                  lookup_hit, x_bucket_field, x_signature,
+                                  lookup_hit ? way_app[chosen] : 8'd0, 8'd0, lookup_hit ? chosen : 2'd0};
 
     reg [86:0] next_response;
     always @(*) begin
@@ -846,27 +1048,30 @@ module flow_engine #(
             next_response = {R_DONE, x_epoch, x_tag, 4'd0, 8'd0, 15'd0, 32'd0, 8'd0, 8'd0, 2'd0};
     end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge clk or posedge execute_reset)
+        if (execute_reset)
             response_valid <= 1'b0;
-            response_data  <= 87'd0;
-        end else if (flush) begin
+        else if (execute_flush)
             response_valid <= 1'b0;
-        end else if (emit) begin
+        else if (emit || early_result)
             response_valid <= 1'b1;
-            response_data  <= next_response;
-        end else if (response_ready) begin
+        else if (response_ready)
             response_valid <= 1'b0;
-        end
 
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk)
+        if (early_result)
+            response_data <= early_response;
+        else if (emit)
+            response_data <= next_response;
+
+    always @(posedge clk or posedge execute_reset)
+        if (execute_reset)
             x_state <= X_IDLE;
-        else if (flush)
+        else if (execute_flush)
             x_state <= X_IDLE;
         else
             case (x_state)
-                X_IDLE:   if (load) x_state <= X_CHECK;
+                X_IDLE:   if (load) x_state <= load_checked ? X_CHOOSE : X_CHECK;
                 X_CHECK:  x_state <= X_CHOOSE;
                 X_CHOOSE: x_state <= X_COMMIT;
                 X_COMMIT: if (commit) x_state <= done ? X_IDLE : X_EMIT;

@@ -9,11 +9,9 @@ module flow_engine_pending #(
     input  wire                   reset,
     input  wire                   clear,
 
-    // Every commit drives its bucket image after its own writes. A new entry
-    // takes all of it, and each parked image of the bucket takes the lanes
-    // the commit wrote, so one shared bus serves both.
+    // Every commit drives the whole image of its bucket after its own writes.
+    // The bucket's image slot takes it when the commit writes or parks.
     input  wire [215:0]           write_image,
-    input  wire [23:0]            write_lanes,
     input  wire [BUCKET_BITS-1:0] write_bucket,
     input  wire                   snoop,
     input  wire                   park,
@@ -35,11 +33,11 @@ module flow_engine_pending #(
 
     reg  [ENTRIES-1:0]     valid;
     reg  [BUCKET_BITS-1:0] bucket [0:ENTRIES-1];
-    wire [215:0]           image  [0:ENTRIES-1];
+    reg  [3:0]             slot   [0:ENTRIES-1];
+    reg  [ENTRIES-1:0]     slot_mask [0:ENTRIES-1];
 
     assign read_valid  = valid[read_index];
     assign read_bucket = bucket[read_index];
-    assign read_image  = image[read_index];
     assign full        = &valid;
 
     integer f;
@@ -65,34 +63,60 @@ module flow_engine_pending #(
                     valid[i] <= 1'b0;
 
     // ------------------------------------------------------------------------
-    // Images, one enable per entry and lane
+    // Image slots
     // ------------------------------------------------------------------------
+    // Entries of one bucket hold the same image, so they share one slot of
+    // the image RAM and a commit rewrites at most one slot. The slot
+    // bookkeeping below is registered: commits are at least three cycles
+    // apart, and the write bucket holds from the load to the commit, which
+    // is two cycles later at the earliest.
 
-    genvar e;
-    generate
-        for (e = 0; e < ENTRIES; e = e + 1) begin : entry
-            reg         same_bucket;
-            wire        parked_here  = park && park_index == e;
-            wire        snooped_here = snoop && valid[e] && same_bucket;
-            reg [215:0] lanes;
-            integer     lane;
+    reg [ENTRIES-1:0] same_bucket;
+    reg [ENTRIES-1:0] slot_used;
+    reg [ENTRIES-1:0] slot_taken;
+    reg               shared;
+    reg [3:0]         shared_slot;
+    reg [3:0]         new_slot;
+    reg [3:0]         shared_any;
+    integer e, s;
 
-            // The write bucket holds for several cycles before each commit,
-            // and no entry is parked in the cycle before one, so the compare
-            // is registered.
-            always @(posedge clk)
-                same_bucket <= bucket[e] == write_bucket;
-
-            always @(posedge clk) begin
-                if (parked_here)
-                    bucket[e] <= write_bucket;
-                for (lane = 0; lane < 24; lane = lane + 1)
-                    if (parked_here || (snooped_here && write_lanes[lane]))
-                        lanes[9*lane +: 9] <= write_image[9*lane +: 9];
-            end
-
-            assign image[e] = lanes;
+    always @(*) begin
+        slot_taken = {ENTRIES{1'b0}};
+        shared_any = 4'd0;
+        for (e = 0; e < ENTRIES; e = e + 1) begin
+            same_bucket[e] = bucket[e] == write_bucket;
+            if (valid[e])
+                slot_taken = slot_taken | slot_mask[e];
+            if (valid[e] && same_bucket[e])
+                shared_any = shared_any | slot[e];
         end
-    endgenerate
+    end
+
+    always @(posedge clk) begin
+        slot_used   <= slot_taken;
+        shared      <= |(valid & same_bucket);
+        shared_slot <= shared_any;
+        new_slot    <= 4'd0;
+        for (s = ENTRIES - 1; s >= 0; s = s - 1)
+            if (!slot_used[s])
+                new_slot <= s[3:0];
+    end
+
+    wire [3:0] write_slot = shared ? shared_slot : new_slot;
+
+    always @(posedge clk)
+        if (park) begin
+            bucket[park_index]    <= write_bucket;
+            slot[park_index]      <= write_slot;
+            slot_mask[park_index] <= {{(ENTRIES - 1){1'b0}}, 1'b1} << write_slot;
+        end
+
+    reg [215:0] image [0:ENTRIES-1];
+
+    always @(posedge clk)
+        if (park || (snoop && shared))
+            image[write_slot] <= write_image;
+
+    assign read_image = image[slot[read_index]];
 
 endmodule

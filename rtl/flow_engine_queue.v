@@ -9,8 +9,10 @@ module flow_engine_queue #(
     input  wire                   clk,
     input  wire                   reset,
 
-    // write group from the execute stage, both words in one bucket
+    // write group from the execute stage, both words in one bucket, and
+    // whether it holds word a (stable ahead of the push)
     input  wire [BUCKET_BITS-1:0] push_bucket,
+    input  wire                   group_has_a,
     input  wire                   push_a,
     input  wire [2:0]             push_a_word,
     input  wire [3:0]             push_a_lanes,
@@ -60,8 +62,6 @@ module flow_engine_queue #(
     reg  [ENTRY-1:0] history [0:OLD-1];
     reg  [OLD-2:0]   history_valid;
 
-    wire [ENTRY-1:0] entry_a      = {push_bucket, push_a_word, push_a_lanes, push_a_data};
-    wire [ENTRY-1:0] entry_b      = {push_bucket, push_b_word, push_b_lanes, push_b_data};
     wire [ENTRY-1:0] entry_direct = {direct_bucket, direct_word, 4'b1111, 36'd0};
     wire [KEY-1:0]   ahead_key    = {ahead_bucket, ahead_word};
     wire [KEY-1:0]   next_key     = {next_bucket, next_word};
@@ -72,48 +72,63 @@ module flow_engine_queue #(
     assign room_for_two = !filled[DEPTH-2];
 
     // ------------------------------------------------------------------------
+    // Second word of a group
+    // ------------------------------------------------------------------------
+    // Word b of a two-word group enters the queue one cycle after word a,
+    // so every entry has a single write source. Commits are at least three
+    // cycles apart, so the held word never meets another push.
+
+    wire [ENTRY-1:0] entry_a = {push_bucket, push_a_word, push_a_lanes, push_a_data};
+    wire [ENTRY-1:0] entry_b = {push_bucket, push_b_word, push_b_lanes, push_b_data};
+    reg              held;
+    reg  [ENTRY-1:0] held_entry;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            held <= 1'b0;
+        else
+            held <= push_a && push_b;
+
+    always @(posedge clk)
+        if (push_b)
+            held_entry <= entry_b;
+
+    // The entry and word b are selected by registers alone, because the
+    // pushes come late from the commit.
+    wire             push       = push_a || push_b || held;
+    wire [ENTRY-1:0] push_entry = held ? held_entry : group_has_a ? entry_a : entry_b;
+    wire [ENTRY-1:0] word_b     = held ? held_entry : entry_b;
+
+    // ------------------------------------------------------------------------
     // Queue, oldest entry at index 0
     // ------------------------------------------------------------------------
     // Occupancy is a thermometer code (filled[i] set for every used entry),
-    // so the free slots are found without an adder. The slots are found for
+    // so the free slot is found without an adder. The slot is found for
     // both outcomes of pop, which then only selects, because pop comes late
     // from the slot scheduler.
 
     reg  [DEPTH-1:0] filled;
-    wire [DEPTH-1:0] kept_pop   = {1'b0, filled[DEPTH-1:1]};
-    wire [DEPTH-1:0] slot_a_pop = ~kept_pop & {kept_pop[DEPTH-2:0], 1'b1};
-    wire [DEPTH-1:0] slot_a_now = ~filled & {filled[DEPTH-2:0], 1'b1};
-    wire [DEPTH-1:0] slot_b_pop = push_a ? {slot_a_pop[DEPTH-2:0], 1'b0} : slot_a_pop;
-    wire [DEPTH-1:0] slot_b_now = push_a ? {slot_a_now[DEPTH-2:0], 1'b0} : slot_a_now;
-    wire [DEPTH-1:0] push_pop_a = push_a ? slot_a_pop : {DEPTH{1'b0}};
-    wire [DEPTH-1:0] push_pop_b = push_b ? slot_b_pop : {DEPTH{1'b0}};
-    wire [DEPTH-1:0] push_now_a = push_a ? slot_a_now : {DEPTH{1'b0}};
-    wire [DEPTH-1:0] push_now_b = push_b ? slot_b_now : {DEPTH{1'b0}};
+    wire [DEPTH-1:0] kept_pop = {1'b0, filled[DEPTH-1:1]};
+    wire [DEPTH-1:0] slot_pop = ~kept_pop & {kept_pop[DEPTH-2:0], 1'b1};
+    wire [DEPTH-1:0] slot_now = ~filled & {filled[DEPTH-2:0], 1'b1};
+    wire [DEPTH-1:0] push_pop = push ? slot_pop : {DEPTH{1'b0}};
+    wire [DEPTH-1:0] push_now = push ? slot_now : {DEPTH{1'b0}};
 
     integer q;
     always @(posedge clk)
         for (q = 0; q < DEPTH; q = q + 1)
-            if (pop) begin
-                if (push_pop_a[q])
-                    queue[q] <= entry_a;
-                else if (push_pop_b[q])
-                    queue[q] <= entry_b;
-                else if (q < DEPTH - 1)
-                    queue[q] <= queue[(q + 1) % DEPTH];
-            end else begin
-                if (push_now_a[q])
-                    queue[q] <= entry_a;
-                else if (push_now_b[q])
-                    queue[q] <= entry_b;
-            end
+            if (pop && !push_pop[q] && q < DEPTH - 1)
+                queue[q] <= queue[(q + 1) % DEPTH];
+            else if (pop ? push_pop[q] : push_now[q])
+                queue[q] <= push_entry;
 
     always @(posedge clk or posedge reset)
         if (reset)
             filled <= {DEPTH{1'b0}};
         else if (pop)
-            filled <= kept_pop | push_pop_a | push_pop_b;
+            filled <= kept_pop | push_pop;
         else
-            filled <= filled | push_now_a | push_now_b;
+            filled <= filled | push_now;
 
     // ------------------------------------------------------------------------
     // Issued writes, newest at index 0
@@ -154,8 +169,7 @@ module flow_engine_queue #(
     wire [DEPTH-1:0] queue_match;
     wire [OLD-2:0]   history_match;
     wire             direct_match = {direct_bucket, direct_word} == ahead_key;
-    wire             push_a_match = {push_bucket, push_a_word} == ahead_key;
-    wire             push_b_match = {push_bucket, push_b_word} == ahead_key;
+    wire             push_match   = push_entry[ENTRY-1:40] == ahead_key;
 
     generate
         for (g = 0; g < DEPTH; g = g + 1) begin : queue_compare
@@ -175,13 +189,10 @@ module flow_engine_queue #(
         entry_hit[OLD - 1] <= direct ? direct_match : pop && queue_match[0];
         for (c = 0; c < DEPTH; c = c + 1)
             if (pop)
-                entry_hit[OLD + c] <= push_pop_a[c] ? push_a_match
-                                    : push_pop_b[c] ? push_b_match
+                entry_hit[OLD + c] <= push_pop[c] ? push_match
                                     : c < DEPTH - 1 && queue_match[(c + 1) % DEPTH];
             else
-                entry_hit[OLD + c] <= push_now_a[c] ? push_a_match
-                                    : push_now_b[c] ? push_b_match
-                                    : queue_match[c];
+                entry_hit[OLD + c] <= push_now[c] ? push_match : queue_match[c];
     end
 
     // candidates in issue order, oldest first: history, queue
@@ -202,9 +213,10 @@ module flow_engine_queue #(
         end
     endgenerate
 
-    // the group pushed now is newer than every entry
-    wire group_a_hit = push_a && {push_bucket, push_a_word} == next_key;
-    wire group_b_hit = push_b && {push_bucket, push_b_word} == next_key;
+    // Words pushed now, and word b of a commit now, which is pushed next, are
+    // newer than every entry.
+    wire             group_a_hit = push_a && entry_a[ENTRY-1:40] == next_key;
+    wire             group_b_hit = (push_b || held) && word_b[ENTRY-1:40] == next_key;
 
     // The newest candidate that writes a lane gives it. Pairs are combined
     // in a balanced tree, the newer of two winning, to keep the depth low.
@@ -237,9 +249,9 @@ module flow_engine_queue #(
                     end
             end
             combined_valid[lane] = leaf_valid[0] || (group_a_hit && push_a_lanes[lane])
-                                || (group_b_hit && push_b_lanes[lane]);
-            if (group_b_hit && push_b_lanes[lane])
-                combined_data[9*lane +: 9] = push_b_data[9*lane +: 9];
+                                || (group_b_hit && word_b[36 + lane]);
+            if (group_b_hit && word_b[36 + lane])
+                combined_data[9*lane +: 9] = word_b[9*lane +: 9];
             else if (group_a_hit && push_a_lanes[lane])
                 combined_data[9*lane +: 9] = push_a_data[9*lane +: 9];
             else

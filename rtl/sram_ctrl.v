@@ -22,6 +22,18 @@ module sram_ctrl (
 );
 
     // ------------------------------------------------------------------------
+    // Local reset
+    // ------------------------------------------------------------------------
+
+    reg port_reset;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            port_reset <= 1'b1;
+        else
+            port_reset <= 1'b0;
+
+    // ------------------------------------------------------------------------
     // Forwarded clock
     // ------------------------------------------------------------------------
     // The pin is low in the first half of each sram_clk period and high in
@@ -52,12 +64,13 @@ module sram_ctrl (
 
     genvar i;
     generate
+        // The address needs no reset, because the chip enable is held high.
         for (i = 0; i < 18; i = i + 1) begin : address_bit
             OFS1P3DX address_reg (
                 .D    (command_address[i]),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .CD   (reset),
+                .CD   (1'b0),
                 .Q    (address_out[i])
             );
             OB address_pad (.I(address_out[i]), .O(sram_addr[i]));
@@ -68,7 +81,7 @@ module sram_ctrl (
                 .D    (!(command_valid && command_write && command_lanes[i])),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .PD   (reset),
+                .PD   (port_reset),
                 .Q    (lanes_out[i])
             );
             OB lane_pad (.I(lanes_out[i]), .O(sram_bw_n[i]));
@@ -79,7 +92,7 @@ module sram_ctrl (
         .D    (!command_valid),
         .SP   (1'b1),
         .SCLK (clk),
-        .PD   (reset),
+        .PD   (port_reset),
         .Q    (select_out)
     );
     OB select_pad (.I(select_out), .O(sram_ce_n));
@@ -88,7 +101,7 @@ module sram_ctrl (
         .D    (!(command_valid && command_write)),
         .SP   (1'b1),
         .SCLK (clk),
-        .PD   (reset),
+        .PD   (port_reset),
         .Q    (write_out)
     );
     OB write_pad (.I(write_out), .O(sram_we_n));
@@ -101,8 +114,8 @@ module sram_ctrl (
     reg [35:0] data_stage [1:2];
     reg [1:0]  drive_stage;
 
-    always @(posedge clk or posedge reset)
-        if (reset)
+    always @(posedge clk or posedge port_reset)
+        if (port_reset)
             drive_stage <= 2'b00;
         else
             drive_stage <= {drive_stage[0], command_valid && command_write};
@@ -132,22 +145,22 @@ module sram_ctrl (
                 .D    (data_stage[2][i]),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .CD   (reset),
+                .CD   (port_reset),
                 .Q    (dq_out[i])
             );
             OFS1P3BX release_reg (
                 .D    (!drive_stage[1]),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .PD   (reset),
+                .PD   (port_reset),
                 .Q    (dq_release[i])
             );
             BB data_pad (.I(dq_out[i]), .T(dq_release[i]), .O(dq_in[i]), .B(sram_dq[i]));
         end
     endgenerate
 
-    always @(negedge clk or posedge reset)
-        if (reset)
+    always @(negedge clk or posedge port_reset)
+        if (port_reset)
             dq_capture <= 36'd0;
         else
             dq_capture <= dq_in;

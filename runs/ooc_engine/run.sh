@@ -2,14 +2,16 @@
 # ============================================================================
 # run.sh  Out-of-context synthesis and place-and-route of flow_bank
 # ============================================================================
-# Usage: runs/ooc_engine/run.sh [seed]. Outputs go to build/engine/ooc.
-# SYNTH=0 places and routes the netlist of an earlier run again.
+# Usage: runs/ooc_engine/run.sh [seed]. Outputs go to build/engine/ooc, or
+# to OUT. SYNTH=0 places and routes the netlist of an earlier run again, and
+# RTL_DIR selects another RTL tree.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 seed=${1:-1}
-build=$root/build/engine/ooc
+rtl=${RTL_DIR:-$root/rtl}
+build=${OUT:-$root/build/engine/ooc}
 mkdir -p "$build"
 export TMPDIR=/tmp
 
@@ -34,14 +36,13 @@ PY
 
 if [ "${SYNTH:-1}" != 0 ]; then
 yosys -q -l "$build/yosys.log" -p "
-    read_verilog $root/rtl/flow_bank.v $root/rtl/flow_engine.v $root/rtl/flow_engine_queue.v \
-                 $root/rtl/flow_engine_pending.v $root/rtl/sram_ctrl.v $root/rtl/async_fifo.v \
-                 $root/rtl/sync_bits.v
+    read_verilog $rtl/flow_bank.v $rtl/flow_engine.v $rtl/flow_engine_queue.v \
+                 $rtl/flow_engine_pending.v $rtl/sram_ctrl.v $rtl/async_fifo.v $rtl/sync_bits.v
     synth_ecp5 -nowidelut -top flow_bank -json $build/flow_bank.json
     tee -o $build/synth_stat.txt stat"
 fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
     --json "$build/flow_bank.json" --lpf "$build/flow_bank.lpf" --lpf-allow-unconstrained \
-    --seed "$seed" --report "$build/report_$seed.json" \
+    --placer static --seed "$seed" --report "$build/report_$seed.json" \
     --log "$build/nextpnr_$seed.log"

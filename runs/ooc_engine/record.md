@@ -10,79 +10,117 @@ core-side ports are not pins, which needs `--lpf-allow-unconstrained`.
 ## Command
 
 ```
-runs/ooc_engine/run.sh 1            # synthesis, then seed 1
-SYNTH=0 runs/ooc_engine/run.sh 2    # same netlist, seed 2
+runs/ooc_engine/run.sh 1                              # synthesis, then seed 1
+for s in 2 3 4; do SYNTH=0 runs/ooc_engine/run.sh $s & done; wait
 ```
 
 The script runs `yosys` (`synth_ecp5 -nowidelut -top flow_bank`) and then
 `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --lpf
-flow_bank.lpf --lpf-allow-unconstrained --seed N`, with TMPDIR=/tmp and one
-core for each seed.
+flow_bank.lpf --lpf-allow-unconstrained --placer static --seed N`, with
+TMPDIR=/tmp and one core for each seed. `OUT` and `RTL_DIR` move the outputs
+and the RTL tree. The earlier runs below used the default placer.
 
 ## Result
 
-The 100 MHz target for `sram_clk` is missed by 3.7% on the better seed and
-11% on the other. Both seeds meet the 75 MHz operating frequency with 20%
-and 28% to spare, and `core_clk` passes.
+The 100 MHz target for `sram_clk` is met on all four seeds, with 6.6% to
+12.7% to spare, and `core_clk` passes on all of them. The table compares the
+last netlist of the earlier record, placed with the default placer as
+recorded then and again with the static placer, with the current one.
 
-| Seed | `sram_clk` Fmax | `core_clk` Fmax |
+| Seed | Before, default placer | Before, static placer | After, static placer | `core_clk` after |
+|---|---|---|---|---|
+| 1 | 90.11 MHz (FAIL) | 83.04 MHz (FAIL) | 112.74 MHz (PASS) | 193.61 MHz (PASS) |
+| 2 | 96.35 MHz (FAIL) | 95.29 MHz (FAIL) | 108.10 MHz (PASS) | 185.87 MHz (PASS) |
+| 3 | not run | 94.64 MHz (FAIL) | 106.60 MHz (PASS) | 177.53 MHz (PASS) |
+| 4 | not run | 94.60 MHz (FAIL) | 108.35 MHz (PASS) | 186.57 MHz (PASS) |
+
+```
+Info: Max frequency for clock 'sram_clk': 112.74 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'core_clk': 193.61 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'sram_clk': 106.60 MHz (PASS at 100.00 MHz)
+```
+
+Synthesis of the bank is compared below.
+
+| Cell | Before | After |
 |---|---|---|
-| 1 | 90.11 MHz (FAIL at 100.00 MHz) | 171.00 MHz (PASS at 133.01 MHz) |
-| 2 | 96.35 MHz (FAIL at 100.00 MHz) | 143.47 MHz (PASS at 133.01 MHz) |
+| LUT4 | 10,792 | 6,664 |
+| TRELLIS_FF | 7,149 | 4,088 |
+| CCU2C | 106 | 122 |
+| TRELLIS_DPR16X4 | 22 | 88 |
+| DP16KD | 6 | 6 |
+
+Seed 1 packs into 7,546 TRELLIS_COMB, 3,956 TRELLIS_FF and 88 TRELLIS_RAMW,
+and every one of the 61 SRAM pins keeps its I/O register (`IOLOGIC
+component ... connected to PIO Bel` for all 61).
+
+The lookup takes 12 `sram_clk` cycles from the engine taking the request to
+the result entering the response FIFO, against 16 before, as measured by the
+engine unit testbench (`lookup latency: 12 to 24 sram_clk cycles`, the
+maximum with queued work ahead of it).
+
+## Causes and fixes
+
+Size. The pending table held 16 whole bucket images in flip-flops with an
+enable per lane (3,244 LUT4 and 3,728 flip-flops). Entries of one bucket
+always hold the same image, so they now share one slot of a 16 x 216 LUT RAM,
+and a commit rewrites at most one slot with its whole written image. The
+write queue shifted with three write sources per entry (4,416 LUT4). Word b
+of a group now enters the queue one cycle after word a from a holding
+register, so each entry has one source (2,621 LUT4). A commit writes its
+whole image into a bucket buffer instead of lane by lane. The lane tree of
+the merge (about 1,100 LUT4) was kept, because a one-hot form of it
+synthesized larger, so the 6,000 LUT4 aim is missed by 664.
+
+Timing. The slot scheduler, the commit and the read return no longer take
+the link flush: a read issued in the flush cycle is dropped with its return
+tag, and the commit is armed from `link_down` itself. Sweep and lookup
+reads are told apart by a register, the burst state is a register, and the
+last read word is flagged a cycle ahead, so the pop and `start_read` nets
+are two levels shorter. The six comparisons that find the oldest way moved
+from the choose stage into the check stage. The pushed group is selected by
+registers alone, so the late commit only gates the final match. Each block
+takes its own registered copy of the reset and of the link flush (kept
+apart with `keep`), and the data registers have no reset.
+
+Latency. The slot decision goes straight to the I/O registers (one cycle).
+A read operation loads in the cycle its last word arrives (one cycle). The
+words are read in the order 4, 5, 0, 1, 2, 3 and checked as they arrive
+against the fields of the operation that owns the buffer, so a lookup whose
+buffer no commit rewrote skips the check stage (one cycle). A lookup result
+without flow ends leaves in the choose cycle when the output is free and
+the commit is sure to follow (one cycle).
+
+## Remaining critical paths
+
+Seed 1 ends in the merge: the bucket of the pushed group, its word select
+and the combined lanes, into the overlay register.
+
+```
+Info:   clk-to-q  0.46  0.46 Source engine.x_bucket_TRELLIS_FF_Q_11.Q
+Info:      setup  0.00  8.87 Source engine.write_queue.overlay_data_TRELLIS_FF_Q_26.DI
+Info: 1.92 ns logic, 6.95 ns routing
+```
+
+Seed 3 ends in the issue stage: the slot decision, the last read word, the
+buffer and sweep conditions and `start_read` into the read registers.
+
+```
+Info:   clk-to-q  0.46  0.46 Source engine.issue_write_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.Q
+Info:    routing  1.28  9.05 Net engine.start_read (38,76) -> (38,65)
+Info: 2.12 ns logic, 7.26 ns routing
+```
+
+## Earlier result
+
+The first netlist missed the 100 MHz target by 3.7% on the better seed and
+11% on the other, with the write queue merge and the clock enables of the
+queue entries on the critical paths.
 
 ```
 ERROR: Max frequency for clock 'sram_clk': 96.35 MHz (FAIL at 100.00 MHz)
 Info: Max frequency for clock 'core_clk': 143.47 MHz (PASS at 133.01 MHz)
-Info: Max delay posedge core_clk -> posedge sram_clk: 1.31 ns
-Info: Max delay posedge sram_clk -> posedge core_clk: 1.38 ns
 ```
-
-Utilization of seed 2 is listed below.
-
-```
-Info:           TRELLIS_IO:      61/    365    16%
-Info:               DP16KD:       6/    208     2%
-Info:              IOLOGIC:      48/    224    21%
-Info:             SIOLOGIC:      13/    141     9%
-Info:           TRELLIS_FF:    7017/  83640     8%
-Info:         TRELLIS_COMB:   11230/  83640    13%
-Info:         TRELLIS_RAMW:      22/  10455     0%
-```
-
-Synthesis gives 10,792 LUT4, 106 CCU2C, 7,149 flip-flops (132 of them then
-packed into I/O cells), 22 DPR16X4, 6 DP16KD and one ODDRX1F. Every SRAM
-output, tristate and input register is in an IOLOGIC or SIOLOGIC cell
-(`IOLOGIC component ... connected to PIO Bel` for all 61 pins).
-
-## Remaining critical paths
-
-Seed 1 ends in the merge of the write queue: a registered match of a queue
-entry, the lane tree over 22 entries and the final choice of the pushed group,
-into the overlay register, with 5.4 ns of routing in 11.1 ns.
-
-```
-Info:   clk-to-q  0.46  0.46 Source engine.write_queue.entry_hit_TRELLIS_FF_Q_11.Q
-Info:    routing  1.84  6.76 Net ...
-Info:      logic  0.21 10.98 Source engine.write_queue.combined_data_LUT4_Z_15.F
-Info:      setup  0.00 11.10 Sink engine.write_queue.overlay_data_TRELLIS_FF_Q.DI
-```
-
-Seed 2 ends in the clock enables of the write queue entries, driven by the
-slot scheduler's pop through three LUTs and 5.7 ns of routing to entries that
-sit apart.
-
-```
-Info:    routing  2.35  4.90 Net ...
-Info:    routing  1.90 10.38 Net engine.x_group_b_LUT4_C_Z_LUT4_A_Z_LUT4_D.F -> engine.write_queue.queue[15]...CE
-```
-
-Both are dominated by routing to wide, high-fanout register banks (16 queue
-entries of 58 bits, 3 bucket buffers and 16 parked images of 216 bits). The
-next fixes are duplicating the pop and push controls for each quarter of the
-queue (with `keep` so synthesis does not merge them), and splitting the merge
-tree so that history and queue are reduced in separate registers before the
-final choice. A floorplan that keeps the engine next to the SRAM banks would
-shorten both.
 
 ## Runs
 
@@ -106,6 +144,13 @@ of seed 1 unless noted.
 | 13 | bucket compares of buffers and parked images registered | 94.02 MHz, seed 2 92.50 MHz | return tag, key mux, pushed-group compare |
 | 14 | merge keys registered from the return tags | 90.11 MHz, seed 2 96.35 MHz | above |
 
+| 15 | pending images in LUT RAM, one queue write source, local resets, sweep yields to writes | 100.21 MHz, seeds 2 and 3 100.51 and 102.80 MHz (static placer from here on) | issue stage, `start_read` |
+| 16 | load in the arrival cycle, written image from the group lanes | 96.92 MHz, seeds 2 to 4 96.72, 101.32 and 92.32 MHz | oldest way in choose, link flush into the pushed group, flush into the scheduler |
+| 17 | oldest way in check, flush out of scheduler and commit, read flags registered | 111.57 MHz, seeds 2 to 4 108.04, 104.29 and 108.32 MHz | merge lane tree, load mux |
+| 18 | decision straight to the I/O registers, early lookup result | 103.12 MHz, seeds 2 and 3 104.38 and 108.97 MHz | early result into the response register |
+| 19 | words read age first and checked on arrival | 106.00 MHz, seeds 2 and 3 109.31 and 107.72 MHz | issue stage, early result |
+| 20 | address I/O registers without reset | 112.74 MHz, seeds 2 to 4 108.10, 106.60 and 108.35 MHz | above |
+
 Three further runs were ended by a termination signal from outside the run
 during placement (exit status 143) and were repeated.
 
@@ -117,5 +162,9 @@ during placement (exit status 143) and were repeated.
   shown as checked by nextpnr. The interface budget carries it as an
   allowance.
 - nextpnr knows no I/O delay. The pin timing is in the SRAM interface budget.
+  The path from the slot decision to the address and control I/O registers
+  is now a fabric path that nextpnr times, and it is not the critical one.
 - The out-of-context placement ignores the rest of the chip, so the numbers
   are optimistic for the full design.
+- The full tap was not placed and routed with this netlist.
+- The size aim of 6,000 LUT4 for a bank is missed by 664 LUT4.
