@@ -13,8 +13,8 @@
 // ----------------------------------------------------------------------------
 // TRELLIS_FF
 // ----------------------------------------------------------------------------
-// Only the settings the host bridge uses are modelled: CLKMUX "CLK",
-// LSRMUX "LSR", CEMUX "1" or "CE", and SRMODE "ASYNC" or "LSR_OVER_CE".
+// Every clock, enable and set/reset setting that synth_ecp5 writes is
+// modelled, so the same model serves the RTL and the synthesized netlist.
 
 module TRELLIS_FF (
     input  wire CLK,
@@ -35,26 +35,27 @@ module TRELLIS_FF (
 
     localparam SET_VALUE = (REGSET == "SET") ? 1'b1 : 1'b0;
 
-    wire enable = (CEMUX == "1") ? 1'b1 : CE;
+    wire clock  = (CLKMUX == "INV") ? ~CLK : CLK;
+    wire reset  = (LSRMUX == "INV") ? ~LSR : LSR;
+    wire enable = (CEMUX == "1") ? 1'b1 : (CEMUX == "0") ? 1'b0 : (CEMUX == "INV") ? ~CE : CE;
 
     initial Q = SET_VALUE;
 
     generate
         if (SRMODE == "ASYNC") begin : asynchronous
-            always @(posedge CLK or posedge LSR)
-                if (LSR)
+            always @(posedge clock or posedge reset)
+                if (reset)
                     Q <= SET_VALUE;
                 else if (enable)
                     Q <= DI;
         end else begin : synchronous
-            always @(posedge CLK)
-                if (LSR)
+            always @(posedge clock)
+                if (reset)
                     Q <= SET_VALUE;
                 else if (enable)
                     Q <= DI;
         end
     endgenerate
-
 
 endmodule
 
