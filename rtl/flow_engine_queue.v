@@ -66,6 +66,9 @@ module flow_engine_queue #(
     wire [KEY-1:0]   ahead_key    = {ahead_bucket, ahead_word};
     wire [KEY-1:0]   next_key     = {next_bucket, next_word};
 
+    // Occupancy, one bit an entry
+    reg  [DEPTH-1:0] filled;
+
     assign {head_bucket, head_word, head_lanes, head_data} = queue[0];
     assign not_empty    = filled[0];
     assign over_half    = filled[DEPTH/2];
@@ -107,7 +110,6 @@ module flow_engine_queue #(
     // both outcomes of pop, which then only selects, because pop comes late
     // from the slot scheduler.
 
-    reg  [DEPTH-1:0] filled;
     wire [DEPTH-1:0] kept_pop = {1'b0, filled[DEPTH-1:1]};
     wire [DEPTH-1:0] slot_pop = ~kept_pop & {kept_pop[DEPTH-2:0], 1'b1};
     wire [DEPTH-1:0] slot_now = ~filled & {filled[DEPTH-2:0], 1'b1};

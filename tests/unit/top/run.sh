@@ -83,5 +83,14 @@ for variant in 0 1; do
     fi
 done
 
+# Whole top level, both variants, four-state in Icarus
+for variant in 0 1; do
+    out=$build/icarus_top$variant
+    iverilog -g2005 -Wall -Wno-timescale -P tb_probe_top.VARIANT=$variant -o "$out.vvp" -s tb_probe_top \
+        "$here/tb_probe_top.v" "$rtl"/*.v "$root"/sim/*.v > "$out.log" 2>&1 \
+      && timeout 600 vvp -n "$out.vvp" >> "$out.log" 2>&1
+    tally "probe_top_icarus$variant" "$out.log"
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
