@@ -37,11 +37,11 @@ module flow_manager #(
     input  wire [6:0]            result_slot,       // not needed here
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [7:0]            result_app,
-    output reg                   verdict_valid,
-    output reg  [2:0]            verdict_port,
-    output reg  [7:0]            verdict_seq,
-    output reg  [1:0]            verdict_class,
-    output reg  [7:0]            verdict_app,
+    output wire                  verdict_valid,
+    output wire [2:0]            verdict_port,
+    output wire [7:0]            verdict_seq,
+    output wire [1:0]            verdict_class,
+    output wire [7:0]            verdict_app,
     output wire                  stat_valid,
     input  wire                  stat_ready,
     output wire [2:0]            stat_port,
@@ -89,14 +89,6 @@ module flow_manager #(
                      EV_TAIL     = 3'd6,
                      EV_ADVANCE  = 3'd7;
 
-    // Sequencer phases
-    localparam [2:0] IDLE   = 3'd0,
-                     FETCH  = 3'd1,
-                     GATHER = 3'd2,
-                     READ   = 3'd3,
-                     DECIDE = 3'd4,
-                     APPLY  = 3'd5;
-
     // Verdict classes
     localparam [1:0] NO_LOOKUP    = 2'd0,
                      HIT          = 2'd1,
@@ -130,10 +122,29 @@ module flow_manager #(
                C_TICKS         = 23,
                COUNTERS        = 24;
 
+    // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+
+    // The sequencer and the entry table take their own copies of the core
+    // reset, so no reset net spans the unit. Keep stops synthesis from
+    // merging the copies.
+    reg sequencer_reset;
+    reg table_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            sequencer_reset <= 1'b1;
+            table_reset     <= 1'b1;
+        end else begin
+            sequencer_reset <= 1'b0;
+            table_reset     <= 1'b0;
+        end
+
     integer need_index;
     integer response_index;
     integer free_index;
-    integer tail_index;
     integer match_index;
     integer sweep_index;
     integer count_index;
@@ -148,7 +159,9 @@ module flow_manager #(
     reg                key_taken;
     wire [2:0]         key_port;
     wire [1:0]         key_generation;
-    wire [177:0]       key_record;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [177:0]       key_record;          // the tuple is read back from the ring's tuple memory
+    /* verilator lint_on UNUSEDSIGNAL */
     wire               window_event;
     wire [2:0]         window_event_port;
     wire [7:0]         window_event_seq;
@@ -168,6 +181,9 @@ module flow_manager #(
     wire [4:0]         feed_slot;
     wire [277:0]       window_read_data;
     reg                ring_verdict;
+    reg  [2:0]         ring_verdict_port;
+    reg  [4:0]         ring_verdict_slot;
+    reg  [7:0]         ring_verdict_app;
     reg                held_set;
     reg  [2:0]         held_set_port;
     reg  [4:0]         held_set_slot;
@@ -218,9 +234,9 @@ module flow_manager #(
         .window_read_slot  (feed_slot),
         .window_read_data  (window_read_data),
         .verdict_write     (ring_verdict),
-        .verdict_port      (verdict_port),
-        .verdict_slot      (verdict_seq[4:0]),
-        .verdict_app       (verdict_app),
+        .verdict_port      (ring_verdict_port),
+        .verdict_slot      (ring_verdict_slot),
+        .verdict_app       (ring_verdict_app),
         .held_set          (held_set),
         .held_set_port     (held_set_port),
         .held_set_slot     (held_set_slot),
@@ -276,8 +292,8 @@ module flow_manager #(
     // after the port comes back.
     wire [1:0] bank_flush = bank_fall | bank_fall_last | bank_fall_older;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             bank_epoch      <= 4'd0;
             bank_down_last  <= 2'd0;
             bank_fall_last  <= 2'd0;
@@ -312,7 +328,6 @@ module flow_manager #(
     wire [ENTRIES-1:0]    entry_window_empty;
     wire [ENTRIES-1:0]    entry_has_list;
     wire [5*ENTRIES-1:0]  entry_head;
-    wire [5*ENTRIES-1:0]  entry_tail;
     wire [13*ENTRIES-1:0] entry_head_info;
 
     // Waiting keys
@@ -350,8 +365,6 @@ module flow_manager #(
     reg          applied_pop;
     reg          applied_detach;
     reg          applied_tuple_write;
-    reg          applied_tuple_ring;
-    reg  [104:0] applied_tuple;
     reg          applied_slot_free;
     reg  [1:0]   applied_tag_push;
     reg          applied_walker_push;
@@ -372,8 +385,18 @@ module flow_manager #(
     reg  [1:0]   applied_sweep_done;
     reg          applied_no_lookup;
     reg  [COUNTERS-1:0] applied_count;
+    reg  [47:0]  applied_hash;
+    reg  [3:0]   applied_pending;
+    reg  [4:0]   applied_free_slot;
+    reg  [12:0]  applied_key_info;
+    reg  [2:0]   applied_key_port;
+    reg  [4:0]   applied_head;
+    reg  [2:0]   applied_fetched_port;
+    reg  [4:0]   applied_fetched_seq;
+    reg  [1:0]   applied_fetched_generation;
+    reg  [163:0] applied_flow_start_data;
+    reg  [65:0]  applied_flow_end_data;
 
-    reg  [2:0]   phase;
     reg  [4:0]   outstanding;
     reg  [31:0]  free_vector;
     reg  [31:0]  need_flush;
@@ -383,6 +406,8 @@ module flow_manager #(
     reg  [31:0]  need_feed;
     reg          free_two;
     reg          slots_two;
+    reg          free_many;
+    reg          slots_many;
     reg  [4:0]   recent_target;
     reg          recent_valid;
 
@@ -393,8 +418,8 @@ module flow_manager #(
     wire [4:0]   result_queue_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             need_flush   <= 32'd0;
             need_drop    <= 32'd0;
             need_advance <= 32'd0;
@@ -402,6 +427,8 @@ module flow_manager #(
             need_feed    <= 32'd0;
             free_two     <= 1'b0;
             slots_two    <= 1'b0;
+            free_many    <= 1'b0;
+            slots_many   <= 1'b0;
         end else begin
             for (need_index = 0; need_index < ENTRIES; need_index = need_index + 1) begin : needs
                 reg [3:0] state;
@@ -419,9 +446,21 @@ module flow_manager #(
                 need_tail[need_index]    <= epoch_ok && owner_ok && state == MATCHED && entry_tail_here[need_index];
                 need_feed[need_index]    <= epoch_ok && owner_ok && state == PARKED && entry_window_here[need_index];
             end
-            free_two  <= two_set(free_vector);
-            slots_two <= two_set(~slot_used);
+            free_two   <= two_set(free_vector);
+            slots_two  <= two_set(~slot_used);
+            free_many  <= count_set(free_vector) >= 6'd8;
+            slots_many <= count_set(~slot_used) >= 6'd8;
         end
+
+    function [5:0] count_set;
+        input [31:0] vector;
+        integer      k;
+        begin
+            count_set = 6'd0;
+            for (k = 0; k < 32; k = k + 1)
+                count_set = count_set + {5'd0, vector[k]};
+        end
+    endfunction
 
     function two_set;
         input [31:0] vector;
@@ -439,23 +478,65 @@ module flow_manager #(
     // Sequencer: pick
     // ------------------------------------------------------------------------
 
+    // Events flow through fetch, gather, read, decide and apply stages, and a
+    // new one may start every cycle. An event never starts while another one
+    // of the same entry is in a stage ahead of apply. Events that free an
+    // entry or take its waiting list (unsafe) do not start while a key is in
+    // flight, because the key may append to that list after they read it.
+    // A key sees the events ahead of it through forwarding in its decide
+    // stage and through the list state in its apply cycle.
+    reg          fetch_valid;
+    reg  [2:0]   fetch_type;
+    reg  [4:0]   fetch_index;
+    reg          fetch_bank;
+    reg  [86:0]  fetch_response;
+    reg  [61:0]  fetch_key;
+    reg          fetch_match;
+    reg  [7:0]   fetch_result_app;
+
+    reg          gather_valid;
+    reg  [2:0]   gather_type;
+    reg  [4:0]   gather_index;
+    reg          gather_bank;
+    reg  [86:0]  gather_response;
+    reg  [61:0]  gather_key;
+    reg          gather_match;
+    reg  [7:0]   gather_result_app;
+
+    reg          read_valid;
+    reg  [2:0]   read_type;
+    reg  [4:0]   read_index;
+    reg          read_bank;
+    reg  [86:0]  read_response;
+    reg  [61:0]  read_key;
+    reg          read_match;
+    reg  [7:0]   read_result_app;
+
+    reg          decide;
     reg  [2:0]   event_type;
     reg  [4:0]   event_index;
     reg          event_bank;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [86:0]  event_response;                   // tag taken at the pick, way unused
-    reg  [177:0] event_key;                        // hash bits 31:16 unused
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [61:0]  event_key;
     reg          event_match;
     reg  [7:0]   event_result_app;
-    reg  [2:0]   event_key_port;
-    reg  [1:0]   event_key_generation;
+
+    // Key fields carried by the stages
+    wire         event_key_lookup     = event_key[61];
+    wire [2:0]   event_key_port       = event_key[60:58];
+    wire [7:0]   event_key_seq        = event_key[57:50];
+    wire [1:0]   event_key_generation = event_key[49:48];
+    wire         key_bank             = event_key[47];
+    wire [14:0]  key_bucket           = event_key[46:32];
+    wire [31:0]  key_signature        = event_key[31:0];
     reg          response_turn;
 
     // Candidates are chosen two cycles ahead from the need vectors, which lag
     // the table by two cycles, so a candidate is dropped when an apply of the
     // last three cycles or the event now deciding has the same entry. The
-    // decide stage checks every event again.
+    // pick checks the stages ahead of decide again.
     reg  [4:0]  read_match_index;
     reg         read_match_any;
     reg  [4:0]  read_free_entry;
@@ -472,8 +553,6 @@ module flow_manager #(
     reg         tail_due;
     reg         feed_due;
 
-    wire [4:0]  deciding_target = event_type != EV_KEY ? event_index
-                                  : read_match_any ? read_match_index : read_free_entry;
     reg  [4:0]  flush_next;
     reg  [4:0]  drop_next;
     reg  [4:0]  advance_next;
@@ -496,12 +575,19 @@ module flow_manager #(
         begin
             handled = (applied_write && applied_target == index) || (recent_valid && recent_target == index)
                       || (older_valid && older_target == index)
-                      || (phase == DECIDE && deciding_target == index);
+                      || (decide && event_type != EV_KEY && event_index == index);
         end
     endfunction
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    // An entry is busy while an event of it is in a stage ahead of apply. The
+    // vector is registered, so it is made from the stages as they will be in
+    // the next cycle. Keys do not count: they change only free entries and
+    // waiting lists, which no other event in flight with a key reads.
+    reg  [31:0] busy;
+    reg  [31:0] busy_next;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             flush_choice   <= 5'd0;
             drop_choice    <= 5'd0;
             advance_choice <= 5'd0;
@@ -525,129 +611,225 @@ module flow_manager #(
             feed_due       <= needs_any[0] && !handled(feed_next);
         end
 
-    wire        pick_allowed = phase == IDLE || phase == APPLY;
+    // Stages holding a key, a result or a feed
+    wire        key_in_flight    = (fetch_valid && fetch_type == EV_KEY) || (gather_valid && gather_type == EV_KEY)
+                                   || (read_valid && read_type == EV_KEY) || (decide && event_type == EV_KEY);
+    wire        result_in_flight = (fetch_valid && fetch_type == EV_RESULT) || (gather_valid && gather_type == EV_RESULT)
+                                   || (read_valid && read_type == EV_RESULT) || (decide && event_type == EV_RESULT);
+    wire [2:0]  feeds_in_flight  = {2'd0, fetch_valid && fetch_type == EV_FEED}
+                                   + {2'd0, gather_valid && gather_type == EV_FEED}
+                                   + {2'd0, read_valid && read_type == EV_FEED}
+                                   + {2'd0, decide && event_type == EV_FEED}
+                                   + {2'd0, applied_feed_push};
+    // Room for a feed is registered, counting a feed picked in this cycle
+    reg         feed_room;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset)
+            feed_room <= 1'b1;
+        else
+            feed_room <= {1'b0, outstanding} + {3'd0, feeds_in_flight} < 6'd15;
+
+    // While few entries or slots are free only one key is in flight. Keys
+    // give way to an unsafe event that has waited eight cycles, so a stream
+    // of keys cannot hold off the ends of entries.
+    reg  [3:0]  unsafe_wait;
     wire        key_lookup   = key_record[169];
-    wire        key_ok       = key_held
-                               && (!key_lookup || bank_down[key_record[0]] || (free_two && slots_two));
+    wire        key_room     = (free_many && slots_many) || (!key_in_flight && free_two && slots_two);
+    wire        key_ok       = key_held && !unsafe_wait[3]
+                               && (!key_lookup || bank_down[key_record[0]] || key_room);
+    // A smaller table for simulation keeps the low bucket bits only
+    localparam [14:0] BUCKET_MASK = 15'h7FFF >> (15 - BUCKET_BITS);
+    wire [61:0] key_fields   = {key_lookup, key_port, key_record[177:170], key_generation, key_record[0],
+                                key_record[15:1] & BUCKET_MASK, key_record[63:32]};
     // Responses wait in one register per bank, so the link ready is a flop.
     reg  [1:0]   response_held;
     reg  [173:0] response_word;
 
-    wire        response_pick_0 = response_held[0] && (!response_turn || !response_held[1]);
-    wire        response_pick_1 = response_held[1] && !response_pick_0;
+    wire [4:0]  response_index_0 = response_word[81 -: 5];
+    wire [4:0]  response_index_1 = response_word[87+81 -: 5];
+    // A lookup hit and an insert result end their entry
+    wire        response_unsafe_0 = response_word[86:84] == 3'd1 || (response_word[86:84] == 3'd0 && response_word[65]);
+    wire        response_unsafe_1 = response_word[87+86 -: 3] == 3'd1
+                                    || (response_word[87+86 -: 3] == 3'd0 && response_word[87+65]);
+    wire        response_free_0  = response_held[0] && !busy[response_index_0] && !(response_unsafe_0 && key_in_flight);
+    wire        response_free_1  = response_held[1] && !busy[response_index_1] && !(response_unsafe_1 && key_in_flight);
+    wire        response_pick_0  = response_free_0 && (!response_turn || !response_free_1);
+    wire        response_pick_1  = response_free_1 && !response_pick_0;
+    wire [4:0]  result_index     = result_queue_data[13:9];
+    // Lookup results release verdicts and go ahead of keys; other responses,
+    // results and the events below give way to keys.
+    wire        response_lookup  = response_pick_1 ? response_word[87+86 -: 3] == 3'd0
+                                                   : response_word[86:84] == 3'd0;
 
     reg         pick;
     reg  [2:0]  pick_type;
     reg  [4:0]  pick_index;
+    reg         pick_unsafe;
     reg  [1:0]  response_take;
     reg         result_take;
 
     always @* begin
-        pick          = pick_allowed;
+        pick          = 1'b1;
         pick_type     = EV_KEY;
         pick_index    = 5'd0;
+        pick_unsafe   = 1'b1;
         response_take = 2'b00;
         result_take   = 1'b0;
         key_taken     = 1'b0;
-        if (flush_due) begin
+        if (flush_due && !key_in_flight && !busy[flush_choice]) begin
             pick_type  = EV_FLUSH;
             pick_index = flush_choice;
-        end else if (drop_due) begin
-            pick_type  = EV_DROP;
-            pick_index = drop_choice;
-        end else if (result_queue_valid) begin
-            pick_type   = EV_RESULT;
-            pick_index  = result_queue_data[13:9];
-            result_take = pick_allowed;
-        end else if (response_pick_0 || response_pick_1) begin
+        end else if (drop_due && !busy[drop_choice]) begin
+            pick_type   = EV_DROP;
+            pick_index  = drop_choice;
+            pick_unsafe = 1'b0;
+        end else if ((response_pick_0 || response_pick_1) && (response_lookup || !key_ok)) begin
             pick_type     = EV_RESPONSE;
-            pick_index    = response_pick_1 ? response_word[87+81 -: 5] : response_word[81 -: 5];
-            response_take = pick_allowed ? {response_pick_1, response_pick_0} : 2'b00;
-        end else if (advance_due) begin
+            pick_index    = response_pick_1 ? response_index_1 : response_index_0;
+            pick_unsafe   = response_pick_1 ? response_unsafe_1 : response_unsafe_0;
+            response_take = {response_pick_1, response_pick_0};
+        end else if (key_ok) begin
+            pick_type   = EV_KEY;
+            pick_unsafe = 1'b0;
+            key_taken   = 1'b1;
+        end else if (result_queue_valid && !key_in_flight && !result_in_flight && !busy[result_index]) begin
+            pick_type   = EV_RESULT;
+            pick_index  = result_index;
+            result_take = 1'b1;
+        end else if (advance_due && !key_in_flight && !busy[advance_choice]) begin
             pick_type  = EV_ADVANCE;
             pick_index = advance_choice;
-        end else if (tail_due) begin
-            pick_type  = EV_TAIL;
-            pick_index = tail_choice;
-        end else if (feed_due && outstanding < 5'd16) begin
-            pick_type  = EV_FEED;
-            pick_index = feed_choice;
-        end else if (key_ok) begin
-            pick_type = EV_KEY;
-            key_taken = pick_allowed;
+        end else if (tail_due && !busy[tail_choice]) begin
+            pick_type   = EV_TAIL;
+            pick_index  = tail_choice;
+            pick_unsafe = 1'b0;
+        end else if (feed_due && feed_room && !busy[feed_choice]) begin
+            pick_type   = EV_FEED;
+            pick_index  = feed_choice;
+            pick_unsafe = 1'b0;
         end else
             pick = 1'b0;
     end
 
     assign response_ready = ~response_held;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @* begin
+        busy_next = 32'd0;
+        if (pick && pick_type != EV_KEY)
+            busy_next[pick_index] = 1'b1;
+        if (fetch_valid && fetch_type != EV_KEY)
+            busy_next[fetch_index] = 1'b1;
+        if (gather_valid && gather_type != EV_KEY)
+            busy_next[gather_index] = 1'b1;
+        if (read_valid && read_type != EV_KEY)
+            busy_next[read_index] = 1'b1;
+    end
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset)
+            busy <= 32'd0;
+        else
+            busy <= busy_next;
+
+    wire unsafe_waiting = (response_held[0] && response_unsafe_0) || (response_held[1] && response_unsafe_1)
+                          || result_queue_valid || advance_due || flush_due;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset)
+            unsafe_wait <= 4'd0;
+        else if (!unsafe_waiting || (pick && pick_unsafe))
+            unsafe_wait <= 4'd0;
+        else if (!unsafe_wait[3])
+            unsafe_wait <= unsafe_wait + 4'd1;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset)
             response_held <= 2'b00;
-            response_word <= 174'd0;
-        end else begin
+        else begin
             for (response_index = 0; response_index < 2; response_index = response_index + 1)
-                if (!response_held[response_index]) begin
-                    response_held[response_index]          <= response_valid[response_index];
-                    response_word[87*response_index +: 87] <= response_data[87*response_index +: 87];
-                end else if (response_take[response_index] || bank_fall[response_index])
+                if (!response_held[response_index])
+                    response_held[response_index] <= response_valid[response_index];
+                else if (response_take[response_index] || bank_fall[response_index])
                     response_held[response_index] <= 1'b0;
         end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            phase                <= IDLE;
-            event_type           <= EV_KEY;
-            event_index          <= 5'd0;
-            event_bank           <= 1'b0;
-            event_match          <= 1'b0;
-            event_result_app     <= 8'd0;
-            event_key_port       <= 3'd0;
-            event_key_generation <= 2'd0;
-            response_turn        <= 1'b0;
+    always @(posedge core_clk)
+        for (response_index = 0; response_index < 2; response_index = response_index + 1)
+            if (!response_held[response_index])
+                response_word[87*response_index +: 87] <= response_data[87*response_index +: 87];
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            fetch_valid   <= 1'b0;
+            gather_valid  <= 1'b0;
+            read_valid    <= 1'b0;
+            decide        <= 1'b0;
+            response_turn <= 1'b0;
         end else begin
-            case (phase)
-                FETCH:   phase <= GATHER;
-                GATHER:  phase <= READ;
-                READ:    phase <= DECIDE;
-                DECIDE:  phase <= APPLY;
-                default: phase <= pick ? FETCH : IDLE;
-            endcase
-            if (pick) begin
-                event_type  <= pick_type;
-                event_index <= pick_index;
-            end
-            if (response_take != 2'b00) begin
-                event_bank    <= response_take[1];
+            fetch_valid  <= pick;
+            gather_valid <= fetch_valid;
+            read_valid   <= gather_valid;
+            decide       <= read_valid;
+            if (response_take != 2'b00)
                 response_turn <= !response_take[1];
-            end
-            if (result_take) begin
-                event_match      <= result_queue_data[8];
-                event_result_app <= result_queue_data[7:0];
-            end
-            if (key_taken) begin
-                event_key_port       <= key_port;
-                event_key_generation <= key_generation;
-            end
         end
 
-    // Response and key words are copied whenever a pick may happen, so their
-    // enables depend on the phase only; only a picked event uses its copy.
-    always @(posedge core_clk)
-        if (pick_allowed) begin
-            event_response <= response_pick_1 ? response_word[173:87] : response_word[86:0];
-            event_key      <= key_record;
-        end
+    // Stage contents are moved on every cycle; only valid stages are used.
+    always @(posedge core_clk) begin
+        fetch_type        <= pick_type;
+        fetch_index       <= pick_index;
+        fetch_bank        <= response_pick_1;
+        fetch_response    <= response_pick_1 ? response_word[173:87] : response_word[86:0];
+        fetch_key         <= key_fields;
+        gather_key        <= fetch_key;
+        read_key          <= gather_key;
+        event_key         <= read_key;
+        fetch_match       <= result_queue_data[8];
+        fetch_result_app  <= result_queue_data[7:0];
+        gather_type       <= fetch_type;
+        gather_index      <= fetch_index;
+        gather_bank       <= fetch_bank;
+        gather_response   <= fetch_response;
+        gather_match      <= fetch_match;
+        gather_result_app <= fetch_result_app;
+        read_type         <= gather_type;
+        read_index        <= gather_index;
+        read_bank         <= gather_bank;
+        read_response     <= gather_response;
+        read_match        <= gather_match;
+        read_result_app   <= gather_result_app;
+        event_type        <= read_type;
+        event_index       <= read_index;
+        event_bank        <= read_bank;
+        event_response    <= read_response;
+        event_match       <= read_match;
+        event_result_app  <= read_result_app;
+    end
 
     // ------------------------------------------------------------------------
     // Sequencer: fetch
     // ------------------------------------------------------------------------
 
+    reg  [3:0]  gathered_state;
+    reg         gathered_bank;
+    reg  [1:0]  gathered_epoch;
+    reg  [2:0]  gathered_port;
+    reg  [7:0]  gathered_seq;
+    reg  [1:0]  gathered_generation;
+    reg         gathered_dropped;
+    reg         gathered_killed;
+    reg         gathered_fcs_ok;
+    reg         gathered_window_empty;
+    reg         gathered_has_list;
+    reg  [4:0]  gathered_head;
+    reg  [12:0] gathered_head_info;
+    reg  [46:0] gathered_hash;
+
     reg  [3:0]  fetched_state;
     reg         fetched_bank;
     reg  [14:0] fetched_bucket;
     reg  [31:0] fetched_signature;
-    reg  [1:0]  fetched_epoch;
     reg  [2:0]  fetched_port;
     reg  [7:0]  fetched_seq;
     reg  [1:0]  fetched_generation;
@@ -658,7 +840,6 @@ module flow_manager #(
     reg         fetched_has_list;
     reg  [4:0]  fetched_head;
     reg  [12:0] fetched_head_info;
-    reg  [31:0] fetched_match;
 
     // Entry fields read by the fetch stage
     localparam RECORD = 43;
@@ -683,65 +864,75 @@ module flow_manager #(
         for (g = 0; g < 4; g = g + 1) begin : group
             flow_manager_select #(.WIDTH(RECORD), .COUNT(8), .INDEX_BITS(3)) fetch_select (
                 .vector (entry_record[8*RECORD*g +: 8*RECORD]),
-                .index  (event_index[2:0]),
+                .index  (fetch_index[2:0]),
                 .value  (group_value[RECORD*g +: RECORD]));
         end
     endgenerate
 
     always @(posedge core_clk)
-        if (phase == FETCH)
-            group_record <= group_value;
+        group_record <= group_value;
 
     flow_manager_select #(.WIDTH(RECORD), .COUNT(4), .INDEX_BITS(2)) gather_select (
         .vector (group_record),
-        .index  (event_index[4:3]),
+        .index  (gather_index[4:3]),
         .value  (fetched));
 
-    wire        key_bank      = event_key[0];
-    // A smaller table for simulation keeps the low bucket bits only
-    localparam [14:0] BUCKET_MASK = 15'h7FFF >> (15 - BUCKET_BITS);
-    wire [14:0] key_bucket    = event_key[15:1] & BUCKET_MASK;
-    wire [31:0] key_signature = event_key[63:32];
 
     // Bucket and signature for the fetch stage, in distributed RAM
     reg  [46:0]  hash_for_fetch [0:ENTRIES-1];
 
     always @(posedge core_clk)
         if (applied_write && applied_hash_write)
-            hash_for_fetch[applied_target] <= {key_bucket, key_signature};
+            hash_for_fetch[applied_target] <= applied_hash[46:0];
 
+    reg  [31:0] fetched_match;
+    reg  [2:0]  decide_ring_port;
+    reg  [7:0]  decide_ring_seq;
+    reg  [2:0]  applied_ring_port;
+    reg  [7:0]  applied_ring_seq;
 
     always @(posedge core_clk) begin
-        if (phase == GATHER) begin
-            {fetched_window_empty, fetched_state, fetched_bank, fetched_epoch, fetched_port, fetched_seq, fetched_generation,
-             fetched_dropped, fetched_killed, fetched_fcs_ok, fetched_has_list, fetched_head, fetched_head_info} <= fetched;
-            {fetched_bucket, fetched_signature} <= hash_for_fetch[event_index];
-            for (match_index = 0; match_index < ENTRIES; match_index = match_index + 1)
-                fetched_match[match_index] <= entry_state[4*match_index +: 4] != FREE && entry_bank[match_index] == key_bank
-                              && entry_bucket[15*match_index +: 15] == key_bucket
-                              && entry_signature[32*match_index +: 32] == key_signature;
-            case (event_type)
-                EV_KEY: begin
-                    ring_port <= event_key_port;
-                    ring_seq  <= event_key[177:170];
-                end
-                EV_ADVANCE: begin
-                    ring_port <= fetched[12:10];
-                    ring_seq  <= fetched[9:2];
-                end
-                default: begin
-                    ring_port <= fetched[34:32];
-                    ring_seq  <= fetched[31:24];
-                end
-            endcase
-        end
+        {gathered_window_empty, gathered_state, gathered_bank, gathered_epoch, gathered_port, gathered_seq,
+         gathered_generation, gathered_dropped, gathered_killed, gathered_fcs_ok, gathered_has_list,
+         gathered_head, gathered_head_info} <= fetched;
+        gathered_hash <= hash_for_fetch[gather_index];
+        for (match_index = 0; match_index < ENTRIES; match_index = match_index + 1)
+            fetched_match[match_index] <= entry_state[4*match_index +: 4] != FREE
+                          && {entry_bank[match_index], entry_bucket[15*match_index +: 15],
+                              entry_signature[32*match_index +: 32]} == gather_key[47:0];
+        case (gather_type)
+            EV_KEY: begin
+                ring_port <= gather_key[60:58];
+                ring_seq  <= gather_key[57:50];
+            end
+            EV_ADVANCE: begin
+                ring_port <= fetched[12:10];
+                ring_seq  <= fetched[9:2];
+            end
+            default: begin
+                ring_port <= fetched[34:32];
+                ring_seq  <= fetched[31:24];
+            end
+        endcase
+        decide_ring_port  <= ring_port;
+        decide_ring_seq   <= ring_seq;
+        applied_ring_port <= decide_ring_port;
+        applied_ring_seq  <= decide_ring_seq;
+
+        // Gathered fields move on to the decide stage
+        {fetched_window_empty, fetched_bank, fetched_port, fetched_seq, fetched_generation, fetched_dropped,
+         fetched_killed, fetched_fcs_ok, fetched_has_list, fetched_head, fetched_head_info} <=
+            {gathered_window_empty, gathered_bank, gathered_port, gathered_seq, gathered_generation,
+             gathered_dropped, gathered_killed, gathered_fcs_ok, gathered_has_list, gathered_head,
+             gathered_head_info};
+        {fetched_bucket, fetched_signature} <= gathered_hash;
+        fetched_state <= gathered_state;
     end
 
     // ------------------------------------------------------------------------
     // Sequencer: read
     // ------------------------------------------------------------------------
 
-    reg          read_match_has_list;
     reg          read_epoch_ok;
     reg          read_owner_ok;
     reg          read_key_fresh;
@@ -749,13 +940,11 @@ module flow_manager #(
     reg          read_response_current;
     reg          read_lookup_expected;
     reg          read_insert_expected;
-    reg          read_free;
     reg          read_looking;
     reg          read_parked;
     reg          read_comparing;
     reg          read_matched;
     reg          read_ending;
-    reg  [4:0]   read_match_tail;
     reg  [4:0]   read_free_slot;
     reg          read_slot_has_next;
     reg  [4:0]   read_slot_next;
@@ -763,18 +952,54 @@ module flow_manager #(
     reg  [104:0] read_entry_tuple;
 
     wire [104:0] entry_tuple_read;
-    reg  [4:0]   match_tail_or;
-
-    always @* begin
-        match_tail_or = 5'd0;
-        for (tail_index = 0; tail_index < ENTRIES; tail_index = tail_index + 1)
-            if (fetched_match[tail_index])
-                match_tail_or = match_tail_or | entry_tail[5*tail_index +: 5];
-    end
 
     wire [4:0] match_choice = first_set(fetched_match);
-    wire [4:0] free_choice  = first_set(free_vector);
-    wire [4:0] slot_choice  = first_set(~slot_used);
+    // Entries and slots taken by the keys in decide and apply are not yet
+    // marked in the tables. Free entries and slots are taken from registered
+    // copies of the tables, which also lack those taken in the cycle before.
+    reg  [31:0] free_registered;
+    reg  [31:0] slots_registered;
+    reg  [31:0] entry_claimed;
+    reg  [31:0] slot_claimed;
+    reg         recent_allocated;
+    reg         recent_appended;
+    reg  [4:0]  recent_slot;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            free_registered  <= {32{1'b1}};
+            slots_registered <= {32{1'b1}};
+            recent_allocated <= 1'b0;
+            recent_appended  <= 1'b0;
+        end else begin
+            free_registered  <= free_vector;
+            slots_registered <= ~slot_used;
+            recent_allocated <= applied_write && applied_hash_write;
+            recent_appended  <= applied_append;
+        end
+
+    always @(posedge core_clk)
+        recent_slot <= applied_free_slot;
+
+    always @* begin
+        entry_claimed = 32'd0;
+        slot_claimed  = 32'd0;
+        if (decide && event_type == EV_KEY) begin
+            entry_claimed[read_free_entry] = 1'b1;
+            slot_claimed[read_free_slot]   = 1'b1;
+        end
+        if (applied_write && applied_hash_write)
+            entry_claimed[applied_target] = 1'b1;
+        if (recent_allocated)
+            entry_claimed[recent_target] = 1'b1;
+        if (applied_append)
+            slot_claimed[applied_free_slot] = 1'b1;
+        if (recent_appended)
+            slot_claimed[recent_slot] = 1'b1;
+    end
+
+    wire [4:0] free_choice  = first_set(free_registered & ~entry_claimed);
+    wire [4:0] slot_choice  = first_set(slots_registered & ~slot_claimed);
 
     wire [WAITS*19-1:0] slot_links;
     wire [18:0]         head_link;
@@ -794,7 +1019,7 @@ module flow_manager #(
         for (g = 0; g < 4; g = g + 1) begin : link_group
             flow_manager_select #(.WIDTH(19), .COUNT(8), .INDEX_BITS(3)) head_select (
                 .vector (slot_links[8*19*g +: 8*19]),
-                .index  (fetched_head[2:0]),
+                .index  (gathered_head[2:0]),
                 .value  (link_groups[19*g +: 19]));
         end
     endgenerate
@@ -805,38 +1030,32 @@ module flow_manager #(
         .value  (head_link));
 
     always @(posedge core_clk) begin
-        if (phase == READ)
-            link_group_record <= link_groups;
-        if (phase == DECIDE)
-            {read_slot_has_next, read_slot_next, read_slot_next_info} <= head_link;
+        link_group_record <= link_groups;
+        {read_slot_has_next, read_slot_next, read_slot_next_info} <= head_link;
     end
 
-    wire window_forward = window_event && window_event_port == ring_port && window_event_seq == ring_seq;
-    wire tail_forward   = tail_event && tail_event_port == ring_port && tail_event_seq == ring_seq;
+    wire window_forward = window_event && window_event_port == applied_ring_port
+                          && window_event_seq == applied_ring_seq;
+    wire tail_forward   = tail_event && tail_event_port == applied_ring_port && tail_event_seq == applied_ring_seq;
 
     always @(posedge core_clk) begin
-        if (phase == READ) begin
-            read_match_index    <= match_choice;
-            read_match_any      <= fetched_match != 32'd0;
-            read_match_has_list <= (fetched_match & entry_has_list) != 32'd0;
-            read_match_tail     <= match_tail_or;
-            read_free_entry     <= free_choice;
-            read_free_slot      <= slot_choice;
-            read_entry_tuple      <= entry_tuple_read;
-            read_epoch_ok         <= fetched_epoch == bank_epoch[2*fetched_bank +: 2];
-            read_owner_ok         <= !fetched_dropped && fresh(port_generation, fetched_port, fetched_generation);
-            read_key_fresh        <= fresh(port_generation, event_key_port, event_key_generation);
-            read_info_fresh       <= fresh(port_generation, fetched_head_info[12:10], fetched_head_info[1:0]);
-            read_response_current <= event_response[83:82] == bank_epoch[2*event_bank +: 2];
-            read_lookup_expected  <= fetched_state == LOOKUP_SENT && fetched_bank == event_bank;
-            read_insert_expected  <= fetched_state == INSERT_SENT && fetched_bank == event_bank;
-            read_free             <= fetched_state == FREE;
-            read_looking          <= fetched_state == LOOKUP_QUEUED || fetched_state == LOOKUP_SENT;
-            read_parked           <= fetched_state == PARKED;
-            read_comparing        <= fetched_state == COMPARING;
-            read_matched          <= fetched_state == MATCHED;
-            read_ending           <= fetched_state == ENDING;
-        end
+        read_match_index      <= match_choice;
+        read_match_any        <= fetched_match != 32'd0;
+        read_free_entry       <= free_choice;
+        read_free_slot        <= slot_choice;
+        read_entry_tuple      <= entry_tuple_read;
+        read_epoch_ok         <= gathered_epoch == bank_epoch[2*gathered_bank +: 2];
+        read_owner_ok         <= !gathered_dropped && fresh(port_generation, gathered_port, gathered_generation);
+        read_key_fresh        <= fresh(port_generation, read_key[60:58], read_key[49:48]);
+        read_info_fresh       <= fresh(port_generation, gathered_head_info[12:10], gathered_head_info[1:0]);
+        read_response_current <= read_response[83:82] == bank_epoch[2*read_bank +: 2];
+        read_lookup_expected  <= gathered_state == LOOKUP_SENT && gathered_bank == read_bank;
+        read_insert_expected  <= gathered_state == INSERT_SENT && gathered_bank == read_bank;
+        read_looking          <= gathered_state == LOOKUP_QUEUED || gathered_state == LOOKUP_SENT;
+        read_parked           <= gathered_state == PARKED;
+        read_comparing        <= gathered_state == COMPARING;
+        read_matched          <= gathered_state == MATCHED;
+        read_ending           <= gathered_state == ENDING;
     end
 
     // ------------------------------------------------------------------------
@@ -853,7 +1072,6 @@ module flow_manager #(
     wire [7:0]  response_app       = event_response[17:10];
     wire [7:0]  response_timestamp = event_response[9:2];
 
-    wire        decide       = phase == DECIDE;
     wire        fetched_epoch_ok   = read_epoch_ok;
     wire        fetched_owner_ok   = read_owner_ok;
     wire [2:0]  info_port    = fetched_head_info[12:10];
@@ -868,9 +1086,11 @@ module flow_manager #(
     reg         decide_fcs_ok;
 
     always @(posedge core_clk) begin
-        decide_window_forward <= window_forward;
+        decide_window_forward <= window_event && window_event_port == decide_ring_port
+                                 && window_event_seq == decide_ring_seq;
         decide_window_empty   <= window_event_empty;
-        decide_tail_forward   <= tail_forward;
+        decide_tail_forward   <= tail_event && tail_event_port == decide_ring_port
+                                 && tail_event_seq == decide_ring_seq;
         decide_fcs_ok         <= tail_event_info[18];
     end
 
@@ -883,6 +1103,42 @@ module flow_manager #(
 
     wire         shadow_valid;
     wire [391:0] shadow_data;
+
+    // A key that wrote the table in the last three cycles was not seen by
+    // the gather stage of a key behind it. The hashes are compared in the
+    // read stage and the youngest equal key gives the entry. An entry of the
+    // key's hash that an apply freed since the gather stage is not used, and
+    // the key takes a free entry instead. An append links to the list as it
+    // is when applied, so list changes ahead of a key need no check.
+    reg          applied_key_wrote;
+    reg          applied_freed;
+    reg          recent_key_wrote;
+    reg          recent_freed;
+    reg          older_key_wrote;
+    reg          older_freed;
+    reg  [47:0]  recent_hash;
+    reg          same_decide;
+    reg          same_applied;
+    reg          same_recent;
+
+    always @(posedge core_clk) begin
+        recent_hash  <= applied_hash;
+        same_decide  <= decide && event_type == EV_KEY && event_key[47:0] == read_key[47:0];
+        same_applied <= applied_hash == read_key[47:0];
+        same_recent  <= recent_hash == read_key[47:0];
+    end
+
+    wire         forward_applied = same_decide && applied_key_wrote;
+    wire         forward_recent  = same_applied && recent_key_wrote;
+    wire         forward_older   = same_recent && older_key_wrote;
+    wire         forward_any     = forward_applied || forward_recent || forward_older;
+    wire [4:0]   forward_target  = forward_applied ? applied_target : forward_recent ? recent_target : older_target;
+    wire         match_freed     = (applied_freed && applied_target == read_match_index)
+                                   || (recent_freed && recent_target == read_match_index)
+                                   || (older_freed && older_target == read_match_index);
+    wire         key_match_any   = forward_any || (read_match_any && !match_freed);
+    wire [4:0]   key_match_index = forward_any ? forward_target : read_match_index;
+
 
 
     reg          decided_write;
@@ -906,8 +1162,6 @@ module flow_manager #(
     reg          decided_pop;
     reg          decided_detach;
     reg          decided_tuple_write;
-    reg          decided_tuple_ring;
-    reg  [104:0] decided_tuple;
     reg          decided_slot_free;
     reg  [1:0]   decided_tag_push;
     reg          decided_walker_push;
@@ -951,8 +1205,6 @@ module flow_manager #(
         decided_pop              = 1'b0;
         decided_detach           = 1'b0;
         decided_tuple_write      = 1'b0;
-        decided_tuple_ring       = 1'b0;
-        decided_tuple            = event_key[168:64];
         decided_slot_free        = 1'b0;
         decided_tag_push         = 2'b00;
         decided_walker_push      = 1'b0;
@@ -978,17 +1230,17 @@ module flow_manager #(
 
             EV_KEY: begin
                 decided_verdict_port = event_key_port;
-                decided_verdict_seq  = event_key[177:170];
+                decided_verdict_seq  = event_key_seq;
                 if (!read_key_fresh) begin
-                end else if (!event_key[169]) begin
+                end else if (!event_key_lookup) begin
                     decided_verdict       = 1'b1;
                     decided_verdict_class = NO_LOOKUP;
                     decided_no_lookup     = 1'b1;
                 end else if (bank_down[key_bank]) begin
                     decided_verdict = 1'b1;
-                end else if (read_match_any) begin
+                end else if (key_match_any) begin
                     decided_write            = 1'b1;
-                    decided_target           = read_match_index;
+                    decided_target           = key_match_index;
                     decided_append           = 1'b1;
                     decided_count[C_WAITING] = 1'b1;
                 end else begin
@@ -998,7 +1250,7 @@ module flow_manager #(
                     decided_state            = LOOKUP_QUEUED;
                     decided_owner_write      = 1'b1;
                     decided_owner_port       = event_key_port;
-                    decided_owner_seq        = event_key[177:170];
+                    decided_owner_seq        = event_key_seq;
                     decided_owner_generation = event_key_generation;
                     decided_hash_write       = 1'b1;
                     decided_epoch_write      = 1'b1;
@@ -1109,7 +1361,7 @@ module flow_manager #(
             end
 
             EV_FLUSH: begin
-                if (!read_free && !fetched_epoch_ok) begin
+                if (fetched_state != FREE && !fetched_epoch_ok) begin
                     decided_write        = 1'b1;
                     decided_verdict      = read_looking && fetched_owner_ok;
                     decided_walker_push  = fetched_has_list;
@@ -1188,7 +1440,6 @@ module flow_manager #(
                             decided_owner_write = 1'b1;
                             decided_epoch_write = 1'b1;
                             decided_tuple_write = 1'b1;
-                            decided_tuple_ring  = 1'b1;
                             decided_tag_push    = fetched_bank ? 2'b10 : 2'b01;
                         end
                     end
@@ -1204,8 +1455,8 @@ module flow_manager #(
     end
 
     // Decisions are registered and applied one cycle later.
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             applied_write         <= 0;
             applied_state_write   <= 0;
             applied_owner_write   <= 0;
@@ -1220,7 +1471,6 @@ module flow_manager #(
             applied_pop           <= 0;
             applied_detach        <= 0;
             applied_tuple_write   <= 0;
-            applied_tuple_ring    <= 0;
             applied_slot_free     <= 0;
             applied_tag_push      <= 0;
             applied_walker_push   <= 0;
@@ -1235,6 +1485,8 @@ module flow_manager #(
             applied_sweep_done    <= 0;
             applied_no_lookup     <= 0;
             applied_count         <= 0;
+            applied_key_wrote     <= 0;
+            applied_freed         <= 0;
         end else begin
             applied_write         <= decided_write;
             applied_state_write   <= decided_state_write;
@@ -1250,7 +1502,6 @@ module flow_manager #(
             applied_pop           <= decided_pop;
             applied_detach        <= decided_detach;
             applied_tuple_write   <= decided_tuple_write;
-            applied_tuple_ring    <= decided_tuple_ring;
             applied_slot_free     <= decided_slot_free;
             applied_tag_push      <= decided_tag_push;
             applied_walker_push   <= decided_walker_push;
@@ -1265,6 +1516,8 @@ module flow_manager #(
             applied_sweep_done    <= decided_sweep_done;
             applied_no_lookup     <= decided_no_lookup;
             applied_count         <= decided_count;
+            applied_key_wrote     <= decided_write && event_type == EV_KEY;
+            applied_freed         <= decided_write && decided_state_write && decided_state == FREE;
         end
 
     always @(posedge core_clk) begin
@@ -1275,26 +1528,46 @@ module flow_manager #(
         applied_owner_generation <= decided_owner_generation;
         applied_epoch            <= decided_epoch;
         applied_app              <= decided_app;
-        applied_tuple            <= decided_tuple;
         applied_walker_class     <= decided_walker_class;
         applied_walker_app       <= decided_walker_app;
         applied_verdict_port     <= decided_verdict_port;
         applied_verdict_seq      <= decided_verdict_seq;
         applied_verdict_class    <= decided_verdict_class;
         applied_verdict_app      <= decided_verdict_app;
+        applied_hash             <= {key_bank, key_bucket, key_signature};
+        applied_pending          <= response_pending;
+        applied_free_slot        <= read_free_slot;
+        applied_key_info         <= {event_key_port, event_key_seq, event_key_generation};
+        applied_key_port         <= event_key_port;
+        applied_head             <= fetched_head;
+        applied_fetched_port     <= fetched_port;
+        applied_fetched_seq      <= fetched_seq[4:0];
+        applied_fetched_generation <= fetched_generation;
+        applied_flow_start_data  <= {fetched_port, read_entry_tuple, fetched_bank, fetched_bucket,
+                                     fetched_signature, response_app};
+        applied_flow_end_data    <= {event_bank, response_bucket, response_signature, response_app,
+                                     response_timestamp, response_flags[1:0]};
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             recent_valid  <= 1'b0;
             recent_target <= 5'd0;
+            recent_key_wrote <= 1'b0;
+            recent_freed     <= 1'b0;
             older_valid   <= 1'b0;
             older_target  <= 5'd0;
+            older_key_wrote  <= 1'b0;
+            older_freed      <= 1'b0;
         end else begin
             recent_valid  <= applied_write;
             recent_target <= applied_target;
+            recent_key_wrote <= applied_key_wrote;
+            recent_freed     <= applied_freed;
             older_valid   <= recent_valid;
             older_target  <= recent_target;
+            older_key_wrote  <= recent_key_wrote;
+            older_freed      <= recent_freed;
         end
 
     // ------------------------------------------------------------------------
@@ -1323,14 +1596,13 @@ module flow_manager #(
             reg         window_empty;
             reg         has_list;
             reg  [4:0]  head;
-            reg  [4:0]  tail;
             reg  [12:0] head_info;
 
             wire chosen = applied_write && applied_target == g;
 
             // Control fields
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset) begin
+            always @(posedge core_clk or posedge table_reset)
+                if (table_reset) begin
                     state       <= FREE;
                     dropped     <= 1'b0;
                     killed      <= 1'b0;
@@ -1388,19 +1660,13 @@ module flow_manager #(
                         fcs_ok       <= fcs_ok_now;
                         window_empty <= window_empty_now;
                     end
-                    if (applied_hash_write) begin
-                        bank      <= key_bank;
-                        bucket    <= key_bucket;
-                        signature <= key_signature;
-                    end
+                    if (applied_hash_write)
+                        {bank, bucket, signature} <= applied_hash;
                     if (applied_epoch_write)
                         epoch <= applied_epoch;
-                    if (applied_append) begin
-                        tail <= read_free_slot;
-                        if (!has_list) begin
-                            head      <= read_free_slot;
-                            head_info <= {event_key_port, event_key[177:170], event_key_generation};
-                        end
+                    if (applied_append && !has_list) begin
+                        head      <= applied_free_slot;
+                        head_info <= applied_key_info;
                     end
                     if (applied_pop) begin
                         head      <= read_slot_next;
@@ -1425,7 +1691,6 @@ module flow_manager #(
             assign entry_window_empty[g]        = window_empty;
             assign entry_has_list[g]            = has_list;
             assign entry_head[5*g +: 5]         = head;
-            assign entry_tail[5*g +: 5]         = tail;
             assign entry_head_info[13*g +: 13]  = head_info;
         end
     endgenerate
@@ -1437,11 +1702,11 @@ module flow_manager #(
 
     always @(posedge core_clk)
         if (applied_tuple_write) begin
-            tuple_for_events[applied_target] <= applied_tuple_ring ? ring_tuple : applied_tuple;
-            tuple_for_feed[applied_target]   <= applied_tuple_ring ? ring_tuple : applied_tuple;
+            tuple_for_events[applied_target] <= ring_tuple;
+            tuple_for_feed[applied_target]   <= ring_tuple;
         end
 
-    assign entry_tuple_read = tuple_for_events[event_index];
+    assign entry_tuple_read = tuple_for_events[read_index];
     wire [104:0] feed_tuple = tuple_for_feed[feed_entry];
 
     // ------------------------------------------------------------------------
@@ -1460,26 +1725,42 @@ module flow_manager #(
             reg        has_next;
             reg  [4:0] next;
             reg [12:0] next_info;
+            reg        last;
+            reg  [4:0] owner;
 
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
+            wire taken  = applied_append && applied_free_slot == g;
+            wire freed  = (applied_slot_free && applied_head == g) || (walker_step && walker_slot == g);
+            wire linked = applied_append && last && owner == applied_target;
+
+            always @(posedge core_clk or posedge table_reset)
+                if (table_reset)
                     used <= 1'b0;
-                else if (applied_append && read_free_slot == g)
+                else if (taken)
                     used <= 1'b1;
-                else if ((applied_slot_free && fetched_head == g) || (walker_step && walker_slot == g))
+                else if (freed)
                     used <= 1'b0;
+
+            // The last slot of a list knows its entry, so an append links to
+            // the list as it is in the apply cycle. A detached list has no
+            // last slot.
+            always @(posedge core_clk or posedge table_reset)
+                if (table_reset)
+                    last <= 1'b0;
+                else if (taken)
+                    last <= 1'b1;
+                else if (freed || linked || (applied_write && applied_detach && owner == applied_target))
+                    last <= 1'b0;
 
             always @(posedge core_clk) begin
-                if (applied_append && read_free_slot == g) begin
-                    port       <= event_key_port;
-                    seq        <= event_key[177:170];
-                    generation <= event_key_generation;
-                    has_next   <= 1'b0;
+                if (taken) begin
+                    {port, seq, generation} <= applied_key_info;
+                    owner    <= applied_target;
+                    has_next <= 1'b0;
                 end
-                if (applied_append && read_match_has_list && read_match_tail == g) begin
+                if (linked) begin
                     has_next  <= 1'b1;
-                    next      <= read_free_slot;
-                    next_info <= {event_key_port, event_key[177:170], event_key_generation};
+                    next      <= applied_free_slot;
+                    next_info <= applied_key_info;
                 end
             end
 
@@ -1510,8 +1791,8 @@ module flow_manager #(
     wire        walker_load = !walker_active && walk_queue_valid;
 
     // The walker reads a slot in one cycle and releases its key in the next.
-    // It never releases in an apply cycle, so one verdict at most leaves per cycle.
-    always @* walker_step = walker_loaded && phase != APPLY;
+    // It waits while an apply releases a verdict, so one verdict at most leaves per cycle.
+    always @* walker_step = walker_loaded && !applied_verdict;
 
     wire [WAITS*19-1:0] slot_keys;
     wire [18:0]         walker_read;
@@ -1537,33 +1818,34 @@ module flow_manager #(
 
     flow_manager_fifo #(.WIDTH(15), .DEPTH_LOG2(5)) walk_queue (
         .clk         (core_clk),
-        .reset       (core_reset),
+        .reset       (sequencer_reset),
         .flush       (1'b0),
         .write_valid (applied_walker_push),
-        .write_data  ({fetched_head, applied_walker_class, applied_walker_app}),
+        .write_data  ({applied_head, applied_walker_class, applied_walker_app}),
         .read_ready  (walker_load),
         .read_valid  (walk_queue_valid),
         .read_data   (walk_queue_data),
         .count       (walk_queue_count));
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             walker_active <= 1'b0;
             walker_loaded <= 1'b0;
-            walker_slot   <= 5'd0;
-            walker_class  <= HIT;
-            walker_app    <= 8'd0;
-        end else if (walker_load) begin
+        end else if (walker_load)
             walker_active <= 1'b1;
-            walker_slot   <= walk_queue_data[14:10];
-            walker_class  <= walk_queue_data[9:8];
-            walker_app    <= walk_queue_data[7:0];
-        end else if (walker_step) begin
+        else if (walker_step) begin
             walker_active <= walker_has_next;
             walker_loaded <= 1'b0;
-            walker_slot   <= walker_next;
         end else if (walker_active)
             walker_loaded <= 1'b1;
+
+    always @(posedge core_clk)
+        if (walker_load) begin
+            walker_slot  <= walk_queue_data[14:10];
+            walker_class <= walk_queue_data[9:8];
+            walker_app   <= walk_queue_data[7:0];
+        end else if (walker_step)
+            walker_slot <= walker_next;
 
     always @(posedge core_clk)
         if (walker_active && !walker_loaded)
@@ -1575,41 +1857,34 @@ module flow_manager #(
 
     wire walker_verdict = walker_step && walker_fresh;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            verdict_valid   <= 1'b0;
-            verdict_port    <= 3'd0;
-            verdict_seq     <= 8'd0;
-            verdict_class   <= NO_LOOKUP;
-            verdict_app     <= 8'd0;
-            ring_verdict    <= 1'b0;
-            held_set        <= 1'b0;
-            held_set_port   <= 3'd0;
-            held_set_slot   <= 5'd0;
-            held_clear      <= 1'b0;
-            held_clear_port <= 3'd0;
-            held_clear_slot <= 5'd0;
+    // Verdicts leave from the apply stage and the walker without a further
+    // register; the ring takes a registered copy.
+    assign verdict_valid = applied_verdict || walker_verdict;
+    assign verdict_port  = applied_verdict ? applied_verdict_port : walker_port;
+    assign verdict_seq   = applied_verdict ? applied_verdict_seq : walker_seq;
+    assign verdict_class = applied_verdict ? applied_verdict_class : walker_class;
+    assign verdict_app   = verdict_class != HIT ? 8'd0 : applied_verdict ? applied_verdict_app : walker_app;
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            ring_verdict  <= 1'b0;
+            held_set      <= 1'b0;
+            held_clear    <= 1'b0;
         end else begin
-            verdict_valid <= applied_verdict || walker_verdict;
-            ring_verdict  <= applied_verdict || walker_verdict;
-            if (applied_verdict) begin
-                verdict_port  <= applied_verdict_port;
-                verdict_seq   <= applied_verdict_seq;
-                verdict_class <= applied_verdict_class;
-                verdict_app   <= applied_verdict_class == HIT ? applied_verdict_app : 8'd0;
-            end else if (walker_verdict) begin
-                verdict_port  <= walker_port;
-                verdict_seq   <= walker_seq;
-                verdict_class <= walker_class;
-                verdict_app   <= walker_class == HIT ? walker_app : 8'd0;
-            end
-            held_set        <= applied_held_set;
-            held_set_port   <= fetched_port;
-            held_set_slot   <= fetched_seq[4:0];
-            held_clear      <= applied_held_clear;
-            held_clear_port <= fetched_port;
-            held_clear_slot <= fetched_seq[4:0];
+            ring_verdict  <= verdict_valid;
+            held_set      <= applied_held_set;
+            held_clear    <= applied_held_clear;
         end
+
+    always @(posedge core_clk) begin
+        ring_verdict_port <= verdict_port;
+        ring_verdict_slot <= verdict_seq[4:0];
+        ring_verdict_app  <= verdict_app;
+        held_set_port   <= applied_fetched_port;
+        held_set_slot   <= applied_fetched_seq;
+        held_clear_port <= applied_fetched_port;
+        held_clear_slot <= applied_fetched_seq;
+    end
 
     // ------------------------------------------------------------------------
     // Bank request senders
@@ -1647,9 +1922,9 @@ module flow_manager #(
 
             always @(posedge core_clk) begin
                 if (applied_write && applied_hash_write)
-                    hash_copy[applied_target] <= {key_bucket, key_signature};
+                    hash_copy[applied_target] <= applied_hash[46:0];
                 if (applied_write && applied_pending_write)
-                    pending_copy[applied_target] <= response_pending;
+                    pending_copy[applied_target] <= applied_pending;
                 if (applied_write && applied_app_write)
                     app_copy[applied_target] <= applied_app;
             end
@@ -1659,6 +1934,8 @@ module flow_manager #(
             wire [2:0] op    = state == LOOKUP_QUEUED ? 3'd0 : state == INSERT_QUEUED ? 3'd1 : 3'd2;
 
             wire       use_tag = load && !sweep_pending[g] && staged;
+            // A tag pushed while the queue is empty goes straight to the register
+            wire       bypass  = applied_tag_push[g] && !tag_valid[g] && (!staged || use_tag);
 
             assign sweep_send[g]              = load && sweep_pending[g];
             assign tag_take[g]                = !staged && tag_valid[g];
@@ -1669,9 +1946,9 @@ module flow_manager #(
 
             flow_manager_fifo #(.WIDTH(9), .DEPTH_LOG2(5)) tag_queue (
                 .clk         (core_clk),
-                .reset       (core_reset),
+                .reset       (sequencer_reset),
                 .flush       (bank_flush[g]),
-                .write_valid (applied_tag_push[g]),
+                .write_valid (applied_tag_push[g] && !bypass),
                 .write_data  ({applied_state, applied_target}),
                 .read_ready  (tag_take[g]),
                 .read_valid  (tag_valid[g]),
@@ -1681,19 +1958,24 @@ module flow_manager #(
             // One tag waits in a register with the state its entry was queued
             // in. A queued entry keeps that state until it is sent, except when
             // a bank reset flushes it, which also empties this register.
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset) begin
+            always @(posedge core_clk or posedge sequencer_reset)
+                if (sequencer_reset)
                     staged <= 1'b0;
-                    tag    <= 5'd0;
-                    state  <= FREE;
-                end else if (bank_flush[g])
+                else if (bank_flush[g])
                     staged <= 1'b0;
-                else if (tag_take[g]) begin
+                else if (tag_take[g] || bypass)
                     staged <= 1'b1;
-                    tag    <= tag_data[5*g +: 5];
-                    state  <= tag_state[4*g +: 4];
-                end else if (use_tag)
+                else if (use_tag)
                     staged <= 1'b0;
+
+            always @(posedge core_clk)
+                if (bypass) begin
+                    tag   <= applied_target;
+                    state <= applied_state;
+                end else if (tag_take[g]) begin
+                    tag   <= tag_data[5*g +: 5];
+                    state <= tag_state[4*g +: 4];
+                end
 
             reg        request_register_valid;
             reg [84:0] request_register;
@@ -1703,8 +1985,8 @@ module flow_manager #(
 
             // A request still held when the link drops is withdrawn, because the
             // FIFO behind it is in reset and the request belongs to the old epoch.
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset) begin
+            always @(posedge core_clk or posedge sequencer_reset)
+                if (sequencer_reset) begin
                     request_register_valid <= 1'b0;
                     lookup_strobe          <= 1'b0;
                     insert_strobe          <= 1'b0;
@@ -1769,10 +2051,10 @@ module flow_manager #(
 
     flow_manager_fifo #(.WIDTH(15), .DEPTH_LOG2(4)) feed_queue (
         .clk         (core_clk),
-        .reset       (core_reset),
+        .reset       (sequencer_reset),
         .flush       (1'b0),
         .write_valid (applied_feed_push),
-        .write_data  ({applied_target, fetched_port, fetched_seq[4:0], fetched_generation}),
+        .write_data  ({applied_target, applied_fetched_port, applied_fetched_seq, applied_fetched_generation}),
         .read_ready  (feed_take),
         .read_valid  (feed_queue_valid),
         .read_data   (feed_queue_data),
@@ -1780,37 +2062,32 @@ module flow_manager #(
 
     reg [104:0] feed_reading_tuple;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             feed_reading           <= 1'b0;
-            feed_reading_entry     <= 5'd0;
-            feed_reading_port      <= 3'd0;
-            feed_reading_fresh     <= 1'b0;
             feed_clear             <= 1'b0;
-            feed_clear_port        <= 3'd0;
-            feed_clear_slot        <= 5'd0;
             compare_register_valid <= 1'b0;
-            compare_register_tag   <= 5'd0;
-            compare_register_fresh <= 1'b0;
         end else begin
             feed_reading <= feed_take;
             feed_clear   <= feed_take && fresh(port_generation, feed_port, feed_queue_data[1:0]);
-            if (feed_take) begin
-                feed_reading_entry <= feed_entry;
-                feed_reading_port  <= feed_port;
-                feed_reading_fresh <= fresh(port_generation, feed_port, feed_queue_data[1:0]);
-                feed_clear_port    <= feed_port;
-                feed_clear_slot    <= feed_slot;
-            end
-            if (feed_reading) begin
+            if (feed_reading)
                 compare_register_valid <= 1'b1;
-                compare_register_tag   <= feed_reading_entry;
-                compare_register_fresh <= feed_reading_fresh;
-            end else if (compare_accept)
+            else if (compare_accept)
                 compare_register_valid <= 1'b0;
         end
 
     always @(posedge core_clk) begin
+        if (feed_take) begin
+            feed_reading_entry <= feed_entry;
+            feed_reading_port  <= feed_port;
+            feed_reading_fresh <= fresh(port_generation, feed_port, feed_queue_data[1:0]);
+            feed_clear_port    <= feed_port;
+            feed_clear_slot    <= feed_slot;
+        end
+        if (feed_reading) begin
+            compare_register_tag   <= feed_reading_entry;
+            compare_register_fresh <= feed_reading_fresh;
+        end
         if (feed_take)
             feed_reading_tuple <= feed_tuple;
         if (feed_reading)
@@ -1823,7 +2100,7 @@ module flow_manager #(
 
     flow_manager_fifo #(.WIDTH(392), .DEPTH_LOG2(4)) shadow_queue (
         .clk         (core_clk),
-        .reset       (core_reset),
+        .reset       (sequencer_reset),
         .flush       (1'b0),
         .write_valid (compare_accept),
         .write_data  ({compare_register_fresh, compare_register_tag, compare_register_sample}),
@@ -1834,7 +2111,7 @@ module flow_manager #(
 
     flow_manager_fifo #(.WIDTH(14), .DEPTH_LOG2(4)) result_queue (
         .clk         (core_clk),
-        .reset       (core_reset),
+        .reset       (sequencer_reset),
         .flush       (1'b0),
         .write_valid (result_valid),
         .write_data  ({result_tag[4:0], result_match, result_app}),
@@ -1843,8 +2120,8 @@ module flow_manager #(
         .read_data   (result_queue_data),
         .count       (result_queue_count));
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset)
             outstanding <= 5'd0;
         else
             outstanding <= outstanding + {4'd0, applied_feed_push} - {4'd0, result_take};
@@ -1853,8 +2130,8 @@ module flow_manager #(
     // Tap events
     // ------------------------------------------------------------------------
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             flow_start_valid <= 1'b0;
             flow_end_valid   <= 1'b0;
             sample_valid     <= 1'b0;
@@ -1866,10 +2143,9 @@ module flow_manager #(
 
     always @(posedge core_clk) begin
         if (applied_flow_start)
-            flow_start_data <= {fetched_port, read_entry_tuple, fetched_bank, fetched_bucket, fetched_signature, response_app};
+            flow_start_data <= applied_flow_start_data;
         if (applied_flow_end)
-            flow_end_data <= {event_bank, response_bucket, response_signature, response_app,
-                              response_timestamp, response_flags[1:0]};
+            flow_end_data <= applied_flow_end_data;
         if (applied_sample)
             sample_data <= shadow_data[385:0];
     end
@@ -1890,8 +2166,8 @@ module flow_manager #(
     reg         tick_restart;
     wire        tick = tick_elapsed && sweep_done == 2'b11;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
             tick_left     <= 32'd999999998;
             tick_elapsed  <= 1'b0;
             tick_restart  <= 1'b0;
@@ -1948,16 +2224,13 @@ module flow_manager #(
     reg                  no_lookup_registered;
     reg [2:0]            no_lookup_port;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            increments_registered <= 0;
-            no_lookup_registered  <= 1'b0;
-            no_lookup_port        <= 3'd0;
-        end else begin
-            increments_registered <= increments;
-            no_lookup_registered  <= applied_no_lookup;
-            no_lookup_port        <= event_key_port;
-        end
+    // Both are clocked through the reset from reset sources, so they are
+    // zero when the counters leave reset.
+    always @(posedge core_clk) begin
+        increments_registered <= increments;
+        no_lookup_registered  <= applied_no_lookup;
+        no_lookup_port        <= applied_key_port;
+    end
 
     flow_manager_registers #(.PORTS(PORTS), .COUNTERS(COUNTERS)) registers (
         .core_clk        (core_clk),

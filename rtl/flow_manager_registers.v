@@ -30,6 +30,28 @@ module flow_manager_registers #(
     localparam [31:0] PERIOD_DEFAULT = 32'd1000000000;
     localparam [31:0] PERIOD_MINIMUM = 32'd1024;
 
+    // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+
+    // The flow manager counters, the port counters and the bus each take
+    // their own copy of the core reset. Keep stops synthesis from merging them.
+    reg counter_reset;
+    reg port_reset;
+    reg bus_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            counter_reset <= 1'b1;
+            port_reset    <= 1'b1;
+            bus_reset     <= 1'b1;
+        end else begin
+            counter_reset <= 1'b0;
+            port_reset    <= 1'b0;
+            bus_reset     <= 1'b0;
+        end
+
     integer counter_index;
     integer port_index;
 
@@ -39,8 +61,8 @@ module flow_manager_registers #(
 
     reg [31:0] counter [0:COUNTERS-1];
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset) begin
             for (counter_index = 0; counter_index < COUNTERS; counter_index = counter_index + 1)
                 counter[counter_index] <= 32'd0;
         end else begin
@@ -63,8 +85,8 @@ module flow_manager_registers #(
     reg        drop_primed;
 
     // The first drop count after reset is taken as the base, not as drops.
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge port_reset)
+        if (port_reset) begin
             drop_primed <= 1'b0;
             for (port_index = 0; port_index < PORTS; port_index = port_index + 1) begin
                 port_frames[port_index]    <= 32'd0;
@@ -74,12 +96,10 @@ module flow_manager_registers #(
                 port_rx_error[port_index]  <= 32'd0;
                 port_drops[port_index]     <= 32'd0;
                 port_no_lookup[port_index] <= 32'd0;
-                drop_last[port_index]      <= 16'd0;
             end
         end else begin
             drop_primed <= 1'b1;
             for (port_index = 0; port_index < PORTS; port_index = port_index + 1) begin
-                drop_last[port_index] <= drop_count[16*port_index +: 16];
                 if (drop_primed)
                     port_drops[port_index] <= port_drops[port_index] + {16'd0, drop_count[16*port_index +: 16] - drop_last[port_index]};
                 if (tail_event && tail_event_port == port_index[2:0]) begin
@@ -93,6 +113,10 @@ module flow_manager_registers #(
                     port_no_lookup[port_index] <= port_no_lookup[port_index] + 32'd1;
             end
         end
+
+    always @(posedge core_clk)
+        for (port_index = 0; port_index < PORTS; port_index = port_index + 1)
+            drop_last[port_index] <= drop_count[16*port_index +: 16];
 
     // ------------------------------------------------------------------------
     // Register bus
@@ -162,8 +186,12 @@ module flow_manager_registers #(
         port_word      <= port_offset[3:0];
     end
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk)
+        if (bus_selected)
+            bus_read_data <= read_value;
+
+    always @(posedge core_clk or posedge bus_reset)
+        if (bus_reset) begin
             bus_pending         <= 1'b0;
             bus_decoded         <= 1'b0;
             bus_selected        <= 1'b0;
@@ -171,7 +199,6 @@ module flow_manager_registers #(
             bus_pending_address <= 16'd0;
             bus_pending_data    <= 32'd0;
             bus_ready           <= 1'b0;
-            bus_read_data       <= 32'd0;
             theta               <= 8'd6;
             tick_period         <= PERIOD_DEFAULT;
             tick_period_written <= 1'b0;
@@ -180,8 +207,6 @@ module flow_manager_registers #(
             bus_selected        <= bus_decoded;
             bus_ready           <= bus_selected;
             tick_period_written <= bus_pending && bus_pending_write && bus_pending_address == 16'h0101;
-            if (bus_selected)
-                bus_read_data <= read_value;
             if (bus_pending) begin
                 bus_pending <= 1'b0;
                 if (bus_pending_write && bus_pending_address == 16'h0100

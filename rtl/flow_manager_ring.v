@@ -20,11 +20,11 @@ module flow_manager_ring #(
     input  wire [PORTS-1:0]      port_down,
     output reg  [PORTS*2-1:0]    port_generation,
 
-    output reg                   key_held,
+    output wire                  key_held,
     input  wire                  key_taken,
-    output reg  [2:0]            key_port,
-    output reg  [1:0]            key_generation,
-    output reg  [177:0]          key_record,
+    output wire [2:0]            key_port,
+    output wire [1:0]            key_generation,
+    output wire [177:0]          key_record,
 
     output reg                   window_event,
     output reg  [2:0]            window_event_port,
@@ -74,6 +74,26 @@ module flow_manager_ring #(
 
     localparam SLOTS = PORTS * 32;
 
+    // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+
+    // Intake and retirement take one copy of the core reset and the frame
+    // flags another, so neither reset net leaves the ring. Keep stops
+    // synthesis from merging the copies.
+    reg ring_reset;
+    reg flag_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            ring_reset <= 1'b1;
+            flag_reset <= 1'b1;
+        end else begin
+            ring_reset <= 1'b0;
+            flag_reset <= 1'b0;
+        end
+
     integer eligible_index;
     integer flag_index;
     integer ring_index;
@@ -84,6 +104,12 @@ module flow_manager_ring #(
 
     reg  [7:0]        oldest [0:PORTS-1];
     reg  [PORTS-1:0]  port_down_last;
+
+    // Sequence numbers restart at 0 only after a receive reset, not after a
+    // core reset, so after its crossing comes back a port's ring starts at
+    // the sequence number of its first key. Until then windows and tails of
+    // the port wait; they always follow their key in the crossing FIFO.
+    reg  [PORTS-1:0]  aligned;
 
     function in_ring;
         input [7:0] seq;
@@ -162,13 +188,26 @@ module flow_manager_ring #(
     always @* begin
         for (eligible_index = 0; eligible_index < PORTS; eligible_index = eligible_index + 1) begin
             key_eligible[eligible_index]    = key_valid[eligible_index] && !port_down[eligible_index]
-                                 && in_ring(key_data[178*eligible_index+170 +: 8], oldest[eligible_index]);
+                                 && (!aligned[eligible_index]
+                                     || in_ring(key_data[178*eligible_index+170 +: 8], oldest[eligible_index]));
             window_eligible[eligible_index] = window_valid[eligible_index] && !port_down[eligible_index]
+                                 && aligned[eligible_index]
                                  && in_ring(window_data[286*eligible_index+278 +: 8], oldest[eligible_index]);
             tail_eligible[eligible_index]   = tail_valid[eligible_index] && !port_down[eligible_index]
+                                 && aligned[eligible_index]
                                  && in_ring(tail_data[27*eligible_index+19 +: 8], oldest[eligible_index]);
         end
     end
+
+    // Keys wait in a queue of four, so a key can be taken every cycle while
+    // the ports deliver
+    reg  [182:0] key_buffer [0:3];
+    reg  [1:0]   key_write_pointer;
+    reg  [1:0]   key_read_pointer;
+    reg  [2:0]   key_count;
+
+    assign key_held = key_count != 3'd0;
+    assign {key_port, key_generation, key_record} = key_buffer[key_read_pointer];
 
     // Each stream grants one port in one cycle and takes its record in the
     // next, which keeps the ring check apart from the handshake.
@@ -188,13 +227,16 @@ module flow_manager_ring #(
     reg  [PORTS-1:0] window_taken_last;
     reg  [PORTS-1:0] tail_taken_last;
 
-    wire [3:0] key_choice    = round_robin(key_eligible_registered & ~key_taken_last & ~port_down,
+    // A key may be granted every cycle, so the port being granted is left
+    // out as well.
+    wire [PORTS-1:0] key_granted = {{(PORTS-1){1'b0}}, key_grant} << key_grant_port;
+    wire [3:0] key_choice    = round_robin(key_eligible_registered & ~key_taken_last & ~key_granted & ~port_down,
                                            key_last);
     wire [3:0] window_choice = round_robin(window_eligible_registered & ~window_taken_last & ~port_down,
                                            window_last);
     wire [3:0] tail_choice   = round_robin(tail_eligible_registered & ~tail_taken_last & ~port_down,
                                            tail_last);
-    wire       key_offer     = !key_held && !key_grant && !key_choice[3];
+    wire       key_offer     = !key_count[2] && !(key_count == 3'd3 && key_grant) && !key_choice[3];
     wire       window_offer  = !window_grant && !window_choice[3];
     wire       tail_offer    = !tail_grant && !tail_choice[3];
     wire       key_accept    = key_grant && key_valid[key_grant_port] && !port_down[key_grant_port];
@@ -237,15 +279,21 @@ module flow_manager_ring #(
 
     wire [7:0]   window_index  = slot_index(window_stage_port, window_stage_record[282:278]);
     wire [7:0]   tail_index    = slot_index(tail_stage_port, tail_stage_record[23:19]);
-    wire [7:0]   key_index     = slot_index(key_port, key_record[174:170]);
+    wire [1:0]   written_index = key_write_pointer - 2'd1;
+    wire [2:0]   written_port  = key_buffer[written_index][182:180];
+    wire [4:0]   written_slot  = key_buffer[written_index][174:170];
+    wire [104:0] written_tuple = key_buffer[written_index][168:64];
+    wire [7:0]   key_index     = slot_index(written_port, written_slot);
 
     // ------------------------------------------------------------------------
     // Key buffer and record events
     // ------------------------------------------------------------------------
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            key_held          <= 1'b0;
+    always @(posedge core_clk or posedge ring_reset)
+        if (ring_reset) begin
+            key_count         <= 3'd0;
+            key_write_pointer <= 2'd0;
+            key_read_pointer  <= 2'd0;
             key_loaded        <= 1'b0;
             key_grant         <= 1'b0;
             key_eligible_registered    <= 0;
@@ -260,28 +308,19 @@ module flow_manager_ring #(
             tail_grant        <= 1'b0;
             tail_grant_port   <= 3'd0;
             window_stage      <= 1'b0;
-            window_stage_port <= 3'd0;
             tail_stage        <= 1'b0;
-            tail_stage_port   <= 3'd0;
-            key_port          <= 3'd0;
-            key_generation    <= 2'd0;
             key_last          <= 3'd0;
             window_last       <= 3'd0;
             tail_last         <= 3'd0;
             window_event      <= 1'b0;
-            window_event_port <= 3'd0;
-            window_event_seq  <= 8'd0;
-            window_event_empty <= 1'b0;
             tail_event        <= 1'b0;
-            tail_event_port   <= 3'd0;
-            tail_event_seq    <= 8'd0;
-            tail_event_info   <= 19'd0;
         end else begin
             key_loaded <= key_accept;
+            key_count  <= key_count + {2'd0, key_accept} - {2'd0, key_taken && key_held};
             if (key_accept)
-                key_held <= 1'b1;
-            else if (key_taken)
-                key_held <= 1'b0;
+                key_write_pointer <= key_write_pointer + 2'd1;
+            if (key_taken && key_held)
+                key_read_pointer <= key_read_pointer + 2'd1;
             key_grant    <= key_offer;
             window_grant <= window_offer;
             tail_grant   <= tail_offer;
@@ -303,36 +342,31 @@ module flow_manager_ring #(
                 tail_grant_port <= tail_choice[2:0];
                 tail_last       <= tail_choice[2:0];
             end
-            if (key_accept) begin
-                key_port       <= key_grant_port;
-                key_generation <= port_generation[2*key_grant_port +: 2];
-            end
 
             window_stage <= window_accept;
-            if (window_accept)
-                window_stage_port <= window_grant_port;
             window_event <= window_stage;
-            if (window_stage) begin
-                window_event_port  <= window_stage_port;
-                window_event_seq   <= window_stage_record[285:278];
-                window_event_empty <= window_stage_record[261:256] == 6'd0;
-            end
-
-            tail_stage <= tail_accept;
-            if (tail_accept)
-                tail_stage_port <= tail_grant_port;
-            tail_event <= tail_stage;
-            if (tail_stage) begin
-                tail_event_port <= tail_stage_port;
-                tail_event_seq  <= tail_stage_record[26:19];
-                tail_event_info <= tail_stage_record[18:0];
-            end
+            tail_stage   <= tail_accept;
+            tail_event   <= tail_stage;
         end
 
     // Records are taken whenever a port is granted; only an accepted one is used.
     always @(posedge core_clk) begin
+        if (window_accept)
+            window_stage_port <= window_grant_port;
+        if (window_stage) begin
+            window_event_port  <= window_stage_port;
+            window_event_seq   <= window_stage_record[285:278];
+            window_event_empty <= window_stage_record[261:256] == 6'd0;
+        end
+        if (tail_accept)
+            tail_stage_port <= tail_grant_port;
+        if (tail_stage) begin
+            tail_event_port <= tail_stage_port;
+            tail_event_seq  <= tail_stage_record[26:19];
+            tail_event_info <= tail_stage_record[18:0];
+        end
         if (key_grant)
-            key_record <= key_chosen;
+            key_buffer[key_write_pointer] <= {key_grant_port, port_generation[2*key_grant_port +: 2], key_chosen};
         if (window_grant)
             window_stage_record <= window_chosen;
         if (tail_grant)
@@ -357,7 +391,7 @@ module flow_manager_ring #(
 
     always @(posedge core_clk) begin
         if (key_loaded)
-            tuple_memory[key_index] <= key_record[168:64];
+            tuple_memory[key_index] <= written_tuple;
         tuple_read <= tuple_memory[slot_index(tuple_port, tuple_slot)];
         tuple_data <= tuple_read;
     end
@@ -435,8 +469,8 @@ module flow_manager_ring #(
                                   | decode(feed_clear, slot_index(feed_clear_port, feed_clear_slot));
     wire [255:0] retire_select  = decode(retire_fire, retire_now);
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge flag_reset)
+        if (flag_reset) begin
             window_seen  <= 0;
             window_empty <= 0;
             tail_seen    <= 0;
@@ -474,6 +508,7 @@ module flow_manager_ring #(
     // Flags are read in two steps, a slot of every port and then the port,
     // so they are valid two cycles after the address.
     reg [4*PORTS-1:0] flag_ports;
+    reg [2:0]         flag_port_read;
     integer           flag_port_index;
 
     always @(posedge core_clk) begin
@@ -481,7 +516,8 @@ module flow_manager_ring #(
             flag_ports[4*flag_port_index +: 4] <= {
                 window_seen[{flag_port_index[2:0], flag_slot}], window_empty[{flag_port_index[2:0], flag_slot}],
                 tail_seen[{flag_port_index[2:0], flag_slot}], fcs_ok[{flag_port_index[2:0], flag_slot}]};
-        {flag_window_seen, flag_window_empty, flag_tail_seen, flag_fcs_ok} <= flag_ports[4*flag_port +: 4];
+        flag_port_read <= flag_port;
+        {flag_window_seen, flag_window_empty, flag_tail_seen, flag_fcs_ok} <= flag_ports[4*flag_port_read +: 4];
     end
 
     // ------------------------------------------------------------------------
@@ -490,10 +526,11 @@ module flow_manager_ring #(
 
     reg [2:0] retire_port;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge ring_reset)
+        if (ring_reset) begin
             for (ring_index = 0; ring_index < PORTS; ring_index = ring_index + 1)
                 oldest[ring_index] <= 8'd0;
+            aligned         <= 0;
             port_down_last  <= 0;
             port_generation <= 0;
             retire_last     <= 3'd0;
@@ -503,14 +540,16 @@ module flow_manager_ring #(
             retire_grant_port  <= 3'd0;
             retire_grant_index <= 8'd0;
             retire_ready_registered <= 0;
-            retire_index    <= 8'd0;
-            retire_port     <= 3'd0;
         end else begin
             port_down_last <= port_down;
             for (ring_index = 0; ring_index < PORTS; ring_index = ring_index + 1) begin
-                if (port_down[ring_index])
-                    oldest[ring_index] <= 8'd0;
-                else if (retire_fire && retire_grant_port == ring_index[2:0])
+                if (port_down[ring_index]) begin
+                    oldest[ring_index]  <= 8'd0;
+                    aligned[ring_index] <= 1'b0;
+                end else if (key_accept && key_grant_port == ring_index[2:0] && !aligned[ring_index]) begin
+                    oldest[ring_index]  <= key_chosen[177:170];
+                    aligned[ring_index] <= 1'b1;
+                end else if (retire_fire && retire_grant_port == ring_index[2:0])
                     oldest[ring_index] <= oldest[ring_index] + 8'd1;
                 if (port_down[ring_index] && !port_down_last[ring_index])
                     port_generation[2*ring_index +: 2] <= port_generation[2*ring_index +: 2] + 2'd1;
@@ -524,10 +563,12 @@ module flow_manager_ring #(
                 retire_grant_port  <= retire_choice[2:0];
                 retire_grant_index <= oldest_index[8*retire_choice[2:0] +: 8];
             end
-            if (retire_fire) begin
-                retire_index <= retire_now;
-                retire_port  <= retire_grant_port;
-            end
+        end
+
+    always @(posedge core_clk)
+        if (retire_fire) begin
+            retire_index <= retire_now;
+            retire_port  <= retire_grant_port;
         end
 
     // The length and application are read one cycle after the retirement and
@@ -537,24 +578,25 @@ module flow_manager_ring #(
     reg       retire_write;
     reg [2:0] retire_write_port;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            retire_read       <= 1'b0;
-            retire_read_port  <= 3'd0;
-            retire_write      <= 1'b0;
-            retire_write_port <= 3'd0;
+    always @(posedge core_clk or posedge ring_reset)
+        if (ring_reset) begin
+            retire_read  <= 1'b0;
+            retire_write <= 1'b0;
         end else begin
-            retire_read      <= retire_pending;
-            retire_read_port <= retire_port;
-            retire_write     <= retire_read;
-            retire_write_port <= retire_read_port;
+            retire_read  <= retire_pending;
+            retire_write <= retire_read;
         end
+
+    always @(posedge core_clk) begin
+        retire_read_port  <= retire_port;
+        retire_write_port <= retire_read_port;
+    end
 
     wire [3:0] stat_count;
 
     flow_manager_fifo #(.WIDTH(27), .DEPTH_LOG2(3)) stat_queue (
         .clk         (core_clk),
-        .reset       (core_reset),
+        .reset       (ring_reset),
         .flush       (1'b0),
         .write_valid (retire_write),
         .write_data  ({retire_write_port, retire_write_app, retire_write_length}),

@@ -29,14 +29,28 @@ module statistics #(
     reg [95:0] counters [0:COUNTERS-1];
 
     // ------------------------------------------------------------------------
+    // Local reset
+    // ------------------------------------------------------------------------
+
+    // Keep stops synthesis from merging this copy with those of other blocks.
+    reg statistics_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            statistics_reset <= 1'b1;
+        else
+            statistics_reset <= 1'b0;
+
+    // ------------------------------------------------------------------------
     // Clear after reset
     // ------------------------------------------------------------------------
 
     reg        clearing;
     reg [10:0] clear_address;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge statistics_reset)
+        if (statistics_reset) begin
             clearing      <= 1'b1;
             clear_address <= 11'd0;
         end else if (clearing) begin
@@ -104,35 +118,20 @@ module statistics #(
                         : match_older ? older_value
                         : hold_data;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge statistics_reset)
+        if (statistics_reset) begin
             read_valid     <= 1'b0;
-            read_address   <= 11'd0;
-            read_bytes     <= 16'd0;
-            read_count     <= 1'b0;
             read_snapshot  <= 1'b0;
             match_write    <= 1'b0;
             match_last     <= 1'b0;
             match_older    <= 1'b0;
             hold_valid     <= 1'b0;
-            hold_address   <= 11'd0;
-            hold_bytes     <= 16'd0;
-            hold_count     <= 1'b0;
             hold_snapshot  <= 1'b0;
-            hold_data      <= 96'd0;
             write_valid    <= 1'b0;
-            write_address  <= 11'd0;
-            write_value    <= 96'd0;
             write_snapshot <= 1'b0;
             last_valid     <= 1'b0;
-            last_address   <= 11'd0;
-            last_value     <= 96'd0;
-            older_value    <= 96'd0;
         end else begin
             read_valid    <= start;
-            read_address  <= start_address;
-            read_bytes    <= snapshot_inject ? 16'd0 : stat_bytes;
-            read_count    <= !snapshot_inject;
             read_snapshot <= snapshot_inject;
 
             // Address matches are found a stage early against the writes
@@ -142,23 +141,27 @@ module statistics #(
             match_older   <= last_valid && last_address == read_address;
 
             hold_valid    <= read_valid;
-            hold_address  <= read_address;
-            hold_bytes    <= read_bytes;
-            hold_count    <= read_count;
             hold_snapshot <= read_snapshot;
-            hold_data     <= read_data;
-
             write_valid    <= hold_valid;
-            write_address  <= hold_address;
-            write_value    <= {current[95:48] + {32'd0, hold_bytes},
-                               current[47:0] + {47'd0, hold_count}};
             write_snapshot <= hold_valid && hold_snapshot;
-
             last_valid    <= write_valid;
-            last_address  <= write_address;
-            last_value    <= write_value;
-            older_value   <= last_value;
         end
+
+    // Pipeline data
+    always @(posedge core_clk) begin
+        read_address  <= start_address;
+        read_bytes    <= snapshot_inject ? 16'd0 : stat_bytes;
+        read_count    <= !snapshot_inject;
+        hold_address  <= read_address;
+        hold_bytes    <= read_bytes;
+        hold_count    <= read_count;
+        hold_data     <= read_data;
+        write_address <= hold_address;
+        write_value   <= {current[95:48] + {32'd0, hold_bytes}, current[47:0] + {47'd0, hold_count}};
+        last_address  <= write_address;
+        last_value    <= write_value;
+        older_value   <= last_value;
+    end
 
     // ------------------------------------------------------------------------
     // Register bus
@@ -175,9 +178,12 @@ module statistics #(
     wire [15:0] offset   = bus_address - BASE;
     wire        in_range = bus_address >= BASE && offset < 4 * COUNTERS;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            snapshot         <= 96'd0;
+    always @(posedge core_clk)
+        if (write_snapshot)
+            snapshot <= write_value;
+
+    always @(posedge core_clk or posedge statistics_reset)
+        if (statistics_reset) begin
             snapshot_inject  <= 1'b0;
             snapshot_address <= 11'd0;
             bus_state        <= BUS_IDLE;
@@ -187,8 +193,6 @@ module statistics #(
         end else begin
             bus_ready       <= 1'b0;
             snapshot_inject <= 1'b0;
-            if (write_snapshot)
-                snapshot <= write_value;
             case (bus_state)
                 BUS_IDLE:
                     if (bus_select && !bus_ready && !clearing) begin

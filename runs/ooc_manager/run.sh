@@ -2,10 +2,11 @@
 # ============================================================================
 # run.sh  Out-of-context synthesis and timing of flow manager with statistics
 # ============================================================================
-# usage: run.sh [seed] [placer]   (results in build/manager/ooc)
+# usage: run.sh [seed] [placer]   (RTL and OUT select sources and results)
 set -e
 cd "$(dirname "$0")"
-out=../../build/manager/ooc
+rtl=${RTL:-../../rtl}
+out=${OUT:-../../build/manager2/ooc}
 seed=${1:-1}
 placer=${2:-static}
 mkdir -p $out
@@ -13,7 +14,7 @@ export TMPDIR=/tmp
 
 if [ ! -f $out/ooc_manager.json ] || [ -n "$SYNTHESIZE" ]; then
     yosys -q -l $out/synth.log -p "
-read_verilog ../../rtl/flow_manager_select.v ../../rtl/flow_manager_fifo.v ../../rtl/flow_manager_ring.v ../../rtl/flow_manager_registers.v ../../rtl/flow_manager.v ../../rtl/statistics.v ooc_manager.v
+read_verilog $rtl/flow_manager_select.v $rtl/flow_manager_fifo.v $rtl/flow_manager_ring.v $rtl/flow_manager_registers.v $rtl/flow_manager.v $rtl/statistics.v ooc_manager.v
 synth_ecp5 -nowidelut -top ooc_manager -json $out/ooc_manager.json
 tee -q -o $out/synth_stat.txt stat"
 fi

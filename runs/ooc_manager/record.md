@@ -5,11 +5,15 @@ of context, for the LFE5U-85F-7 in the CABGA554 package with a 133 MHz
 requirement on `core_clk` (a third above the 100 MHz operating clock). The
 wrapper `ooc_manager.v` joins the statistics port of the manager to the
 statistics block and splits the register bus at 0x1000. The target was not
-met: the best routed result is below 133 MHz and also below 100 MHz.
+met. The sequencer was rebuilt as a pipeline that starts one event a cycle,
+which six-port line rate needs, and every block got its own copy of the core
+reset. The best routed result fell from 91.3 MHz (run 8) to 65.8 MHz
+(run 13), below the 100 MHz operating clock.
 
 ## Flow
 
-The run script synthesizes once and then places and routes one seed.
+The run script synthesizes once and then places and routes one seed, with
+results in `build/manager2/ooc`.
 
 ```
 SYNTHESIZE=1 runs/ooc_manager/run.sh 1 static    # synthesis, then seed 1
@@ -26,45 +30,62 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json ooc_mana
     --freq 133 --seed N --placer static --router router2 --report report.json --detailed-timing-report
 ```
 
-Each nextpnr run is single-threaded; two seeds ran side by side. One run takes
-35 to 45 minutes, most of it in routing.
+Each nextpnr run is single-threaded; two seeds ran side by side. One run of
+the pipelined netlist takes 12 to 17 minutes.
 
 ## Results
 
-The last netlist was routed with two seeds, as listed below.
+The netlist of run 13, which is the committed RTL, was routed with two seeds,
+as listed below.
 
 | Seed | Fmax (MHz) | Requirement | Critical path |
 |---|---|---|---|
-| 1 | 91.34 | 133 | event index to the read address of the owner-tuple distributed RAM (one 9.0 ns route) |
-| 2 | 89.47 | 133 | ring retirement grant through the flag clear to the ring flag read register |
+| 1 | 64.87 | 133 | a stage-type register through the pick (candidate, busy lookup, priority) to the chosen index and the busy vector of the next cycle, 3.74 ns logic and 11.67 ns routing |
+| 2 | 65.80 | 133 | result queue read data (distributed RAM) through the same pick to the busy vector, 3.74 ns logic and 11.46 ns routing |
 
-The utilization of the last netlist (nextpnr, seed 1) is listed below.
+The utilization of this netlist (nextpnr, seed 1) is listed below.
 
 | Resource | Used | Available | Share |
 |---|---|---|---|
-| TRELLIS_COMB (LUT4 and CCU2C halves) | 22,400 | 83,640 | 26 % |
-| TRELLIS_FF | 13,282 | 83,640 | 15 % |
-| TRELLIS_RAMW (distributed RAM) | 325 | 10,455 | 3 % |
+| TRELLIS_COMB (LUT4 and CCU2C halves) | 23,778 | 83,640 | 28 % |
+| TRELLIS_FF | 13,993 | 83,640 | 16 % |
+| TRELLIS_RAMW (distributed RAM) | 370 | 10,455 | 3 % |
 | DP16KD | 22 | 208 | 10 % |
 | MULT18X18D | 0 | 156 | 0 % |
 
-Yosys reports 16,764 LUT4, 1,546 CCU2C, 325 TRELLIS_DPR16X4, 22 DP16KD and
-13,282 TRELLIS_FF. The block RAMs hold the ring windows (8), the ring tuples
-(3), the frame lengths and verdict applications (2) and the statistics
-counters (9).
+Yosys reports 17,660 LUT4, 1,620 CCU2C, 370 TRELLIS_DPR16X4, 22 DP16KD and
+13,993 TRELLIS_FF, against 16,764 LUT4 and 13,282 TRELLIS_FF for run 8. The
+block RAMs are unchanged: ring windows (8), ring tuples (3), frame lengths and
+verdict applications (2) and statistics counters (9).
 
 Lines from the seed 1 report:
 
 ```
-Info: Max frequency for clock 'core_clk': 73.64 MHz (FAIL at 133.00 MHz)      (after placement)
-ERROR: Max frequency for clock 'core_clk': 91.34 MHz (FAIL at 133.00 MHz)     (after routing)
-Info:   clk-to-q 0.46 | routing 9.04 | logic 0.21 | routing 0.91 | logic 0.21 | routing 0.12 | 0.88 ns logic
-Info: [ -2916,  -2402) |**+            (legend: * represents 54 endpoints)
-Info: [  -346,    168) |*******************+
+Info: Max frequency for clock 'core_clk': 69.12 MHz (FAIL at 133.00 MHz)      (after placement)
+ERROR: Max frequency for clock 'core_clk': 64.87 MHz (FAIL at 133.00 MHz)     (after routing)
+Info: 3.74 ns logic, 11.67 ns routing
+Info:  legend: * represents 94 endpoint(s)
+Info: [ -3493,  -2759) |**+
+Info: [ -1291,   -557) |*******************+
 ```
 
-Roughly 3,000 of the 13,282 registers have negative slack at 133 MHz, and a
-few hundred would still fail at 100 MHz.
+The slack histogram puts roughly 3,600 endpoints below -0.56 ns at 133 MHz and
+a few hundred below -2.5 ns, which would also fail at 100 MHz.
+
+The core reset now drives only the eight local copies listed below, where it
+drove 5,398 loads in run 8. Both counts are taken from the yosys netlists (run
+14 for the copies, whose reset logic is the same as in run 13).
+
+| Copy | Block | Loads |
+|---|---|---|
+| `port_reset` | port counters | 1,345 |
+| `flag_reset` | ring frame flags | 1,152 |
+| `counter_reset` | flow manager counters | 768 |
+| `sequencer_reset` | pipeline, senders, feeder, walker, tick | 525 |
+| `table_reset` | entry and waiting-slot control | 352 |
+| `ring_reset` | record intake and retirement | 181 |
+| `bus_reset` | register bus and settings | 94 |
+| `statistics_reset` | statistics clear and pipeline control | 77 |
 
 ## Iterations
 
@@ -81,7 +102,13 @@ runs that were stopped before routing ended.
 | 5 | same netlist | | | heap, router2 | 71.26 placed, stopped | not reported |
 | 6 | entry read in two steps | 16,716 | 13,126 | static, router2, seeds 1 and 2 | 94.52, 84.38 | head-link select (a 5.1 ns route), ring flag read |
 | 7 | head link and ring flags in two steps | 16,766 | 13,268 | static, router2, seeds 1 and 2 | 77.26, 93.55 | FIFO full to the shadow-queue write enable, result count to the key copy enable |
-| 8 | registered FIFO flags, phase-only copy enables | 16,764 | 13,282 | static, router2, seeds 1 and 2 | 91.34, 89.47 | see the results |
+| 8 | registered FIFO flags, phase-only copy enables | 16,764 | 13,282 | static, router2, seeds 1 and 2 | 91.34, 89.47 | event index to the owner-tuple distributed RAM (a 9.0 ns route), ring retirement grant to the ring flag read |
+| 9 | pipelined sequencer, four-key queue in the ring, local reset copies, data registers without reset | 17,649 | 13,854 | static, router2, seed 1 | 42.54 (seed 2 stopped) | key decision in decide, busy vector, pick, result queue pointers |
+| 10 | every entry a key in decide may take counted as busy | 18,038 | 13,854 | static, router2, seeds 1 and 2 | 54.16, 49.72 | key forwarding flag or chosen free entry, busy vector, pick, ring key pointer |
+| 11 | busy vector registered, keys left out of it, feed room registered | 17,705 | 13,890 | static, router2, seeds 1 and 2 | 63.11, 56.42 | entry states, claimed-entry mask, lowest free entry; list tail select to the waiting-slot link |
+| 12 | last-slot flags in the waiting slots, registered free-entry vector | 17,630 | 13,955 | static, router2, seeds 1 and 2 | 64.86, 61.92 | claimed-slot mask through the lowest free slot (both seeds) |
+| 13 | registered free-slot vector | 17,660 | 13,993 | static, router2, seeds 1 and 2 | 64.87, 65.80 | pick through the chosen index into the busy vector of the next cycle (both seeds) |
+| 14 | fetch stage added to the busy vector after its register, not from the pick (not kept) | 17,536 | 13,993 | static, router2, seeds 1 and 2 | 57.18, 57.35 | fetch index compare in the busy lookup, pick, result queue pointers and flags |
 
 The statistics block was also placed alone: 72.6 MHz before the extra RAM
 output register, 111.8 MHz after it (static placer; 98.9 MHz with heap).
@@ -119,17 +146,59 @@ lost their resets (the reset net had 12,700 loads out of context), and the
 entry, head-link and ring-flag reads were split into two registered steps.
 The event time grew from 3 to 6 cycles.
 
+The sequencer of run 8 handled one event at a time in 5 cycles, and a new flow
+needs 6 events, so it took a key about every 200 ns where six ports at line
+rate bring one every 112 ns. In run 9 the stages were made a pipeline that
+starts an event every cycle. An event waits while another event of its entry
+is ahead of apply, events that free an entry or take its waiting list wait
+while a key is in flight, and keys ahead of a key are forwarded in its decide
+stage. The first netlist put the key's decision in decide on the pick path
+(through the busy vector), which set 42.5 MHz. Run 10 counted every entry a
+key could take as busy, and run 11 registered the busy vector and left keys
+out of it, because a key changes only free entries and waiting lists, which no
+event in flight with it reads (63.1 MHz).
+
+Run 11 then showed the allocation paths: the lowest free entry found from the
+live entry states with the entries claimed by keys in flight masked out, and
+the append reading the list tail of its entry through a 32-way select. The
+tail select was replaced by a last-slot flag and an owner in each waiting slot
+(run 12), and the free-entry and free-slot vectors are now registered copies
+with the entries and slots taken in the last two cycles masked (runs 12 and
+13).
+
+The core reset was split into local copies, each asserted asynchronously by
+`core_reset` and released one cycle later, with a `keep` attribute on the
+process so that yosys does not merge them. Record fields, event words, stage
+contents, response words, verdict data, ring event fields, retirement ports
+and the statistics pipeline data lost their resets; valids, states, pointers,
+counters and settings keep them.
+
 ## Cause of the miss
 
-Routing, not logic depth, sets the remaining paths. The last critical paths
-have four to six LUT levels (1.5 to 2 ns of logic) and 9 to 11 ns of routing,
+The pipelined sequencer moves the limit to the pick. In one cycle it looks up
+the busy state of each candidate's entry, chooses by priority and drives what
+the choice moves: the stage registers, the result queue pointers, the ring's
+key pointer and, up to run 13, the busy vector of the next cycle. These paths
+have 3.7 ns of logic and 11.5 ns of routing in runs 12 and 13, because the
+candidates, the busy vector and the queues they drive are spread over the
+die. Run 14 took the chosen index out of the busy register by adding the
+fetch stage after it, but that put a compare on the pick's inputs and lost
+8 MHz, so the RTL of run 13 was kept.
+
+Further fixes, not made: choose the event a cycle ahead and take it from a
+registered choice with a skid register, so that the pick drives only
+registers; keep the free-entry and free-slot choices next to their tables;
+and duplicate the pick outputs that fan out to the ring and the queues.
+
+In run 8, routing, not logic depth, set the remaining paths. Those critical
+paths have four to six LUT levels (1.5 to 2 ns of logic) and 9 to 11 ns of routing,
 with single hops of 3 to 5 ns. They are high-fanout enables and wide selects
 that gather from all 32 entries or 192 ring slots spread over the die. Out of
 context the clock and reset are not promoted to global networks, so the clock
 alone is a 13,000-load local net, and the router needs 20 to 60 iterations
 to remove overuse.
 
-The last critical path of seed 1 reads, with its report lines:
+The run 8 critical path of seed 1 read, with its report lines:
 
 ```
 Info:   clk-to-q  0.46  0.46 Source manager.event_index...Q
@@ -139,7 +208,7 @@ Info:    routing  0.91 10.62
 Info:      logic  0.21 10.83 ... read_entry_tuple.DI
 ```
 
-The fix that remains is structural: keep the sequencer's table in distributed
+The fix proposed then was structural: keep the sequencer's table in distributed
 RAM written by one port (read-modify-write from the fetched record) so that
 reads are local, duplicate the registers that drive wide enables, and give
 the ring flags one register stage per port group near their users. A timing
@@ -148,6 +217,11 @@ the out-of-context figures include the local clock net's congestion.
 
 ## Not checked
 
-- Only the static placer was used for the final netlist; the heap placer was
+- Only the static placer was used for runs 6 to 14; the heap placer was
   tried once on an earlier netlist and placed worse (71.3 MHz estimate).
 - No multicycle or false path is used or needed.
+- Run 9 was routed on seed 1 only; seed 2 was stopped when seed 1 showed the
+  pick path.
+- The effect of the local reset copies on the full-device place and route was
+  not measured; out of context the reset copies are not on the critical
+  paths of runs 9 to 14.
