@@ -330,7 +330,12 @@ manager gives every key outstanding at that bank class unclassified, ends its
 in-progress entries unclassified, counts the bank's sweep pass as finished,
 and increments the bank's epoch, so any response of an older epoch is
 discarded. After a core reset the manager has no state, and both banks clear
-their pending tables because their request FIFOs are reset. The flow message
+their pending tables because their request FIFOs are reset. The receive
+ports keep counting their sequence numbers through a core reset, so the
+manager starts the record ring of each port at the sequence number of the
+first key that arrives after the port's crossing comes back, and holds that
+port's windows and tails until then. While a bank is down the manager sends
+it no request. The flow message
 model includes the port reset and the core reset.
 
 The message model fixed these further rules. After a port reset, an entry
@@ -433,10 +438,11 @@ updates every parked image of that bucket.
 6.4 Write scheduling
 --------------------
 
-Writes wait in a write queue of 16 words, so that waiting reads go first.
-While a lookup or sweep read waits, the queue is written only when it holds
-more than 8 words, and then in one burst of 8. When no read waits, queued
-writes are issued in order. One idle cycle separates the last write from a
+Writes wait in a write queue of 16 words, so that waiting lookups go first.
+While a lookup read waits, the queue is written only when it holds more than
+8 words, and then in one burst of 8. When no lookup waits, queued writes are
+issued in order, and sweep reads take only the slots that the queue leaves
+free, so a sweep pass never holds a write back. One idle cycle separates the last write from a
 following read, because a pipelined no-bus-latency SRAM drives a read tCLZ
 after the edge that takes the last write data, while the FPGA still drives
 that data. No idle cycle is needed from a read to a write. The SRAM
@@ -452,9 +458,10 @@ own read-after-write behaviour.
 ----------------------------
 
 A sweep pass visits every bucket of the bank once, in bucket order, and
-deletes the ways at or past θ with a flow end response each. Sweep reads
-take the bank when the request queue is empty, and at least one read slot
-in 256 otherwise. The pass ends with a sweep done response.
+deletes the ways at or past θ with a flow end response each. A sweep read
+starts when the request queue is empty, and at least once in 256 lookups
+otherwise. Its read slots come after queued writes (section 6.4). The pass
+ends with a sweep done response.
 
 After an SRAM-domain reset the engine writes words 4 and 5 of every bucket
 with empty ways and good parity (65,536 writes, 0.87 ms) before it serves

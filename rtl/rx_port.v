@@ -373,6 +373,10 @@ module rx_port (
             // stops on write_down itself, and the writer has nothing taken
             // while the FIFO is down, so clearing a cycle later is safe.
             if (fifo_down) begin
+                // The parser counts every frame start in its parity, so this
+                // one must too, or the tails fall a frame out of step.
+                if (frame_start)
+                    start_parity <= !start_parity;
                 needed         <= FRAME_WORDS;
                 frames_open    <= 2'd0;
                 owner_accepted <= 2'b00;
