@@ -3,8 +3,8 @@
 # plant.py  Run the engine testbench on RTL copies with planted faults
 # ============================================================================
 # Usage: tests/unit/engine/plant.py [fault ...]. Each fault is applied to a
-# copy of rtl/ under build/engine/plant, the testbench runs on it, and the
-# fault must make the named case fail.
+# copy of rtl/ under build/engine/plant (PLANT_DIR overrides), the testbench
+# runs on it, and the fault must make the named case fail.
 
 import os
 import shutil
@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
-BUILD = os.path.join(ROOT, 'build', 'engine', 'plant')
+BUILD = os.environ.get('PLANT_DIR', os.path.join(ROOT, 'build', 'engine', 'plant'))
 
 # name: (file, old text, new text, configs, case expected to fail)
 FAULTS = {
@@ -28,13 +28,19 @@ FAULTS = {
         '4 1', 'lookup then insert, same flow'),
     'no_same_cycle_snoop': (
         'flow_engine.v',
-        '&& (buffer_arrived[g][at / 4] || (arriving && {29\'d0, arrive_word} == at / 4)))',
-        '&& buffer_arrived[g][at / 4])',
+        '''                    if (snooped)
+                        words[36*word_index +: 36] <= written_image[36*word_index +: 36];
+                    else if (arriving && arrive_word == word_index[2:0])
+                        words[36*word_index +: 36] <= merged_word;''',
+        '''                    if (arriving && arrive_word == word_index[2:0])
+                        words[36*word_index +: 36] <= merged_word;
+                    else if (snooped)
+                        words[36*word_index +: 36] <= written_image[36*word_index +: 36];''',
         '4 1', 'random traffic with backpressure'),
     'no_parked_update': (
         'flow_engine_pending.v',
-        'wire        snooped_here = snoop && valid[e] && same_bucket;',
-        'wire        snooped_here = 1\'b0 && snoop && valid[e] && same_bucket;',
+        '        if (park || (snoop && shared))',
+        '        if (park)',
         '4 1', 'two inserts from parked images'),
     'eviction_tie_to_higher_way': (
         'flow_engine.v',
@@ -50,6 +56,11 @@ FAULTS = {
         'flow_engine.v',
         "x_way_expired[w]    <= way_valid[w] && way_age[w] >= x_theta;",
         "x_way_expired[w]    <= way_valid[w] && (x_kind == K_VISIT ? way_age[w] > x_theta : way_age[w] >= x_theta);",
+        '4 1', 'sweep visit of a bucket just written'),
+    'arrival_keeps_age_theta': (
+        'flow_engine.v',
+        "arrive_expired[a] = arrive_age >= arrive_theta;",
+        "arrive_expired[a] = arrive_age > arrive_theta;",
         '4 1', 'sweep with expired and live ways'),
     'full_table_overwritten': (
         'flow_engine.v',
@@ -63,14 +74,14 @@ FAULTS = {
         '4 1', 'parity error lanes'),
     'link_reset_keeps_pending': (
         'flow_engine.v',
-        "        .clear         (flush),",
+        "        .clear         (pending_flush),",
         "        .clear         (1'b0),",
         '4 1', 'link reset with parked images'),
     'history_one_short': (
         'flow_engine.v',
         "localparam HISTORY_DEPTH = RETURN_STAGES + WRITE_DEPTH;",
         "localparam HISTORY_DEPTH = RETURN_STAGES + WRITE_DEPTH - 1;",
-        '4 1', 'two inserts from parked images'),
+        '4 1', 'random traffic with backpressure'),
     'init_skips_word_5': (
         'flow_engine.v',
         "            init_high <= !init_high;",
@@ -78,26 +89,36 @@ FAULTS = {
         '4 1', 'sram reset in mid-traffic'),
     'no_write_burst': (
         'flow_engine.v',
-        "wire burst_start = read_want && burst_left == 4'd0 && queue_over_half;",
+        "wire burst_start = lookup_want && !burst_active && queue_over_half;",
         "wire burst_start = 1'b0;",
-        '4 1', 'hazard coverage'),
+        '4 1', 'random traffic with backpressure'),
     'no_turnaround_idle': (
         'flow_engine.v',
         "wire issue_read  = !initializing && !issue_write_queue && read_want && !last_write;",
         "wire issue_read  = !initializing && !issue_write_queue && read_want;",
-        '4 1', 'two inserts from parked images'),
+        '4 1', 'sweep with expired and live ways'),
     'flush_keeps_response': (
         'flow_engine.v',
-        """        end else if (flush) begin
+        """        else if (execute_flush)
             response_valid <= 1'b0;
-        end else if (emit) begin""",
-        """        end else if (emit) begin""",
+        else if (emit || early_result)""",
+        """        else if (emit || early_result)""",
         '4 1', 'link reset with parked images'),
     'writes_only_in_bursts': (
         'flow_engine.v',
-        "&& (!read_want || burst_start || burst_left != 4'd0);",
-        "&& (burst_start || burst_left != 4'd0);",
+        "&& (!lookup_want || burst_active || queue_over_half);",
+        "&& (burst_active || queue_over_half);",
         '4 1', 'back-to-back lookups, one bucket'),
+    'early_result_ignores_room': (
+        'flow_engine.v',
+        "&& !execute_flush && !link_down && queue_room && response_free;",
+        "&& !execute_flush && !link_down && response_free;",
+        '4 1', 'lookups with no write queue room'),
+    'expired_lookup_result_early': (
+        'flow_engine.v',
+        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP && delete_ways == 4'd0",
+        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP",
+        '4 1', 'expiry on lookup'),
     'lane_enables_swapped': (
         'sram_ctrl.v',
         ".D    (!(command_valid && command_write && command_lanes[i])),",
@@ -118,7 +139,7 @@ def run(name):
     open(os.path.join(rtl, path), 'w').write(text.replace(old, new))
     env = dict(os.environ, RTL_DIR=rtl, BUILD_DIR=os.path.join(BUILD, name, 'unit'),
                CONFIGS=configs, JOBS='1')
-    result = subprocess.run([os.path.join(ROOT, 'tests', 'unit', 'engine', 'run.sh')],
+    result = subprocess.run([os.path.join(os.path.dirname(os.path.abspath(__file__)), 'run.sh')],
                             env=env, capture_output=True, text=True)
     lines = result.stdout.splitlines()
     caught = any(line.endswith('case %s: FAIL' % case) for line in lines)

@@ -374,12 +374,20 @@ module tb_engine;
     integer sent_total = 0;
     integer taken_total = 0;
 
+    // Responses already in the response FIFO can still reach the core side
+    // until it sees the link go down, so the expected responses are dropped
+    // there and not when the engine is reset.
+    integer drop_mark = 0;
+    reg     drop_due  = 1'b0;
+    integer drained   = 0;
+
     task forget_requests;
         integer p;
         begin
             taken_total  = sent_total;
             accept_head  = accept_tail;
-            expect_head  = expect_tail;
+            drop_mark    = expect_tail;
+            drop_due     = 1'b1;
             sweep_active = 1'b0;
             for (p = 0; p < 16; p = p + 1)
                 pend_valid[p] = 1'b0;
@@ -448,28 +456,106 @@ module tb_engine;
     end
 
     // ------------------------------------------------------------------------
-    // Coverage of the hazards the cases are meant to reach
+    // SRAM slots at the engine's command port
     // ------------------------------------------------------------------------
+    // The slot checks and most of the coverage below look only at the
+    // engine's command and response ports. A read run starts with word 4 of
+    // its bucket and goes on with words 5, 0, 1, 2 and 3.
 
-    integer cover_history = 0;
+    reg         slot_valid   [0:5];
+    reg         slot_write   [0:5];
+    reg  [17:0] slot_address [0:5];
+    integer     writes_between = 0;
+    reg         lookup_run = 1'b0;
+    integer     cover_before = 0;
+    integer     cover_after = 0;
+    integer     cover_burst = 0;
+    integer     cover_turnaround = 0;
+    integer     n;
+
+    initial
+        for (n = 0; n < 6; n = n + 1)
+            slot_valid[n] = 1'b0;
+
+    always @(posedge sram_clk)
+        if (dut.engine.reset || dut.engine.link_down) begin
+            for (n = 0; n < 6; n = n + 1)
+                slot_valid[n] = 1'b0;
+            lookup_run = 1'b0;
+        end else begin
+            for (n = 5; n > 0; n = n - 1) begin
+                slot_valid[n]   = slot_valid[n - 1];
+                slot_write[n]   = slot_write[n - 1];
+                slot_address[n] = slot_address[n - 1];
+            end
+            slot_valid[0]   = dut.engine.command_valid;
+            slot_write[0]   = dut.engine.command_write;
+            slot_address[0] = dut.engine.command_address;
+
+            // writes around a read of the same word, two slots before (the
+            // SRAM has not written it yet) to three after (before the merge)
+            if (slot_valid[3] && !slot_write[3]) begin
+                for (n = 4; n < 6; n = n + 1)
+                    if (slot_valid[n] && slot_write[n] && slot_address[n] == slot_address[3])
+                        cover_before = cover_before + 1;
+                for (n = 0; n < 3; n = n + 1)
+                    if (slot_valid[n] && slot_write[n] && slot_address[n] == slot_address[3])
+                        cover_after = cover_after + 1;
+            end
+
+            // write to read turnaround
+            if (slot_valid[0] && !slot_write[0] && slot_valid[1] && slot_write[1])
+                fail("read slot right after a write slot");
+            if (slot_valid[0] && !slot_write[0] && !slot_valid[1] && slot_valid[2] && slot_write[2])
+                cover_turnaround = cover_turnaround + 1;
+
+            // Writes inside the read run of a lookup come in bursts of 8.
+            // Runs are checked only while no sweep pass is active, because
+            // sweep reads cannot be told apart from lookup reads here.
+            if (slot_valid[0] && slot_write[0])
+                writes_between = writes_between + 1;
+            if (slot_valid[0] && !slot_write[0]) begin
+                if (slot_address[0][2:0] == 3'd4) begin
+                    lookup_run = !sweep_active;
+                end else if (lookup_run && writes_between != 0) begin
+                    if (writes_between % 8 != 0)
+                        fail("writes inside a lookup's reads not in bursts of 8");
+                    else
+                        cover_burst = cover_burst + 1;
+                end
+                writes_between = 0;
+            end
+        end
+
+    // ------------------------------------------------------------------------
+    // Merge and snoop coverage inside the engine
+    // ------------------------------------------------------------------------
+    // These hazards are internal to the engine and have no port behaviour
+    // of their own, so the write queue and buffer names are probed. The
+    // queue candidates follow the history entries in candidate_hit, and
+    // the hits are valid one cycle before their word is merged.
+
     integer cover_queue = 0;
     integer cover_group = 0;
     integer cover_snoop_arrival = 0;
     integer cover_unknown = 0;
-    integer cover_burst = 0;
     integer cover_buffer_snoop = 0;
     integer cover_parked_snoop = 0;
-    integer cover_turnaround = 0;
+    integer queue_peak = 0;
+    integer visits_rechecked = 0;
+    integer queue_first;
+    integer return_stages;
     integer c;
 
-    localparam HISTORY = 7;
+    initial begin
+        queue_first   = $bits(dut.engine.write_queue.candidate_hit) - 16;
+        return_stages = $bits(dut.engine.return_valid);
+    end
 
     always @(posedge sram_clk)
         if (!dut.engine.reset) begin
-            if (dut.engine.return_valid[4] && !dut.engine.flush) begin
-                for (c = 0; c < HISTORY - 1; c = c + 1)
-                    if (dut.engine.write_queue.candidate_hit[c]) cover_history = cover_history + 1;
-                for (c = HISTORY - 1; c < HISTORY + 15; c = c + 1)
+            if (dut.engine.return_valid[return_stages - 1] && !dut.engine.return_flush) begin
+                for (c = queue_first; c < queue_first + 16; c = c + 1)
                     if (dut.engine.write_queue.candidate_hit[c]) cover_queue = cover_queue + 1;
                 if (dut.engine.write_queue.group_a_hit || dut.engine.write_queue.group_b_hit)
                     cover_group = cover_group + 1;
@@ -477,64 +563,153 @@ module tb_engine;
             if (dut.engine.arrive && dut.engine.commit
                 && dut.engine.buffer_bucket[dut.engine.arrive_buffer] == dut.engine.x_bucket)
                 cover_snoop_arrival = cover_snoop_arrival + 1;
-            if (dut.engine.burst_start) cover_burst = cover_burst + 1;
             if (dut.engine.commit && |(dut.engine.buffer_busy)) cover_buffer_snoop = cover_buffer_snoop + 1;
             if (dut.engine.commit && dut.engine.pending_table.valid != 0 && !dut.engine.x_park)
                 cover_parked_snoop = cover_parked_snoop + 1;
-            if (dut.engine.read_want && dut.engine.last_write && !dut.engine.issue_write)
-                cover_turnaround = cover_turnaround + 1;
+            if (dut.engine.load && dut.engine.op_head_kind == 2'd3 && !dut.engine.load_checked)
+                visits_rechecked = visits_rechecked + 1;
+            for (c = 0; c < 16; c = c + 1)
+                if (dut.engine.write_queue.filled[c] && c + 1 > queue_peak)
+                    queue_peak = c + 1;
         end
 
-    // lookup latency, from the engine taking the request to the result
-    // entering the response FIFO, in sram_clk cycles
-    integer cycle_count = 0;
-    integer lookup_taken [0:1023];
-    integer taken_head = 0;
-    integer taken_tail = 0;
-    integer latency_min = 1000000;
-    integer latency_max = 0;
-    integer latency;
+    // ------------------------------------------------------------------------
+    // Lookup latency at the engine's ports
+    // ------------------------------------------------------------------------
+    // A lookup result is paired with the oldest read run of its bucket, and
+    // runs of sweep visits met on the way are skipped. The latency counts
+    // the cycles from the one that decides the first read to the one in
+    // which the response FIFO takes the result, both included. Samples taken
+    // while a sweep pass runs are left out, because a visit of the same
+    // bucket could be taken for the lookup's run.
+
+    localparam LOOKUP_LIMIT = 12;
+
+    integer    cycle_count = 0;
+    reg [14:0] run_bucket [0:63];
+    integer    run_start  [0:63];
+    reg        run_sweep  [0:63];
+    integer    run_head = 0;
+    integer    run_tail = 0;
+    integer    latency_all [0:32];
+    integer    latency_ends [0:32];
+    integer    latency_samples = 0;
+    integer    latency_checked = 0;
+    reg        latency_check = 1'b0;
+    reg        ends_ahead = 1'b0;
+    reg        run_found;
+    reg        run_skipped_sweep;
+    integer    latency;
+
+    initial
+        for (n = 0; n <= 32; n = n + 1) begin
+            latency_all[n]  = 0;
+            latency_ends[n] = 0;
+        end
 
     always @(posedge sram_clk) begin
         cycle_count = cycle_count + 1;
-        if (dut.engine.reset || dut.engine.flush) begin
-            taken_head = taken_tail;
+        if (dut.engine.reset || dut.engine.link_down) begin
+            run_head   = run_tail;
+            ends_ahead = 1'b0;
         end else begin
-            if (dut.engine.accept && dut.engine.request_op == OP_LOOKUP) begin
-                lookup_taken[taken_tail % 1024] = dut.engine.initializing ? -1 : cycle_count;
-                taken_tail = taken_tail + 1;
+            if (dut.engine.command_valid && !dut.engine.command_write
+                && dut.engine.command_address[2:0] == 3'd4) begin
+                run_bucket[run_tail % 64] = dut.engine.command_address[17:3];
+                run_start[run_tail % 64]  = cycle_count;
+                run_sweep[run_tail % 64]  = sweep_active;
+                run_tail = run_tail + 1;
             end
-            if (dut.engine.response_valid && dut.engine.response_ready
-                && dut.engine.response_data[86:84] == 3'd0 && taken_head != taken_tail) begin
-                if (lookup_taken[taken_head % 1024] >= 0) begin
-                    latency = cycle_count - lookup_taken[taken_head % 1024];
-                    if (latency < latency_min) latency_min = latency;
-                    if (latency > latency_max) latency_max = latency;
+            if (dut.engine.response_valid && dut.engine.response_ready) begin
+                if (dut.engine.response_data[86:84] == 3'd0 && !dut.engine.response_data[68]) begin
+                    run_found = 1'b0;
+                    run_skipped_sweep = 1'b0;
+                    while (!run_found && run_head != run_tail) begin
+                        if (run_bucket[run_head % 64] == dut.engine.response_data[64:50]) begin
+                            run_found = 1'b1;
+                            latency = cycle_count - run_start[run_head % 64] + 1;
+                            if (latency > 32) latency = 32;
+                            if (!run_sweep[run_head % 64] && !run_skipped_sweep && !sweep_active) begin
+                                latency_samples = latency_samples + 1;
+                                if (ends_ahead)
+                                    latency_ends[latency] = latency_ends[latency] + 1;
+                                else
+                                    latency_all[latency] = latency_all[latency] + 1;
+                            end
+                            if (latency_check) begin
+                                latency_checked = latency_checked + 1;
+                                if (latency > LOOKUP_LIMIT) begin
+                                    fail("lookup took more than 12 cycles from issue to response");
+                                    $display("          %0d cycles, bucket %0d", latency,
+                                             dut.engine.response_data[64:50]);
+                                end
+                            end
+                        end else if (run_sweep[run_head % 64]) begin
+                            run_skipped_sweep = 1'b1;
+                        end
+                        run_head = run_head + 1;
+                    end
+                    if (!run_found)
+                        fail("lookup result without reads of its bucket");
                 end
-                taken_head = taken_head + 1;
+                ends_ahead = dut.engine.response_data[86:84] == 3'd2;
             end
         end
     end
 
+    task show_latency;
+        input [8*24-1:0] label;
+        integer shown;
+        begin
+            $write("lookup latency, %0s (cycles x count):", label);
+            shown = 0;
+            for (n = 0; n <= 32; n = n + 1)
+                if (latency_all[n] != 0) begin
+                    $write(" %0d%0s x%0d", n, n == 32 ? "+" : "", latency_all[n]);
+                    shown = shown + 1;
+                end
+            if (shown == 0)
+                $write(" none");
+            $write("; after flow ends:");
+            shown = 0;
+            for (n = 0; n <= 32; n = n + 1)
+                if (latency_ends[n] != 0) begin
+                    $write(" %0d%0s x%0d", n, n == 32 ? "+" : "", latency_ends[n]);
+                    shown = shown + 1;
+                end
+            if (shown == 0)
+                $write(" none");
+            $write("\n");
+            for (n = 0; n <= 32; n = n + 1) begin
+                latency_all[n]  = 0;
+                latency_ends[n] = 0;
+            end
+        end
+    endtask
+
     task check_coverage;
         begin
             cover_unknown = sram.stale_reads;
-            $display("lookup latency: %0d to %0d sram_clk cycles", latency_min, latency_max);
-            $display("coverage: history %0d, queue %0d, group %0d, stale read lanes %0d, bursts %0d",
-                     cover_history, cover_queue, cover_group, cover_unknown, cover_burst);
-            $display("coverage: buffer snoops %0d, snoops on arrival %0d, parked snoops %0d, turnaround idles %0d",
-                     cover_buffer_snoop, cover_snoop_arrival, cover_parked_snoop, cover_turnaround);
-            if (cover_history == 0 || cover_queue == 0 || cover_group == 0 || cover_unknown == 0
-                || cover_snoop_arrival == 0
-                || cover_burst == 0 || cover_buffer_snoop == 0 || cover_parked_snoop == 0
-                || cover_turnaround == 0)
+            $display("coverage: writes before a read %0d, after a read %0d, queue %0d, group %0d",
+                     cover_before, cover_after, cover_queue, cover_group);
+            $display("coverage: stale read lanes %0d, bursts %0d, turnaround idles %0d, write queue peak %0d of 16",
+                     cover_unknown, cover_burst, cover_turnaround, queue_peak);
+            $display("coverage: buffer snoops %0d, snoops on arrival %0d, parked snoops %0d",
+                     cover_buffer_snoop, cover_snoop_arrival, cover_parked_snoop);
+            if (cover_before == 0 || cover_after == 0 || cover_queue == 0 || cover_group == 0
+                || cover_unknown == 0 || cover_snoop_arrival == 0 || cover_burst == 0
+                || cover_buffer_snoop == 0 || cover_parked_snoop == 0 || cover_turnaround == 0)
                 fail("a pipeline hazard was never reached");
         end
     endtask
 
     // responses, compared in order
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
+        if (bank_down && response_valid)
+            fail("response offered while the bank is down");
         if (response_valid && response_ready) begin
+            if (drop_due)
+                drained = drained + 1;
             if (expect_head == expect_tail) begin
                 fail("response that was not expected");
                 $display("          got %h", response_data);
@@ -548,6 +723,12 @@ module tb_engine;
             end
             note_response(response_data);
         end
+        if (bank_down && drop_due) begin
+            if (expect_head < drop_mark)
+                expect_head = drop_mark;
+            drop_due = 1'b0;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Core side driver
@@ -690,6 +871,23 @@ module tb_engine;
         end
     endtask
 
+    // first read of a bucket at the engine's command port
+    task wait_first_read;
+        input [14:0] bucket;
+        integer limit;
+        begin
+            limit = 0;
+            @(posedge sram_clk);
+            while (!(dut.engine.command_valid && !dut.engine.command_write
+                     && dut.engine.command_address == {bucket, 3'd4}) && limit < 2000) begin
+                @(posedge sram_clk);
+                limit = limit + 1;
+            end
+            if (limit >= 2000)
+                fail("lookup was never read");
+        end
+    endtask
+
     task compare_memory;
         integer a, shown;
         begin
@@ -795,10 +993,13 @@ module tb_engine;
     // Cases
     // ------------------------------------------------------------------------
 
-    integer i, k, p, first;
+    integer i, k, p, first, seed;
 
     initial begin
-        random_state = SEED;
+        seed = SEED;
+        if ($value$plusargs("seed=%d", seed))
+            $display("seed %0d", seed);
+        random_state = seed;
         for (i = 0; i < 16; i = i + 1) begin
             pend_valid[i]   = 1'b0;
             parked_known[i] = 1'b0;
@@ -903,14 +1104,41 @@ module tb_engine;
         release_parked;
         end_case;
 
+        // A lookup hit commits its timestamp write while the visit of its
+        // bucket is loading, so the visit checks its ways again in the
+        // execute stage. Way 0 is exactly at the age limit there.
+        begin_case("sweep visit of a bucket just written");
+        now = 8'd120;
+        add_flow(0, 32'h0A00_0001, 8'd1);
+        now = 8'd125;
+        add_flow(0, 32'h0A00_0002, 8'd2);
+        now = 8'd126;
+        wait_quiet;
+        first = visits_rechecked;
+        lookup(0, 32'h0A00_0002);
+        sweep;
+        wait_responses;
+        if (visits_rechecked == first)
+            fail("the visit was not checked again");
+        lookup_wait(0, 32'h0A00_0001);
+        if (last_flags[0])
+            fail("way at the age limit kept by the sweep");
+        release_parked;
+        end_case;
+
+        // the refused miss is in another bucket, so an image it overwrote
+        // would send an insert to the wrong bucket
         begin_case("pending table full");
-        for (i = 0; i < 17; i = i + 1)
+        for (i = 0; i < 16; i = i + 1)
             lookup(7, 32'h1700_0000 + i);
+        lookup(6, 32'h1600_0000);
         wait_responses;
         if (!last_flags[2])
             fail("seventeenth miss was not refused");
+        insert(0, 32'h1700_0000, 8'd4);
         insert(5, 32'h1700_0005, 8'd5);
         release_parked;
+        lookup_wait(7, 32'h1700_0000);
         lookup_wait(7, 32'h1700_0005);
         end_case;
 
@@ -960,13 +1188,17 @@ module tb_engine;
             fail("pending table not empty after the link reset");
         release_parked;
 
-        // resets that reach the engine at each step of a lookup's execution,
-        // so one of them finds a result waiting for the refusing FIFO
-        for (k = 0; k < 8; k = k + 1) begin
-            lookup(10, 32'h9300_0000 + k);
-            lookup(11, 32'h9300_0100 + k);
-            while (dut.engine.x_state != 1)
-                @(posedge sram_clk);
+        // resets that reach the engine at each step of a lookup, from its
+        // first read to its result, so one of them finds a result waiting
+        // for the refusing FIFO
+        for (k = 0; k < 16; k = k + 1) begin
+            fork
+                begin
+                    lookup(10, 32'h9300_0000 + k);
+                    lookup(11, 32'h9300_0100 + k);
+                end
+                wait_first_read(10);
+            join
             repeat (k) @(posedge sram_clk);
             core_reset = 1'b1;
             repeat (20) @(posedge core_clk);
@@ -981,6 +1213,67 @@ module tb_engine;
         end
         end_case;
 
+        // single lookups into an idle bank: hits, parked misses, a full
+        // pending table and expiries
+        show_latency("earlier cases");
+        begin_case("lookup latency, idle bank");
+        now = 8'd20;
+        add_flow(13, 32'h1300_0001, 8'd13);
+        add_flow(13, 32'h1300_0002, 8'd14);
+        add_flow(14, 32'h1400_0001, 8'd15);
+        wait_quiet;
+        latency_check = 1'b1;
+        for (i = 0; i < 6; i = i + 1) begin
+            lookup_wait(13 + i % 2, 32'h1300_0001 + (i % 3) + 32'h0100_0000 * (i % 2));
+            wait_quiet;
+        end
+        for (i = 0; i < 16; i = i + 1)
+            lookup_wait(15, 32'h1500_0000 + i);
+        if (!last_flags[2])
+            fail("pending table did not fill");
+        release_parked;
+        latency_check = 1'b0;
+        if (latency_checked < 20)
+            fail("too few lookups timed");
+        show_latency("idle bank");
+        end_case;
+
+        // the flow end of an expired way leaves ahead of the lookup result
+        begin_case("lookup latency with expiry, idle bank");
+        wait_quiet;
+        latency_checked = 0;
+        latency_check = 1'b1;
+        now = 8'd30;
+        lookup_wait(13, 32'h1300_0002);
+        wait_quiet;
+        lookup_wait(14, 32'h1400_0001);
+        wait_quiet;
+        latency_check = 1'b0;
+        if (latency_checked != 2)
+            fail("expiry lookups not timed");
+        release_parked;
+        show_latency("expiry, idle bank");
+        end_case;
+
+        // The write queue never comes near full from the ports, so its room
+        // signal is forced low while hits and misses execute. No result may
+        // leave before its commit, which waits for room.
+        begin_case("lookups with no write queue room");
+        now = 8'd100;
+        add_flow(12, 32'h1200_0001, 8'd12);
+        wait_quiet;
+        force dut.engine.queue_room = 1'b0;
+        lookup(12, 32'h1200_0001);
+        lookup(12, 32'h1200_0002);
+        first = expect_tail;
+        repeat (60) @(posedge sram_clk);
+        if (expect_tail != first)
+            fail("operation committed without queue room");
+        release dut.engine.queue_room;
+        wait_responses;
+        release_parked;
+        end_case;
+
         begin_case("random traffic with backpressure");
         random_ready = 1'b1;
         random_traffic(FULL_RUN ? 3000 : 600, BUCKETS < 6 ? BUCKETS : 6, 10);
@@ -993,6 +1286,7 @@ module tb_engine;
         random_ready = 1'b1;
         random_traffic(200, BUCKETS < 4 ? BUCKETS : 4, 8);
         sram_quiet = 1'b1;
+        drained = 0;
         sram_reset = 1'b1;
         repeat (3) @(posedge sram_clk);
         sram_reset = 1'b0;
@@ -1014,6 +1308,7 @@ module tb_engine;
         // with few buckets the pass can end before the first lookup arrives
         if (k == 0 && BUCKET_BITS >= 10)
             fail("no lookup answered initializing");
+        $display("responses taken after the sram reset: %0d", drained);
         while (!bank_ready)
             @(posedge core_clk);
         random_traffic(400, BUCKETS < 4 ? BUCKETS : 4, 8);
@@ -1024,6 +1319,7 @@ module tb_engine;
 
         if (FULL_RUN) begin
             begin_case("hazard coverage");
+            show_latency("other cases");
             check_coverage;
             end_case;
         end
@@ -1033,8 +1329,9 @@ module tb_engine;
     end
 
     initial begin
-        #(FULL_RUN ? 400_000_000 : 100_000_000);
+        #(BUCKET_BITS <= 8 ? 20_000_000 : FULL_RUN ? 400_000_000 : 60_000_000);
         $display("time limit reached in case %0s", case_name);
+        $display("case %0s: FAIL", case_name);
         $display("%0d passed, %0d failed", passed, failed + 1);
         $finish;
     end

@@ -3,7 +3,8 @@
 # run.sh  Lint and unit testbenches of the receive path
 # ============================================================================
 # Prints one PASS or FAIL line per check and "N passed, N failed" last.
-# Exits non-zero when any check fails or cannot run.
+# Exits non-zero when any check fails or cannot run. RTL_DIRECTORY
+# overrides the source folder.
 
 set -u
 
@@ -12,7 +13,7 @@ root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/rx/unit}
 mkdir -p "$build"
 
-rtl="$root/rtl"
+rtl=${RTL_DIRECTORY:-$root/rtl}
 receive="$rtl/reset_sync.v $rtl/sync_bits.v $rtl/async_fifo.v $rtl/rgmii_rx.v $rtl/rx_mac.v
          $rtl/crc64_xz.v $rtl/parser.v $rtl/rx_port.v"
 passed=0
@@ -87,6 +88,9 @@ simulate crc64_xz -s tb_crc64_xz "$here/tb_crc64_xz.v" $rtl/crc64_xz.v
 
 # ------------------------------------------------------------------ rx_port
 simulate rx_port -s tb_rx_port "$here/tb_rx_port.v" "$root/sim/cells_ddr.v" $receive
+
+# four-state run: no flop initialized, pins and readies unknown in reset
+simulate rx_port_xreset -s tb_rx_port_xreset "$here/tb_rx_port_xreset.v" "$root/sim/cells_ddr.v" $receive
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
