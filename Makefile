@@ -19,7 +19,8 @@ VARIANT_inline := 1
 export TMPDIR := /tmp
 
 .PHONY: all lint unit pin-plan \
-        synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds FORCE
+        synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds \
+        netlist-tap netlist-inline FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -129,6 +130,13 @@ pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt pla
 pnr-tap: $(call pnr_outputs,tap,$(SEED))
 pnr-inline: $(call pnr_outputs,inline,$(SEED))
 pnr-seeds: $(foreach seed,$(SEEDS),$(call pnr_outputs,tap,$(seed)) $(call pnr_outputs,inline,$(seed)))
+
+# ----------------------------------------------------------------------------
+# Release checks on the synthesized netlist
+# ----------------------------------------------------------------------------
+
+netlist-tap netlist-inline: netlist-%: $(BUILD)/synth-%/probe_top.json
+	tests/netlist/run.sh $< $(VARIANT_$*) $(abspath $(BUILD))/netlist-$*
 
 FORCE:
 

@@ -61,11 +61,16 @@ module tb_probe_top;
     wire        bridge_reset_n;
     wire        bridge_siwu_n;
 
+    // The synthesized netlist has its parameters fixed at synthesis
+`ifdef NETLIST
+    probe_top dut (
+`else
     probe_top #(
         .VARIANT        (VARIANT),
         .SLOTS          (64),
         .PHY_DELAY_LOG2 (6)
     ) dut (
+`endif
         .clk25          (clk25),
         .phy_rxc        (phy_rxc),
         .phy_rxd        (24'd0),
@@ -204,6 +209,7 @@ module tb_probe_top;
         txc_rise   = $realtime;
     end
 
+`ifndef NETLIST
     // ------------------------------------------------------------------------
     // Unknown control values
     // ------------------------------------------------------------------------
@@ -235,6 +241,7 @@ module tb_probe_top;
             unknown_samples = unknown_samples + 1;
         end
     end
+`endif
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -284,11 +291,19 @@ module tb_probe_top;
         read_register(16'h0000, value);
         check(value == 32'h52464450, "identity after the core reset");
 
-        // 64 oscillator cycles of PHY reset delay in this build
+        // 64 oscillator cycles of PHY reset delay in this build. The netlist
+        // keeps the 13.5 ms of the image, too long to simulate, so its run
+        // skips this check and says so.
+`ifdef NETLIST
+        $display("SKIP: PHY reset release, the netlist's delay is 13.5 ms");
+`else
         #20000000;
         check(phy_reset_n === 1'b1, "PHY reset released");
+`endif
 
+`ifndef NETLIST
         check(resets_done && unknown_samples == 0, "no unknown control value after the first reset");
+`endif
         $display("%0d passed, %0d failed", passed, failed);
         $finish(0);
     end
