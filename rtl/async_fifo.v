@@ -95,9 +95,12 @@ module async_fifo #(
     wire write_clear = (write_request && read_acknowledge_seen) || read_request_seen;
     wire read_clear  = (read_request && write_acknowledge_seen) || write_request_seen;
 
-    assign write_down = write_reset || write_request || read_acknowledge_seen
+    // A reset sets its side's request at once, so the reset input itself is
+    // left out of down. That keeps the domain reset net off the logic paths
+    // of every unit that watches down.
+    assign write_down = write_request || read_acknowledge_seen
                      || read_request_seen || write_acknowledge;
-    assign read_down  = read_reset || read_request || write_acknowledge_seen
+    assign read_down  = read_request || write_acknowledge_seen
                      || write_request_seen || read_acknowledge;
 
     // ------------------------------------------------------------------------
