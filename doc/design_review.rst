@@ -107,24 +107,24 @@ Entry    Covered by
 =======  ====================================================================
 1.1      testbench ``handshake_greeting`` (server greeting classifies the client direction)
 1.2      testbench ``back_to_back``, Murphi message model, flow manager unit suite
-1.3      Murphi bank pipeline model; testbench ``line_rate`` fails on the manager's key intake rate
-1.4      not built yet (latency run of the inline unit)
+1.3      Murphi bank pipeline model; testbench ``line_rate`` (minimum frames on six ports, three in four a new flow, no intake drop)
+1.4      testbench ``verdict_time_long_header`` measures the verdict at the flow manager and fails as a listed miss; the inline unit's latency run is not built yet
 1.5      not built yet (inline watchdog)
 1.6      not built yet (inline watchdog)
-1.7      asynchronous FIFO runs of the receive unit suite; testbench ``reset_rx_clock``, ``reset_rx_register``, ``reset_sram``, ``reset_tx``, ``reset_host`` pass, ``reset_core`` fails
+1.7      asynchronous FIFO runs of the receive unit suite; testbench ``reset_rx_clock``, ``reset_rx_register``, ``reset_core``, ``reset_sram``, ``reset_tx``, ``reset_host`` and the ``first_cycle_*`` cases
 1.8      testbench ``reset_sram``, bank engine unit suite
 1.9      comparator unit suite, testbench ``commit_mid_traffic``
 1.10     SRAM interface budget
 1.11     testbench ``bad_fcs_greeting``
 1.12     flow manager unit suite; flow-start events compared in every testbench case
 1.13     comparator unit suite (a core reset at each of 140 points of a commit)
-1.14     testbench ``short_tick`` (several ticks); a run through several wraps of ``now`` was not run
+1.14     testbench ``short_tick`` (several ticks) and ``short_tick_wraps`` (800 ticks, three wraps of ``now``, on a build with 128 buckets a bank)
 1.15     comparator resource count (4 block RAMs at 64 slots, 5 at 70)
 1.16     not built yet (inline forwarding)
 2.1      bank engine unit suite; SRAM model contention check in every testbench case
 2.2      testbench ``bulk_unmatched``, flow manager unit suite
 2.3      crossing check unit suite; the check passes on the routed tap (largest pointer skew 0.533 ns against 7.0 ns)
-2.4      Murphi message model, flow manager unit suite; testbench ``reset_core`` fails
+2.4      Murphi message model, flow manager unit suite, testbench ``reset_core``
 2.5      pin check of every tap testbench case (RELAY high)
 2.6      comparator unit suite (old or new slot after a reset at any point)
 =======  ====================================================================
@@ -134,7 +134,10 @@ Entry    Covered by
 
 The worst case of finding 4 and later case 1, frames with the 82-byte header
 starting together on six ports and hashing to one bank behind a sweep read
-and a write burst, misses the 1.85 us deadline by 33 ns (specification,
-section 13.4). The frame then passes unchanged and is counted as late, and
-the frame-start latency stays within 2 us. The tests marked not built yet
+and a write burst, misses the 1.85 us deadline by 33 ns in the budget
+(specification, section 13.4). The testbench measures the same case at the
+flow manager's verdict output at up to 1,880 ns against the 1,833 ns that
+the budget allows there, because the receive port and the manager each take
+longer than their allowances. The frame then passes unchanged and is
+counted as late, and the frame-start latency stays within 2 us. The tests marked not built yet
 wait for the inline forwarding and the tap export.
