@@ -52,10 +52,13 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another), with the crossing check, the placement picture and the bitstream |
+| `make pnr-seeds` | both variants on seeds 1 to 4; `STRICT=1` drops `--timing-allow-fail` |
+| `make netlist-tap`, `make netlist-inline` | the top smoke test on the synthesized netlist (Verilator, about 7 minutes) |
 | `make -C tb full` | the testbench's long set |
+| `make -C tb coverage` | line coverage of `rtl/` by the testbench |
 | `make -C model occupancy` | collision, misclassification and eviction rates at full table occupancy |
-| `python3 flow/crossings.py ROUTED.json --timing REPORT.json --lpf constraints/probe.lpf` | crossing list and routed pointer skew |
+| `python3 flow/shell_check.py --netlists TAP INLINE --routed TAP INLINE` | shell identity of the two images |
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database,
 Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3, as installed on the
@@ -64,92 +67,110 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from commit 2b6f376 (the first place and route from the netlist described in its record) and the run records named with
-them. What is met:
+The figures below come from commit 7ab2562 and the run records named with
+them; a record names its own commit where the netlist was older. What is
+met:
 
 - The specification, the interface specification, the pin and bank plan, the
-  SRAM timing budget and the review table of the plan, with the six later
-  cases settled in the specification.
+  SRAM timing budget and the review table of the plan.
 - The reference model and its 59 unit tests; the traffic generator; the rates
   at full table occupancy (`runs/occupancy/record.md`: no collision in
   1,359,995 flows, 0.325 % misclassified against the generator's ground truth,
   every insert evicting once the table is full).
-- Both Murphi models pass `make model` within five minutes: the message model
-  (2,044,204 states, 126 s, `runs/model_messages/record.md`) and the bank
-  pipeline model (10,723,129 states, 207 s, `runs/model_bank/record.md`).
-- The comparator array closes out of context at 155.7 MHz (64 slots) and
-  148.3 MHz (70 slots) against 133 MHz (`runs/ooc_comparator/record.md`), and
-  the receive port at 171 MHz on `rx_clk` and 136 MHz on `core_clk` against
-  167 and 133 MHz on four seeds (`runs/ooc_rx/record.md`).
+- Both Murphi models pass `make model`: the message model (2,044,204 states,
+  126 s, `runs/model_messages/record.md`) and the bank pipeline model of the
+  reworked engine (`runs/model_bank/record.md`).
+- Out of context, three units meet their targets: the comparator array at
+  141.5 to 155.9 MHz (64 slots) and 138.6 to 155.3 MHz (70 slots) against
+  133 MHz (`runs/ooc_comparator/record.md`), the receive port at 171 to
+  180 MHz on `rx_clk` and 157 to 165 MHz on `core_clk` against 167 and 133 MHz
+  on four seeds (`runs/ooc_rx/record.md`), and the bank at 106.6 to 112.7 MHz
+  on `sram_clk` against 100 MHz on four seeds (`runs/ooc_engine/record.md`).
+- The testbench's CI set passes 24 of its 25 cases at full width against the
+  model, with every verdict, counter, statistic and the final contents of
+  both SRAMs checked; the 25th is a listed miss. It includes six-port line
+  rate with no intake drop, every domain reset alone in mid-traffic, an
+  access in the first cycle after each reset, and 800 ticks through three
+  timestamp wraps on a build with 128 buckets a bank.
+- Every unit suite passes; the engine suite lists one miss.
+- The whole probe runs four-state in Icarus for both variants with no unknown
+  control output after reset, and so do the receive port and comparator
+  array alone.
+- The top smoke test passes on the synthesized netlist of the tap of commit
+  0979f06 (35 checks).
 - Every port has its pin and I/O standard; 245 pins, no bank mixing 2.5 V and
   3.3 V, every RXC on a clock pin (`doc/pin_plan.rst`).
-- The testbench's CI set passes 16 of 18 cases on the full-width RTL, and
-  both variants synthesize and pack (57,633 LUT4, 2,716 CCU2C, 49,150
-  flip-flops, 46 block RAMs, 1,181 DPR16X4, no multipliers for the tap).
+- Both variants synthesize and pack (49,420 LUT4, 2,818 CCU2C, 43,997
+  flip-flops, 46 block RAMs, 1,329 DPR16X4, no multipliers for the tap).
 - The four planted faults of `tests/cases/planted_faults.csv` are caught.
-- The full tap routes on the committed seed (`runs/pnr_first/record.md`) and
-  every clock crossing in it is synchronized and within its skew bound.
+- In the second place and route of the tap (`runs/pnr_second/record.md`,
+  commit 0979f06) every receive clock meets 125 MHz (156.7 to 172.8 MHz),
+  `sram_clk` reaches 100.5 MHz and `bridge_clk` 126.0 MHz; every clock
+  crossing is synchronized and within its skew bound.
 
 ## Known issues
 
 Every item below is open. A failing test stays in and is reported as a
-listed miss (`tb/known_misses.txt`).
+listed miss (`tb/known_misses.txt`, `tests/unit/engine/known_misses.txt`).
 
-1. The full device does not close. The first place and route of the tap
-   (`runs/pnr_first/record.md`) packs to 85 % of the logic cells and routes
-   in 66 minutes on the committed seed, but `core_clk` reaches 59.08 MHz
-   against 100 MHz and four of the six receive clocks 99.8 to 123.2 MHz
-   against 125 MHz; `sram_clk` (86.8 MHz) and `bridge_clk` (113.4 MHz) meet.
-   Every failing path starts at a domain's synchronous reset register and is
-   mostly routing; the fixes are listed in the record. The inline variant and
-   other seeds were not routed.
-2. The design is larger than the unit table's estimates: about 10,800 LUT4 a
-   bank against 4,000 for an engine with its SRAM controller, and roughly
-   15,000 for the flow manager with its counters.
-3. The bank engine reaches 96.35 MHz out of context against the 100 MHz
-   target (`runs/ooc_engine/record.md`), on one of two seeds; the other gives
-   90.11 MHz.
-4. The flow manager with statistics misses its 133 MHz out-of-context target
-   and routes below its 100 MHz clock: 91.3 and 89.5 MHz on two seeds, 94.5 MHz
-   at best on an earlier netlist (`runs/ooc_manager/record.md`). Long routes
-   across its wide tables set the paths.
-5. Testbench `line_rate` fails: the flow manager takes a key every 202 ns at
-   six-port line rate where 112 ns is needed, so frames are dropped at intake.
-   Its sequencer spends 6 cycles an event, two events a hit frame, which gives
-   about 8.3 M frames a second against the 8.93 M of six ports.
-6. Testbench `reset_core` fails: after a core reset in mid-traffic the flow
-   manager holds key, window and tail ready low on every port.
-7. The verdict budget misses the 1.85 us deadline by 33 ns for frames with
-   an 82-byte header in the worst alignment (specification, section 13.4),
-   and the engine's measured lookup latency (about 15 cycles against the
-   budget's 12) adds about 53 ns more. Not yet measured by a latency run.
-8. Not built: inline forwarding with its policy, the fail-open watchdog, the
+1. The full device does not close on `core_clk`. The second place and route
+   of the tap reached 67.07 MHz against 100 MHz; its worst path ran from the
+   core reset register through a FIFO's down output into the flow manager,
+   and the reset term was then taken out of down (commit 7ab2562). The rest
+   of the path is the flow manager. Hold is not reported by nextpnr 0.11.1
+   for this device and was not checked.
+2. The flow manager misses its out-of-context target: the pipelined
+   sequencer that reaches line rate closes at 64.9 and 65.8 MHz against
+   133 MHz, below its 100 MHz clock (`runs/ooc_manager/record.md`). Its
+   one-cycle pick, from the busy lookup through the priority choice to the
+   queue pointers, has about 3.7 ns of logic and 11.5 ns of routing.
+3. The design is larger than the unit table's estimates: about 6,660 LUT4 a
+   bank against 4,000 for an engine with its SRAM controller, and about
+   17,700 LUT4 for the flow manager with statistics.
+4. Verdict time misses its budget. Testbench `verdict_time_long_header`
+   (82-byte headers on six ports at once, one bank) fails as a listed miss at
+   1,880 ns against the 1,833 ns the budget allows at the flow manager's
+   output. The manager takes about 10 `core_clk` cycles from key to request
+   and 6 from lookup result to verdict against 3 and 2, the receive port's
+   key arrives about 60 ns after its allowance, and the budget itself misses
+   the 1.85 us deadline by 33 ns in that case (specification, section 13.4).
+   At line rate the largest verdict time is 1,333 ns against 1,481 ns.
+5. A lookup that deletes an expired way returns its result 14 `sram_clk`
+   cycles after issue against the budget's 12, because its flow end response
+   goes first; the engine suite lists the case as a miss.
+6. Not built: inline forwarding with its policy, the fail-open watchdog, the
    tap's record export and unmatched-flow sampler, and the MDIO master. The
    tap keeps its relays energized and its transmitters idle; the inline unit
    keeps its relays released.
-9. Not built: the shell lock file and the check that the shell is identical
-   in both routed variants; the 70-slot closure of both variants.
-10. The crossing check (`flow/crossings.py`) passes on the routed tap (91
-    crossings, largest pointer skew 0.533 ns against 7.0 ns), but it cannot
-    time block RAM storage paths and leaves clock-network skew to its 1.0 ns
-    margin.
-11. A run through several wraps of the timestamp needs about 2.5 hours of
-    simulation at 32,768 buckets a bank and was not run; `short_tick` covers
-    several ticks only.
-12. During a sweep pass the engine leaves its queued writes unissued until
-    the pass ends; lookups merge them, so no result is wrong, but the SRAM
-    lags the table.
-13. No test lands an access in the first cycle after a reset ends at the top
-    level (the first access comes 120 ns to 1.7 us later); the FIFO unit runs
-    cover it.
-14. The bridge sends at most one word every two clocks, because it learns
+7. The shell is not yet held in one floorplan. `flow/shell_check.py` compares
+   the shell modules of both netlists and the pin cells of both routed
+   images, but region constraints for the shell stalled the static placer's
+   legalisation, so no region is used and the shell's placement may differ
+   between the variants. The 70-slot closure of both variants is not done.
+8. The crossing check (`flow/crossings.py`) passes on the routed tap (91
+   crossings, largest pointer skew 0.584 ns against 7.0 ns), but it cannot
+   time block RAM storage paths and leaves clock-network skew to its 1.0 ns
+   margin.
+9. The first-cycle cases cannot hold a key record or a bank request waiting
+   across a receive, core or SRAM reset, because the reset empties the FIFO,
+   so those cases time the first frame and the first lookups after the reset
+   instead; the FIFO unit runs cover the first-cycle transfer itself.
+10. After a core reset the intake drop count of each port reads zero while
+    the core side is in reset, and the manager takes its first value after
+    the reset as the base, so drops from before the reset can be counted
+    again. This was found by reading the code; no test shows it yet.
+11. The bridge sends at most one word every two clocks, because it learns
     that the host took a word one clock late.
-15. RXC of ports 4 and 5 enter on general-routing clock pins of bank 3, so
+12. RXC of ports 4 and 5 enter on general-routing clock pins of bank 3, so
     their clock delay differs from the other ports.
-16. Pin timing of RGMII and the bridge is not analysed; nextpnr does not time
+13. Pin timing of RGMII and the bridge is not analysed; nextpnr does not time
     I/O, and the SRAM interface has only its hand budget.
-17. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
+14. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
     and it has no aging or bank latency.
-18. Release checks not yet run: four seeds of both variants, line coverage,
-    the smoke test on the synthesized netlist of the top, the four-state run
-    in Icarus, and the bitstream.
+15. The bank pipeline model takes about 4 minutes with 4 threads against the
+    5-minute limit of `make model`, so it can time out on a loaded machine.
+16. The manager's pipeline hazard rules are covered by its unit suite, its
+    planted defects and the testbench, not by a proof, and the Murphi message
+    model does not model the pipeline.
+17. Release checks not yet run: four seeds of both variants without
+    `--timing-allow-fail`, the bitstream, and line coverage at 90 %.

@@ -9,17 +9,26 @@ takes responses, starts sweep passes and resets the link in any cycle.
 
 ## Command and result
 
+The model was run again on the engine of commit dbe5e94, which adds the
+check stage of words that arrive before their bucket is complete, the second
+word of a write group entering the queue a cycle late, and sweep reads that
+take only free slots.
+
 ```
-make -C murphi BUILD=/work/main/build/engine/murphi RUMUR="rumur --threads 2" \
-    /work/main/build/engine/murphi/bank_pipeline.pass
+make -C murphi BUILD=/work/main/build/lead/murphi RUMUR="rumur --threads 4" \
+    /work/main/build/lead/murphi/bank_pipeline.pass
 ```
 
-| Item | Value |
-|---|---|
-| Tool | rumur 2025.02.02, 2 threads |
-| Result | `No error found.` |
-| States | 10,723,129 states, 35,406,423 rules fired |
-| Time | 207 s of checking, 3 min 37 s with generation and compilation |
+| Item | First engine | Engine of commit dbe5e94 |
+|---|---|---|
+| Tool | rumur 2025.02.02, 2 threads | rumur 2025.02.02, 4 threads |
+| Result | `No error found.` | `No error found.` |
+| States | 10,723,129 states, 35,406,423 rules fired | 19,217,711 states, 63,678,013 rules fired |
+| Time | 207 s of checking, 3 min 37 s in all | 200 s of checking, 3 min 35 s in all |
+
+With two threads on a loaded machine the same model took 409 s, past the
+5-minute limit of `make model`, so the limit holds only with four threads or
+more.
 
 ## Properties
 
@@ -52,12 +61,12 @@ replaced by the bounded-stall assertion above. The model is cut as follows.
 | ways, words | 4 ways, 6 words of 4 lanes | 2 ways, 3 words (signature words use lane 0) |
 | values | 32-bit signatures, 8-bit app and timestamp, θ register | 2 signatures, one application, timestamps mod 2, θ = 1 |
 | buckets | 32,768 | 1, or 2 in the SPREAD mode |
-| read return, write visibility, history | 5, 2, 7 cycles | 1, 2, 3 cycles (history = return + visibility kept) |
+| read return, write visibility, history | 4, 2, 6 cycles | 1, 2, 3 cycles (history = return + visibility kept) |
 | write queue, burst | 16 words, burst of 8 | 4 words, burst of 2 |
 | pending table, buffers, operation queue | 16, 3, 4 | 2, 2, 2 |
 | request register | 2 | 1 |
 | forced sweep visit | every 256 lookups | every 2 lookups |
-| execute stage | load, check, choose, commit | load, decide, commit |
+| execute stage | load, check, choose, commit | check, choose, commit, emit |
 | parity, initialization pass, SRAM reset, op codes 4 to 7 | modelled in the RTL | not modelled |
 
 Three modes start from separate start states: COLLIDE (one bucket, two
