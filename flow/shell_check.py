@@ -30,11 +30,13 @@ def load(path):
 def shell_modules(netlist, path):
     modules = {}
     for name, module in netlist.get("modules", {}).items():
-        base = re.sub(r"^\$paramod\\", "", name).split("\\")[0]
+        # $paramod\name\P=V with one parameter, $paramod$hash\name with more
+        base = name.split("\\")[1] if name.startswith("$paramod") else name
         if base in SHELL_MODULES:
             modules[name] = module
-    if not modules:
-        raise CheckError("%s: no shell module (%s)" % (path, ", ".join(SHELL_MODULES)))
+    for base in SHELL_MODULES:
+        if not any(name == base or name.split("\\")[1:2] == [base] for name in modules):
+            raise CheckError("%s: shell module %s missing" % (path, base))
     return modules
 
 
