@@ -57,7 +57,9 @@ component ... connected to PIO Bel` for all 61).
 The lookup takes 12 `sram_clk` cycles from the engine taking the request to
 the result entering the response FIFO, against 16 before, as measured by the
 engine unit testbench (`lookup latency: 12 to 24 sram_clk cycles`, the
-maximum with queued work ahead of it).
+maximum with queued work ahead of it). A lookup that deletes an expired way
+takes 14, because its flow end response goes first; the engine unit suite
+lists that case as a miss against the verdict budget's 12.
 
 ## Causes and fixes
 
