@@ -32,7 +32,7 @@ VFLAGS    := --cc --exe --build --timing -j $(JOBS) --prefix Vtb --top-module tb
              -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style \
              -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: all build test full selftest faults clean model
+.PHONY: all build test full selftest faults coverage clean model
 all: build
 
 # ----------------------------------------------------------------------------
@@ -54,7 +54,7 @@ bucket_bits_of  = $(if $(filter small,$(1)),$(SMALL_BUCKET_BITS),15)
 $(BUILD)/%/tb_probe: $(BOARD) $(BENCH_CPP) $(HEADERS) $(RTL) $(CELLS) $(MODEL_LIB)
 	@mkdir -p $(BUILD)/$*
 	$(VERILATOR) $(VFLAGS) -GVARIANT=$(call variant_of,$*) -GSRAM_BW_EDGE=$(SRAM_BW_EDGE) \
-	    -GBUCKET_BITS=$(call bucket_bits_of,$*) $(PATHS) \
+	    -GBUCKET_BITS=$(call bucket_bits_of,$*) $(PATHS) $(EXTRA_VFLAGS) \
 	    -CFLAGS "$(CXXOPT) -DTB_VARIANT=$(call variant_of,$*)" \
 	    -LDFLAGS "$(MODEL_LIB)" \
 	    -Mdir $(BUILD)/$*/obj -o ../tb_probe $(BOARD) $(RTL) $(CELLS) \
@@ -106,6 +106,17 @@ selftest: $(foreach name,$(SELFTESTS),$(BUILD)/$(name)/$(name))
 faults: $(BUILD)/tap/tb_probe $(BUILD)/small/tb_probe
 	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --binary-small $(BUILD)/small/tb_probe --faults --jobs $(JOBS) \
 	    --logs $(BUILD)/logs/faults -- $(SIGNATURES)
+
+# ----------------------------------------------------------------------------
+# Line coverage of the RTL
+# ----------------------------------------------------------------------------
+COVERAGE_BUILD ?= $(ROOT)/build/coverage
+COVERAGE_SET   ?= ci
+
+coverage:
+	$(MAKE) build BUILD=$(COVERAGE_BUILD) EXTRA_VFLAGS=--coverage-line
+	python3 coverage.py --build $(abspath $(COVERAGE_BUILD)) --rtl $(RTL_DIRECTORY) --set $(COVERAGE_SET) \
+	    --jobs $(JOBS) --seed $(SEED) --misses known_misses.txt -- $(SIGNATURES)
 
 clean:
 	rm -rf $(BUILD)

@@ -8,6 +8,9 @@
 
 #include "Vtb.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace tb {
 
@@ -82,6 +85,10 @@ void Simulation::finish()
     if (!finished_) {
         finished_ = true;
         top_->final();
+#if VM_COVERAGE
+        // Written to the file named by +verilator+coverage+file+
+        context_->coveragep()->write();
+#endif
     }
 }
 
