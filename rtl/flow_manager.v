@@ -156,7 +156,7 @@ module flow_manager #(
 
     wire [PORTS*2-1:0] port_generation;
     wire               key_held;
-    reg                key_taken;
+    wire               key_taken;
     wire [2:0]         key_port;
     wire [1:0]         key_generation;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -489,7 +489,6 @@ module flow_manager #(
     reg  [2:0]   fetch_type;
     reg  [4:0]   fetch_index;
     reg          fetch_bank;
-    reg  [86:0]  fetch_response;
     reg  [61:0]  fetch_key;
     reg          fetch_match;
     reg  [7:0]   fetch_result_app;
@@ -585,6 +584,12 @@ module flow_manager #(
     // waiting lists, which no other event in flight with a key reads.
     reg  [31:0] busy;
     reg  [31:0] busy_next;
+    reg         flush_busy;
+    reg         drop_busy;
+    reg         advance_busy;
+    reg         tail_busy;
+    reg         feed_busy;
+    reg  [1:0]  response_busy;
 
     always @(posedge core_clk or posedge sequencer_reset)
         if (sequencer_reset) begin
@@ -611,6 +616,13 @@ module flow_manager #(
             feed_due       <= needs_any[0] && !handled(feed_next);
         end
 
+    // Registered takes of the pick
+    reg         chosen_unsafe;
+    reg  [1:0]  chosen_response;
+    reg         chosen_result;
+    reg         chosen_key;
+    reg         chosen_other;
+
     // Stages holding a key, a result or a feed
     wire        key_in_flight    = (fetch_valid && fetch_type == EV_KEY) || (gather_valid && gather_type == EV_KEY)
                                    || (read_valid && read_type == EV_KEY) || (decide && event_type == EV_KEY);
@@ -636,7 +648,7 @@ module flow_manager #(
     reg  [3:0]  unsafe_wait;
     wire        key_lookup   = key_record[169];
     wire        key_room     = (free_many && slots_many) || (!key_in_flight && free_two && slots_two);
-    wire        key_ok       = key_held && !unsafe_wait[3]
+    wire        key_ok       = key_held && !chosen_key && !unsafe_wait[3]
                                && (!key_lookup || bank_down[key_record[0]] || key_room);
     // A smaller table for simulation keeps the low bucket bits only
     localparam [14:0] BUCKET_MASK = 15'h7FFF >> (15 - BUCKET_BITS);
@@ -652,8 +664,8 @@ module flow_manager #(
     wire        response_unsafe_0 = response_word[86:84] == 3'd1 || (response_word[86:84] == 3'd0 && response_word[65]);
     wire        response_unsafe_1 = response_word[87+86 -: 3] == 3'd1
                                     || (response_word[87+86 -: 3] == 3'd0 && response_word[87+65]);
-    wire        response_free_0  = response_held[0] && !busy[response_index_0] && !(response_unsafe_0 && key_in_flight);
-    wire        response_free_1  = response_held[1] && !busy[response_index_1] && !(response_unsafe_1 && key_in_flight);
+    wire        response_free_0  = response_held[0] && !chosen_response[0] && !response_busy[0] && !(response_unsafe_0 && key_in_flight);
+    wire        response_free_1  = response_held[1] && !chosen_response[1] && !response_busy[1] && !(response_unsafe_1 && key_in_flight);
     wire        response_pick_0  = response_free_0 && (!response_turn || !response_free_1);
     wire        response_pick_1  = response_free_1 && !response_pick_0;
     wire [4:0]  result_index     = result_queue_data[13:9];
@@ -668,7 +680,13 @@ module flow_manager #(
     reg         pick_unsafe;
     reg  [1:0]  response_take;
     reg         result_take;
+    reg         key_take;
 
+    // The pick loads the fetch stage and nothing else. The queues are popped
+    // from registered takes one cycle later, so the taken heads are masked in
+    // that cycle and a key never follows a key. Only a key may follow any
+    // other event, which keeps the picked entry out of the busy lookup of the
+    // next cycle and leaves the busy vector to the stages.
     always @* begin
         pick          = 1'b1;
         pick_type     = EV_KEY;
@@ -676,11 +694,17 @@ module flow_manager #(
         pick_unsafe   = 1'b1;
         response_take = 2'b00;
         result_take   = 1'b0;
-        key_taken     = 1'b0;
-        if (flush_due && !key_in_flight && !busy[flush_choice]) begin
+        key_take      = 1'b0;
+        if (chosen_other) begin
+            pick_unsafe = 1'b0;
+            if (key_ok)
+                key_take = 1'b1;
+            else
+                pick = 1'b0;
+        end else if (flush_due && !key_in_flight && !flush_busy) begin
             pick_type  = EV_FLUSH;
             pick_index = flush_choice;
-        end else if (drop_due && !busy[drop_choice]) begin
+        end else if (drop_due && !drop_busy) begin
             pick_type   = EV_DROP;
             pick_index  = drop_choice;
             pick_unsafe = 1'b0;
@@ -692,19 +716,19 @@ module flow_manager #(
         end else if (key_ok) begin
             pick_type   = EV_KEY;
             pick_unsafe = 1'b0;
-            key_taken   = 1'b1;
+            key_take    = 1'b1;
         end else if (result_queue_valid && !key_in_flight && !result_in_flight && !busy[result_index]) begin
             pick_type   = EV_RESULT;
             pick_index  = result_index;
             result_take = 1'b1;
-        end else if (advance_due && !key_in_flight && !busy[advance_choice]) begin
+        end else if (advance_due && !key_in_flight && !advance_busy) begin
             pick_type  = EV_ADVANCE;
             pick_index = advance_choice;
-        end else if (tail_due && !busy[tail_choice]) begin
+        end else if (tail_due && !tail_busy) begin
             pick_type   = EV_TAIL;
             pick_index  = tail_choice;
             pick_unsafe = 1'b0;
-        end else if (feed_due && feed_room && !busy[feed_choice]) begin
+        end else if (feed_due && feed_room && !feed_busy) begin
             pick_type   = EV_FEED;
             pick_index  = feed_choice;
             pick_unsafe = 1'b0;
@@ -712,12 +736,27 @@ module flow_manager #(
             pick = 1'b0;
     end
 
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            chosen_unsafe   <= 1'b0;
+            chosen_response <= 2'b00;
+            chosen_result   <= 1'b0;
+            chosen_key      <= 1'b0;
+            chosen_other    <= 1'b0;
+        end else begin
+            chosen_unsafe   <= pick && pick_unsafe;
+            chosen_response <= response_take;
+            chosen_result   <= result_take;
+            chosen_key      <= key_take;
+            chosen_other    <= pick && !key_take;
+        end
+
+    assign key_taken = chosen_key;
+
     assign response_ready = ~response_held;
 
     always @* begin
         busy_next = 32'd0;
-        if (pick && pick_type != EV_KEY)
-            busy_next[pick_index] = 1'b1;
         if (fetch_valid && fetch_type != EV_KEY)
             busy_next[fetch_index] = 1'b1;
         if (gather_valid && gather_type != EV_KEY)
@@ -732,13 +771,42 @@ module flow_manager #(
         else
             busy <= busy_next;
 
+    // Busy bits of the next candidates and response words, looked up one
+    // cycle ahead to keep the table off the pick
+    function in_stages;
+        input [4:0] index;
+        begin
+            in_stages = (fetch_valid && fetch_type != EV_KEY && fetch_index == index)
+                        || (gather_valid && gather_type != EV_KEY && gather_index == index)
+                        || (read_valid && read_type != EV_KEY && read_index == index);
+        end
+    endfunction
+
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            flush_busy    <= 1'b0;
+            drop_busy     <= 1'b0;
+            advance_busy  <= 1'b0;
+            tail_busy     <= 1'b0;
+            feed_busy     <= 1'b0;
+            response_busy <= 2'b00;
+        end else begin
+            flush_busy       <= in_stages(flush_next);
+            drop_busy        <= in_stages(drop_next);
+            advance_busy     <= in_stages(advance_next);
+            tail_busy        <= in_stages(tail_next);
+            feed_busy        <= in_stages(feed_next);
+            response_busy[0] <= in_stages(response_held[0] ? response_index_0 : response_data[81 -: 5]);
+            response_busy[1] <= in_stages(response_held[1] ? response_index_1 : response_data[87+81 -: 5]);
+        end
+
     wire unsafe_waiting = (response_held[0] && response_unsafe_0) || (response_held[1] && response_unsafe_1)
                           || result_queue_valid || advance_due || flush_due;
 
     always @(posedge core_clk or posedge sequencer_reset)
         if (sequencer_reset)
             unsafe_wait <= 4'd0;
-        else if (!unsafe_waiting || (pick && pick_unsafe))
+        else if (!unsafe_waiting || chosen_unsafe)
             unsafe_wait <= 4'd0;
         else if (!unsafe_wait[3])
             unsafe_wait <= unsafe_wait + 4'd1;
@@ -750,7 +818,7 @@ module flow_manager #(
             for (response_index = 0; response_index < 2; response_index = response_index + 1)
                 if (!response_held[response_index])
                     response_held[response_index] <= response_valid[response_index];
-                else if (response_take[response_index] || bank_fall[response_index])
+                else if (chosen_response[response_index] || bank_fall[response_index])
                     response_held[response_index] <= 1'b0;
         end
 
@@ -771,8 +839,8 @@ module flow_manager #(
             gather_valid <= fetch_valid;
             read_valid   <= gather_valid;
             decide       <= read_valid;
-            if (response_take != 2'b00)
-                response_turn <= !response_take[1];
+            if (chosen_response != 2'b00)
+                response_turn <= !chosen_response[1];
         end
 
     // Stage contents are moved on every cycle; only valid stages are used.
@@ -780,7 +848,6 @@ module flow_manager #(
         fetch_type        <= pick_type;
         fetch_index       <= pick_index;
         fetch_bank        <= response_pick_1;
-        fetch_response    <= response_pick_1 ? response_word[173:87] : response_word[86:0];
         fetch_key         <= key_fields;
         gather_key        <= fetch_key;
         read_key          <= gather_key;
@@ -790,7 +857,7 @@ module flow_manager #(
         gather_type       <= fetch_type;
         gather_index      <= fetch_index;
         gather_bank       <= fetch_bank;
-        gather_response   <= fetch_response;
+        gather_response   <= fetch_bank ? response_word[173:87] : response_word[86:0];
         gather_match      <= fetch_match;
         gather_result_app <= fetch_result_app;
         read_type         <= gather_type;
@@ -954,32 +1021,15 @@ module flow_manager #(
     wire [104:0] entry_tuple_read;
 
     wire [4:0] match_choice = first_set(fetched_match);
-    // Entries and slots taken by the keys in decide and apply are not yet
-    // marked in the tables. Free entries and slots are taken from registered
-    // copies of the tables, which also lack those taken in the cycle before.
-    reg  [31:0] free_registered;
-    reg  [31:0] slots_registered;
+    // Entries and slots taken by keys are marked in the tables one cycle
+    // after apply. The free vectors are registered one cycle ahead of the
+    // read stage without the entry and slot of the key then in apply and of
+    // the key then in decide. Keys are at least two cycles apart, so no key
+    // is in decide while another one is in read.
+    reg  [31:0] free_early;
+    reg  [31:0] slots_early;
     reg  [31:0] entry_claimed;
     reg  [31:0] slot_claimed;
-    reg         recent_allocated;
-    reg         recent_appended;
-    reg  [4:0]  recent_slot;
-
-    always @(posedge core_clk or posedge sequencer_reset)
-        if (sequencer_reset) begin
-            free_registered  <= {32{1'b1}};
-            slots_registered <= {32{1'b1}};
-            recent_allocated <= 1'b0;
-            recent_appended  <= 1'b0;
-        end else begin
-            free_registered  <= free_vector;
-            slots_registered <= ~slot_used;
-            recent_allocated <= applied_write && applied_hash_write;
-            recent_appended  <= applied_append;
-        end
-
-    always @(posedge core_clk)
-        recent_slot <= applied_free_slot;
 
     always @* begin
         entry_claimed = 32'd0;
@@ -990,16 +1040,21 @@ module flow_manager #(
         end
         if (applied_write && applied_hash_write)
             entry_claimed[applied_target] = 1'b1;
-        if (recent_allocated)
-            entry_claimed[recent_target] = 1'b1;
         if (applied_append)
             slot_claimed[applied_free_slot] = 1'b1;
-        if (recent_appended)
-            slot_claimed[recent_slot] = 1'b1;
     end
 
-    wire [4:0] free_choice  = first_set(free_registered & ~entry_claimed);
-    wire [4:0] slot_choice  = first_set(slots_registered & ~slot_claimed);
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            free_early  <= {32{1'b1}};
+            slots_early <= {32{1'b1}};
+        end else begin
+            free_early  <= free_vector & ~entry_claimed;
+            slots_early <= ~slot_used & ~slot_claimed;
+        end
+
+    wire [4:0] free_choice  = first_set(free_early);
+    wire [4:0] slot_choice  = first_set(slots_early);
 
     wire [WAITS*19-1:0] slot_links;
     wire [18:0]         head_link;
@@ -2115,7 +2170,7 @@ module flow_manager #(
         .flush       (1'b0),
         .write_valid (result_valid),
         .write_data  ({result_tag[4:0], result_match, result_app}),
-        .read_ready  (result_take),
+        .read_ready  (chosen_result),
         .read_valid  (result_queue_valid),
         .read_data   (result_queue_data),
         .count       (result_queue_count));
@@ -2124,7 +2179,7 @@ module flow_manager #(
         if (sequencer_reset)
             outstanding <= 5'd0;
         else
-            outstanding <= outstanding + {4'd0, applied_feed_push} - {4'd0, result_take};
+            outstanding <= outstanding + {4'd0, applied_feed_push} - {4'd0, chosen_result};
 
     // ------------------------------------------------------------------------
     // Tap events

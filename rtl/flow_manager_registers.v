@@ -122,9 +122,10 @@ module flow_manager_registers #(
     // Register bus
     // ------------------------------------------------------------------------
 
-    // A read is decoded in one cycle and selected in the next two.
+    // A read is decoded in one cycle and selected in the next three.
     reg        bus_pending;
     reg        bus_decoded;
+    reg        bus_grouped;
     reg        bus_selected;
     reg        bus_pending_write;
     reg [15:0] bus_pending_address;
@@ -142,23 +143,41 @@ module flow_manager_registers #(
     reg [2:0]  port_number;
     reg [3:0]  port_word;
 
+    localparam GROUPS = (COUNTERS + 7) / 8;
+
+    reg [31:0] counter_group [0:GROUPS-1];
+    reg [31:0] port_group    [0:PORTS-1];
     reg [31:0] counter_value;
     reg [31:0] port_value;
     reg [31:0] read_value;
 
-    // The wide selections are registered before the last choice.
+    integer group_index;
+    integer group_port;
+
+    wire [31:0] counter_low  = {29'd0, counter_number[2:0]};
+    wire [31:0] counter_high = {30'd0, counter_number[4:3]};
+
+    // The wide selections are made in two registered steps, first within
+    // each group of eight counters and each port, then across them.
     always @(posedge core_clk) begin
-        counter_value <= counter[counter_number];
-        case (port_word)
-            4'd0:    port_value <= port_frames[port_number];
-            4'd1:    port_value <= port_bytes[port_number];
-            4'd2:    port_value <= port_fcs[port_number];
-            4'd3:    port_value <= port_runts[port_number];
-            4'd4:    port_value <= port_rx_error[port_number];
-            4'd5:    port_value <= port_drops[port_number];
-            4'd6:    port_value <= port_no_lookup[port_number];
-            default: port_value <= 32'd0;
-        endcase
+        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1)
+            if (8 * group_index + counter_low < COUNTERS)
+                counter_group[group_index] <= counter[8 * group_index + counter_low];
+            else
+                counter_group[group_index] <= 32'd0;
+        for (group_port = 0; group_port < PORTS; group_port = group_port + 1)
+            case (port_word)
+                4'd0:    port_group[group_port] <= port_frames[group_port];
+                4'd1:    port_group[group_port] <= port_bytes[group_port];
+                4'd2:    port_group[group_port] <= port_fcs[group_port];
+                4'd3:    port_group[group_port] <= port_runts[group_port];
+                4'd4:    port_group[group_port] <= port_rx_error[group_port];
+                4'd5:    port_group[group_port] <= port_drops[group_port];
+                4'd6:    port_group[group_port] <= port_no_lookup[group_port];
+                default: port_group[group_port] <= 32'd0;
+            endcase
+        counter_value <= counter_high < GROUPS ? counter_group[counter_high] : 32'd0;
+        port_value    <= port_number < PORTS ? port_group[port_number] : 32'd0;
     end
 
     always @* begin
@@ -194,6 +213,7 @@ module flow_manager_registers #(
         if (bus_reset) begin
             bus_pending         <= 1'b0;
             bus_decoded         <= 1'b0;
+            bus_grouped         <= 1'b0;
             bus_selected        <= 1'b0;
             bus_pending_write   <= 1'b0;
             bus_pending_address <= 16'd0;
@@ -204,7 +224,8 @@ module flow_manager_registers #(
             tick_period_written <= 1'b0;
         end else begin
             bus_decoded         <= bus_pending;
-            bus_selected        <= bus_decoded;
+            bus_grouped         <= bus_decoded;
+            bus_selected        <= bus_grouped;
             bus_ready           <= bus_selected;
             tick_period_written <= bus_pending && bus_pending_write && bus_pending_address == 16'h0101;
             if (bus_pending) begin
@@ -215,7 +236,8 @@ module flow_manager_registers #(
                 if (bus_pending_write && bus_pending_address == 16'h0101)
                     tick_period <= bus_pending_data < PERIOD_MINIMUM ? PERIOD_MINIMUM
                                                                      : bus_pending_data;
-            end else if (bus_select && !bus_pending && !bus_decoded && !bus_selected && !bus_ready) begin
+            end else if (bus_select && !bus_pending && !bus_decoded && !bus_grouped && !bus_selected
+                         && !bus_ready) begin
                 bus_pending         <= 1'b1;
                 bus_pending_write   <= bus_write;
                 bus_pending_address <= bus_address;
