@@ -97,7 +97,11 @@ met:
   control output after reset, and so do the receive port and comparator
   array alone.
 - The top smoke test passes on the synthesized netlist of the tap of commit
-  0979f06 (35 checks).
+  0979f06 (35 checks), with the block RAMs on the project's own DP16KD model
+  because the installed one is an empty black box.
+- The testbench covers 97.2 % of the RTL's lines (3,167 of 3,258, commit
+  75cb7a5, `make -C tb coverage` on the full set); the only file below 90 %
+  is `crc64_xz.v`, whose missed lines are functions evaluated at elaboration.
 - Every port has its pin and I/O standard; 245 pins, no bank mixing 2.5 V and
   3.3 V, every RXC on a clock pin (`doc/pin_plan.rst`).
 - Both variants synthesize and pack (49,420 LUT4, 2,818 CCU2C, 43,997
@@ -120,10 +124,11 @@ listed miss (`tb/known_misses.txt`, `tests/unit/engine/known_misses.txt`).
    of the path is the flow manager. Hold is not reported by nextpnr 0.11.1
    for this device and was not checked.
 2. The flow manager misses its out-of-context target: the pipelined
-   sequencer that reaches line rate closes at 64.9 and 65.8 MHz against
-   133 MHz, below its 100 MHz clock (`runs/ooc_manager/record.md`). Its
-   one-cycle pick, from the busy lookup through the priority choice to the
-   queue pointers, has about 3.7 ns of logic and 11.5 ns of routing.
+   sequencer that reaches line rate closes at 88.79 and 87.03 MHz against
+   133 MHz, below its 100 MHz clock (`runs/ooc_manager/record.md`, run 18).
+   The worst path now counts the free entries and free waiting slots that
+   decide whether a second key may be in flight. New flows alone use 89 % of
+   the pick cycles at six-port line rate, so the margin is small.
 3. The design is larger than the unit table's estimates: about 6,660 LUT4 a
    bank against 4,000 for an engine with its SRAM controller, and about
    17,700 LUT4 for the flow manager with statistics.
@@ -172,5 +177,12 @@ listed miss (`tb/known_misses.txt`, `tests/unit/engine/known_misses.txt`).
 16. The manager's pipeline hazard rules are covered by its unit suite, its
     planted defects and the testbench, not by a proof, and the Murphi message
     model does not model the pipeline.
-17. Release checks not yet run: four seeds of both variants without
-    `--timing-allow-fail`, the bitstream, and line coverage at 90 %.
+17. In the coverage build only, `reset_sram` fails with an SRAM setup
+    violation at 928.693 us; the normal build passes it. The SRAM reset is
+    asserted asynchronously to `sram_clk`, so the address and control output
+    registers can change at any point of the cycle; the init pass that
+    follows rewrites the table, but the pins' behaviour at that moment is not
+    yet specified.
+18. Release checks not yet run: four seeds of both variants without
+    `--timing-allow-fail`, the bitstream, and the netlist smoke test of the
+    inline variant.
