@@ -67,9 +67,10 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from commit 7ab2562 and the run records named with
-them; a record names its own commit where the netlist was older. What is
-met:
+The figures below come from commit 6bb9f66, the RTL of the last place and
+route (netlist C of `runs/pnr_third/record.md`), and from the run records
+named with them; a record names its own commit where its netlist was older.
+What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
   SRAM timing budget and the review table of the plan.
@@ -96,33 +97,37 @@ met:
 - The whole probe runs four-state in Icarus for both variants with no unknown
   control output after reset, and so do the receive port and comparator
   array alone.
-- The top smoke test passes on the synthesized netlist of the tap of commit
-  0979f06 (35 checks), with the block RAMs on the project's own DP16KD model
-  because the installed one is an empty black box.
+- The top smoke test passes on the synthesized netlists of the tap and the
+  inline unit of commit 75cb7a5 (35 checks each), with the block RAMs on the
+  project's own DP16KD model because the installed one is an empty black
+  box.
 - The testbench covers 97.2 % of the RTL's lines (3,167 of 3,258, commit
   75cb7a5, `make -C tb coverage` on the full set); the only file below 90 %
   is `crc64_xz.v`, whose missed lines are functions evaluated at elaboration.
 - Every port has its pin and I/O standard; 245 pins, no bank mixing 2.5 V and
   3.3 V, every RXC on a clock pin (`doc/pin_plan.rst`).
-- Both variants synthesize and pack (49,420 LUT4, 2,818 CCU2C, 43,997
+- Both variants synthesize and pack (49,205 LUT4, 2,809 CCU2C, 44,270
   flip-flops, 46 block RAMs, 1,329 DPR16X4, no multipliers for the tap).
 - The four planted faults of `tests/cases/planted_faults.csv` are caught.
-- In the second place and route of the tap (`runs/pnr_second/record.md`,
-  commit 0979f06) every receive clock meets 125 MHz (156.7 to 172.8 MHz),
-  `sram_clk` reaches 100.5 MHz and `bridge_clk` 126.0 MHz; every clock
-  crossing is synchronized and within its skew bound.
+- In every place and route of both variants since the second
+  (`runs/pnr_second/record.md`, `runs/pnr_third/record.md`), every receive
+  clock meets 125 MHz, `sram_clk` meets 75 MHz (100.6 to 108.0 MHz) and
+  `bridge_clk` meets 100 MHz (108.0 to 129.1 MHz); every clock crossing is
+  synchronized and within its skew bound, and the shell check finds the
+  shell modules identical and every pin cell on the same site in both
+  images.
 
 ## Known issues
 
 Every item below is open. A failing test stays in and is reported as a
 listed miss (`tb/known_misses.txt`, `tests/unit/engine/known_misses.txt`).
 
-1. The full device does not close on `core_clk`. The second place and route
-   of the tap reached 67.07 MHz against 100 MHz; its worst path ran from the
-   core reset register through a FIFO's down output into the flow manager,
-   and the reset term was then taken out of down (commit 7ab2562). The rest
-   of the path is the flow manager. Hold is not reported by nextpnr 0.11.1
-   for this device and was not checked.
+1. The full device does not close on `core_clk`: 76.06 MHz at best against
+   100 MHz (tap, seed 1, commit 6bb9f66), 72.08 on seed 2 and 75.35 for the
+   inline unit (`runs/pnr_third/record.md`). The worst paths run from the
+   crossing FIFOs' down outputs across the device into the flow manager,
+   which also misses 100 MHz alone (item 2). Hold is not reported by
+   nextpnr 0.11.1 for this device and was not checked.
 2. The flow manager misses its out-of-context target: the pipelined
    sequencer that reaches line rate closes at 88.79 and 87.03 MHz against
    133 MHz, below its 100 MHz clock (`runs/ooc_manager/record.md`, run 18).

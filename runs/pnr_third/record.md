@@ -46,6 +46,9 @@ The routed maximum frequencies are listed below in MHz. Every clock except
 | B | tap, 2 | 67.56 | 107.97 | 113.64 | 136.9 to 166.9 |
 | B | tap, 3 | 68.21 | 106.43 | 128.97 | 153.8 to 179.2 |
 | B | inline, 1 | 69.91 | 102.81 | 122.17 | 154.2 to 179.1 |
+| C | tap, 1 | 76.06 | 106.46 | 123.73 | 153.4 to 179.1 |
+| C | tap, 2 | 72.08 | 100.61 | 108.00 | 135.8 to 180.2 |
+| C | inline, 1 | 75.35 | 100.85 | 119.59 | 134.4 to 167.6 |
 
 On netlist A the worst `core_clk` path still started at the core reset
 register and ran through bank A's response FIFO down output into the flow
@@ -64,21 +67,32 @@ queue and buffer control.
     Info: Max frequency for clock                 '$glbnet$core_clk': 69.91 MHz (FAIL at 100.00 MHz)
     Info: Max frequency for clock                 '$glbnet$sram_clk': 102.81 MHz (PASS at 75.00 MHz)
 
+On netlist C the worst `core_clk` paths start at the down outputs of the
+crossing FIFOs (a receive port's `port_down`, bank A's response FIFO
+handshake) and cross the device into the flow manager's ring flags and
+decide stage, 13.15 to 13.87 ns with 9.4 to 11.5 ns of routing:
+
+    Info: Max frequency for clock                 '$glbnet$core_clk': 76.06 MHz (FAIL at 100.00 MHz)
+    core_clk 13.15 ns, routing 11.03 ns: receive[1].port.port_down -> manager.ring.flag_ports
+
 ## Cause and next fix
 
-`core_clk` is set by the flow manager alone, which closes below 100 MHz even
-out of context. Netlist C raises it from 65 to 88 MHz alone. The next steps
-are those of the manager's record: a running count of free entries and
-waiting slots in place of the 32-bit count on the pick path, and duplicated
-registers where the sequencer fans out to the entry table.
+`core_clk` is set by the flow manager, which closes below 100 MHz even out
+of context (88.8 MHz on netlist C). In the device its inputs add long routes:
+the link state of every port and bank enters its decide logic straight from
+the FIFO flops at the far side of the device. The next fixes are a register
+on each `port_down` and `bank_down` at the manager's inputs, a running count
+of free entries and waiting slots in place of the 32-bit count on the pick
+path, and duplicated registers where the sequencer fans out to the entry
+table.
 
 ## Crossings and shell
 
 The crossing check passes on every routed image it was run on (tap and
-inline of netlists A and B, seed 1): 91 crossings, 0 failing, the largest
-pointer skew 0.611 ns (tap) and 0.781 ns (inline) against 7.0 ns on netlist B.
+inline of netlists A, B and C, seed 1): 91 crossings, 0 failing, the largest
+pointer skew 0.535 ns (tap) and 0.558 ns (inline) against 7.0 ns on netlist C.
 
-The shell check passes on netlists A and B: the four shell modules
+The shell check passes on netlists A, B and C: the four shell modules
 (`rx_port`, `host_bridge` and both `flow_bank`) are identical cell for cell
 in the tap and inline netlists, and all 444 pin cells sit on the same sites
 in both routed images. Shell regions were not checked, because no region
@@ -91,12 +105,12 @@ constraint is used (see the second record).
 
 ## Not checked
 
-Hold is not reported by nextpnr 0.11.1 for this device. Seed 4 and the
-inline unit's other seeds were not run, and no run was made without
+Hold is not reported by nextpnr 0.11.1 for this device. Seed 4, seed 3 of
+netlists A and C and the inline unit's other seeds were not run, and no run was made without
 `--timing-allow-fail`, since `core_clk` fails. The bitstream was not packed.
 
 ![placement](placement.png)
 
-Placement of the tap, netlist B, seed 1. Colours: receive ports orange, flow
+Placement of the tap, netlist C, seed 1. Colours: receive ports orange, flow
 manager light blue, comparator array vermilion, statistics green, bank A
 pink, bank B purple, bridge yellow.
