@@ -15,8 +15,8 @@ word of a write group entering the queue a cycle late, and sweep reads that
 take only free slots.
 
 ```
-make -C murphi BUILD=/work/main/build/lead/murphi RUMUR="rumur --threads 4" \
-    /work/main/build/lead/murphi/bank_pipeline.pass
+make -C murphi BUILD=$PWD/build/murphi RUMUR="rumur --threads 4" \
+    $PWD/build/murphi/bank_pipeline.pass
 ```
 
 | Item | First engine | Engine of commit dbe5e94 |
