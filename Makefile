@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 
 .PHONY: all lint unit pin-plan \
         synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds \
-        netlist-tap netlist-inline FORCE
+        shell-lock shell-check netlist-tap netlist-inline FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -90,25 +90,34 @@ pack-inline: $(BUILD)/pack-inline/summary.txt
 # One folder a variant and seed (build/pnr-tap-s1). STRICT=1 drops
 # --timing-allow-fail, as a release needs; without it a failing clock is
 # reported by report.py and the run still writes its results.
+# Every shell cell is bound to its site in the lock file before placement and
+# checked there before routing. LOCKED=0 places without the lock, as the
+# reference run for a new lock file needs.
 
 STRICT ?= 0
 ALLOW  := $(if $(filter 1,$(STRICT)),,--timing-allow-fail)
 SEEDS  := 1 2 3 4
+
+SHELL_LOCK := constraints/shell_lock.txt
+LOCKED     ?= 1
+LOCKING    := $(if $(filter 1,$(LOCKED)),--pre-place flow/shell_lock.py --pre-route flow/shell_lock.py)
+LOCK_FILES := $(if $(filter 1,$(LOCKED)),$(SHELL_LOCK) flow/shell_lock.py)
 
 .SECONDEXPANSION:
 pnr_variant = $(word 1,$(subst -s, ,$*))
 pnr_seed    = $(word 2,$(subst -s, ,$*))
 
 $(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-$$(word 1,$$(subst -s, ,$$*))/probe_top.json FORCE
-	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) $(ALLOW)" \
-	    $< $(PLAN) $(LPF) flow/pin_plan.py
+	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) $(ALLOW) $(LOCKING)" \
+	    $< $(PLAN) $(LPF) flow/pin_plan.py $(LOCK_FILES)
 
 $(BUILD)/pnr-%/report.json: $(BUILD)/pnr-%/inputs.sha256
 	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(@D)/probe.lpf
 	diff $(@D)/probe.lpf $(LPF)
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(LPF) \
-	    --placer static --seed $(pnr_seed) $(ALLOW) --report $@ --detailed-timing-report \
-	    --write $(@D)/routed.json --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q
+	SHELL_LOCK=$(SHELL_LOCK) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json \
+	    --lpf $(LPF) --placer static --seed $(pnr_seed) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
+	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q \
+	    > $(@D)/scripts.log
 
 # figures.txt is kept when a clock fails; summary.txt only when all are met.
 $(BUILD)/pnr-%/summary.txt: $(BUILD)/pnr-%/report.json
@@ -119,17 +128,30 @@ $(BUILD)/pnr-%/crossings.txt: $(BUILD)/pnr-%/report.json
 	python3 flow/crossings.py $(@D)/routed.json --timing $< --lpf $(LPF) > $@.new
 	mv $@.new $@
 
+$(BUILD)/pnr-%/hold.txt: $(BUILD)/pnr-%/report.json
+	python3 flow/hold_check.py $(@D)/routed.sdf > $@.new
+	mv $@.new $@
+
 $(BUILD)/pnr-%/placement.png: $(BUILD)/pnr-%/report.json
 	python3 flow/placement_png.py $(@D)/routed.json $@
 
 $(BUILD)/pnr-%/probe_top.bit: $(BUILD)/pnr-%/report.json
 	ecppack --compress $(@D)/probe_top.config $@
 
-pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt placement.png)
+pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt hold.txt placement.png)
 
 pnr-tap: $(call pnr_outputs,tap,$(SEED))
 pnr-inline: $(call pnr_outputs,inline,$(SEED))
 pnr-seeds: $(foreach seed,$(SEEDS),$(call pnr_outputs,tap,$(seed)) $(call pnr_outputs,inline,$(seed)))
+
+# The lock is written from the tap of SEED, placed with LOCKED=0.
+shell-lock: $(BUILD)/pnr-tap-s$(SEED)/report.json
+	python3 flow/shell_lock.py --reference $(BUILD)/pnr-tap-s$(SEED)/routed.json \
+	    --netlist $(BUILD)/synth-tap/probe_top.json --output $(SHELL_LOCK)
+
+shell-check: $(BUILD)/pnr-tap-s$(SEED)/report.json $(BUILD)/pnr-inline-s$(SEED)/report.json
+	python3 flow/shell_check.py --netlists $(BUILD)/synth-tap/probe_top.json $(BUILD)/synth-inline/probe_top.json \
+	    --routed $(BUILD)/pnr-tap-s$(SEED)/routed.json $(BUILD)/pnr-inline-s$(SEED)/routed.json
 
 # ----------------------------------------------------------------------------
 # Release checks on the synthesized netlist
