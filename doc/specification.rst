@@ -258,18 +258,53 @@ power-up.
 5 Flow manager
 ==============
 
-5.1 Keys and verdicts
+5.1 Units
+---------
+
+The flow manager is built from units that each see one port or one bank. A
+hash lives in exactly one bank, so two bank fronts that each keep the hashes
+in progress in their own bank give the verdicts, table contents and records of
+one central table. The units are listed below.
+
+======================  =====  ==============================================  =================================================
+Unit                    Count  Sees                                            Holds
+======================  =====  ==============================================  =================================================
+port sequencer          6      its port's key, window and tail records, the    a ring of 16 frames in progress with their
+                               answers of both bank fronts to its port, the    windows, its port counters, its generation
+                               comparator results of its port
+bank front              2      the keys and ends of its bank from all six      16 in-progress entries, 32 waiting keys, a
+                               ports, its bank's responses                     64-deep end FIFO, its bank's epoch
+request switch          1      lookup and end offers of six ports, steered by  round-robin pointers and output registers
+                               hash bit 0
+classifier switch       1      window offers of six ports, comparator results  a round robin into the comparator array and
+                                                                               a registered result broadcast
+verdict merge           1      verdict, statistics, flow-start and sample      round robins into the statistics, the verdict
+                               offers of six ports, flow ends of two fronts    output and the export
+tick control            1      the tick period and both banks' sweep ends      ``now`` and the sweep start
+flow registers          1      the register bus, every unit's event pulses     θ, the tick period, counters and port counters
+======================  =====  ==============================================  =================================================
+
+Every link between two units is registered at the sender, and a unit's
+ready is a function of its own registers only, so no combinational path
+spans two units. Links into a switch or merge are offers. The sender holds
+valid and data in registers until the receiver's taken register, which is
+high for one cycle after the receiver captured the data, tells it that the
+offer was taken. Each input of a switch therefore transfers at most once
+every two cycles. All other links are valid and ready links. Comparator
+results, ``now`` and θ are broadcast from registers and taken every cycle.
+
+5.2 Keys and verdicts
 ---------------------
 
-The flow manager takes keys from the six ports round robin. A key marked no
-lookup gets its verdict at once. Otherwise the manager looks its hash (bank,
-bucket and signature) up in the in-progress table of 32 entries. A key whose
-hash is in progress is held aside in one of 32 waiting slots and never blocks
-later keys of its port. Any other key takes a free in-progress entry and a
-lookup is sent to its bank. When no in-progress entry or waiting slot is
-free, key intake stops. The three records of a port share one crossing
-FIFO (section 13.5), so the manager takes every window and tail as it
-arrives. A record left waiting would hold back the next frame's key.
+A port sequencer takes its records in order. Windows and tails are taken as
+they arrive, because the three records of a frame share one crossing FIFO
+(section 13.5) and a record left waiting would hold back the next frame's
+key. A key is taken when its ring slot (seq bits 3:0) is free. A key marked
+no lookup gets its verdict at once. Any other key is offered to the request
+switch, which passes it to the bank front of hash bit 0. A sequencer has at
+most one lookup offer outstanding. While the bank front refuses it, the
+sequencer takes no further key but keeps taking windows, tails, answers and
+results.
 
 Every frame gets exactly one verdict, tagged with port and sequence number.
 Verdicts are released as soon as they are known and are not in port order.
@@ -279,77 +314,176 @@ The verdict classes are listed below.
 Class  Name              Released when
 =====  ================  ===================================================
 0      no_lookup         the key is marked no lookup, with application 0
-1      hit               the lookup hit, with the way's application
-2      miss              the lookup missed and the frame is being
-                         classified, with application 0
+1      hit               the lookup hit, or the entry that the key waited on
+                         ended with a hit or an inserted match, with that
+                         application
+2      miss              the frame owns an entry whose bucket image is
+                         parked and is being classified, with application 0
 3      unclassified      the lookup missed and the frame cannot be
                          classified (bank initializing, bank or port reset,
                          pending table full), with application 0
 =====  ================  ===================================================
 
-The first frame of a flow therefore gets class miss when its lookup result
-arrives, before its own classification ends. A waiting key is resolved when
-its in-progress entry ends. When the entry ends with a hit or with a match
-that was inserted, every waiting key gets class hit with that application.
-Otherwise the first waiting key in arrival order is sent to the bank and
-takes the in-progress entry, and the others keep waiting on it.
+Once a frame's verdict and tail are both known, its statistics update
+(port, application, frame_length) is offered once. A frame leaves the ring
+when its statistics update has been taken and no end, classification or
+insert of it is outstanding.
 
-5.2 Classification
+5.3 Bank fronts
+---------------
+
+A bank front compares each key's bucket and signature with every entry in
+progress in its bank. A key whose hash is in progress waits on that entry,
+in arrival order. Any other key takes an entry from a free list held in LUT
+RAM, and a lookup with the entry as tag goes to the bank. A full table is an
+empty free list. The front takes a key only while both an entry and a
+waiting slot are free, so only the sequencers whose next key goes to that
+bank wait.
+
+The answers of a bank front to a port go through one answer register for
+that port. The answer kinds are listed below.
+
+====  ============  ===================================================================
+Kind  Name          Meaning at the sequencer
+====  ============  ===================================================================
+0     hit           verdict hit with the application
+1     parked        verdict miss; the frame owns the entry named by the tag, and its image
+                    is parked
+2     unclassified  verdict unclassified; the frame owns no entry
+3     inserted      the insert of the frame's entry has returned, with its created flag
+4     reset done    the front has finished the port's reset message
+====  ============  ===================================================================
+
+When an entry ends with a hit or with an inserted match, every key waiting
+on it is answered hit with that application. When the owner ends the entry
+without an insert while its image is parked (no match, an empty window, or a
+match whose tail is bad), the entry and its parked image pass to the first
+waiting key, which becomes the owner and is answered parked with the same
+tag. No lookup is sent and the image is not cancelled. This is what a new
+lookup would return, because no key of that hash can change the bucket
+meanwhile and every other write to it updates the image. With no key
+waiting, the image is cancelled and the entry freed. Only an entry that ends
+unclassified, with no image parked, sends its first waiting key to the bank
+as a new lookup.
+
+A bank front answers at most one waiting key a cycle, and a waiting-key walk
+that finds its port's answer register full does not hold back answers to
+other ports. Each sequencer takes at most one answer a cycle from the two
+fronts.
+
+5.4 Ends
+--------
+
+The owner of an entry ends it with an end message on a path of its own from
+the sequencer through the request switch to the bank front. The front puts
+every end into a FIFO of 64. Between two bank resets each entry has at most
+one end outstanding and each port at most one reset message. A bank reset
+frees the entries while their owners' ends may still be on their way, so each
+reset can add one stale end an entry, and 64 ends cover two bank resets
+within one drain (54). The path's ready is the FIFO's not-full flag, which
+keeps even a third reset safe, and in operation it is always high. Ends can only free entries, so a front that refuses
+keys never holds back the end that would free it. The end kinds are listed
+below.
+
+====  ==========  ====================================================================
+Kind  Name        Sent when
+====  ==========  ====================================================================
+0     insert      the window matched and the tail has fcs_ok set and rx_error clear
+1     release     no match, window_bytes 0, or a match whose tail is bad
+2     port reset  the port was reset, with the port's new generation
+====  ==========  ====================================================================
+
+Every end names the port, generation and sequence number of the entry's
+owner and is checked against the entry. An end that fails the check is
+discarded and counted. An insert end is answered inserted exactly once,
+with created 0 when it was discarded, so a sequencer never waits for ever,
+unless its port was reset meanwhile (section 5.7).
+
+5.5 Classification
 ------------------
 
-A miss that the engine parked (section 6.2) waits for its window. A window
-with window_bytes of 0 cancels the parked image and ends the entry.
-Otherwise the window enters the comparator array. No match cancels the
-parked image, ends the entry at once without waiting for the tail, and
-offers the window to the sampler. A match waits for the tail. A tail with fcs_ok set
-and rx_error clear sends an insert with the matched application, and the
-entry ends when the insert result returns. Any other tail sends a cancel and
-ends the entry.
+A frame answered parked waits for its window. A window with window_bytes of
+0 sends a release. Otherwise the window is offered to the classifier switch
+with the tag {port, seq bits 4:0}. No match sends a release at once, without
+waiting for the tail, and offers the window to the sampler. A match waits
+for the tail. A tail with fcs_ok set and rx_error clear sends an insert with
+the matched application, and the bank front answers every waiting key when
+the insert result returns. Any other tail sends a release.
 
-5.3 Ticks and aging
+5.6 Ticks and aging
 -------------------
 
-The timestamp ``now`` is an 8-bit counter in the flow manager. A tick
+The timestamp ``now`` is an 8-bit counter in the tick control. A tick
 increments it when the tick period (register, default 1,000,000,000
 ``core_clk`` cycles, 10 s) has elapsed and both banks have finished the sweep
 pass of the previous tick. Every tick then starts a sweep pass in both banks.
 An entry's age is (now - timestamp) mod 256. It is live while its age is
-below the limit θ (register, 1 to 255, default 6).
+below the limit θ (register, 1 to 255, default 6). Every lookup and insert
+carries the ``now`` and θ of the cycle in which its bank front sent it.
 
 Because every bucket is visited once between two ticks, a way is deleted
 within one tick of reaching age θ. No way reaches age 256, so the modulo
 compare never wraps and the table is never flushed.
 
-5.4 Resets
+5.7 Resets
 ----------
 
-When port i's crossing goes down, the manager drops that port's frames in
-progress without verdicts, cancels their parked images, and treats their
-in-progress entries as ending unclassified. When bank b's link goes down, the
-manager gives every key outstanding at that bank class unclassified, ends its
-in-progress entries unclassified, counts the bank's sweep pass as finished,
-and increments the bank's epoch, so any response of an older epoch is
-discarded. After a core reset the manager has no state, and both banks clear
-their pending tables because their request FIFOs are reset. The receive
-ports keep counting their sequence numbers through a core reset, so the
-manager starts the record ring of each port at the sequence number of the
-first key that arrives after the port's crossing comes back, and holds that
-port's windows and tails until then. While a bank is down the manager sends
-it no request. The flow message
-model includes the port reset and the core reset.
+When port i's crossing goes down, its sequencer drops every frame of its
+ring without verdicts, increments its 2-bit generation and sends a port
+reset end to both bank fronts. Each front records the generation, drops the
+port's waiting keys without answers and ends the port's entries. An entry
+whose lookup is outstanding becomes an orphan: a parked result is then
+cancelled and the entry ends unclassified, and a hit still answers the keys
+waiting on it. A parked or matched entry is handed over or freed like a
+release, so its image passes to the first waiting key without a cancel and
+is cancelled only when no key waits. An entry whose insert is outstanding
+stays until the insert result answers its waiting keys, and no inserted
+answer is sent to the reset port. An entry whose hit walk is under way when
+the last key it would answer is dropped is freed by the scan. The front then
+answers reset done. The sequencer takes no key until both fronts have
+answered reset done and every window it sent to the comparator array has
+returned, so no answer or result of an old frame reaches a new frame of the
+same sequence number. Keys and answers of an older generation are discarded
+and counted. The ring restarts at the sequence number of the first key after
+the port comes back, because the receive port keeps counting through a core
+reset.
 
-The message model fixed these further rules. After a port reset, an entry
-whose lookup is still outstanding stays until its result arrives; a parked
-result is then cancelled, and a hit still releases the keys held on it. The
-port reset also cancels every parked or matched image of the port's frames
-and drops its held keys without verdicts. Responses of an older epoch are
-discarded before their tag is used, and images of an older epoch are never
-cancelled. At a bank reset an entry whose window is in the comparator array
-is kept until its result returns, and only keys whose lookup is still
-outstanding get class unclassified. When its request FIFO is reset, the
-engine drops every request it has taken and not answered, because the
-manager's epoch restarts at 0 after a core reset and could not filter that
-answer.
+When bank b's link goes down, its front increments the bank's epoch, answers
+the keys whose lookup is outstanding unclassified, ends every entry of the
+bank unclassified and counts the bank's sweep pass as finished. Responses of
+an older epoch are discarded before their tag is used, and images of an
+older epoch are never cancelled. The owner of an entry whose window is in
+the comparator array sends its end later, and that end fails the owner
+check. While the bank is down its front sends no request and answers every
+key unclassified at once. When its request FIFO is reset, the engine drops
+every request it has taken and not answered, because the epoch restarts at 0
+after a core reset and could not filter that answer.
+
+After a core reset every unit is cleared, both banks clear their pending
+tables, and each sequencer takes the base of its intake drop count only once
+its crossing is up again, so drops from before the reset are not counted
+twice.
+
+5.8 Messages
+------------
+
+The messages between the units are listed below, fields from the most
+significant bit. Port is 3 bits, the generation (gen) 2 bits, seq 8 bits and
+the entry tag 5 bits.
+
+=============================  ======  =================================================================
+Message                        Bits    Fields
+=============================  ======  =================================================================
+lookup offer                   61      bank, gen, port, seq, bucket (15), signature (32)
+end offer                      29      bank, kind (2), gen, port, seq, tag, app (8)
+answer                         27      kind (3), gen, seq, tag, app (8), created
+window offer                   264     tag {port, seq bits 4:0} (8), window (256)
+verdict                        21      port, seq, class (2), app (8)
+statistics update              27      port, app (8), bytes (16)
+=============================  ======  =================================================================
+
+The request switch strips the bank bit. Flow-start, sample and flow-end
+records have the layouts of the export (section 11).
 
 6 Bank engine
 =============
@@ -405,9 +539,9 @@ flow end           bits 1:0 reason (0 sweep, 1 expiry on lookup or on insert
                    into an aged way, 2 eviction)
 =================  ==========================================================
 
-A flow end response for an expiry precedes the lookup or insert result that
-caused it, and one for an eviction precedes the insert result. Fields that a
-kind does not use are zero.
+A lookup result precedes the flow end responses of the ways that the lookup
+deleted. A flow end response for an expiry or an eviction on insert precedes
+the insert result. Fields that a kind does not use are zero.
 
 6.2 Lookup
 ----------
@@ -438,30 +572,56 @@ updates every parked image of that bucket.
 6.4 Write scheduling
 --------------------
 
-Writes wait in a write queue of 16 words, so that waiting lookups go first.
-While a lookup read waits, the queue is written only when it holds more than
-8 words, and then in one burst of 8. When no lookup waits, queued writes are
-issued in order, and sweep reads take only the slots that the queue leaves
-free, so a sweep pass never holds a write back. One idle cycle separates the last write from a
-following read, because a pipelined no-bus-latency SRAM drives a read tCLZ
-after the edge that takes the last write data, while the FPGA still drives
-that data. No idle cycle is needed from a read to a write. The SRAM
-interface budget gives the timing of both turns with the assumed datasheet
-figures.
+Writes wait in a write queue of 26 words, so that lookups go first. A lookup
+waits from the cycle in which it heads the engine's request register until
+its last read is issued. While a lookup waits, and while a forced sweep visit
+(section 6.5) reads, queued writes are held back until the queue has no room
+for two more words, that is until it holds 25. The full queue is then written
+in one burst of 8, which is never interrupted. When no lookup waits and no
+forced visit reads, queued writes are issued in order, and the reads of a
+free sweep visit take only the slots that the queue leaves free.
+
+A lookup that waits while a free visit reads takes the read port at once,
+unless the visit is issuing its last read in that cycle. The visit is
+abandoned: the words it has read are discarded, its operation leaves the
+operation queue without executing, and its bucket is visited again next.
+Nothing has to be undone, because a visit writes only after all six of its
+words have arrived. A forced visit is never abandoned.
+
+One idle cycle separates the last write from a following read, because a
+pipelined no-bus-latency SRAM drives a read tCLZ after the edge that takes
+the last write data, while the FPGA still drives that data. No idle cycle is
+needed from a read to a write. Writes are also held in the cycle in which a
+lookup is taken from the request register, so its first read follows in the
+next cycle without an idle cycle. The SRAM interface budget gives the timing
+of both turns with the assumed datasheet figures.
 
 The read data of a lookup is merged with every write to its bucket that is
 queued or was issued within the SRAM's write pipeline depth, applied in
 issue order, before it is compared. The engine never relies on the SRAM's
 own read-after-write behaviour.
 
+The queue depth is derived from the case of section 13.4. When six lookups
+arrive together, the queue can already hold the writes of one insert for
+each of the six ports (12 words) and the deletes of one sweep visit (2 words).
+Each of the five lookups ahead of the sixth commits at most two words (a
+timestamp and a delete, or deletes in both age words) before the sixth has
+issued its last read, which adds 10 words. The 24 words leave room for one
+more group of two, so the queue is never full while the six are served and
+no burst is forced ahead of any of them.
+
 6.5 Sweep and initialization
 ----------------------------
 
 A sweep pass visits every bucket of the bank once, in bucket order, and
-deletes the ways at or past θ with a flow end response each. A sweep read
-starts when the request queue is empty, and at least once in 256 lookups
-otherwise. Its read slots come after queued writes (section 6.4). The pass
-ends with a sweep done response.
+deletes the ways at or past θ with a flow end response each. A visit is free
+when it starts while the request register is empty. It is forced when 255
+lookups have been taken since a visit last finished its reads or a forced
+visit last started, and it then starts at the end of the current read,
+ahead of any waiting lookup. The read slots of a free visit come after
+queued writes, and a lookup takes the read port from it (section 6.4). A
+forced visit holds writes back like a lookup and is never abandoned. The
+pass ends with a sweep done response.
 
 After an SRAM-domain reset the engine writes words 4 and 5 of every bucket
 with empty ways and good parity (65,536 writes, 0.87 ms) before it serves
@@ -586,7 +746,7 @@ over the frame as sent. It is sent inverted when the received FCS was bad,
 so a corrupted frame stays corrupted.
 
 A key of a flow whose first frame is still being classified waits for that
-frame's result (section 5.1), so the policy applies from the flow's next
+frame's result (section 5.3), so the policy applies from the flow's next
 frame on whenever that result arrives within the next frame's deadline. A
 frame of the flow that starts on the other port of its pair while a long
 first frame is still being received can reach its deadline first, and then
@@ -691,7 +851,7 @@ Domain            Reset by                             Effect
                   53 us, domain reset bit i            at 0. The frame being received and every record not yet taken are
                                                        lost. The flow manager ends port i's outstanding classifications
                                                        as unclassified, cancels their parked images and releases no
-                                                       verdict for them (section 5.4). Inline: direction i's buffer is
+                                                       verdict for them (section 5.7). Inline: direction i's buffer is
                                                        emptied, a frame of direction i being sent is ended with TX_ER,
                                                        and its frames retire. Port counters are kept.
 ``tx_clk``        power-up, PLL B unlocked,            Transmit pins go idle, so a frame being sent is cut short with a
@@ -712,7 +872,7 @@ Domain            Reset by                             Effect
                                                        statistics RAM is cleared before updates are taken.
 ``sram_clk``      power-up, PLL A unlocked,            Both engines lose their pending tables and write queues. The
                   domain reset bit 8                   flow manager answers the keys outstanding at each bank as
-                                                       unclassified and moves to a new epoch (section 5.4). The engines
+                                                       unclassified and moves to a new epoch (section 5.7). The engines
                                                        then write every bucket empty (0.87 ms), so every flow is lost,
                                                        and lookups meanwhile return bank initializing.
 ``host_clk``      power-up, domain reset bit 9         The bridge restarts and drops a partly received command. The
@@ -780,8 +940,11 @@ line rate, uniform hash (46% of cycles free)   6 to 9               5.6 to 8.5 m
 saturated bank, one read slot in 256           256 x 9              1.01 s
 =============================================  ===================  ============
 
-Every case is far below the default tick of 10 s. A shorter tick waits for
-the pass (section 5.3).
+The line-rate row assumes that free visits use the free cycles. A lookup
+that arrives during a free visit abandons it and the reads already made are
+lost, so at line rate the pass takes longer than that row states. The forced
+visit bounds it as in the saturated row. Every case is far below the default
+tick of 10 s. A shorter tick waits for the pass (section 5.6).
 
 13.4 Verdict time
 -----------------
@@ -793,41 +956,47 @@ longest carries an 802.1Q tag and 40 bytes of IPv4 options, 82 bytes.
 Counting the 8 bytes of preamble and start delimiter, their destination
 ports end 368 ns and 720 ns after the start of frame.
 
-The worst bank queue arises when frames on all six ports start together and
-all hash to one bank. The sixth lookup then waits behind a sweep read (6
-cycles), a write burst of half the write queue with its idle cycle (9
-cycles) and the other five lookups (30 cycles), 45 cycles or 600 ns. The
-verdict time of that lookup is built up below. Each allowance is a limit for
-its unit. The receive port allowance holds the 4-byte delay that keeps the
-FCS out of the parser, the hash pipeline and the five words of the key in
-the shared record FIFO.
+The worst case arises when frames on all six ports start together, all hash
+to one bank, a sweep read is running and the write queue is nearly full.
+The six keys leave their sequencers in the same cycle and pass the request
+switch one a cycle, so the sixth waits 5 ``core_clk`` cycles there. The
+first lookup reaches the engine 93 ns after the keys are valid, long before
+the fifth has finished, so the switch wait is hidden behind the bank queue.
+At the engine a waiting lookup takes the read port from a free sweep visit
+and goes ahead of the queued writes (section 6.4), and the write queue holds
+every write of the case, so no burst comes between the lookups. A forced
+visit, once in 256 lookups, is never abandoned. The sixth lookup therefore
+waits behind at most one forced visit (6 cycles) and the other five lookups
+(30 cycles), 36 ``sram_clk`` cycles. A lookup returns its result 12 cycles
+after issue, also when it deletes an expired way, because its flow end
+responses follow the result. Its verdict time is built up below. Each
+allowance is a limit for its unit.
 
 =============================================================  ===============================  ========  ========
 Stage                                                          Allowance                        38 bytes  82 bytes
 =============================================================  ===============================  ========  ========
 start of frame to the end of the destination port at the pins  (8 + header) bytes               368 ns    720 ns
-receive port, to the key valid on ``core_clk``                 210 ns                           210 ns    210 ns
-intake and request                                             3 ``core_clk``                   30 ns     30 ns
+receive port, to the key valid at the port sequencer           260 ns                           260 ns    260 ns
+key to request: sequencer 1, request switch 1, bank front 2    4 ``core_clk``                   40 ns     40 ns
 request crossing                                               4 ``sram_clk``                   53.3 ns   53.3 ns
-bank queue                                                     45 ``sram_clk``                  600 ns    600 ns
-lookup, from issue to the response written                     12 ``sram_clk``                  160 ns    160 ns
+bank queue of the sixth lookup                                 36 ``sram_clk``                  480 ns    480 ns
+lookup, issue to response written                              12 ``sram_clk``                  160 ns    160 ns
 response crossing                                              4 ``core_clk``                   40 ns     40 ns
-verdict release                                                2 ``core_clk``                   20 ns     20 ns
+response to verdict: bank front 1, sequencer 1, merge 1        3 ``core_clk``                   30 ns     30 ns
+answer register turn                                           1 ``core_clk``                   10 ns     10 ns
 verdict to the forwarder and its decision                      1 ``core_clk`` and 5 ``tx_clk``  50 ns     50 ns
-verdict time                                                                                    1,531 ns  1,883 ns
-margin to the 1.85 us deadline                                                                  319 ns    -33 ns
+verdict time                                                                                    1,491 ns  1,843 ns
+margin to the 1.85 us deadline                                                                  359 ns    7 ns
 =============================================================  ===============================  ========  ========
 
-The key is valid on ``core_clk`` 578 ns (38 bytes) and 930 ns (82 bytes)
-after the start of frame. The 38-byte header meets the deadline with 319 ns
-to spare. The 82-byte header misses it by 33 ns in this case, and the frame
-is then passed unchanged and counted as late. The deadline is met at the
-82-byte header when any one of the following is absent from the queue: the
-sweep read (80 ns), the write burst (120 ns) or one of the five lookups (80
-ns). A second write burst ahead of the lookup would add 120 ns, and each
-verdict of a waiting key released just ahead of it adds 10 ns. The frame-
-start latency stays within the 2 us limit in every case (section 10.1). The
-latency run measures the verdict times and counts the late frames.
+The verdicts of the six lookups leave the bank 80 ns apart, so they never
+meet in the verdict merge. A verdict that does meet others waits at most 5
+cycles there, 50 ns, which the 38-byte case absorbs. The 82-byte case closes
+only because the six frames of one bank are served in turn, and its margin
+is 7 ns. The allowance at the flow manager's verdict output is therefore
+1,441 ns for the 38-byte header and 1,793 ns for the 82-byte header, and the
+latency cases of the testbench measure against them. Without the forced
+visit the sixth lookup issues 80 ns earlier.
 
 13.5 Queues and tables
 ----------------------
@@ -842,15 +1011,23 @@ record FIFO, each port           512 words, 36 frames  14 words a frame, 24 us o
                                                        after a core reset (14.4 us)
 request FIFO, each bank          512 requests          a bank has at most 49 requests outstanding (32 lookups, 16 inserts
                                                        or cancels, one sweep start), so it never fills
-response FIFO, each bank         512 responses         the flow manager takes every response, and the sweep waits while
+response FIFO, each bank         512 responses         the bank front takes every response, and the sweep waits while
                                                        the FIFO is full
-write queue, each bank           16 words              two bursts of 8
+write queue, each bank           26 words              12 words of six queued inserts, 2 of a sweep visit and 10 of five
+                                                       lookups, plus one group of two (section 6.4)
 pending table, each bank         16 images             an image lives at most 0.81 us once its window and tail are in, so
                                                        a port has at most 2 and six ports on one bank 12
-in-progress table                32 entries            an entry of a minimum frame lives at most 1.73 us, so a port has at
-                                                       most 3 and six ports 18
-waiting slots                    32 keys               a 1,522-byte first frame keeps its entry 12.6 us, during which
+in-progress entries, each front  16 entries            an entry of a minimum frame lives at most 1.73 us, so 16 entries
+                                                       serve 9.25 M keys/s, more than six ports at line rate send to
+                                                       one bank (8.93 M/s); beyond that the bank's keys wait at the
+                                                       request switch
+waiting keys, each front         32 keys               a 1,522-byte first frame keeps its entry 12.6 us, during which
                                                        the other port of its pair delivers 19 minimum frames
+end FIFO, each front             64 ends               one end an entry and one reset message a port (22), plus 16 stale
+                                                       ends for each bank reset within one drain (section 5.4)
+frame ring, each port sequencer  16 frames             3 frames owning entries at line rate, and waiting keys; the 19
+                                                       keys of the long first frame's case beyond 16 wait in the
+                                                       record FIFO
 command FIFO, bridge             512 commands          the bridge reads from the host only while there is room
 response FIFO, bridge            512 responses         a command is executed only when its response fits
 record FIFO, bridge              512 words             carries records from the export FIFO to ``host_clk``

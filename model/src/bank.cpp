@@ -302,7 +302,8 @@ struct BankAccess {
             result.flags |= flags::parity_error;
 
         // Every matching way at or past theta is deleted, and the lowest live
-        // matching way hits.
+        // matching way hits. The result goes ahead of the flow ends.
+        std::vector<Response> ends;
         int hit_way = -1;
         int deleted_way = -1;
         for (int way = 0; way < ways_per_bucket; way++) {
@@ -313,7 +314,7 @@ struct BankAccess {
                 if (hit_way < 0)
                     hit_way = way;
             } else {
-                remove(request, bucket, way, entry, EndReason::expiry, responses);
+                remove(request, bucket, way, entry, EndReason::expiry, ends);
                 image.ways[way].app = 0;
                 bank.counters_.expiry_deletions++;
                 if (deleted_way < 0)
@@ -331,6 +332,7 @@ struct BankAccess {
             result.way = uint8_t(hit_way);
             bank.counters_.hits++;
             responses.push_back(result);
+            responses.insert(responses.end(), ends.begin(), ends.end());
             return responses;
         }
 
@@ -353,6 +355,7 @@ struct BankAccess {
             bank.counters_.parked++;
         }
         responses.push_back(result);
+        responses.insert(responses.end(), ends.begin(), ends.end());
         return responses;
     }
 

@@ -3,9 +3,9 @@
 // ============================================================================
 #include "ribbonfish/manager.hpp"
 
+#include <algorithm>
 #include <deque>
 #include <list>
-#include <map>
 #include <stdexcept>
 #include <string>
 
@@ -99,9 +99,13 @@ void ManagerOutputs::clear()
 // Manager state
 // ----------------------------------------------------------------------------
 struct FlowManager::State {
+    // Frame in a port sequencer's ring
+    enum class Stage { offered, asked, parked, matched, inserting, finished };
+
     struct Frame {
         int          port = 0;
         KeyRecord    key;
+        HashSplit    hash;
         WindowRecord window;
         TailRecord   tail;
         bool    has_window = false;
@@ -109,36 +113,76 @@ struct FlowManager::State {
         bool    has_verdict = false;
         bool    counted = false;
         bool    done = false;
-        int     owner_tag = -1;     // entry whose lookup or classification this frame runs
+        Stage   stage = Stage::finished;
+        int     tag = -1;           // entry of its bank front after a parked answer
         uint8_t verdict_app = 0;
+        MatchResult match;
     };
     using FrameList = std::list<Frame>;
     using FrameRef = FrameList::iterator;
 
-    enum class Phase { lookup, parked, compared, inserting };
+    struct Sequencer {
+        FrameList frames;
+        int gen = 0;
+        int resets_pending = 0;      // fronts yet to answer reset done
+        std::deque<KeyOffer> keys;
+        std::deque<EndOffer> ends;
+    };
+
+    // Answer of a bank front to a sequencer
+    enum class AnswerKind { hit, parked, unclassified, inserted, reset_done };
+    struct Answer {
+        AnswerKind kind = AnswerKind::hit;
+        int     bank = 0;
+        int     gen = 0;
+        uint8_t seq = 0;
+        int     tag = 0;
+        uint8_t app = 0;
+        bool    created = false;
+    };
+
+    // Key as a bank front holds it: its owner or a waiting key
+    struct Holder {
+        int     port = 0;
+        int     gen = 0;
+        uint8_t seq = 0;
+        bool operator==(const Holder& other) const { return port == other.port && gen == other.gen && seq == other.seq; }
+    };
+
+    enum class Phase { lookup, parked, inserting };
 
     struct Entry {
         bool      valid = false;
         HashSplit hash;
-        int       port = 0;          // owner's port and key, kept after the owner retires
-        KeyRecord key;
         bool      has_owner = false;
-        FrameRef  owner;
-        std::list<FrameRef> waiting;
+        Holder    owner;
+        std::deque<Holder> waiting;
         Phase     phase = Phase::lookup;
+        bool      orphan = false;         // lookup outstanding, owner's port reset
+        bool      answer_insert = false;  // the owner awaits its inserted answer
         int       pending = 0;
-        MatchResult match;
+        uint8_t   app = 0;
     };
 
-    // A request the manager sent, with what its response resolves
+    // A request a front sent, with the entry its response resolves
     struct Sent {
         Request  request;
         uint64_t serial = 0;
-        int      tag = -1;            // -1: no entry (cancel, sweep start, orphan)
+        int      tag = -1;            // -1: no entry (cancel, sweep start)
+    };
+
+    struct Front {
+        std::array<Entry, in_progress_entries> entries;
+        std::array<int, 8> gen = {};
+        int      waiting = 0;
+        uint8_t  epoch = 0;
+        bool     down = false;
+        bool     sweep_busy = false;
+        std::deque<Sent> queue;
     };
 
     State(FlowManager& manager, const ComparatorArray& comparator, int ports)
-        : manager(manager), comparator(comparator), ports(ports), frames(size_t(ports)),
+        : manager(manager), comparator(comparator), ports(ports), sequencers(size_t(ports)),
           statistics(ports), port_counters(size_t(ports))
     {
     }
@@ -148,13 +192,11 @@ struct FlowManager::State {
     int ports;
     uint8_t theta = 6;
     uint8_t now = 0;
-    std::array<uint8_t, 2> epoch = {0, 0};
-    std::array<bool, 2> sweep_busy = {false, false};
-    std::array<std::deque<Sent>, 2> queue;
-    std::array<Entry, in_progress_entries> entries;
-    std::vector<FrameList> frames;
+    bool caller_ends = false;
+    std::vector<Sequencer> sequencers;
+    std::array<Front, 2> fronts;
     uint64_t next_serial = 1;
-    std::map<uint64_t, int> orphans;   // serial of a lookup whose owner was dropped
+    std::deque<int> end_order;        // ports in the order their ends were made
 
     ManagerOutputs outputs;
     Statistics statistics;
@@ -163,33 +205,9 @@ struct FlowManager::State {
 
     Bank& bank(int index) { return manager.bank(index); }
 
-    // Sending
-    void send(int bank_index, Request request, int tag)
-    {
-        request.epoch = epoch[bank_index];
-        request.tag = uint8_t(tag < 0 ? 0 : tag);
-        Sent sent;
-        sent.request = request;
-        sent.serial = next_serial++;
-        sent.tag = tag;
-        queue[bank_index].push_back(sent);
-    }
-
-    void send_lookup(int tag)
-    {
-        Entry& entry = entries[tag];
-        entry.phase = Phase::lookup;
-        send(entry.hash.bank, Request::lookup(entry.hash.bucket, entry.hash.signature, now, theta), tag);
-        counters.lookups_sent++;
-    }
-
-    void send_cancel(int tag)
-    {
-        Entry& entry = entries[tag];
-        send(entry.hash.bank, Request::cancel(entry.pending), -1);
-    }
-
-    // Verdicts and retirement
+    // ------------------------------------------------------------------------
+    // Sequencer: verdicts and retirement
+    // ------------------------------------------------------------------------
     void release(FrameRef frame, VerdictClass verdict_class, uint8_t app)
     {
         if (frame->has_verdict)
@@ -217,118 +235,378 @@ struct FlowManager::State {
             outputs.stat_updates.push_back(update);
             statistics.add(update.port, update.app, update.bytes);
         }
-        if (frame->counted && frame->owner_tag < 0)
+        if (frame->counted && frame->stage == Stage::finished)
             frame->done = true;
     }
 
     // Retired frames are erased only here, so no caller is left holding one
     void collect()
     {
-        for (FrameList& list : frames)
-            list.remove_if([](const Frame& frame) { return frame.done; });
+        for (Sequencer& sequencer : sequencers)
+            sequencer.frames.remove_if([](const Frame& frame) { return frame.done; });
     }
 
-    void detach_owner(Entry& entry)
+    // ------------------------------------------------------------------------
+    // Sequencer: ends and classification
+    // ------------------------------------------------------------------------
+    void make_end(int port, int bank_index, EndKind kind, uint8_t seq, int tag, uint8_t app)
     {
-        if (!entry.has_owner)
-            return;
-        entry.has_owner = false;
-        FrameRef frame = entry.owner;
-        frame->owner_tag = -1;
+        EndOffer end;
+        end.bank = bank_index;
+        end.kind = kind;
+        end.gen = sequencers[size_t(port)].gen;
+        end.port = port;
+        end.seq = seq;
+        end.tag = tag;
+        end.app = app;
+        sequencers[size_t(port)].ends.push_back(end);
+        if (!caller_ends)
+            end_order.push_back(port);
+    }
+
+    void end_frame(FrameRef frame, EndKind kind, uint8_t app)
+    {
+        make_end(frame->port, frame->hash.bank, kind, frame->key.seq, frame->tag, app);
+        frame->stage = kind == EndKind::insert ? Stage::inserting : Stage::finished;
         retire(frame);
     }
 
-    // End of an in-progress entry. A hit or an inserted match answers every
-    // waiting key; otherwise the first waiting key takes the entry.
-    void end_entry(int tag, bool resolved, uint8_t app)
+    void classify(FrameRef frame)
     {
-        Entry& entry = entries[tag];
-        detach_owner(entry);
-        if (resolved) {
-            std::list<FrameRef> waiting;
-            waiting.swap(entry.waiting);
-            entry.valid = false;
-            for (FrameRef frame : waiting)
-                release(frame, VerdictClass::hit, app);
+        if (frame->stage != Stage::parked || !frame->has_window)
             return;
-        }
-        if (entry.waiting.empty()) {
-            entry.valid = false;
-            return;
-        }
-        FrameRef next = entry.waiting.front();
-        entry.waiting.pop_front();
-        take(tag, next);
-        send_lookup(tag);
-    }
-
-    void take(int tag, FrameRef frame)
-    {
-        Entry& entry = entries[tag];
-        entry.has_owner = true;
-        entry.owner = frame;
-        entry.port = frame->port;
-        entry.key = frame->key;
-        frame->owner_tag = tag;
-    }
-
-    // Classification of a parked miss
-    void classify(int tag)
-    {
-        Entry& entry = entries[tag];
-        if (entry.phase != Phase::parked || !entry.has_owner || !entry.owner->has_window)
-            return;
-        const WindowRecord& window = entry.owner->window;
+        const WindowRecord& window = frame->window;
         if (window.window_bytes == 0) {
             counters.empty_windows++;
-            send_cancel(tag);
-            end_entry(tag, false, 0);
+            end_frame(frame, EndKind::release, 0);
             return;
         }
-        entry.match = comparator.match(window.window);
-        if (!entry.match.match) {
+        frame->match = comparator.match(window.window);
+        if (!frame->match.match) {
             counters.no_matches++;
             Sample sample;
-            sample.port = entry.port;
-            sample.key = entry.key.flow_key();
+            sample.port = frame->port;
+            sample.key = frame->key.flow_key();
             sample.payload_length = window.payload_length;
             sample.window_bytes = window.window_bytes;
             sample.window = window.window;
             outputs.samples.push_back(sample);
-            send_cancel(tag);
-            end_entry(tag, false, 0);
+            end_frame(frame, EndKind::release, 0);
             return;
         }
         counters.matches++;
-        entry.phase = Phase::compared;
-        finish(tag);
+        frame->stage = Stage::matched;
+        finish(frame);
     }
 
-    void finish(int tag)
+    void finish(FrameRef frame)
     {
-        Entry& entry = entries[tag];
-        if (entry.phase != Phase::compared || !entry.owner->has_tail)
+        if (frame->stage != Stage::matched || !frame->has_tail)
             return;
-        const TailRecord& tail = entry.owner->tail;
+        const TailRecord& tail = frame->tail;
         if (!tail.fcs_ok || tail.rx_error) {
             if (!tail.fcs_ok)
                 counters.bad_fcs++;
             else
                 counters.rx_error_cancels++;
-            send_cancel(tag);
-            end_entry(tag, false, 0);
+            end_frame(frame, EndKind::release, 0);
             return;
         }
-        entry.phase = Phase::inserting;
-        send(entry.hash.bank, Request::insert(entry.pending, entry.hash.signature, entry.match.app, now, theta), tag);
-        counters.inserts++;
-        detach_owner(entry);
+        end_frame(frame, EndKind::insert, frame->match.app);
     }
 
-    // Responses
+    // ------------------------------------------------------------------------
+    // Sequencer: answers
+    // ------------------------------------------------------------------------
+    FrameRef find_frame(int port, uint8_t seq, Stage stage)
+    {
+        FrameList& list = sequencers[size_t(port)].frames;
+        for (FrameRef frame = list.begin(); frame != list.end(); ++frame)
+            if (!frame->done && frame->key.seq == seq && frame->stage == stage)
+                return frame;
+        return list.end();
+    }
+
+    void answer(int port, const Answer& answer)
+    {
+        Sequencer& sequencer = sequencers[size_t(port)];
+        if (answer.gen != sequencer.gen) {
+            counters.unexpected++;
+            return;
+        }
+        if (answer.kind == AnswerKind::reset_done) {
+            if (sequencer.resets_pending == 0)
+                counters.unexpected++;
+            else
+                sequencer.resets_pending--;
+            return;
+        }
+        Stage expected = answer.kind == AnswerKind::inserted ? Stage::inserting : Stage::asked;
+        FrameRef frame = find_frame(port, answer.seq, expected);
+        if (frame == sequencer.frames.end()) {
+            counters.unexpected++;
+            return;
+        }
+        switch (answer.kind) {
+        case AnswerKind::hit:
+            frame->stage = Stage::finished;
+            release(frame, VerdictClass::hit, answer.app);
+            break;
+        case AnswerKind::unclassified:
+            frame->stage = Stage::finished;
+            release(frame, VerdictClass::unclassified, 0);
+            break;
+        case AnswerKind::parked:
+            frame->stage = Stage::parked;
+            frame->tag = answer.tag;
+            release(frame, VerdictClass::miss, 0);
+            classify(frame);
+            break;
+        case AnswerKind::inserted:
+            if (answer.created) {
+                FlowStart start;
+                start.port = port;
+                start.key = frame->key.flow_key();
+                start.bank = frame->hash.bank;
+                start.bucket = frame->hash.bucket;
+                start.signature = frame->hash.signature;
+                start.app = answer.app;
+                outputs.flow_starts.push_back(start);
+            }
+            frame->stage = Stage::finished;
+            retire(frame);
+            break;
+        case AnswerKind::reset_done:
+            break;
+        }
+    }
+
+    void answer_holder(int bank_index, const Holder& holder, AnswerKind kind, int tag = 0, uint8_t app = 0,
+                       bool created = false)
+    {
+        Answer message;
+        message.kind = kind;
+        message.bank = bank_index;
+        message.gen = holder.gen;
+        message.seq = holder.seq;
+        message.tag = tag;
+        message.app = app;
+        message.created = created;
+        answer(holder.port, message);
+    }
+
+    // ------------------------------------------------------------------------
+    // Bank front: requests
+    // ------------------------------------------------------------------------
+    void send(int bank_index, Request request, int tag)
+    {
+        Front& front = fronts[size_t(bank_index)];
+        if (front.down)
+            throw std::logic_error("request to a bank that is down");
+        request.epoch = front.epoch;
+        request.tag = uint8_t(tag < 0 ? 0 : tag);
+        Sent sent;
+        sent.request = request;
+        sent.serial = next_serial++;
+        sent.tag = tag;
+        front.queue.push_back(sent);
+    }
+
+    void send_lookup(int bank_index, int tag)
+    {
+        Entry& entry = fronts[size_t(bank_index)].entries[size_t(tag)];
+        entry.phase = Phase::lookup;
+        send(bank_index, Request::lookup(entry.hash.bucket, entry.hash.signature, now, theta), tag);
+        counters.lookups_sent++;
+    }
+
+    void send_cancel(int bank_index, int pending)
+    {
+        send(bank_index, Request::cancel(pending), -1);
+        counters.cancels++;
+    }
+
+    // ------------------------------------------------------------------------
+    // Bank front: ends of entries
+    // ------------------------------------------------------------------------
+    void free_entry(Entry& entry) { entry = Entry(); }
+
+    // A hit or an inserted match answers every waiting key
+    void end_resolved(int bank_index, int tag, uint8_t app)
+    {
+        Front& front = fronts[size_t(bank_index)];
+        Entry& entry = front.entries[size_t(tag)];
+        std::deque<Holder> waiting;
+        waiting.swap(entry.waiting);
+        front.waiting -= int(waiting.size());
+        free_entry(entry);
+        for (const Holder& holder : waiting)
+            answer_holder(bank_index, holder, AnswerKind::hit, 0, app);
+    }
+
+    // No image parked: the first waiting key becomes the owner and is looked
+    // up, or is answered unclassified while the bank is down
+    void end_unclassified(int bank_index, int tag)
+    {
+        Front& front = fronts[size_t(bank_index)];
+        Entry& entry = front.entries[size_t(tag)];
+        entry.has_owner = false;
+        entry.orphan = false;
+        while (!entry.waiting.empty()) {
+            Holder next = entry.waiting.front();
+            entry.waiting.pop_front();
+            front.waiting--;
+            if (front.down) {
+                answer_holder(bank_index, next, AnswerKind::unclassified);
+                continue;
+            }
+            entry.has_owner = true;
+            entry.owner = next;
+            send_lookup(bank_index, tag);
+            return;
+        }
+        free_entry(entry);
+    }
+
+    // Parked image without an insert: the first waiting key takes the entry
+    // and its image over, or else the image is cancelled
+    void end_released(int bank_index, int tag)
+    {
+        Front& front = fronts[size_t(bank_index)];
+        Entry& entry = front.entries[size_t(tag)];
+        entry.has_owner = false;
+        if (!entry.waiting.empty()) {
+            Holder next = entry.waiting.front();
+            entry.waiting.pop_front();
+            front.waiting--;
+            entry.has_owner = true;
+            entry.owner = next;
+            counters.hand_overs++;
+            answer_holder(bank_index, next, AnswerKind::parked, tag);
+            return;
+        }
+        send_cancel(bank_index, entry.pending);
+        free_entry(entry);
+    }
+
+    // ------------------------------------------------------------------------
+    // Bank front: intake
+    // ------------------------------------------------------------------------
+    int entry_of(const Front& front, const HashSplit& hash) const
+    {
+        for (int tag = 0; tag < in_progress_entries; tag++)
+            if (front.entries[size_t(tag)].valid && front.entries[size_t(tag)].hash == hash)
+                return tag;
+        return -1;
+    }
+
+    void take_key(const KeyOffer& offer)
+    {
+        Front& front = fronts[size_t(offer.bank)];
+        Holder holder{offer.port, offer.gen, offer.seq};
+        int free_tag = -1;
+        for (int tag = 0; tag < in_progress_entries && free_tag < 0; tag++)
+            if (!front.entries[size_t(tag)].valid)
+                free_tag = tag;
+        if (free_tag < 0 || front.waiting >= waiting_key_slots)
+            throw std::logic_error("key taken by bank front " + std::to_string(offer.bank) + " with " +
+                                   (free_tag < 0 ? "every in-progress entry" : "every waiting slot") + " in use");
+        if (offer.gen != front.gen[size_t(offer.port)]) {
+            counters.stale_keys++;
+            return;
+        }
+        if (front.down) {
+            answer_holder(offer.bank, holder, AnswerKind::unclassified);
+            return;
+        }
+        int tag = entry_of(front, offer.hash);
+        if (tag >= 0) {
+            front.entries[size_t(tag)].waiting.push_back(holder);
+            front.waiting++;
+            counters.waiting_keys++;
+            return;
+        }
+        Entry& entry = front.entries[size_t(free_tag)];
+        entry = Entry();
+        entry.valid = true;
+        entry.hash = offer.hash;
+        entry.has_owner = true;
+        entry.owner = holder;
+        send_lookup(offer.bank, free_tag);
+    }
+
+    void take_end(const EndOffer& end)
+    {
+        Front& front = fronts[size_t(end.bank)];
+        if (end.kind == EndKind::port_reset) {
+            reset_port(end.bank, end.port, end.gen);
+            return;
+        }
+        if (end.kind != EndKind::insert && end.kind != EndKind::release) {
+            counters.unexpected++;
+            return;
+        }
+        Holder sender{end.port, end.gen, end.seq};
+        Entry* entry = end.tag >= 0 && end.tag < in_progress_entries ? &front.entries[size_t(end.tag)] : nullptr;
+        bool owned = entry && entry->valid && entry->has_owner && !entry->orphan && entry->owner == sender &&
+                     entry->phase == Phase::parked;
+        if (!owned) {
+            counters.owner_mismatches++;
+            counters.unexpected++;
+            if (end.kind == EndKind::insert)
+                answer_holder(end.bank, sender, AnswerKind::inserted);
+            return;
+        }
+        if (end.kind == EndKind::insert) {
+            entry->phase = Phase::inserting;
+            entry->app = end.app;
+            entry->answer_insert = true;
+            send(end.bank, Request::insert(entry->pending, entry->hash.signature, end.app, now, theta), end.tag);
+            counters.inserts++;
+            return;
+        }
+        end_released(end.bank, end.tag);
+    }
+
+    void reset_port(int bank_index, int port, int gen)
+    {
+        Front& front = fronts[size_t(bank_index)];
+        counters.port_resets++;
+        front.gen[size_t(port)] = gen;
+        for (Entry& entry : front.entries) {
+            size_t before = entry.waiting.size();
+            entry.waiting.erase(std::remove_if(entry.waiting.begin(), entry.waiting.end(),
+                                               [port](const Holder& holder) { return holder.port == port; }),
+                                entry.waiting.end());
+            front.waiting -= int(before - entry.waiting.size());
+        }
+        for (int tag = 0; tag < in_progress_entries; tag++) {
+            Entry& entry = front.entries[size_t(tag)];
+            if (!entry.valid || !entry.has_owner || entry.owner.port != port)
+                continue;
+            switch (entry.phase) {
+            case Phase::lookup:
+                entry.has_owner = false;
+                entry.orphan = true;
+                break;
+            case Phase::parked:
+                end_released(bank_index, tag);
+                break;
+            case Phase::inserting:
+                entry.answer_insert = false;
+                break;
+            }
+        }
+        answer_holder(bank_index, Holder{port, gen, 0}, AnswerKind::reset_done);
+    }
+
+    // ------------------------------------------------------------------------
+    // Bank front: responses
+    // ------------------------------------------------------------------------
     void process(int bank_index, const Sent& sent, const Response& response)
     {
-        if (response.epoch != epoch[bank_index]) {
+        Front& front = fronts[size_t(bank_index)];
+        if (response.epoch != front.epoch) {
             counters.stale++;
             return;
         }
@@ -347,7 +625,7 @@ struct FlowManager::State {
             return;
         }
         case ResponseKind::sweep_done:
-            sweep_busy[size_t(bank_index)] = false;
+            front.sweep_busy = false;
             return;
         case ResponseKind::lookup_result:
             lookup_result(bank_index, sent, response);
@@ -358,57 +636,100 @@ struct FlowManager::State {
         }
     }
 
+    Entry& entry_for(int bank_index, const Sent& sent, Phase phase, const char* what)
+    {
+        if (sent.tag < 0)
+            throw std::logic_error(std::string(what) + " without an entry");
+        Entry& entry = fronts[size_t(bank_index)].entries[size_t(sent.tag)];
+        if (!entry.valid || entry.phase != phase)
+            throw std::logic_error(std::string(what) + " for an entry not awaiting it");
+        return entry;
+    }
+
     void lookup_result(int bank_index, const Sent& sent, const Response& response)
     {
-        auto orphan = orphans.find(sent.serial);
-        if (orphan != orphans.end()) {
-            orphans.erase(orphan);
-            if (response.flags & flags::parked)
-                send(bank_index, Request::cancel(response.pending), -1);
+        Entry& entry = entry_for(bank_index, sent, Phase::lookup, "lookup result");
+        int tag = sent.tag;
+        if (entry.orphan) {
+            if (response.flags & flags::hit)
+                end_resolved(bank_index, tag, response.app);
+            else {
+                if (response.flags & flags::parked)
+                    send_cancel(bank_index, response.pending);
+                end_unclassified(bank_index, tag);
+            }
             return;
         }
-        if (sent.tag < 0)
-            throw std::logic_error("lookup result without an entry");
-        int tag = sent.tag;
-        Entry& entry = entries[tag];
-        FrameRef owner = entry.owner;
+        Holder owner = entry.owner;
         if (response.flags & flags::hit) {
-            release(owner, VerdictClass::hit, response.app);
-            end_entry(tag, true, response.app);
+            answer_holder(bank_index, owner, AnswerKind::hit, 0, response.app);
+            end_resolved(bank_index, tag, response.app);
         } else if (response.flags & flags::parked) {
             entry.phase = Phase::parked;
             entry.pending = response.pending;
-            release(owner, VerdictClass::miss, 0);
-            classify(tag);
+            answer_holder(bank_index, owner, AnswerKind::parked, tag);
         } else {
-            release(owner, VerdictClass::unclassified, 0);
-            end_entry(tag, false, 0);
+            answer_holder(bank_index, owner, AnswerKind::unclassified);
+            end_unclassified(bank_index, tag);
         }
     }
 
     void insert_result(int bank_index, const Sent& sent, const Response& response)
     {
-        if (sent.tag < 0)
-            throw std::logic_error("insert result without an entry");
-        Entry& entry = entries[sent.tag];
-        if (response.flags & flags::created) {
+        Entry& entry = entry_for(bank_index, sent, Phase::inserting, "insert result");
+        bool created = (response.flags & flags::created) != 0;
+        if (created)
             counters.created++;
-            FlowStart start;
-            start.port = entry.port;
-            start.key = entry.key.flow_key();
-            start.bank = bank_index;
-            start.bucket = response.bucket;
-            start.signature = response.signature;
-            start.app = response.app;
-            outputs.flow_starts.push_back(start);
+        if (entry.answer_insert)
+            answer_holder(bank_index, entry.owner, AnswerKind::inserted, sent.tag, entry.app, created);
+        end_resolved(bank_index, sent.tag, entry.app);
+    }
+
+    // ------------------------------------------------------------------------
+    // Ends and keys between the units
+    // ------------------------------------------------------------------------
+    // Ends made while an end is delivered are delivered in turn
+    void pump()
+    {
+        if (caller_ends)
+            return;
+        while (!end_order.empty()) {
+            int port = end_order.front();
+            end_order.pop_front();
+            std::deque<EndOffer>& ends = sequencers[size_t(port)].ends;
+            if (ends.empty())
+                continue;
+            EndOffer end = ends.front();
+            ends.pop_front();
+            take_end(end);
         }
-        end_entry(sent.tag, true, entry.match.app);
+    }
+
+    bool deliver_end(int bank_index, int port, const EndKind* kind, uint8_t seq)
+    {
+        Sequencer& sequencer = sequencers[size_t(port)];
+        std::deque<EndOffer>& ends = sequencer.ends;
+        auto fits = [&](const EndOffer& end) {
+            return end.bank == bank_index &&
+                   (!kind || (end.kind == *kind && (end.kind == EndKind::port_reset || end.seq == seq)));
+        };
+        auto found = std::find_if(ends.begin(), ends.end(), fits);
+        if (found == ends.end())
+            return false;
+        for (auto ahead = ends.begin(); ahead != found; ++ahead)
+            if (ahead->bank == bank_index && ahead->gen == sequencer.gen)
+                return false;
+        EndOffer end = *found;
+        ends.erase(std::remove_if(ends.begin(), found, [&](const EndOffer& ahead) { return ahead.bank == bank_index; }),
+                   found + 1);
+        take_end(end);
+        return true;
     }
 
     // Frame lookup by port order
     FrameRef next_without(int port, bool window_needed, uint8_t seq, const char* record)
     {
-        FrameList& list = frames[size_t(port)];
+        FrameList& list = sequencers[size_t(port)].frames;
         for (FrameRef frame = list.begin(); frame != list.end(); ++frame) {
             bool missing = window_needed ? !frame->has_window : !frame->has_tail;
             if (!missing)
@@ -423,24 +744,17 @@ struct FlowManager::State {
         }
         throw std::logic_error(std::string(record) + " on port " + std::to_string(port) + " without its key");
     }
-
-    int entry_of(const HashSplit& hash)
-    {
-        for (int tag = 0; tag < in_progress_entries; tag++)
-            if (entries[size_t(tag)].valid && entries[size_t(tag)].hash == hash)
-                return tag;
-        return -1;
-    }
 };
 
 // ----------------------------------------------------------------------------
 // Public interface
 // ----------------------------------------------------------------------------
 FlowManager::FlowManager(Bank& bank0, Bank& bank1, const ComparatorArray& comparator, int ports)
-    : state_(new State(*this, comparator, ports)), banks_{&bank0, &bank1}
+    : state_(), banks_{&bank0, &bank1}
 {
     if (ports < 1 || ports > 8)
         throw std::invalid_argument("ports must be 1 to 8");
+    state_.reset(new State(*this, comparator, ports));
 }
 
 FlowManager::~FlowManager() = default;
@@ -448,13 +762,39 @@ FlowManager::~FlowManager() = default;
 int FlowManager::ports() const { return state_->ports; }
 uint8_t FlowManager::theta() const { return state_->theta; }
 uint8_t FlowManager::now() const { return state_->now; }
-size_t FlowManager::queued(int bank) const { return state_->queue[size_t(bank)].size(); }
-const Request& FlowManager::front(int bank) const { return state_->queue[size_t(bank)].front().request; }
+size_t FlowManager::queued(int bank) const { return state_->fronts[size_t(bank)].queue.size(); }
+const Request& FlowManager::front(int bank) const { return state_->fronts[size_t(bank)].queue.front().request; }
 ManagerOutputs& FlowManager::outputs() { return state_->outputs; }
 const Statistics& FlowManager::statistics() const { return state_->statistics; }
 const PortCounters& FlowManager::port_counters(int port) const { return state_->port_counters[size_t(port)]; }
 const ManagerCounters& FlowManager::counters() const { return state_->counters; }
-uint8_t FlowManager::epoch(int bank) const { return state_->epoch[size_t(bank)]; }
+uint8_t FlowManager::epoch(int bank) const { return state_->fronts[size_t(bank)].epoch; }
+int FlowManager::generation(int port) const { return state_->sequencers[size_t(port)].gen; }
+bool FlowManager::port_resetting(int port) const { return state_->sequencers[size_t(port)].resets_pending > 0; }
+int FlowManager::keys_waiting(int bank) const { return state_->fronts[size_t(bank)].waiting; }
+const std::deque<KeyOffer>& FlowManager::key_offers(int port) const { return state_->sequencers[size_t(port)].keys; }
+const std::deque<EndOffer>& FlowManager::end_offers(int port) const { return state_->sequencers[size_t(port)].ends; }
+
+bool FlowManager::lookup_owner(int bank, int& port, uint8_t& seq) const
+{
+    const State::Front& front = state_->fronts[size_t(bank)];
+    if (front.queue.empty() || front.queue.front().request.op != RequestOp::lookup || front.queue.front().tag < 0)
+        return false;
+    const State::Entry& entry = front.entries[size_t(front.queue.front().tag)];
+    if (!entry.valid || !entry.has_owner)
+        return false;
+    port = entry.owner.port;
+    seq = entry.owner.seq;
+    return true;
+}
+
+int FlowManager::entries_in_use(int bank) const
+{
+    int count = 0;
+    for (const auto& entry : state_->fronts[size_t(bank)].entries)
+        count += entry.valid;
+    return count;
+}
 
 void FlowManager::set_theta(uint8_t theta)
 {
@@ -465,22 +805,35 @@ void FlowManager::set_theta(uint8_t theta)
 bool FlowManager::tick()
 {
     State& s = *state_;
-    if (s.sweep_busy[0] || s.sweep_busy[1])
+    if (s.fronts[0].sweep_busy || s.fronts[1].sweep_busy)
         return false;
     s.now++;
     s.counters.ticks++;
     for (int b = 0; b < 2; b++) {
+        if (s.fronts[size_t(b)].down)
+            continue;
         s.send(b, Request::sweep_start(s.now, s.theta), -1);
-        s.sweep_busy[size_t(b)] = true;
+        s.fronts[size_t(b)].sweep_busy = true;
     }
     return true;
 }
 
 void FlowManager::key(int port, const KeyRecord& record)
 {
+    sequencer_key(port, record);
+    if (record.lookup)
+        front_key(port, record.seq);
+}
+
+void FlowManager::sequencer_key(int port, const KeyRecord& record)
+{
     State& s = *state_;
-    s.frames[size_t(port)].emplace_back();
-    State::FrameRef frame = std::prev(s.frames[size_t(port)].end());
+    State::Sequencer& sequencer = s.sequencers[size_t(port)];
+    if (sequencer.resets_pending > 0)
+        throw std::logic_error("key taken on port " + std::to_string(port) +
+                               " before both bank fronts answered its reset");
+    sequencer.frames.emplace_back();
+    State::FrameRef frame = std::prev(sequencer.frames.end());
     frame->port = port;
     frame->key = record;
     s.counters.keys++;
@@ -491,27 +844,66 @@ void FlowManager::key(int port, const KeyRecord& record)
         s.collect();
         return;
     }
-
     int bank_index = int(record.hash & 1);
-    HashSplit hash = split_hash(record.hash, bank(bank_index).bucket_bits());
-    int tag = s.entry_of(hash);
-    if (tag >= 0) {
-        s.entries[size_t(tag)].waiting.push_back(frame);
-        s.counters.waiting_keys++;
-        s.collect();
-        return;
-    }
-    for (tag = 0; tag < in_progress_entries && s.entries[size_t(tag)].valid; tag++) {
-    }
-    if (tag == in_progress_entries)
-        throw std::logic_error("key taken with all in-progress entries busy");
-    State::Entry& entry = s.entries[size_t(tag)];
-    entry = State::Entry();
-    entry.valid = true;
-    entry.hash = hash;
-    s.take(tag, frame);
-    s.send_lookup(tag);
+    frame->hash = split_hash(record.hash, bank(bank_index).bucket_bits());
+    frame->stage = State::Stage::offered;
+    KeyOffer offer;
+    offer.bank = bank_index;
+    offer.gen = sequencer.gen;
+    offer.port = port;
+    offer.seq = record.seq;
+    offer.hash = frame->hash;
+    sequencer.keys.push_back(offer);
+}
+
+bool FlowManager::front_key(int port, uint8_t seq, int gen)
+{
+    State& s = *state_;
+    State::Sequencer& sequencer = s.sequencers[size_t(port)];
+    if (gen < 0)
+        gen = sequencer.gen;
+    auto offer = std::find_if(sequencer.keys.begin(), sequencer.keys.end(), [&](const KeyOffer& candidate) {
+        return candidate.seq == seq && candidate.gen == gen;
+    });
+    if (offer == sequencer.keys.end())
+        return false;
+    KeyOffer taken = *offer;
+    sequencer.keys.erase(offer);
+    State::FrameRef frame = s.find_frame(port, seq, State::Stage::offered);
+    if (frame != sequencer.frames.end() && taken.gen == sequencer.gen)
+        frame->stage = State::Stage::asked;
+    s.take_key(taken);
+    s.pump();
     s.collect();
+    return true;
+}
+
+void FlowManager::set_caller_ends(bool caller)
+{
+    State& s = *state_;
+    s.caller_ends = caller;
+    s.end_order.clear();
+    for (int port = 0; port < s.ports && !caller; port++)
+        for (size_t index = 0; index < s.sequencers[size_t(port)].ends.size(); index++)
+            s.end_order.push_back(port);
+    state_->pump();
+    state_->collect();
+}
+
+bool FlowManager::front_end(int bank, int port)
+{
+    bool taken = state_->deliver_end(bank, port, nullptr, 0);
+    state_->pump();
+    state_->collect();
+    return taken;
+}
+
+bool FlowManager::front_end(int bank, int port, EndKind kind, uint8_t seq)
+{
+    bool taken = state_->deliver_end(bank, port, &kind, seq);
+    state_->pump();
+    state_->collect();
+    return taken;
 }
 
 void FlowManager::window(int port, const WindowRecord& record)
@@ -520,8 +912,8 @@ void FlowManager::window(int port, const WindowRecord& record)
     State::FrameRef frame = s.next_without(port, true, record.seq, "window");
     frame->window = record;
     frame->has_window = true;
-    if (frame->owner_tag >= 0)
-        s.classify(frame->owner_tag);
+    s.classify(frame);
+    s.pump();
     s.collect();
 }
 
@@ -540,15 +932,15 @@ void FlowManager::tail(int port, const TailRecord& record)
     counters.rx_errors += record.rx_error;
 
     s.retire(frame);
-    if (frame->owner_tag >= 0)
-        s.finish(frame->owner_tag);
+    s.finish(frame);
+    s.pump();
     s.collect();
 }
 
 bool FlowManager::serve(int bank_index)
 {
     State& s = *state_;
-    auto& queue = s.queue[size_t(bank_index)];
+    auto& queue = s.fronts[size_t(bank_index)].queue;
     if (queue.empty())
         return false;
     State::Sent sent = queue.front();
@@ -556,6 +948,7 @@ bool FlowManager::serve(int bank_index)
     std::vector<Response> responses = bank(bank_index).execute(sent.request);
     for (const Response& response : responses)
         s.process(bank_index, sent, response);
+    s.pump();
     s.collect();
     return true;
 }
@@ -568,6 +961,7 @@ bool FlowManager::sweep_step(int bank_index)
     State::Sent none;
     for (const Response& response : bank(bank_index).sweep_step())
         s.process(bank_index, none, response);
+    s.pump();
     s.collect();
     return true;
 }
@@ -576,9 +970,10 @@ void FlowManager::drain()
 {
     State& s = *state_;
     for (;;) {
-        bool queued0 = !s.queue[0].empty(), queued1 = !s.queue[1].empty();
+        bool queued0 = !s.fronts[0].queue.empty(), queued1 = !s.fronts[1].queue.empty();
         if (queued0 || queued1) {
-            int next = !queued1 || (queued0 && s.queue[0].front().serial < s.queue[1].front().serial) ? 0 : 1;
+            int next = !queued1 || (queued0 && s.fronts[0].queue.front().serial < s.fronts[1].queue.front().serial)
+                           ? 0 : 1;
             serve(next);
             continue;
         }
@@ -591,78 +986,71 @@ void FlowManager::drain()
 void FlowManager::port_down(int port)
 {
     State& s = *state_;
-    State::FrameList& list = s.frames[size_t(port)];
-
-    // Waiting keys leave their entries
-    for (auto& entry : s.entries)
-        if (entry.valid)
-            entry.waiting.remove_if([port](State::FrameRef frame) { return frame->port == port; });
-
-    // Owners still in progress end their entries unclassified
-    for (int tag = 0; tag < in_progress_entries; tag++) {
-        State::Entry& entry = s.entries[size_t(tag)];
-        if (!entry.valid || !entry.has_owner || entry.owner->port != port)
-            continue;
-        if (entry.phase == State::Phase::lookup) {
-            for (int b = 0; b < 2; b++)
-                for (auto& sent : s.queue[size_t(b)])
-                    if (sent.tag == tag && sent.request.op == RequestOp::lookup) {
-                        s.orphans[sent.serial] = tag;
-                        sent.tag = -1;
-                    }
-        } else if (entry.phase == State::Phase::parked || entry.phase == State::Phase::compared) {
-            s.send_cancel(tag);
-        }
-        entry.owner->owner_tag = -1;
-        entry.has_owner = false;
-        s.end_entry(tag, false, 0);
-    }
-    list.clear();
+    State::Sequencer& sequencer = s.sequencers[size_t(port)];
+    sequencer.frames.clear();
+    sequencer.keys.erase(std::remove_if(sequencer.keys.begin(), sequencer.keys.end(),
+                                        [&](const KeyOffer& offer) { return offer.gen != sequencer.gen; }),
+                         sequencer.keys.end());
+    sequencer.gen = (sequencer.gen + 1) & 3;
+    sequencer.resets_pending = 2;
+    for (int b = 0; b < 2; b++)
+        s.make_end(port, b, EndKind::port_reset, 0, 0, 0);
+    s.pump();
+    s.collect();
 }
 
 void FlowManager::bank_down(int bank_index)
 {
     State& s = *state_;
-    s.queue[size_t(bank_index)].clear();
+    State::Front& front = s.fronts[size_t(bank_index)];
+    front.queue.clear();
     bank(bank_index).reset();
-    s.epoch[size_t(bank_index)] = uint8_t((s.epoch[size_t(bank_index)] + 1) & 3);
-    s.sweep_busy[size_t(bank_index)] = false;
+    front.epoch = uint8_t((front.epoch + 1) & 3);
+    front.sweep_busy = false;
+    front.down = true;
 
     for (int tag = 0; tag < in_progress_entries; tag++) {
-        State::Entry& entry = s.entries[size_t(tag)];
-        if (!entry.valid || entry.hash.bank != bank_index)
+        State::Entry& entry = front.entries[size_t(tag)];
+        if (!entry.valid)
             continue;
-        if (entry.phase == State::Phase::lookup && entry.has_owner)
-            s.release(entry.owner, VerdictClass::unclassified, 0);
-        s.end_entry(tag, false, 0);
+        if (entry.has_owner && entry.phase == State::Phase::lookup)
+            s.answer_holder(bank_index, entry.owner, State::AnswerKind::unclassified);
+        if (entry.phase == State::Phase::inserting && entry.answer_insert)
+            s.answer_holder(bank_index, entry.owner, State::AnswerKind::inserted);
+        s.end_unclassified(bank_index, tag);
     }
+    s.pump();
     s.collect();
+}
+
+void FlowManager::bank_up(int bank_index)
+{
+    state_->fronts[size_t(bank_index)].down = false;
 }
 
 void FlowManager::core_reset()
 {
     State& s = *state_;
     for (int b = 0; b < 2; b++) {
-        s.queue[size_t(b)].clear();
+        State::Front& front = s.fronts[size_t(b)];
+        bool down = front.down;
+        front = State::Front();
+        front.down = down;
         bank(b).clear_pending();
-        s.sweep_busy[size_t(b)] = false;
     }
-    for (auto& entry : s.entries)
-        entry = State::Entry();
-    for (auto& list : s.frames)
-        list.clear();
-    s.orphans.clear();
+    for (auto& sequencer : s.sequencers)
+        sequencer = State::Sequencer();
+    s.end_order.clear();
     s.theta = 6;
     s.now = 0;
-    s.epoch = {0, 0};
     s.statistics.clear();
 }
 
 size_t FlowManager::frames_in_progress() const
 {
     size_t count = 0;
-    for (const auto& list : state_->frames)
-        count += list.size();
+    for (const auto& sequencer : state_->sequencers)
+        count += sequencer.frames.size();
     return count;
 }
 

@@ -45,7 +45,7 @@ Bank full_bucket(uint8_t t0, uint8_t t1, uint8_t t2, uint8_t t3)
 int park(Bank& bank, uint32_t bucket, uint32_t signature, uint8_t now, uint8_t theta)
 {
     std::vector<Response> responses = bank.execute(Request::lookup(bucket, signature, now, theta));
-    const Response& result = responses.back();
+    const Response& result = responses.front();
     return (result.flags & flags::parked) ? result.pending : -1;
 }
 
@@ -103,21 +103,21 @@ TEST(lookup_expiry_at_theta)
     place(bank, 3, 0, 0xCAFE, 4, 10);
     CHECK_EQUAL(bank.execute(Request::lookup(3, 0xCAFE, 15, 6)).back().flags, flags::hit);
 
-    // Age exactly 6 is deleted: flow end first, then a parked miss
+    // Age exactly 6 is deleted: a parked miss first, then the flow end
     bank = ready_bank();
     place(bank, 3, 0, 0xCAFE, 4, 10);
     std::vector<Response> responses = bank.execute(Request::lookup(3, 0xCAFE, 16, 6));
     REQUIRE(responses.size() == size_t(2));
-    CHECK(responses[0].kind == ResponseKind::flow_end);
-    CHECK(responses[0].reason() == EndReason::expiry);
-    CHECK_EQUAL(responses[0].app, 4);
-    CHECK_EQUAL(responses[0].timestamp, 10);
-    CHECK_EQUAL(responses[0].signature, 0xCAFEu);
-    CHECK(responses[1].kind == ResponseKind::lookup_result);
-    CHECK_EQUAL(responses[1].flags, flags::parked | flags::expired);
+    CHECK(responses[0].kind == ResponseKind::lookup_result);
+    CHECK_EQUAL(responses[0].flags, flags::parked | flags::expired);
+    CHECK(responses[1].kind == ResponseKind::flow_end);
+    CHECK(responses[1].reason() == EndReason::expiry);
+    CHECK_EQUAL(responses[1].app, 4);
+    CHECK_EQUAL(responses[1].timestamp, 10);
+    CHECK_EQUAL(responses[1].signature, 0xCAFEu);
     // Application lane cleared, timestamp lane 10 (0x00A) kept
     CHECK_EQUAL(bank.word(word_address(3, 4)), 0x1400ull);
-    CHECK_EQUAL(bank.pending_image(responses[1].pending).ways[0].app, 0);
+    CHECK_EQUAL(bank.pending_image(responses[0].pending).ways[0].app, 0);
 }
 
 TEST(lookup_several_matching_ways)
@@ -129,16 +129,16 @@ TEST(lookup_several_matching_ways)
         place(bank, 3, way, 0xAB, uint8_t(4 + way), stamps[way]);
     std::vector<Response> responses = bank.execute(Request::lookup(3, 0xAB, 20, 6));
     REQUIRE(responses.size() == size_t(3));
-    CHECK(responses[0].kind == ResponseKind::flow_end);
-    CHECK_EQUAL(responses[0].way, 0);
-    CHECK_EQUAL(responses[0].app, 4);
+    CHECK(responses[0].kind == ResponseKind::lookup_result);
+    CHECK_EQUAL(responses[0].flags, flags::hit | flags::expired);
+    CHECK_EQUAL(responses[0].way, 1);
+    CHECK_EQUAL(responses[0].app, 5);
     CHECK(responses[1].kind == ResponseKind::flow_end);
-    CHECK_EQUAL(responses[1].way, 2);
-    CHECK_EQUAL(responses[1].app, 6);
-    CHECK(responses[2].kind == ResponseKind::lookup_result);
-    CHECK_EQUAL(responses[2].flags, flags::hit | flags::expired);
-    CHECK_EQUAL(responses[2].way, 1);
-    CHECK_EQUAL(responses[2].app, 5);
+    CHECK_EQUAL(responses[1].way, 0);
+    CHECK_EQUAL(responses[1].app, 4);
+    CHECK(responses[2].kind == ResponseKind::flow_end);
+    CHECK_EQUAL(responses[2].way, 2);
+    CHECK_EQUAL(responses[2].app, 6);
     BucketImage image = bank.read_bucket(3);
     CHECK_EQUAL(image.ways[0].app, 0);
     CHECK_EQUAL(image.ways[1].timestamp, 20);
@@ -154,11 +154,11 @@ TEST(lookup_several_matching_ways)
     place(bank, 4, 3, 0xAB, 4, 14);
     responses = bank.execute(Request::lookup(4, 0xAB, 20, 6));
     REQUIRE(responses.size() == size_t(3));
+    CHECK_EQUAL(responses[0].flags, flags::parked | flags::expired);
     CHECK_EQUAL(responses[0].way, 1);
-    CHECK_EQUAL(responses[1].way, 3);
-    CHECK_EQUAL(responses[2].flags, flags::parked | flags::expired);
-    CHECK_EQUAL(responses[2].way, 1);
-    CHECK_EQUAL(bank.pending_image(responses[2].pending).ways[3].app, 0);
+    CHECK_EQUAL(bank.pending_image(responses[0].pending).ways[3].app, 0);
+    CHECK_EQUAL(responses[1].way, 1);
+    CHECK_EQUAL(responses[2].way, 3);
     CHECK_EQUAL(bank.occupied_ways(), 2u);
 }
 
@@ -406,13 +406,13 @@ TEST(timestamp_wrap_modulo)
     CHECK_EQUAL(bank.execute(Request::lookup(9, 0x42, 2, 6)).back().flags, flags::hit);
     CHECK_EQUAL(bank.read_bucket(9).ways[0].timestamp, 2);
     std::vector<Response> responses = bank.execute(Request::lookup(9, 0x43, 2, 6));
-    CHECK(responses.front().kind == ResponseKind::flow_end);
-    CHECK(responses.back().flags & flags::expired);
+    CHECK(responses.front().flags & flags::expired);
+    CHECK(responses.back().kind == ResponseKind::flow_end);
 
     // A timestamp just ahead of now is age 255
     place(bank, 9, 2, 0x44, 5, 3);
     CHECK_EQUAL(entry_age(2, 3), 255);
-    CHECK(!(bank.execute(Request::lookup(9, 0x44, 2, 200)).back().flags & flags::hit));
+    CHECK(!(bank.execute(Request::lookup(9, 0x44, 2, 200)).front().flags & flags::hit));
 }
 
 TEST(sweep_pass_deletes_expired)

@@ -1,0 +1,340 @@
+// ============================================================================
+// flow_registers.v  Flow control settings, counters and port counters
+// ============================================================================
+
+module flow_registers #(
+    parameter PORTS = 6
+) (
+    input  wire                  core_clk,
+    input  wire                  core_reset,
+    input  wire [PORTS*7-1:0]    sequencer_events,
+    input  wire [2*20-1:0]       front_events,
+    input  wire                  tick,
+    input  wire [PORTS*224-1:0]  port_counters,
+    input  wire [7:0]            now,
+    output reg  [7:0]            theta,
+    output reg  [31:0]           tick_period,
+    output reg                   tick_period_written,
+    input  wire                  bus_select,
+    input  wire                  bus_write,
+    input  wire [15:0]           bus_address,
+    input  wire [31:0]           bus_write_data,
+    output reg                   bus_ready,
+    output reg  [31:0]           bus_read_data
+);
+
+    localparam [31:0] PERIOD_DEFAULT = 32'd1000000000;
+    localparam [31:0] PERIOD_MINIMUM = 32'd1024;
+
+    // Counter numbers (register 0x0110 + number)
+    localparam C_LOOKUPS          = 0,
+               C_HITS             = 1,
+               C_PARKED           = 2,
+               C_UNCLASSIFIED     = 3,
+               C_PENDING_FULL     = 4,
+               C_INITIALIZING     = 5,
+               C_MATCHES          = 6,
+               C_NO_MATCHES       = 7,
+               C_CREATED          = 8,
+               C_EXISTING         = 9,
+               C_EVICTIONS        = 10,
+               C_EXPIRIES         = 11,
+               C_SWEEP_DELETES    = 12,
+               C_PARITY           = 13,
+               C_BAD_FCS          = 14,
+               C_EMPTY_WINDOW     = 15,
+               C_WAITING          = 16,
+               C_STALE            = 17,
+               C_SWEEP_PASSES     = 18,
+               C_EVENT_DROPS      = 19,
+               C_UNEXPECTED       = 20,
+               C_INSERTS          = 21,
+               C_CANCELS          = 22,
+               C_TICKS            = 23,
+               C_HAND_OVERS       = 24,
+               C_OWNER_MISMATCHES = 25,
+               C_STALE_KEYS       = 26,
+               COUNTERS           = 27;
+
+    // Sequencer event bits
+    localparam S_UNCLASSIFIED = 0,
+               S_MATCH        = 1,
+               S_NO_MATCH     = 2,
+               S_BAD_FCS      = 3,
+               S_EMPTY_WINDOW = 4,
+               S_UNEXPECTED   = 5,
+               S_EVENT_DROP   = 6;
+
+    // Bank front event bits
+    localparam F_LOOKUP         = 0,
+               F_HIT            = 1,
+               F_PARKED         = 2,
+               F_PENDING_FULL   = 3,
+               F_INITIALIZING   = 4,
+               F_CREATED        = 5,
+               F_EXISTING       = 6,
+               F_EVICTION       = 7,
+               F_EXPIRY         = 8,
+               F_SWEEP_DELETE   = 9,
+               F_PARITY         = 10,
+               F_WAITING        = 11,
+               F_STALE          = 12,
+               F_SWEEP_PASS     = 13,
+               F_UNEXPECTED     = 14,
+               F_INSERT         = 15,
+               F_CANCEL         = 16,
+               F_HAND_OVER      = 17,
+               F_OWNER_MISMATCH = 18,
+               F_STALE_KEY      = 19;
+
+    integer counter_index;
+    integer group_index;
+    integer group_port;
+
+    // ------------------------------------------------------------------------
+    // Local resets
+    // ------------------------------------------------------------------------
+
+    reg counter_reset;
+    reg bus_reset;
+
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            counter_reset <= 1'b1;
+            bus_reset     <= 1'b1;
+        end else begin
+            counter_reset <= 1'b0;
+            bus_reset     <= 1'b0;
+        end
+
+    // ------------------------------------------------------------------------
+    // Event pulses
+    // ------------------------------------------------------------------------
+
+    function [3:0] sequencer_sum;
+        input [PORTS*7-1:0] pulses;
+        input integer       event_bit;
+        integer             k;
+        begin
+            sequencer_sum = 4'd0;
+            for (k = 0; k < PORTS; k = k + 1)
+                sequencer_sum = sequencer_sum + {3'd0, pulses[7*k + event_bit]};
+        end
+    endfunction
+
+    function [3:0] front_sum;
+        input [39:0]  pulses;
+        input integer event_bit;
+        begin
+            front_sum = {3'd0, pulses[event_bit]} + {3'd0, pulses[20 + event_bit]};
+        end
+    endfunction
+
+    reg [PORTS*7-1:0]    sequencer_pulses;
+    reg [39:0]           front_pulses;
+    reg                  tick_pulse;
+    reg [4*COUNTERS-1:0] increments;
+
+    // Pulses are registered here, and again as increments, to keep the
+    // adders off the paths from the units.
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset) begin
+            sequencer_pulses <= {PORTS*7{1'b0}};
+            front_pulses     <= 40'd0;
+            tick_pulse       <= 1'b0;
+            increments       <= {4*COUNTERS{1'b0}};
+        end else begin
+            sequencer_pulses <= sequencer_events;
+            front_pulses     <= front_events;
+            tick_pulse       <= tick;
+
+            increments[4*C_LOOKUPS          +: 4] <= front_sum(front_pulses, F_LOOKUP);
+            increments[4*C_HITS             +: 4] <= front_sum(front_pulses, F_HIT);
+            increments[4*C_PARKED           +: 4] <= front_sum(front_pulses, F_PARKED);
+            increments[4*C_UNCLASSIFIED     +: 4] <= sequencer_sum(sequencer_pulses, S_UNCLASSIFIED);
+            increments[4*C_PENDING_FULL     +: 4] <= front_sum(front_pulses, F_PENDING_FULL);
+            increments[4*C_INITIALIZING     +: 4] <= front_sum(front_pulses, F_INITIALIZING);
+            increments[4*C_MATCHES          +: 4] <= sequencer_sum(sequencer_pulses, S_MATCH);
+            increments[4*C_NO_MATCHES       +: 4] <= sequencer_sum(sequencer_pulses, S_NO_MATCH);
+            increments[4*C_CREATED          +: 4] <= front_sum(front_pulses, F_CREATED);
+            increments[4*C_EXISTING         +: 4] <= front_sum(front_pulses, F_EXISTING);
+            increments[4*C_EVICTIONS        +: 4] <= front_sum(front_pulses, F_EVICTION);
+            increments[4*C_EXPIRIES         +: 4] <= front_sum(front_pulses, F_EXPIRY);
+            increments[4*C_SWEEP_DELETES    +: 4] <= front_sum(front_pulses, F_SWEEP_DELETE);
+            increments[4*C_PARITY           +: 4] <= front_sum(front_pulses, F_PARITY);
+            increments[4*C_BAD_FCS          +: 4] <= sequencer_sum(sequencer_pulses, S_BAD_FCS);
+            increments[4*C_EMPTY_WINDOW     +: 4] <= sequencer_sum(sequencer_pulses, S_EMPTY_WINDOW);
+            increments[4*C_WAITING          +: 4] <= front_sum(front_pulses, F_WAITING);
+            increments[4*C_STALE            +: 4] <= front_sum(front_pulses, F_STALE);
+            increments[4*C_SWEEP_PASSES     +: 4] <= front_sum(front_pulses, F_SWEEP_PASS);
+            increments[4*C_EVENT_DROPS      +: 4] <= sequencer_sum(sequencer_pulses, S_EVENT_DROP);
+            increments[4*C_UNEXPECTED       +: 4] <= sequencer_sum(sequencer_pulses, S_UNEXPECTED)
+                                                     + front_sum(front_pulses, F_UNEXPECTED);
+            increments[4*C_INSERTS          +: 4] <= front_sum(front_pulses, F_INSERT);
+            increments[4*C_CANCELS          +: 4] <= front_sum(front_pulses, F_CANCEL);
+            increments[4*C_TICKS            +: 4] <= {3'd0, tick_pulse};
+            increments[4*C_HAND_OVERS       +: 4] <= front_sum(front_pulses, F_HAND_OVER);
+            increments[4*C_OWNER_MISMATCHES +: 4] <= front_sum(front_pulses, F_OWNER_MISMATCH);
+            increments[4*C_STALE_KEYS       +: 4] <= front_sum(front_pulses, F_STALE_KEY);
+        end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+
+    reg [32*COUNTERS-1:0] counters;
+
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset)
+            counters <= {32*COUNTERS{1'b0}};
+        else
+            for (counter_index = 0; counter_index < COUNTERS; counter_index = counter_index + 1)
+                counters[32*counter_index +: 32] <= counters[32*counter_index +: 32]
+                                                    + {28'd0, increments[4*counter_index +: 4]};
+
+    // ------------------------------------------------------------------------
+    // Register bus
+    // ------------------------------------------------------------------------
+
+    // A read is decoded in one cycle and selected in the next three.
+    reg        bus_pending;
+    reg        bus_decoded;
+    reg        bus_grouped;
+    reg        bus_selected;
+    reg        bus_pending_write;
+    reg [15:0] bus_pending_address;
+    reg [31:0] bus_pending_data;
+
+    wire [15:0] counter_offset = bus_pending_address - 16'h0110;
+    wire [15:0] port_offset    = bus_pending_address - 16'h0200;
+
+    reg        select_theta;
+    reg        select_period;
+    reg        select_now;
+    reg        select_counter;
+    reg        select_port;
+    reg [4:0]  counter_number;
+    reg [2:0]  port_number;
+    reg [3:0]  port_word;
+
+    localparam GROUPS = (COUNTERS + 7) / 8;
+
+    reg [32*GROUPS-1:0] counter_groups;
+    reg [32*PORTS-1:0]  port_groups;
+    reg [31:0]          counter_value;
+    reg [31:0]          port_value;
+    reg [31:0]          read_value;
+
+    // Unused words of the last group read 0
+    wire [256*GROUPS-1:0] counters_padded = {{256*GROUPS-32*COUNTERS{1'b0}}, counters};
+
+    function [31:0] port_select;
+        input [223:0] words;
+        input [3:0]   word;
+        begin
+            case (word)
+                4'd0:    port_select = words[31:0];
+                4'd1:    port_select = words[63:32];
+                4'd2:    port_select = words[95:64];
+                4'd3:    port_select = words[127:96];
+                4'd4:    port_select = words[159:128];
+                4'd5:    port_select = words[191:160];
+                4'd6:    port_select = words[223:192];
+                default: port_select = 32'd0;
+            endcase
+        end
+    endfunction
+
+    function [31:0] word_select;
+        input [255:0] words;
+        input integer count;
+        input [2:0]   number;
+        integer       k;
+        begin
+            word_select = 32'd0;
+            for (k = 0; k < 8; k = k + 1)
+                if (k < count && number == k[2:0])
+                    word_select = words[32*k +: 32];
+        end
+    endfunction
+
+    // The wide selections are made in two registered steps, first within
+    // each group of eight counters and each port, then across them.
+    always @(posedge core_clk) begin
+        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1)
+            counter_groups[32*group_index +: 32] <= word_select(counters_padded[256*group_index +: 256], 8,
+                                                                counter_number[2:0]);
+        for (group_port = 0; group_port < PORTS; group_port = group_port + 1)
+            port_groups[32*group_port +: 32] <= port_select(port_counters[224*group_port +: 224], port_word);
+        counter_value <= word_select({{256-32*GROUPS{1'b0}}, counter_groups}, GROUPS, {1'b0, counter_number[4:3]});
+        port_value    <= word_select({{256-32*PORTS{1'b0}}, port_groups}, PORTS, port_number);
+    end
+
+    always @* begin
+        read_value = 32'd0;
+        if (select_theta)
+            read_value = {24'd0, theta};
+        else if (select_period)
+            read_value = tick_period;
+        else if (select_now)
+            read_value = {24'd0, now};
+        else if (select_counter)
+            read_value = counter_value;
+        else if (select_port)
+            read_value = port_value;
+    end
+
+    always @(posedge core_clk) begin
+        select_theta   <= bus_pending_address == 16'h0100;
+        select_period  <= bus_pending_address == 16'h0101;
+        select_now     <= bus_pending_address == 16'h0102;
+        select_counter <= bus_pending_address >= 16'h0110 && counter_offset < COUNTERS;
+        select_port    <= bus_pending_address >= 16'h0200 && port_offset < 16 * PORTS;
+        counter_number <= counter_offset[4:0];
+        port_number    <= port_offset[6:4];
+        port_word      <= port_offset[3:0];
+    end
+
+    always @(posedge core_clk)
+        if (bus_selected)
+            bus_read_data <= read_value;
+
+    // Settings
+    always @(posedge core_clk or posedge bus_reset)
+        if (bus_reset) begin
+            bus_pending         <= 1'b0;
+            bus_decoded         <= 1'b0;
+            bus_grouped         <= 1'b0;
+            bus_selected        <= 1'b0;
+            bus_pending_write   <= 1'b0;
+            bus_pending_address <= 16'd0;
+            bus_pending_data    <= 32'd0;
+            bus_ready           <= 1'b0;
+            theta               <= 8'd6;
+            tick_period         <= PERIOD_DEFAULT;
+            tick_period_written <= 1'b0;
+        end else begin
+            bus_decoded         <= bus_pending;
+            bus_grouped         <= bus_decoded;
+            bus_selected        <= bus_grouped;
+            bus_ready           <= bus_selected;
+            tick_period_written <= bus_pending && bus_pending_write && bus_pending_address == 16'h0101;
+            if (bus_pending) begin
+                bus_pending <= 1'b0;
+                if (bus_pending_write && bus_pending_address == 16'h0100
+                    && bus_pending_data[7:0] != 8'd0)
+                    theta <= bus_pending_data[7:0];
+                if (bus_pending_write && bus_pending_address == 16'h0101)
+                    tick_period <= bus_pending_data < PERIOD_MINIMUM ? PERIOD_MINIMUM
+                                                                     : bus_pending_data;
+            end else if (bus_select && !bus_pending && !bus_decoded && !bus_grouped && !bus_selected
+                         && !bus_ready) begin
+                bus_pending         <= 1'b1;
+                bus_pending_write   <= bus_write;
+                bus_pending_address <= bus_address;
+                bus_pending_data    <= bus_write_data;
+            end
+        end
+
+endmodule
