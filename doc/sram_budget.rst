@@ -49,6 +49,16 @@ after the decision, three of them from the output register edge to the
 retiming register. One idle slot follows the last write before a read. A
 write may follow a read in the next slot.
 
+1.2 Reset
+---------
+
+An SRAM-domain reset is asserted asynchronously, but the I/O registers take
+it through their data inputs, so the pins change only at ``sram_clk``
+edges and never inside a setup or hold window of the SRAM. From the first
+edge of the reset, CE_N, WE_N and BW_N are high. DQ is driven only for the
+writes that the SRAM has already taken, and is released from the third
+edge. The clock keeps running.
+
 2 Assumed figures
 =================
 

@@ -105,7 +105,7 @@ var
 
   -- issue stage
   rd_active : boolean;
-  rd_lookup : boolean;             -- the current read is a lookup's, not a sweep visit's
+  rd_urgent : boolean;             -- a lookup's or a forced visit's read, which holds writes back
   rd_buf    : BufIx;
   rd_bucket : Bucket;
   rd_word   : WordIx;
@@ -114,6 +114,7 @@ var
   sw_now    : Ts;
   sw_epoch  : boolean;
   sw_count  : 0..K;
+  sw_rewind : boolean;             -- no sweep start since the current visit started
   last_write: boolean;
   burst_left: 0..Q/2;
 
@@ -122,6 +123,7 @@ var
 
   bufs : array [BufIx] of record
     busy    : boolean;
+    void    : boolean;              -- its visit was abandoned, so its operation is dropped
     stale   : boolean;              -- a commit rewrote it, so its arrival checks are void
     bucket  : Bucket;
     arrived : array [WordIx] of boolean;
@@ -390,8 +392,14 @@ var
   visit       : boolean;
   head        : Op;
   put_resp    : boolean;
+  hold        : boolean;
+  full        : boolean;
   burst_start : boolean;
-  lookup_want : boolean;
+  abandon     : boolean;
+  skip        : boolean;
+  run_end     : boolean;
+  free_done   : boolean;
+  forced      : boolean;
   first       : boolean;
   early       : boolean;
   checked     : boolean;
@@ -427,15 +435,24 @@ begin
     undefine resp.r;
   endif;
 
-  -- slot scheduler: lookup reads first; while one waits, writes only in a
-  -- burst of Q/2 once the queue holds more than Q/2; sweep reads take only
-  -- the slots that queued writes leave free. A read may still issue in the
-  -- flush cycle, and its word is dropped.
+  free_buf := false;
+  for b : BufIx do
+    if !free_buf & !bufs[b].busy then free_buf := true; nb := b; endif;
+  endfor;
+
+  -- slot scheduler: writes wait while a lookup heads the request queue or
+  -- reads, and while a forced visit reads, until the queue has no room for
+  -- a group of two; a full queue writes a burst of Q/2. A free visit reads
+  -- only in the slots that queued writes leave free. A read may still
+  -- issue in the flush cycle, and its word is dropped.
   read_want := rd_active;
-  lookup_want := rd_active & rd_lookup;
-  burst_start := lookup_want & burst_left = 0 & wqn > Q / 2;
-  issue_write := wqn > 0 & (!lookup_want | burst_start | burst_left > 0);
+  hold := (rd_active & rd_urgent) | (reqn > 0 & reqq[0].op = LOOKUP);
+  full := wqn > Q - 2;
+  burst_start := hold & burst_left = 0 & full;
+  issue_write := wqn > 0 & (!hold | burst_start | burst_left > 0);
   issue_read := !issue_write & read_want & !last_write;
+  run_end := issue_read & rd_word = WORDS - 2;
+  free_done := run_end & !rd_urgent;
 
   -- execute stage commit condition, from the start-of-cycle state
   commit := !flush & x_state = XC & !held.valid & wqn + group_words(x_gmask) <= Q;
@@ -488,23 +505,20 @@ begin
     endfor;
   endif;
 
-  -- issue stage choice
-  rd_free := !rd_active;
-  if issue_read then
-    if rd_word = WORDS - 2 then rd_free := true; endif;
-  endif;
-  free_buf := false;
-  for b : BufIx do
-    if !free_buf & !bufs[b].busy then free_buf := true; nb := b; endif;
-  endfor;
+  -- issue stage choice; a lookup takes the read port from a free visit
+  -- that has not issued its last read
+  rd_free := !rd_active | run_end;
   pop_req := false;
   push_op := false;
   start_read := false;
   start_sweep := false;
   visit := false;
+  abandon := false;
+  forced := false;
   if !flush & opn < OQ then
     if sw_active & rd_free & free_buf & (reqn = 0 | sw_count = K) then
       visit := true;
+      forced := sw_count = K;
       push_op := true;
       start_read := true;
       new_op.kind := VISIT;
@@ -516,8 +530,9 @@ begin
     elsif reqn > 0 then
       switch reqq[0].op
       case LOOKUP:
-        if rd_free & free_buf then
+        if (rd_free | !rd_urgent) & free_buf then
           pop_req := true; push_op := true; start_read := true;
+          abandon := rd_active & !rd_urgent & !run_end;
         endif;
       case INSERT, CANCEL:
         pop_req := true; push_op := true;
@@ -540,9 +555,18 @@ begin
     endif;
   endif;
 
+  -- the operation of an abandoned visit leaves the queue unexecuted
+  skip := !flush & opn > 0;
+  if skip then
+    skip := opq[0].kind = VISIT;
+  endif;
+  if skip then
+    skip := bufs[opq[0].buf].void;
+  endif;
+
   -- execute stage load, from the start-of-cycle state
   load := false;
-  if !flush & x_state = XI & opn > 0 then
+  if !flush & !skip & x_state = XI & opn > 0 then
     head := opq[0];
     if head.kind = LOOKUP | head.kind = VISIT then
       -- words are read age word first, and the last one loads in its
@@ -555,12 +579,12 @@ begin
     endif;
   endif;
 
-  -- choose: a lookup without flow ends sends its result now when the
-  -- output is free and its commit follows in the next cycle
+  -- choose: a lookup sends its result now when the output is free and its
+  -- commit follows in the next cycle; its flow ends follow the result
   early := false;
   if !flush & x_state = XD then
     decide();
-    if !down & !resp.valid & x_op.kind = LOOKUP & x_ends = 0
+    if !down & !resp.valid & x_op.kind = LOOKUP
        & wqn + group_words(x_gmask) <= Q then
       early := true;
       new_resp.kind := R_LOOKUP;
@@ -580,7 +604,7 @@ begin
     new_resp.epoch := x_op.epoch;
     new_resp.bucket := x_op.bucket;
     new_resp.parked := false;
-    if x_ends > 0 then
+    if x_ends > 0 & !(x_result & x_rkind = R_LOOKUP) then
       new_resp.kind := R_FLOWEND;
     else
       new_resp.kind := x_rkind;
@@ -595,7 +619,7 @@ begin
     endif;
   endif;
 
-  progress := progress | issue_write | issue_read | arrive | load | push_op | pop_req | held.valid
+  progress := progress | issue_write | issue_read | arrive | load | skip | push_op | pop_req | held.valid
             | start_sweep | commit | put_resp | (x_state = XD) | (x_state = XK);
   if work & !progress & !env_wait then
     assert stall < 2 "engine stalled with work waiting";
@@ -722,7 +746,7 @@ begin
     retp[1].data := rdata;
     if rd_word = WORDS - 2 then
       rd_active := false;
-      rd_lookup := false;
+      rd_urgent := false;
       undefine rd_buf; undefine rd_bucket; undefine rd_word;
     elsif rd_word = WORDS - 1 then
       rd_word := 0;
@@ -735,6 +759,14 @@ begin
   endfor;
 
   -- execute stage
+  if skip then
+    bufs[opq[0].buf].busy := false;
+    for i : 0..OQ-2 do
+      opq[i] := opq[i + 1];
+    endfor;
+    undefine opq[OQ - 1];
+    opn := opn - 1;
+  endif;
   if load then
     x_op := head;
     x_valid := false;
@@ -789,7 +821,7 @@ begin
     if put_resp then
       resp.valid := true;
       resp.r := new_resp;
-      if x_ends > 0 then
+      if new_resp.kind = R_FLOWEND then
         x_ends := x_ends - 1;
       else
         x_result := false;
@@ -809,6 +841,7 @@ begin
     sw_now := reqq[0].now;
     sw_epoch := reqq[0].epoch;
     sw_count := 0;
+    sw_rewind := false;
   endif;
   if pop_req then
     for i : 0..RQ-1 do
@@ -817,24 +850,47 @@ begin
     undefine reqq[RQ - 1];
     reqn := reqn - 1;
   endif;
+  -- The lookup count restarts when a free visit finishes its reads or a
+  -- forced visit starts. An abandoned visit is made again unless a sweep
+  -- start has restarted the pass; its operation is the only one with its
+  -- buffer.
+  if free_done | forced then
+    sw_count := 0;
+  elsif start_read & !visit & sw_active & sw_count < K then
+    sw_count := sw_count + 1;
+  endif;
+  if abandon then
+    bufs[rd_buf].void := true;
+    if sw_rewind then
+      for i : 0..OQ-1 do
+        if i < opn then
+          if opq[i].kind = VISIT & opq[i].buf = rd_buf then
+            sw_bucket := opq[i].bucket;
+            sw_now := opq[i].now;
+            sw_epoch := opq[i].epoch;
+          endif;
+        endif;
+      endfor;
+      sw_active := true;
+    endif;
+  endif;
   if start_read then
     rd_active := true;
-    rd_lookup := !visit;
+    rd_urgent := !visit | forced;
     rd_buf := nb;
     rd_bucket := new_op.bucket;
     rd_word := AGEWORD;
     bufs[nb].busy := true;
+    bufs[nb].void := false;
     bufs[nb].stale := false;
     bufs[nb].bucket := new_op.bucket;
     for w : WordIx do bufs[nb].arrived[w] := false; endfor;
-    if !visit & sw_active & sw_count < K then sw_count := sw_count + 1; endif;
   endif;
   if visit then
-    sw_count := 0;
+    sw_rewind := true;
     if sw_bucket = sweep_last() then
       sw_active := false;
       undefine sw_bucket; undefine sw_now; undefine sw_epoch;
-      sw_count := 0;
     else
       sw_bucket := sw_bucket + 1;
     endif;
@@ -843,11 +899,12 @@ begin
   -- link reset from the core side: abandon everything but the writes
   if flush then
     rd_active := false;
-    rd_lookup := false;
+    rd_urgent := false;
     undefine rd_buf; undefine rd_bucket; undefine rd_word;
     sw_active := false;
     undefine sw_bucket; undefine sw_now; undefine sw_epoch;
     sw_count := 0;
+    sw_rewind := false;
     opn := 0;
     undefine opq;
     for b : BufIx do
@@ -870,6 +927,10 @@ begin
   for b : BufIx do
     if !bufs[b].busy then undefine bufs[b]; bufs[b].busy := false; endif;
   endfor;
+  -- the rewind flag matters only while a free visit reads, and the lookup
+  -- count only while a pass runs or may be rewound
+  sw_rewind := sw_rewind & rd_active & !rd_urgent;
+  if !sw_active & !sw_rewind then sw_count := 0; endif;
   down_reg := down;
 end;
 
@@ -994,9 +1055,10 @@ begin
   down_reg := false;
   reqn := 0;
   rd_active := false;
-  rd_lookup := false;
+  rd_urgent := false;
   sw_active := false;
   sw_count := 0;
+  sw_rewind := false;
   last_write := false;
   burst_left := 0;
   opn := 0;
@@ -1078,6 +1140,37 @@ invariant "every index the core holds is parked"
   forall p : PendIx do
     env_parked[p].valid -> pend[p].valid
   endforall;
+
+-- a pass in progress still has its last visit, its done response or a
+-- restart ahead of it, also after an abandoned visit
+function pass_alive() : boolean;
+begin
+  if !env_sweep | down | sw_active then return true; endif;
+  if resp.valid then
+    if resp.r.kind = R_DONE then return true; endif;
+  endif;
+  if x_state != XI then
+    if x_op.kind = VISIT then
+      if x_op.last & (x_state = XK | x_state = XD | x_result) then return true; endif;
+    endif;
+  endif;
+  for i : 0..OQ-1 do
+    if i < opn then
+      if opq[i].kind = VISIT then
+        if opq[i].last & !bufs[opq[i].buf].void then return true; endif;
+      endif;
+    endif;
+  endfor;
+  for i : 0..RQ-1 do
+    if i < reqn then
+      if reqq[i].op = SWEEP then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "every sweep pass can finish"
+  pass_alive();
 
 invariant "SRAM equals the table once the write queue is empty"
   (wqn = 0 & !held.valid) -> forall b : Bucket do sram[b] = golden[b] endforall;

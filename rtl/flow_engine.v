@@ -139,24 +139,32 @@ module flow_engine #(
     // ------------------------------------------------------------------------
     // Two requests wait in registers ahead of the issue stage, because the
     // FIFO output comes straight from a block RAM port. The FIFO ready then
-    // depends on flip-flops only.
+    // depends on flip-flops only. A flag beside each entry marks a lookup,
+    // so the slot scheduler does not decode the operation code.
 
     reg  [84:0] request_entry [0:1];
+    reg  [1:0]  request_is_lookup;
     reg  [1:0]  request_count;
     wire        accept;
     wire        request_waiting = request_count != 2'd0;
     wire [84:0] request_head    = request_entry[0];
     wire        request_take    = request_valid && request_ready;
+    wire        data_is_lookup  = request_data[84:82] == OP_LOOKUP;
 
     assign request_ready = !flush && request_count != 2'd2;
 
     always @(posedge clk) begin
-        if (accept)
-            request_entry[0] <= request_count == 2'd2 ? request_entry[1] : request_data;
-        else if (request_count == 2'd0)
-            request_entry[0] <= request_data;
-        if (request_take && request_count == (accept ? 2'd2 : 2'd1))
-            request_entry[1] <= request_data;
+        if (accept) begin
+            request_entry[0]     <= request_count == 2'd2 ? request_entry[1] : request_data;
+            request_is_lookup[0] <= request_count == 2'd2 ? request_is_lookup[1] : data_is_lookup;
+        end else if (request_count == 2'd0) begin
+            request_entry[0]     <= request_data;
+            request_is_lookup[0] <= data_is_lookup;
+        end
+        if (request_take && request_count == (accept ? 2'd2 : 2'd1)) begin
+            request_entry[1]     <= request_data;
+            request_is_lookup[1] <= data_is_lookup;
+        end
     end
 
     always @(posedge clk or posedge issue_reset)
@@ -184,9 +192,13 @@ module flow_engine #(
     // initialization pass
     reg [BW-1:0] init_bucket;
     reg          init_high;
+    (* keep *) reg slot_initializing;
+    (* keep *) reg command_initializing;
+    (* keep *) reg issue_initializing;
 
     // current read operation
     reg          read_busy;
+    reg          read_urgent;
     reg [1:0]    read_buffer;
     reg [BW-1:0] read_bucket;
     reg [2:0]    read_word;
@@ -201,6 +213,12 @@ module flow_engine #(
     reg [1:0]    sweep_epoch;
     reg [4:0]    sweep_tag;
     reg [7:0]    sweep_count;
+    reg          sweep_forced;
+    reg          visit_rewind;
+    reg [BW-1:0] visit_bucket;
+    reg          abandoned;
+    reg          rewind;
+    reg [1:0]    abandoned_buffer;
 
     // operation queue between issue and execute
     localparam OP_BITS = 2 + 1 + 1 + 2 + 5 + 4 + BW + 32 + 8 + 8 + 8 + 2;
@@ -211,9 +229,12 @@ module flow_engine #(
     reg [OP_BITS-1:0] op_head;
     reg               op_head_valid;
     wire [2:0]        op_count = op_stored + {2'd0, op_head_valid};
+    wire              op_room  = op_count != OPS;
 
     // bucket buffers
     reg [BUFFERS-1:0] buffer_busy;
+    reg [BUFFERS-1:0] buffer_void;
+    wire              buffer_free = !(&buffer_busy);
     reg [BW-1:0]      buffer_bucket  [0:BUFFERS-1];
     reg [5:0]         buffer_arrived [0:BUFFERS-1];
     wire [BUFFERS-1:0] buffer_stale;
@@ -279,7 +300,6 @@ module flow_engine #(
     wire [3:0]    queue_head_lanes;
     wire [35:0]   queue_head_data;
     wire          queue_not_empty;
-    wire          queue_over_half;
     wire          queue_room;
     wire [1:0]    arrive_buffer = return_buffer[RETURN_STAGES];
     wire [2:0]    arrive_word   = return_word[RETURN_STAGES];
@@ -322,7 +342,6 @@ module flow_engine #(
         .head_lanes    (queue_head_lanes),
         .head_data     (queue_head_data),
         .not_empty     (queue_not_empty),
-        .over_half     (queue_over_half),
         .room_for_two  (queue_room),
         .direct        (initializing),
         .direct_bucket (init_bucket),
@@ -389,22 +408,22 @@ module flow_engine #(
     // ------------------------------------------------------------------------
     // Slot scheduler
     // ------------------------------------------------------------------------
-    // Waiting lookup reads go first. While one waits, queued writes take the
-    // bank only when more than 8 are queued, and then for a burst of 8.
-    // Sweep reads take only the slots that queued writes leave free. A read
+    // Queued writes wait while a lookup heads the request register or
+    // reads, and while a forced sweep visit reads, until the queue has no
+    // room for another group. A full queue then writes a burst of 8. A free
+    // sweep visit reads only in slots that the queue leaves free. A read
     // never follows a write directly because the SRAM would turn its
     // outputs on while the last write data is still driven.
 
     reg  [3:0] burst_left;
     reg        burst_active;
-    reg        read_lookup;
-    wire read_want   = read_busy;
-    wire lookup_want = read_lookup;
-    wire burst_start = lookup_want && !burst_active && queue_over_half;
-    assign issue_write_queue = !initializing && queue_not_empty
-                            && (!lookup_want || burst_active || queue_over_half);
-    wire issue_read  = !initializing && !issue_write_queue && read_want && !last_write;
-    wire issue_write = initializing || issue_write_queue;
+    wire lookup_head = request_waiting && request_is_lookup[0] && !slot_initializing;
+    wire hold_writes = read_urgent || lookup_head;
+    wire burst_start = hold_writes && !burst_active && !queue_room;
+    assign issue_write_queue = !slot_initializing && queue_not_empty
+                            && (!hold_writes || burst_active || !queue_room);
+    wire issue_read  = !slot_initializing && !issue_write_queue && read_busy && !last_write;
+    wire issue_write = slot_initializing || issue_write_queue;
 
     always @(posedge clk or posedge slot_reset)
         if (slot_reset) begin
@@ -425,33 +444,43 @@ module flow_engine #(
             end
         end
 
-    wire [BW-1:0] slot_bucket = initializing ? init_bucket
+    wire [BW-1:0] slot_bucket = command_initializing ? init_bucket
                               : issue_write_queue ? queue_head_bucket : read_bucket;
-    wire [2:0]    slot_word   = initializing ? {2'b10, init_high}
+    wire [2:0]    slot_word   = command_initializing ? {2'b10, init_high}
                               : issue_write_queue ? queue_head_word : read_word;
 
     // The decision goes straight to the I/O registers of the SRAM port.
     assign command_valid   = issue_write || issue_read;
     assign command_write   = issue_write;
     assign command_address = {{(15 - BW){1'b0}}, slot_bucket, slot_word};
-    assign command_lanes   = initializing ? 4'b1111 : queue_head_lanes;
-    assign command_data    = initializing ? 36'd0 : queue_head_data;
+    assign command_lanes   = command_initializing ? 4'b1111 : queue_head_lanes;
+    assign command_data    = command_initializing ? 36'd0 : queue_head_data;
 
     // ------------------------------------------------------------------------
     // Initialization pass
     // ------------------------------------------------------------------------
+    // The flag is kept in three copies besides the output, for the slot
+    // decision, the command multiplexers and the issue stage, so no copy
+    // has to reach across the engine.
 
     always @(posedge clk or posedge slot_reset)
         if (slot_reset) begin
-            initializing <= 1'b1;
-            init_bucket  <= {BW{1'b0}};
-            init_high    <= 1'b0;
+            initializing         <= 1'b1;
+            slot_initializing    <= 1'b1;
+            command_initializing <= 1'b1;
+            issue_initializing   <= 1'b1;
+            init_bucket          <= {BW{1'b0}};
+            init_high            <= 1'b0;
         end else if (initializing) begin
             init_high <= !init_high;
             if (init_high) begin
                 init_bucket <= init_bucket + 1'b1;
-                if (init_bucket == LAST_BUCKET)
-                    initializing <= 1'b0;
+                if (init_bucket == LAST_BUCKET) begin
+                    initializing         <= 1'b0;
+                    slot_initializing    <= 1'b0;
+                    command_initializing <= 1'b0;
+                    issue_initializing   <= 1'b0;
+                end
             end
         end
 
@@ -468,14 +497,28 @@ module flow_engine #(
                 free_buffer = f[1:0];
     end
 
-    wire buffer_free = !(&buffer_busy);
-    wire read_free   = !read_busy || (issue_read && read_last);
-    wire op_room     = op_count != OPS;
-    wire sweep_due   = sweep_active && !initializing && (!request_waiting || sweep_count == 8'd255);
-    wire start_visit = !flush && op_room && sweep_due && read_free && buffer_free;
-    wire lookup_read = request_op == OP_LOOKUP && !initializing;
-    assign accept    = !flush && op_room && !start_visit && request_waiting
-                    && (!lookup_read || (read_free && buffer_free));
+    // A lookup takes the read port from a free sweep visit that has not
+    // issued its last read. The visit has written nothing, so its operation
+    // is dropped unexecuted and its bucket is visited again later.
+    //
+    // The end of the current read is worked out from registers alone, once
+    // for a waiting request and once for none, because the slot decision
+    // would lengthen the issue path. With a request waiting, only a lookup
+    // or a forced visit can be reading when a forced visit is due, and only
+    // a burst or a full queue takes its slot. With none, every queued write
+    // goes ahead of a free visit.
+    wire run_end     = issue_read && read_last;
+    wire urgent_slot = !issue_initializing && !last_write && !(queue_not_empty && (burst_active || !queue_room));
+    wire idle_slot   = !issue_initializing && !last_write && !(queue_not_empty && (!read_urgent || burst_active || !queue_room));
+    wire port_free   = !read_urgent || (read_last && urgent_slot);
+    wire visit_due   = !flush && op_room && buffer_free && sweep_active && !issue_initializing;
+    wire visit_first = visit_due && sweep_forced && (!read_busy || (read_urgent && read_last && urgent_slot));
+    wire visit_idle  = visit_due && (!read_busy || (read_last && idle_slot));
+    wire start_visit = request_waiting ? visit_first : visit_idle;
+    wire lookup_read = request_is_lookup[0] && !issue_initializing;
+    assign accept    = !flush && op_room && !visit_first && request_waiting
+                    && (!lookup_read || (port_free && buffer_free));
+    wire abandon     = accept && lookup_read && read_busy && !read_urgent && !run_end;
     wire start_read  = start_visit || (accept && lookup_read);
     wire push_op     = start_visit || (accept && request_op != OP_SWEEP && request_op[2] == 1'b0);
     wire start_sweep = accept && request_op == OP_SWEEP;
@@ -486,7 +529,7 @@ module flow_engine #(
     wire [OP_BITS-1:0] new_op = start_visit
         ? {K_VISIT, 1'b0, sweep_bucket == LAST_BUCKET, sweep_epoch, sweep_tag, 4'd0,
            sweep_bucket, 32'd0, 8'd0, sweep_now, sweep_theta, free_buffer}
-        : {request_op[1:0], request_op == OP_LOOKUP && initializing, 1'b0, request_epoch,
+        : {request_op[1:0], request_is_lookup[0] && issue_initializing, 1'b0, request_epoch,
            request_tag, request_pending, request_bucket[BW-1:0], request_signature,
            request_app, request_now, request_theta, free_buffer};
 
@@ -516,16 +559,29 @@ module flow_engine #(
     wire load_checked = load && op_head_reads && !buffer_stale[op_head_buffer];
 
     // The oldest operation waits in a register of its own, so the execute
-    // stage reads its fields straight from flip-flops.
-    wire head_free  = !op_head_valid || load;
+    // stage reads its fields straight from flip-flops. The operation of an
+    // abandoned visit leaves it without loading, marked by a flag that
+    // follows it into that register.
+    reg  op_head_void;
+    wire skip       = op_head_valid && op_head_void;
+    wire head_free  = !op_head_valid || load || skip;
     wire store_op   = push_op && !(head_free && op_stored == 3'd0);
     wire unstore_op = head_free && op_stored != 3'd0;
+
+    wire [OP_BITS-1:0] next_head = unstore_op ? op_entry[op_read] : new_op;
+    wire [1:0]         next_head_buffer = next_head[1:0];
 
     always @(posedge clk) begin
         if (store_op)
             op_entry[op_write] <= new_op;
-        if (head_free)
-            op_head <= unstore_op ? op_entry[op_read] : new_op;
+        if (head_free) begin
+            op_head      <= next_head;
+            op_head_void <= next_head[OP_BITS-1:OP_BITS-2] == K_VISIT
+                         && (buffer_void[next_head_buffer]
+                             || (abandoned && abandoned_buffer == next_head_buffer));
+        end else if (abandoned && abandoned_buffer == op_head_buffer && op_head_kind == K_VISIT) begin
+            op_head_void <= 1'b1;
+        end
     end
 
     always @(posedge clk or posedge issue_reset)
@@ -549,16 +605,18 @@ module flow_engine #(
                 op_head_valid <= unstore_op || push_op;
         end
 
+    // A visit is forced after 255 lookups without a finished visit. It
+    // holds writes back like a lookup and is never abandoned.
     always @(posedge clk or posedge issue_reset)
         if (issue_reset) begin
             read_busy   <= 1'b0;
-            read_lookup <= 1'b0;
-        end else if (flush || (!start_read && issue_read && read_last)) begin
+            read_urgent <= 1'b0;
+        end else if (flush || (!start_read && run_end)) begin
             read_busy   <= 1'b0;
-            read_lookup <= 1'b0;
+            read_urgent <= 1'b0;
         end else if (start_read) begin
             read_busy   <= 1'b1;
-            read_lookup <= !start_visit;
+            read_urgent <= !start_visit || sweep_forced;
         end
 
     always @(posedge clk)
@@ -572,22 +630,58 @@ module flow_engine #(
             read_last <= read_word == 3'd2;
         end
 
+    // An abandon takes effect a cycle late, off the issue path. The lookup
+    // that took over reads for six cycles, so no visit starts and no buffer
+    // is taken meanwhile, and a sweep start in that cycle wins.
+    always @(posedge clk or posedge issue_reset)
+        if (issue_reset) begin
+            abandoned <= 1'b0;
+            rewind    <= 1'b0;
+        end else begin
+            abandoned <= abandon;
+            rewind    <= abandon && visit_rewind;
+        end
+
+    always @(posedge clk) begin
+        abandoned_buffer <= read_buffer;
+        if (start_visit)
+            visit_bucket <= sweep_bucket;
+    end
+
+    // The lookup count restarts when a free visit finishes its reads or a
+    // forced one starts. A pass restarted during a visit is not rewound.
     always @(posedge clk or posedge issue_reset)
         if (issue_reset) begin
             sweep_active <= 1'b0;
             sweep_count  <= 8'd0;
+            sweep_forced <= 1'b0;
+            visit_rewind <= 1'b0;
         end else if (flush) begin
             sweep_active <= 1'b0;
             sweep_count  <= 8'd0;
+            sweep_forced <= 1'b0;
+            visit_rewind <= 1'b0;
         end else if (start_sweep) begin
             sweep_active <= 1'b1;
             sweep_count  <= 8'd0;
-        end else if (start_visit) begin
-            sweep_count  <= 8'd0;
-            if (sweep_bucket == LAST_BUCKET)
-                sweep_active <= 1'b0;
-        end else if (accept && lookup_read && sweep_active && sweep_count != 8'd255) begin
-            sweep_count <= sweep_count + 1'b1;
+            sweep_forced <= 1'b0;
+            visit_rewind <= 1'b0;
+        end else begin
+            if (start_visit) begin
+                visit_rewind <= 1'b1;
+                if (sweep_bucket == LAST_BUCKET)
+                    sweep_active <= 1'b0;
+            end else if (rewind) begin
+                sweep_active <= 1'b1;
+            end
+
+            if ((start_visit && sweep_forced) || (run_end && !read_urgent)) begin
+                sweep_count  <= 8'd0;
+                sweep_forced <= 1'b0;
+            end else if (accept && lookup_read && sweep_active && !sweep_forced) begin
+                sweep_count  <= sweep_count + 1'b1;
+                sweep_forced <= sweep_count == 8'd254;
+            end
         end
 
     always @(posedge clk)
@@ -599,6 +693,8 @@ module flow_engine #(
             sweep_tag    <= request_tag;
         end else if (start_visit) begin
             sweep_bucket <= sweep_bucket + 1'b1;
+        end else if (rewind) begin
+            sweep_bucket <= visit_bucket;
         end
 
     // ------------------------------------------------------------------------
@@ -633,8 +729,21 @@ module flow_engine #(
             for (u = 0; u < BUFFERS; u = u + 1)
                 if (start_read && free_buffer == u[1:0])
                     buffer_busy[u] <= 1'b1;
-                else if (load && op_head_reads && op_head_buffer == u[1:0])
+                else if (((load && op_head_reads) || skip) && op_head_buffer == u[1:0])
                     buffer_busy[u] <= 1'b0;
+
+    // An abandoned visit keeps its buffer until its operation leaves the
+    // queue. Its last words can return after that, into the free buffer,
+    // but never to a new owner: a word returns four cycles after its read,
+    // and the lookup that took over reads six words before another buffer
+    // is taken.
+    integer d;
+    always @(posedge clk)
+        for (d = 0; d < BUFFERS; d = d + 1)
+            if (start_read && free_buffer == d[1:0])
+                buffer_void[d] <= 1'b0;
+            else if (abandoned && abandoned_buffer == d[1:0])
+                buffer_void[d] <= 1'b1;
 
     // A word is written when it arrives, and the whole image by every
     // commit that writes its bucket. Words that arrive after the commit
@@ -952,8 +1061,6 @@ module flow_engine #(
             x_created <= insert_write && !(|x_way_match);
             x_evicted <= insert_write && chose_eviction;
             x_deleted <= |delete_ways;
-            x_result  <= (x_kind == K_LOOKUP && !early_result) || x_kind == K_INSERT
-                      || (x_kind == K_VISIT && x_last);
             x_reason  <= x_kind == K_VISIT ? 2'd0 : chose_eviction ? 2'd2 : 2'd1;
 
             if (insert_write)
@@ -1004,10 +1111,13 @@ module flow_engine #(
     assign commit_writes = commit && (x_group_a || x_group_b);
 
     // The first response leaves in the commit cycle when the output is free.
+    // A lookup result goes ahead of the flow ends of its deleted ways, and
+    // an insert result after the flow end of the way it reused.
     wire       response_free = !response_valid || response_ready;
     wire       has_response  = x_ends != 4'd0 || x_result;
     wire       emit          = !execute_flush && response_free && has_response
                             && (x_state == X_EMIT || commit);
+    wire       result_first  = x_kind == K_LOOKUP && x_result;
     wire [1:0] end_way       = lowest(x_ends);
     wire       last_response = x_ends == 4'd0 || (x_ends == (4'b0001 << end_way) && !x_result);
     wire       done          = (emit && last_response) || (commit && !has_response);
@@ -1017,28 +1127,28 @@ module flow_engine #(
     wire [31:0] end_signature = way_signature[end_way];
     wire [14:0] x_bucket_field = {{(15 - BW){1'b0}}, x_bucket};
 
-    // A lookup result without flow ends leaves in the choose cycle when the
-    // output is free and the arming terms make the commit follow at once.
+    // A lookup result leaves in the choose cycle when the output is free and
+    // the arming terms make the commit follow at once.
     wire choose_park  = x_kind == K_LOOKUP && !x_init && !lookup_hit && !pending_full;
     wire choose_full  = x_kind == K_LOOKUP && !x_init && !lookup_hit && pending_full;
-    assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP && delete_ways == 4'd0
+    assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP
                        && !execute_flush && !link_down && queue_room && response_free;
 
     wire [86:0] early_response = {R_LOOKUP, x_epoch, x_tag, choose_park ? pending_slot : 4'd0,
-                                  2'd0, x_parity && !x_init, 1'b0, x_init, choose_full, choose_park,
+                                  2'd0, x_parity && !x_init, |delete_ways, x_init, choose_full, choose_park,
                                   lookup_hit, x_bucket_field, x_signature,
                                   lookup_hit ? way_app[chosen] : 8'd0, 8'd0, lookup_hit ? chosen : 2'd0};
 
     reg [86:0] next_response;
     always @(*) begin
-        if (x_ends != 4'd0)
-            next_response = {R_FLOWEND, x_epoch, x_tag, 4'd0, 6'd0, x_reason, x_bucket_field,
-                             end_signature, end_app, end_timestamp, end_way};
-        else if (x_kind == K_LOOKUP)
+        if (result_first)
             next_response = {R_LOOKUP, x_epoch, x_tag, x_park ? x_slot : 4'd0,
                              2'd0, x_parity && !x_init, x_deleted, x_init, x_full, x_park, x_hit,
                              x_bucket_field, x_signature, x_hit ? way_app[x_way] : 8'd0,
                              8'd0, x_hit ? x_way : 2'd0};
+        else if (x_ends != 4'd0)
+            next_response = {R_FLOWEND, x_epoch, x_tag, 4'd0, 6'd0, x_reason, x_bucket_field,
+                             end_signature, end_app, end_timestamp, end_way};
         else if (x_kind == K_INSERT)
             next_response = {R_INSERT, x_epoch, x_tag, 4'd0,
                              2'd0, x_parity && x_found, 2'd0, !x_found, x_evicted, x_created,
@@ -1079,14 +1189,21 @@ module flow_engine #(
                 default:  x_state <= X_IDLE;
             endcase
 
-    // flow ends still to send, lowest way first
+    // result and flow ends still to send, lowest way first
+    always @(posedge clk)
+        if (x_state == X_CHOOSE)
+            x_result <= (x_kind == K_LOOKUP && !early_result) || x_kind == K_INSERT
+                     || (x_kind == K_VISIT && x_last);
+        else if (emit && result_first)
+            x_result <= 1'b0;
+
     always @(posedge clk)
         if (x_state == X_CHOOSE) begin
             if (insert_write && (chose_expired || chose_eviction))
                 x_ends <= victim;
             else
                 x_ends <= delete_ways;
-        end else if (emit && x_ends != 4'd0) begin
+        end else if (emit && !result_first && x_ends != 4'd0) begin
             x_ends <= x_ends & ~(4'b0001 << end_way);
         end
 

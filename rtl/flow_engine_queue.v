@@ -29,7 +29,6 @@ module flow_engine_queue #(
     output wire [3:0]             head_lanes,
     output wire [35:0]            head_data,
     output wire                   not_empty,
-    output wire                   over_half,
     output wire                   room_for_two,
 
     // write issued around the queue (initialization pass)
@@ -48,7 +47,10 @@ module flow_engine_queue #(
     output reg  [35:0]            merge_data
 );
 
-    localparam DEPTH = 16;
+    // Six lookups arriving together can find 14 words queued (six inserts
+    // and a sweep visit) and add 10 before the sixth reads, and one more
+    // group must still fit, so no burst is forced ahead of any of them.
+    localparam DEPTH = 26;
     localparam ENTRY = BUCKET_BITS + 3 + 4 + 36;
     localparam KEY   = BUCKET_BITS + 3;
 
@@ -71,7 +73,6 @@ module flow_engine_queue #(
 
     assign {head_bucket, head_word, head_lanes, head_data} = queue[0];
     assign not_empty    = filled[0];
-    assign over_half    = filled[DEPTH/2];
     assign room_for_two = !filled[DEPTH-2];
 
     // ------------------------------------------------------------------------
@@ -222,7 +223,8 @@ module flow_engine_queue #(
 
     // The newest candidate that writes a lane gives it. Pairs are combined
     // in a balanced tree, the newer of two winning, to keep the depth low.
-    localparam LEAVES = 32;
+    localparam LEVELS = $clog2(CANDIDATES);
+    localparam LEAVES = 1 << LEVELS;
 
     reg        leaf_valid [0:LEAVES-1];
     reg [8:0]  leaf_value [0:LEAVES-1];
@@ -242,7 +244,7 @@ module flow_engine_queue #(
                     leaf_value[k] = 9'd0;
                 end
             width = LEAVES;
-            for (level = 0; level < 5; level = level + 1) begin
+            for (level = 0; level < LEVELS; level = level + 1) begin
                 width = width / 2;
                 for (k = 0; k < LEAVES / 2; k = k + 1)
                     if (k < width) begin

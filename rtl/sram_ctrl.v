@@ -24,6 +24,14 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     // Local reset
     // ------------------------------------------------------------------------
+    // The I/O registers take the reset through their data inputs, so the
+    // pins change only on sram_clk edges and the SRAM never sees a control
+    // change inside its setup or hold window. From the first edge of the
+    // reset CE_N, WE_N and BW_N are high. DQ is released once the writes
+    // already taken by the SRAM have had their data, at the third edge. A
+    // reset asserted just ahead of an edge can still let that edge take a
+    // command in change, at worst a write without data, which the
+    // initialization pass that follows overwrites.
 
     reg port_reset;
 
@@ -62,6 +70,8 @@ module sram_ctrl (
     wire        write_out;
     wire [3:0]  lanes_out;
 
+    wire take_write = command_valid && command_write && !port_reset;
+
     genvar i;
     generate
         // The address needs no reset, because the chip enable is held high.
@@ -78,10 +88,10 @@ module sram_ctrl (
 
         for (i = 0; i < 4; i = i + 1) begin : lane_bit
             OFS1P3BX lane_reg (
-                .D    (!(command_valid && command_write && command_lanes[i])),
+                .D    (!(take_write && command_lanes[i])),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .PD   (port_reset),
+                .PD   (1'b0),
                 .Q    (lanes_out[i])
             );
             OB lane_pad (.I(lanes_out[i]), .O(sram_bw_n[i]));
@@ -89,19 +99,19 @@ module sram_ctrl (
     endgenerate
 
     OFS1P3BX select_reg (
-        .D    (!command_valid),
+        .D    (!command_valid || port_reset),
         .SP   (1'b1),
         .SCLK (clk),
-        .PD   (port_reset),
+        .PD   (1'b0),
         .Q    (select_out)
     );
     OB select_pad (.I(select_out), .O(sram_ce_n));
 
     OFS1P3BX write_reg (
-        .D    (!(command_valid && command_write)),
+        .D    (!take_write),
         .SP   (1'b1),
         .SCLK (clk),
-        .PD   (port_reset),
+        .PD   (1'b0),
         .Q    (write_out)
     );
     OB write_pad (.I(write_out), .O(sram_we_n));
@@ -111,16 +121,14 @@ module sram_ctrl (
     // after the address
     // ------------------------------------------------------------------------
 
+    // The drive stages have no reset, so a write taken before the reset
+    // still gets its data. They fill with zeros in the first two edges of
+    // the reset that follows configuration.
     reg [35:0] data_stage [1:2];
     reg [1:0]  drive_stage;
 
-    always @(posedge clk or posedge port_reset)
-        if (port_reset)
-            drive_stage <= 2'b00;
-        else
-            drive_stage <= {drive_stage[0], command_valid && command_write};
-
     always @(posedge clk) begin
+        drive_stage   <= {drive_stage[0], take_write};
         data_stage[1] <= command_data;
         data_stage[2] <= data_stage[1];
     end
@@ -130,8 +138,8 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     // The data bus is sampled on the falling edge of sram_clk, the phase the
     // interface budget selects, by the input register of each DQ I/O cell.
-    // That register shares its reset with the output and tristate registers
-    // of the pin because an I/O cell has one set/reset input.
+    // It has no reset, like the output and tristate registers of the pin,
+    // because an I/O cell has one set/reset input.
 
     wire [35:0] dq_out;
     wire [35:0] dq_release;
@@ -145,25 +153,22 @@ module sram_ctrl (
                 .D    (data_stage[2][i]),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .CD   (port_reset),
+                .CD   (1'b0),
                 .Q    (dq_out[i])
             );
             OFS1P3BX release_reg (
                 .D    (!drive_stage[1]),
                 .SP   (1'b1),
                 .SCLK (clk),
-                .PD   (port_reset),
+                .PD   (1'b0),
                 .Q    (dq_release[i])
             );
             BB data_pad (.I(dq_out[i]), .T(dq_release[i]), .O(dq_in[i]), .B(sram_dq[i]));
         end
     endgenerate
 
-    always @(negedge clk or posedge port_reset)
-        if (port_reset)
-            dq_capture <= 36'd0;
-        else
-            dq_capture <= dq_in;
+    always @(negedge clk)
+        dq_capture <= dq_in;
 
     always @(posedge clk)
         read_data <= dq_capture;

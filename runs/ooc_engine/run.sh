@@ -2,14 +2,15 @@
 # ============================================================================
 # run.sh  Out-of-context synthesis and place-and-route of flow_bank
 # ============================================================================
-# Usage: runs/ooc_engine/run.sh [seed]. Outputs go to build/engine/ooc, or
-# to OUT. SYNTH=0 places and routes the netlist of an earlier run again, and
-# RTL_DIR selects another RTL tree.
+# Usage: runs/ooc_engine/run.sh [seed ...]. Synthesis runs once, then one
+# place and route a seed, side by side, one core each. Outputs go to
+# build/engine/ooc, or to OUT. SYNTH=0 places and routes the netlist of an
+# earlier run again, and RTL_DIR selects another RTL tree.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-seed=${1:-1}
+seeds=${*:-1}
 rtl=${RTL_DIR:-$root/rtl}
 build=${OUT:-$root/build/engine/ooc}
 mkdir -p "$build"
@@ -42,7 +43,19 @@ yosys -q -l "$build/yosys.log" -p "
     tee -o $build/synth_stat.txt stat"
 fi
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
-    --json "$build/flow_bank.json" --lpf "$build/flow_bank.lpf" --lpf-allow-unconstrained \
-    --placer static --seed "$seed" --report "$build/report_$seed.json" \
-    --log "$build/nextpnr_$seed.log"
+for seed in $seeds; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
+        --json "$build/flow_bank.json" --lpf "$build/flow_bank.lpf" --lpf-allow-unconstrained \
+        --placer static --seed "$seed" --report "$build/report_$seed.json" \
+        --log "$build/nextpnr_$seed.log" > "$build/nextpnr_$seed.out" 2>&1 &
+done
+
+# every seed must finish and report both clocks
+status=0
+for job in $(jobs -p); do
+    wait "$job" || status=1
+done
+for seed in $seeds; do
+    grep -H "Max frequency for clock" "$build/nextpnr_$seed.log" | tail -n 2 || status=1
+done
+exit $status

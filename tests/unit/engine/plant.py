@@ -18,7 +18,7 @@ BUILD = os.environ.get('PLANT_DIR', os.path.join(ROOT, 'build', 'engine', 'plant
 FAULTS = {
     'lookup_ignores_init': (
         'flow_engine.v',
-        "request_op == OP_LOOKUP && initializing, 1'b0,",
+        "request_is_lookup[0] && issue_initializing, 1'b0,",
         "1'b0, 1'b0,",
         '15 0', 'init pass answers initializing'),
     'no_queue_merge': (
@@ -89,13 +89,13 @@ FAULTS = {
         '4 1', 'sram reset in mid-traffic'),
     'no_write_burst': (
         'flow_engine.v',
-        "wire burst_start = lookup_want && !burst_active && queue_over_half;",
+        "wire burst_start = hold_writes && !burst_active && !queue_room;",
         "wire burst_start = 1'b0;",
-        '4 1', 'random traffic with backpressure'),
+        '4 1', 'lookup ahead of queued writes until full'),
     'no_turnaround_idle': (
         'flow_engine.v',
-        "wire issue_read  = !initializing && !issue_write_queue && read_want && !last_write;",
-        "wire issue_read  = !initializing && !issue_write_queue && read_want;",
+        "wire issue_read  = !slot_initializing && !issue_write_queue && read_busy && !last_write;",
+        "wire issue_read  = !slot_initializing && !issue_write_queue && read_busy;",
         '4 1', 'sweep with expired and live ways'),
     'flush_keeps_response': (
         'flow_engine.v',
@@ -106,24 +106,69 @@ FAULTS = {
         '4 1', 'link reset with parked images'),
     'writes_only_in_bursts': (
         'flow_engine.v',
-        "&& (!lookup_want || burst_active || queue_over_half);",
-        "&& (burst_active || queue_over_half);",
+        "&& (!hold_writes || burst_active || !queue_room);",
+        "&& (burst_active || !queue_room);",
         '4 1', 'back-to-back lookups, one bucket'),
+    'full_queue_not_written': (
+        'flow_engine.v',
+        "&& (!hold_writes || burst_active || !queue_room);",
+        "&& (!hold_writes || burst_active);",
+        '4 1', 'full queue forces writes'),
+    'writes_past_waiting_lookup': (
+        'flow_engine.v',
+        "wire hold_writes = read_urgent || lookup_head;",
+        "wire hold_writes = read_urgent;",
+        '4 1', 'lookup ahead of an unfinished sweep read'),
+    'lookup_waits_for_visit': (
+        'flow_engine.v',
+        "wire port_free   = !read_urgent || (read_last && urgent_slot);",
+        "wire port_free   = !read_busy || run_end;",
+        '4 1', 'lookup ahead of an unfinished sweep read'),
+    'abandoned_visit_not_repeated': (
+        'flow_engine.v',
+        "        end else if (rewind) begin\n            sweep_bucket <= visit_bucket;\n",
+        "        end else if (1'b0) begin\n            sweep_bucket <= visit_bucket;\n",
+        '4 1', 'lookup ahead of an unfinished sweep read'),
+    'lookup_takes_abandoned_buffer': (
+        'flow_engine.v',
+        "            if (!buffer_busy[f])\n",
+        "            if (!buffer_busy[f] || (abandon && read_buffer == f[1:0]))\n",
+        '4 1', 'lookup ahead of an unfinished sweep read'),
+    'forced_visit_abandoned': (
+        'flow_engine.v',
+        "read_urgent <= !start_visit || sweep_forced;",
+        "read_urgent <= !start_visit;",
+        '4 1', 'six lookups together'),
     'early_result_ignores_room': (
         'flow_engine.v',
         "&& !execute_flush && !link_down && queue_room && response_free;",
         "&& !execute_flush && !link_down && response_free;",
         '4 1', 'lookups with no write queue room'),
-    'expired_lookup_result_early': (
+    'expired_lookup_result_late': (
         'flow_engine.v',
-        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP && delete_ways == 4'd0",
-        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP",
-        '4 1', 'expiry on lookup'),
+        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP\n",
+        "assign early_result = x_state == X_CHOOSE && x_kind == K_LOOKUP && delete_ways == 4'd0\n",
+        '4 1', 'lookup latency with expiry, idle bank'),
+    'flow_end_ahead_of_result': (
+        'flow_engine.v',
+        "wire       result_first  = x_kind == K_LOOKUP && x_result;",
+        "wire       result_first  = 1'b0;",
+        '4 1', 'random traffic with backpressure'),
     'lane_enables_swapped': (
         'sram_ctrl.v',
-        ".D    (!(command_valid && command_write && command_lanes[i])),",
-        ".D    (!(command_valid && command_write && command_lanes[3 - i])),",
+        ".D    (!(take_write && command_lanes[i])),",
+        ".D    (!(take_write && command_lanes[3 - i])),",
         '4 1', 'lookup then insert, same flow'),
+    'select_reset_asynchronous': (
+        'sram_ctrl.v',
+        "        .D    (!command_valid || port_reset),\n        .SP   (1'b1),\n        .SCLK (clk),\n        .PD   (1'b0),",
+        "        .D    (!command_valid || port_reset),\n        .SP   (1'b1),\n        .SCLK (clk),\n        .PD   (port_reset),",
+        '4 1', 'sram reset between clock edges'),
+    'write_cut_by_reset': (
+        'sram_ctrl.v',
+        "drive_stage   <= {drive_stage[0], take_write};",
+        "drive_stage   <= {drive_stage[0] && !port_reset, take_write};",
+        '4 1', 'sram reset between clock edges'),
 }
 
 

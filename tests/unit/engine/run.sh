@@ -53,7 +53,9 @@ for config in "${config_list[@]}"; do
         label="[$bits bits, seed $seed]"
         timeout 150 "$dir/tb_engine" +seed=$seed > "$log" 2>&1
         status=$?
-        grep -E "^case |ERROR|sram:|time limit|^lookup latency|^coverage|^responses taken" "$log" | head -n 60 \
+        # every verdict line, and the first 60 lines of the rest
+        awk '/^case /{print; next}
+             /ERROR|sram:|time limit|^lookup latency|^coverage|^responses taken|^sweep reads|^write queue peak|^bursts|^six lookups/{if (n++ < 60) print}' "$log" \
             | sed "s/^/$label /"
         summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
         if [ -z "$summary" ]; then

@@ -18,7 +18,6 @@ module sram_model #(
     input  wire [17:0] address,
     inout  wire [35:0] dq,
     input  wire        fpga_drives,
-    input  wire        quiet,
     output reg  [31:0] errors
 );
 
@@ -79,20 +78,18 @@ module sram_model #(
             $display("%t sram: unknown control or address", $time);
         end
 
-        // write data of the operation two edges back; a write cut short by
-        // a reset of the FPGA side (quiet) leaves its lanes unchanged
+        // write data of the operation two edges back, which a reset of the
+        // FPGA side must not cut short
         if (op_valid[2] && op_write[2]) begin
-            if (!fpga_drives && !quiet) begin
+            if (!fpga_drives) begin
                 errors = errors + 1;
                 $display("%t sram: write data not driven", $time);
             end
             for (lane = 0; lane < 4; lane = lane + 1)
                 if (op_lanes[2][lane]) begin
                     if (^dq[9*lane +: 9] === 1'bx) begin
-                        if (!quiet) begin
-                            errors = errors + 1;
-                            $display("%t sram: unknown write data", $time);
-                        end
+                        errors = errors + 1;
+                        $display("%t sram: unknown write data", $time);
                     end else begin
                         memory[op_address[2][ADDRESS_BITS-1:0]][9*lane +: 9] = dq[9*lane +: 9];
                     end

@@ -71,7 +71,6 @@ module tb_engine;
 
     wire        fpga_drives = !dut.port.dq_release[0];
     wire [31:0] sram_errors;
-    reg         sram_quiet = 1'b0;
 
     sram_model #(
         .ADDRESS_BITS (BUCKET_BITS + 3)
@@ -83,7 +82,6 @@ module tb_engine;
         .address      (sram_addr),
         .dq           (sram_dq),
         .fpga_drives  (fpga_drives),
-        .quiet        (sram_quiet),
         .errors       (sram_errors)
     );
 
@@ -127,6 +125,27 @@ module tb_engine;
             end
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // SRAM pins change only on sram_clk edges
+    // ------------------------------------------------------------------------
+    // The FPGA side of every SRAM pin is watched through every case,
+    // including the asynchronous resets. Changes before the first edge are
+    // the power-up values and are not counted.
+
+    realtime last_edge = -1.0;
+    integer  pin_changes_between = 0;
+
+    always @(posedge sram_clk)
+        last_edge = $realtime;
+
+    always @(sram_ce_n or sram_we_n or sram_bw_n or sram_addr or dut.port.dq_out or dut.port.dq_release)
+        if (last_edge >= 0.0 && $realtime != last_edge) begin
+            pin_changes_between = pin_changes_between + 1;
+            fail("SRAM pin changed between sram_clk edges");
+            if (pin_changes_between < 4)
+                $display("          at %0t, last edge %0t", $realtime, last_edge);
+        end
 
     // ------------------------------------------------------------------------
     // Golden model: table, pending table, sweep, expected responses
@@ -222,6 +241,7 @@ module tb_engine;
         end
     endtask
 
+    // The lookup result leaves ahead of the flow ends of the ways it deleted.
     task golden_lookup;
         input [84:0] request;
         input        initializing;
@@ -232,6 +252,8 @@ module tb_engine;
         integer    bucket, v, hit, p, slot;
         reg        deleted, parity;
         reg [7:0]  age;
+        reg [3:0]  ended;
+        reg [86:0] flow_end [0:3];
         begin
             epoch     = request[81:80];
             tag       = request[79:75];
@@ -246,13 +268,15 @@ module tb_engine;
                 decode(bucket_image(bucket));
                 parity  = |way_bad;
                 deleted = 1'b0;
+                ended   = 4'd0;
                 hit     = -1;
                 for (v = 0; v < 4; v = v + 1)
                     if (way_valid[v] && way_signature[v] == signature) begin
                         age = now - way_time[v];
                         if (age >= theta) begin
-                            expect_response({3'd2, epoch, tag, 4'd0, 8'd1, request[70:56],
-                                             way_signature[v], way_app[v], way_time[v], v[1:0]});
+                            flow_end[v] = {3'd2, epoch, tag, 4'd0, 8'd1, request[70:56],
+                                           way_signature[v], way_app[v], way_time[v], v[1:0]};
+                            ended[v] = 1'b1;
                             write_lane(bucket, 4 + v/2, 2*(v%2), 9'd0);
                             deleted = 1'b1;
                         end else if (hit < 0) begin
@@ -279,6 +303,9 @@ module tb_engine;
                                          request[70:56], signature, 8'd0, 8'd0, 2'd0});
                     end
                 end
+                for (v = 0; v < 4; v = v + 1)
+                    if (ended[v])
+                        expect_response(flow_end[v]);
             end
         end
     endtask
@@ -458,20 +485,34 @@ module tb_engine;
     // ------------------------------------------------------------------------
     // SRAM slots at the engine's command port
     // ------------------------------------------------------------------------
-    // The slot checks and most of the coverage below look only at the
-    // engine's command and response ports. A read run starts with word 4 of
-    // its bucket and goes on with words 5, 0, 1, 2 and 3.
+    // The slot checks and most of the coverage below look at the engine's
+    // command and response ports. A read run starts with word 4 of its
+    // bucket and goes on with words 5, 0, 1, 2 and 3.
+    //
+    // Queued writes must wait while a lookup heads the request register or
+    // reads, and while a forced sweep visit reads. They go ahead of it only
+    // in bursts of 8, started when the queue lacks room for two words, and
+    // such a queue must write in the very slot. The held state is rebuilt
+    // here from the engine's registers.
+
+    integer queue_depth;
+    initial queue_depth = $bits(dut.engine.write_queue.filled);
 
     reg         slot_valid   [0:5];
     reg         slot_write   [0:5];
     reg  [17:0] slot_address [0:5];
-    integer     writes_between = 0;
-    reg         lookup_run = 1'b0;
     integer     cover_before = 0;
     integer     cover_after = 0;
     integer     cover_burst = 0;
+    integer     cover_full_held = 0;
     integer     cover_turnaround = 0;
-    integer     n;
+    integer     burst_writes = 0;
+    integer     writes_issued = 0;
+    integer     case_queue_peak = 0;
+    integer     queue_words;
+    reg         writes_held;
+    reg         slot_is_write;
+    integer     n, q;
 
     initial
         for (n = 0; n < 6; n = n + 1)
@@ -481,7 +522,6 @@ module tb_engine;
         if (dut.engine.reset || dut.engine.link_down) begin
             for (n = 0; n < 6; n = n + 1)
                 slot_valid[n] = 1'b0;
-            lookup_run = 1'b0;
         end else begin
             for (n = 5; n > 0; n = n - 1) begin
                 slot_valid[n]   = slot_valid[n - 1];
@@ -508,22 +548,40 @@ module tb_engine;
                 fail("read slot right after a write slot");
             if (slot_valid[0] && !slot_write[0] && !slot_valid[1] && slot_valid[2] && slot_write[2])
                 cover_turnaround = cover_turnaround + 1;
+        end
 
-            // Writes inside the read run of a lookup come in bursts of 8.
-            // Runs are checked only while no sweep pass is active, because
-            // sweep reads cannot be told apart from lookup reads here.
-            if (slot_valid[0] && slot_write[0])
-                writes_between = writes_between + 1;
-            if (slot_valid[0] && !slot_write[0]) begin
-                if (slot_address[0][2:0] == 3'd4) begin
-                    lookup_run = !sweep_active;
-                end else if (lookup_run && writes_between != 0) begin
-                    if (writes_between % 8 != 0)
-                        fail("writes inside a lookup's reads not in bursts of 8");
-                    else
-                        cover_burst = cover_burst + 1;
+    // writes held for lookups and forced visits
+    always @(posedge sram_clk)
+        if (dut.engine.reset) begin
+            burst_writes = 0;
+        end else begin
+            queue_words = 0;
+            for (q = 0; q < queue_depth; q = q + 1)
+                if (dut.engine.write_queue.filled[q])
+                    queue_words = queue_words + 1;
+            writes_held = !dut.engine.initializing
+                       && ((dut.engine.read_busy && dut.engine.read_urgent)
+                           || (dut.engine.request_count != 0 && dut.engine.request_op == OP_LOOKUP));
+            slot_is_write = !dut.engine.initializing && dut.engine.command_valid && dut.engine.command_write;
+            if (slot_is_write)
+                writes_issued = writes_issued + 1;
+            if (queue_words > case_queue_peak)
+                case_queue_peak = queue_words;
+            if (burst_writes != 0) begin
+                if (!slot_is_write)
+                    fail("write burst interrupted");
+                burst_writes = burst_writes - 1;
+            end else if (writes_held && queue_words >= queue_depth - 1) begin
+                cover_full_held = cover_full_held + 1;
+                if (!slot_is_write)
+                    fail("full write queue did not write ahead of a waiting lookup");
+                else begin
+                    cover_burst = cover_burst + 1;
+                    burst_writes = 7;
                 end
-                writes_between = 0;
+            end else if (writes_held && slot_is_write) begin
+                fail("write ahead of a waiting lookup with room in the queue");
+                $display("          %0d words queued", queue_words);
             end
         end
 
@@ -543,19 +601,28 @@ module tb_engine;
     integer cover_parked_snoop = 0;
     integer queue_peak = 0;
     integer visits_rechecked = 0;
+    integer visits_abandoned = 0;
     integer queue_first;
     integer return_stages;
     integer c;
 
     initial begin
-        queue_first   = $bits(dut.engine.write_queue.candidate_hit) - 16;
+        queue_first   = $bits(dut.engine.write_queue.candidate_hit) - queue_depth;
         return_stages = $bits(dut.engine.return_valid);
     end
 
+    integer buffer_cycle = 0;
+    integer buffer_taken [0:3];
+
+    initial
+        for (c = 0; c < 4; c = c + 1)
+            buffer_taken[c] = -100;
+
     always @(posedge sram_clk)
         if (!dut.engine.reset) begin
+            buffer_cycle = buffer_cycle + 1;
             if (dut.engine.return_valid[return_stages - 1] && !dut.engine.return_flush) begin
-                for (c = queue_first; c < queue_first + 16; c = c + 1)
+                for (c = queue_first; c < queue_first + queue_depth; c = c + 1)
                     if (dut.engine.write_queue.candidate_hit[c]) cover_queue = cover_queue + 1;
                 if (dut.engine.write_queue.group_a_hit || dut.engine.write_queue.group_b_hit)
                     cover_group = cover_group + 1;
@@ -568,91 +635,124 @@ module tb_engine;
                 cover_parked_snoop = cover_parked_snoop + 1;
             if (dut.engine.load && dut.engine.op_head_kind == 2'd3 && !dut.engine.load_checked)
                 visits_rechecked = visits_rechecked + 1;
-            for (c = 0; c < 16; c = c + 1)
+            if (dut.engine.abandon)
+                visits_abandoned = visits_abandoned + 1;
+            if (dut.engine.load && dut.engine.buffer_void[dut.engine.op_head_buffer])
+                fail("operation of an abandoned visit executed");
+            if (dut.engine.arrive && buffer_taken[dut.engine.arrive_buffer] >= buffer_cycle - return_stages)
+                fail("word returned into a buffer taken after its read");
+            if (dut.engine.start_read)
+                buffer_taken[dut.engine.free_buffer] = buffer_cycle;
+            for (c = 0; c < queue_depth; c = c + 1)
                 if (dut.engine.write_queue.filled[c] && c + 1 > queue_peak)
                     queue_peak = c + 1;
         end
 
     // ------------------------------------------------------------------------
-    // Lookup latency at the engine's ports
+    // Lookup latency and queue wait
     // ------------------------------------------------------------------------
-    // A lookup result is paired with the oldest read run of its bucket, and
-    // runs of sweep visits met on the way are skipped. The latency counts
-    // the cycles from the one that decides the first read to the one in
-    // which the response FIFO takes the result, both included. Samples taken
-    // while a sweep pass runs are left out, because a visit of the same
-    // bucket could be taken for the lookup's run.
+    // A lookup is followed by its tag from the request register to its
+    // result. The latency counts the cycles from the one that decides its
+    // first read to the one in which the response FIFO takes the result,
+    // both included. The wait counts the cycles from the first one in which
+    // it heads the request register with a buffer and an operation slot
+    // free to the one that decides its first read.
 
     localparam LOOKUP_LIMIT = 12;
 
     integer    cycle_count = 0;
-    reg [14:0] run_bucket [0:63];
-    integer    run_start  [0:63];
-    reg        run_sweep  [0:63];
-    integer    run_head = 0;
-    integer    run_tail = 0;
+    reg        head_noted = 1'b0;
+    integer    head_cycle;
+    integer    run_head;
+    integer    first_read  [0:31];
+    integer    writes_before_run [0:31];
+    integer    writes_in_run [0:31];
+    reg        read_seen   [0:31];
+    reg [4:0]  run_tag;
+    reg        run_lookup = 1'b0;
     integer    latency_all [0:32];
     integer    latency_ends [0:32];
     integer    latency_samples = 0;
     integer    latency_checked = 0;
     reg        latency_check = 1'b0;
-    reg        ends_ahead = 1'b0;
-    reg        run_found;
-    reg        run_skipped_sweep;
+    integer    wait_checked = 0;
+    reg        wait_check = 1'b0;
     integer    latency;
+    reg [4:0]  result_tag;
 
     initial
         for (n = 0; n <= 32; n = n + 1) begin
             latency_all[n]  = 0;
             latency_ends[n] = 0;
+            if (n < 32)
+                read_seen[n] = 1'b0;
         end
 
     always @(posedge sram_clk) begin
         cycle_count = cycle_count + 1;
         if (dut.engine.reset || dut.engine.link_down) begin
-            run_head   = run_tail;
-            ends_ahead = 1'b0;
+            for (n = 0; n < 32; n = n + 1)
+                read_seen[n] = 1'b0;
+            run_lookup = 1'b0;
+            head_noted = 1'b0;
         end else begin
-            if (dut.engine.command_valid && !dut.engine.command_write
-                && dut.engine.command_address[2:0] == 3'd4) begin
-                run_bucket[run_tail % 64] = dut.engine.command_address[17:3];
-                run_start[run_tail % 64]  = cycle_count;
-                run_sweep[run_tail % 64]  = sweep_active;
-                run_tail = run_tail + 1;
+            if (dut.engine.request_count != 0 && dut.engine.request_op == OP_LOOKUP
+                && !dut.engine.initializing && dut.engine.op_count != 4 && !(&dut.engine.buffer_busy)
+                && !head_noted) begin
+                head_noted = 1'b1;
+                head_cycle = cycle_count;
             end
-            if (dut.engine.response_valid && dut.engine.response_ready) begin
-                if (dut.engine.response_data[86:84] == 3'd0 && !dut.engine.response_data[68]) begin
-                    run_found = 1'b0;
-                    run_skipped_sweep = 1'b0;
-                    while (!run_found && run_head != run_tail) begin
-                        if (run_bucket[run_head % 64] == dut.engine.response_data[64:50]) begin
-                            run_found = 1'b1;
-                            latency = cycle_count - run_start[run_head % 64] + 1;
-                            if (latency > 32) latency = 32;
-                            if (!run_sweep[run_head % 64] && !run_skipped_sweep && !sweep_active) begin
-                                latency_samples = latency_samples + 1;
-                                if (ends_ahead)
-                                    latency_ends[latency] = latency_ends[latency] + 1;
-                                else
-                                    latency_all[latency] = latency_all[latency] + 1;
-                            end
-                            if (latency_check) begin
-                                latency_checked = latency_checked + 1;
-                                if (latency > LOOKUP_LIMIT) begin
-                                    fail("lookup took more than 12 cycles from issue to response");
-                                    $display("          %0d cycles, bucket %0d", latency,
-                                             dut.engine.response_data[64:50]);
-                                end
-                            end
-                        end else if (run_sweep[run_head % 64]) begin
-                            run_skipped_sweep = 1'b1;
-                        end
-                        run_head = run_head + 1;
+
+            // the first read of the run that started before this cycle
+            if (run_lookup && !read_seen[run_tag] && dut.engine.issue_read && dut.engine.read_word == 3'd4) begin
+                read_seen[run_tag]  = 1'b1;
+                first_read[run_tag] = cycle_count;
+                writes_before_run[run_tag] = writes_issued;
+                if (wait_check) begin
+                    wait_checked = wait_checked + 1;
+                    if (cycle_count - run_head != 1) begin
+                        fail("lookup did not take the next slot");
+                        $display("          %0d cycles, bucket %0d", cycle_count - run_head,
+                                 dut.engine.read_bucket);
                     end
-                    if (!run_found)
-                        fail("lookup result without reads of its bucket");
                 end
-                ends_ahead = dut.engine.response_data[86:84] == 3'd2;
+            end
+            if (run_lookup && dut.engine.issue_read && dut.engine.read_last)
+                writes_in_run[run_tag] = writes_issued;
+            if (dut.engine.start_read) begin
+                run_lookup = !dut.engine.start_visit;
+                run_tag    = dut.engine.request_tag;
+                if (!dut.engine.start_visit) begin
+                    read_seen[run_tag] = 1'b0;
+                    run_head = head_noted ? head_cycle : cycle_count;
+                end
+            end
+            if (dut.engine.accept)
+                head_noted = 1'b0;
+
+            if (dut.engine.response_valid && dut.engine.response_ready
+                && dut.engine.response_data[86:84] == 3'd0 && !dut.engine.response_data[68]) begin
+                result_tag = dut.engine.response_data[81:77];
+                if (!read_seen[result_tag]) begin
+                    fail("lookup result without reads of its bucket");
+                end else begin
+                    latency = cycle_count - first_read[result_tag] + 1;
+                    if (latency > 32) latency = 32;
+                    latency_samples = latency_samples + 1;
+                    if (dut.engine.response_data[69])
+                        latency_ends[latency] = latency_ends[latency] + 1;
+                    else
+                        latency_all[latency] = latency_all[latency] + 1;
+                    if (latency_check) begin
+                        latency_checked = latency_checked + 1;
+                        if (latency > LOOKUP_LIMIT) begin
+                            fail("lookup took more than 12 cycles from issue to response");
+                            $display("          %0d cycles, bucket %0d", latency,
+                                     dut.engine.response_data[64:50]);
+                        end
+                    end
+                end
+                read_seen[result_tag] = 1'b0;
             end
         end
     end
@@ -670,7 +770,7 @@ module tb_engine;
                 end
             if (shown == 0)
                 $write(" none");
-            $write("; after flow ends:");
+            $write("; with deletes:");
             shown = 0;
             for (n = 0; n <= 32; n = n + 1)
                 if (latency_ends[n] != 0) begin
@@ -692,13 +792,14 @@ module tb_engine;
             cover_unknown = sram.stale_reads;
             $display("coverage: writes before a read %0d, after a read %0d, queue %0d, group %0d",
                      cover_before, cover_after, cover_queue, cover_group);
-            $display("coverage: stale read lanes %0d, bursts %0d, turnaround idles %0d, write queue peak %0d of 16",
-                     cover_unknown, cover_burst, cover_turnaround, queue_peak);
-            $display("coverage: buffer snoops %0d, snoops on arrival %0d, parked snoops %0d",
-                     cover_buffer_snoop, cover_snoop_arrival, cover_parked_snoop);
+            $display("coverage: stale read lanes %0d, bursts %0d, turnaround idles %0d, write queue peak %0d of %0d",
+                     cover_unknown, cover_burst, cover_turnaround, queue_peak, queue_depth);
+            $display("coverage: buffer snoops %0d, snoops on arrival %0d, parked snoops %0d, visits abandoned %0d",
+                     cover_buffer_snoop, cover_snoop_arrival, cover_parked_snoop, visits_abandoned);
             if (cover_before == 0 || cover_after == 0 || cover_queue == 0 || cover_group == 0
                 || cover_unknown == 0 || cover_snoop_arrival == 0 || cover_burst == 0
-                || cover_buffer_snoop == 0 || cover_parked_snoop == 0 || cover_turnaround == 0)
+                || cover_buffer_snoop == 0 || cover_parked_snoop == 0 || cover_turnaround == 0
+                || visits_abandoned == 0)
                 fail("a pipeline hazard was never reached");
         end
     endtask
@@ -746,12 +847,15 @@ module tb_engine;
     reg [1:0]  last_way;
     reg [2:0]  last_kind;
     integer    sweeps_done = 0;
+    integer    results_taken = 0;
     integer    random_state;
 
     task note_response;
         input [86:0] response;
         begin
             last_kind = response[86:84];
+            if (response[86:84] == 3'd0)
+                results_taken = results_taken + 1;
             if (response[86:84] == 3'd0) begin
                 last_pending = response[76:73];
                 last_flags   = response[72:65];
@@ -910,6 +1014,37 @@ module tb_engine;
         begin
             sram.memory[bucket*8 + word][9*lane + 8] = !sram.memory[bucket*8 + word][9*lane + 8];
             table_word[bucket*8 + word][9*lane + 8] = !table_word[bucket*8 + word][9*lane + 8];
+        end
+    endtask
+
+    // direct table setup of a quiet bank, for buckets without parked images
+    task clear_bucket;
+        input integer bucket;
+        integer w;
+        begin
+            for (w = 0; w < 6; w = w + 1) begin
+                sram.memory[bucket*8 + w] = 36'd0;
+                table_word[bucket*8 + w]  = 36'd0;
+            end
+        end
+    endtask
+
+    task put_way;
+        input integer bucket;
+        input integer way;
+        input [31:0]  signature;
+        input [7:0]   app;
+        input [7:0]   timestamp;
+        reg   [35:0]  word;
+        begin
+            word = {lane_of(signature[31:24]), lane_of(signature[23:16]),
+                    lane_of(signature[15:8]), lane_of(signature[7:0])};
+            sram.memory[bucket*8 + way] = word;
+            table_word[bucket*8 + way]  = word;
+            word = sram.memory[bucket*8 + 4 + way/2];
+            word[18*(way%2) +: 18] = {lane_of(timestamp), lane_of(app)};
+            sram.memory[bucket*8 + 4 + way/2] = word;
+            table_word[bucket*8 + 4 + way/2]  = word;
         end
     endtask
 
@@ -1238,7 +1373,7 @@ module tb_engine;
         show_latency("idle bank");
         end_case;
 
-        // the flow end of an expired way leaves ahead of the lookup result
+        // the lookup result leaves ahead of the flow end of its expired way
         begin_case("lookup latency with expiry, idle bank");
         wait_quiet;
         latency_checked = 0;
@@ -1274,6 +1409,146 @@ module tb_engine;
         release_parked;
         end_case;
 
+        // Single lookups arrive while sweep passes run in an idle bank, so
+        // most find a free visit reading. Each must take the next slot, and
+        // the abandoned visits must be made again in bucket order.
+        begin_case("lookup ahead of an unfinished sweep read");
+        now = 8'd140;
+        add_flow(2, 32'h2200_0001, 8'd22);
+        wait_quiet;
+        first = visits_abandoned;
+        wait_checked = 0;
+        wait_check = 1'b1;
+        for (i = 0; i < 16; i = i + 1) begin
+            if (!sweep_active) begin
+                k = sweeps_done;
+                send(OP_SWEEP, 4'd0, 15'd0, 32'd0, 8'd0);
+            end
+            repeat (3 + ($unsigned($random(random_state)) % (BUCKETS < 64 ? 40 : 400))) @(posedge sram_clk);
+            p = results_taken;
+            lookup(i % 4, i % 4 == 2 ? 32'h2200_0001 : 32'h2300_0000 + i);
+            while (results_taken == p)
+                @(posedge core_clk);
+        end
+        wait_check = 1'b0;
+        while (sweep_active)
+            @(posedge core_clk);
+        if (wait_checked != 16)
+            fail("lookups during sweep passes not timed");
+        if (visits_abandoned == first)
+            fail("no sweep read was abandoned");
+        $display("sweep reads abandoned: %0d", visits_abandoned - first);
+        release_parked;
+        end_case;
+
+        // Hits write one word each and inserts two. A stream of them keeps
+        // a lookup waiting, so the queue fills, and only then may it write.
+        begin_case("lookup ahead of queued writes until full");
+        now = 8'd160;
+        for (i = 0; i < 8; i = i + 1)
+            add_flow(i % 4, 32'h3300_0000 + i, 8'd30 + i);
+        wait_quiet;
+        case_queue_peak = 0;
+        first = cover_burst;
+        for (i = 0; i < 8; i = i + 1)
+            lookup(8 + i, 32'h3400_0000 + i);
+        for (i = 0; i < 40; i = i + 1) begin
+            if (i % 5 == 4)
+                insert(i / 5, 32'h3400_0000 + i / 5, 8'd50);
+            else
+                lookup(i % 4, 32'h3300_0000 + i % 8);
+        end
+        wait_responses;
+        if (case_queue_peak < queue_depth - 1)
+            fail("write queue never filled");
+        if (cover_burst == first)
+            fail("no burst from a full queue");
+        $display("write queue peak %0d of %0d, bursts %0d", case_queue_peak, queue_depth, cover_burst - first);
+        release_parked;
+        end_case;
+
+        // A longer stream keeps the queue full, so bursts of 8 are forced
+        // again and again, and every lookup still completes.
+        begin_case("full queue forces writes");
+        now = 8'd161;
+        wait_quiet;
+        first = cover_burst;
+        k = cover_full_held;
+        for (i = 0; i < 8; i = i + 1)
+            lookup(8 + i, 32'h3500_0000 + i);
+        for (i = 0; i < 120; i = i + 1) begin
+            if (i % 3 == 2 && parked_known[(i / 3) % 8])
+                insert((i / 3) % 8, parked_signature[(i / 3) % 8], 8'd51);
+            else if (i % 3 == 2)
+                lookup(8 + (i / 3) % 8, 32'h3600_0000 + i);
+            else
+                lookup(i % 4, 32'h3300_0000 + i % 8);
+        end
+        wait_responses;
+        if (cover_burst - first < 3)
+            fail("fewer than three bursts from a full queue");
+        if (cover_full_held == k)
+            fail("queue never full while a lookup waited");
+        $display("bursts from a full queue: %0d", cover_burst - first);
+        release_parked;
+        end_case;
+
+        // The worst queue for the verdict budget: six inserts' writes
+        // queued, then six lookups that each delete one way and refresh
+        // another (two words each), with a forced sweep visit among them
+        // that deletes in both age words. Misses with the pending table
+        // full keep a lookup reading without writing, and the inserts go
+        // between them so the operation queue never stops the reads. No
+        // write may go between the six, so the sixth starts its reads 36
+        // cycles after the first, and 30 in the second round without the
+        // visit.
+        begin_case("six lookups together");
+        for (k = 0; k < 2; k = k + 1) begin
+            now = 8'd200 + k;
+            theta = 8'd6;
+            while (sweep_active)
+                @(posedge core_clk);
+            release_parked;
+            wait_quiet;
+            for (i = 0; i < 14; i = i + 1)
+                clear_bucket(i);
+            put_way(0, 0, 32'h4000_0000, 8'd3, now - 8'd20);
+            put_way(0, 2, 32'h4000_0002, 8'd3, now - 8'd20);
+            for (i = 1; i <= 6; i = i + 1) begin
+                put_way(i, 0, 32'h4100_0000 + i, 8'd4, now - 8'd10);
+                put_way(i, 2, 32'h4100_0000 + i, 8'd4, now - 8'd1);
+            end
+            for (i = 0; i < 16; i = i + 1)
+                lookup(i < 6 ? 7 + i : 13, 32'h4200_0000 + i);
+            wait_responses;
+            case_queue_peak = 0;
+            if (k == 0)
+                send(OP_SWEEP, 4'd0, 15'd0, 32'd0, 8'd0);
+            for (i = 0; i < (k == 0 ? 234 : 4); i = i + 1)
+                lookup(13, 32'h4300_0000 + i);
+            for (i = 0; i < 6; i = i + 1) begin
+                insert(i, 32'h4200_0000 + i, 8'd60);
+                lookup(13, 32'h4400_0000 + i);
+            end
+            for (i = 0; i < 12; i = i + 1)
+                lookup(13, 32'h4500_0000 + i);
+            p = tag;
+            for (i = 1; i <= 6; i = i + 1)
+                lookup(i, 32'h4100_0000 + i);
+            wait_responses;
+            $display("six lookups, round %0d: sixth starts %0d cycles after the first, %0d writes between, queue peak %0d of %0d",
+                     k + 1, first_read[(p + 5) % 32] - first_read[p % 32],
+                     writes_in_run[(p + 5) % 32] - writes_before_run[p % 32], case_queue_peak, queue_depth);
+            if (first_read[(p + 5) % 32] - first_read[p % 32] != (k == 0 ? 36 : 30))
+                fail("sixth lookup not read right after the others");
+            if (writes_in_run[(p + 5) % 32] != writes_before_run[p % 32])
+                fail("write between the six lookups");
+        end
+        while (sweep_active)
+            @(posedge core_clk);
+        release_parked;
+        end_case;
+
         begin_case("random traffic with backpressure");
         random_ready = 1'b1;
         random_traffic(FULL_RUN ? 3000 : 600, BUCKETS < 6 ? BUCKETS : 6, 10);
@@ -1282,10 +1557,50 @@ module tb_engine;
         release_parked;
         end_case;
 
+        // The reset is asserted 4 ns after the second of two edges that take
+        // a write, so the first write's data is due at the next edge and the
+        // second's at the one after. The pins must keep their values until
+        // the next edge, both writes must still get their data, and the pins
+        // must idle through the reset, which ends 3 ns after an edge.
+        begin_case("sram reset between clock edges");
+        now = 8'd170;
+        for (i = 0; i < 4; i = i + 1)
+            add_flow(i, 32'h5500_0000 + i, 8'd55);
+        wait_quiet;
+        for (i = 0; i < 12; i = i + 1)
+            lookup(i % 4, 32'h5500_0000 + i % 4);
+        k = 0;
+        while (k < 2) begin
+            @(negedge sram_clk);
+            k = dut.engine.command_valid && dut.engine.command_write ? k + 1 : 0;
+        end
+        @(posedge sram_clk);
+        #4.0;
+        sram_reset = 1'b1;
+        for (i = 0; i < 6; i = i + 1) begin
+            @(posedge sram_clk);
+            #1.0;
+            if (sram_ce_n !== 1'b1 || sram_we_n !== 1'b1 || sram_bw_n !== 4'hf)
+                fail("SRAM not deselected during the reset");
+            if (i >= 2 && dut.port.dq_release !== {36{1'b1}})
+                fail("DQ driven during the reset");
+        end
+        #3.0;
+        sram_reset = 1'b0;
+        epoch = epoch + 1;
+        for (i = 0; i < 16; i = i + 1)
+            parked_known[i] = 1'b0;
+        while (bank_down)
+            @(posedge core_clk);
+        while (!bank_ready)
+            @(posedge core_clk);
+        lookup_wait(1, 32'h5500_0001);
+        release_parked;
+        end_case;
+
         begin_case("sram reset in mid-traffic");
         random_ready = 1'b1;
         random_traffic(200, BUCKETS < 4 ? BUCKETS : 4, 8);
-        sram_quiet = 1'b1;
         drained = 0;
         sram_reset = 1'b1;
         repeat (3) @(posedge sram_clk);
@@ -1294,7 +1609,6 @@ module tb_engine;
         for (i = 0; i < 16; i = i + 1)
             parked_known[i] = 1'b0;
         repeat (8) @(posedge sram_clk);
-        sram_quiet = 1'b0;
         while (bank_down)
             @(posedge core_clk);
         first = expect_tail;

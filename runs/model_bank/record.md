@@ -7,7 +7,56 @@ merge, bucket buffers, pending table, execute stage with its response
 register, sweep visits and the link reset. The core side sends requests,
 takes responses, starts sweep passes and resets the link in any cycle.
 
-## Command and result
+## Write order for the verdict budget, tree of commit db4ef0a
+
+The model follows the engine changed on commit db4ef0a. Writes are held while
+a lookup heads the request queue or reads and while a forced visit reads,
+until the queue has no room for a group of two, and a full queue then writes
+a burst. A lookup takes the read port from a free visit that has not issued
+its last read, the visit's operation is marked void and leaves the queue
+unexecuted, and the pass is rewound to the visit's bucket unless a sweep
+start came in between. A lookup result leaves ahead of its flow ends. A new
+invariant checks that a sweep pass in progress can still finish.
+
+The model found no error, but the `make` target failed its 5-minute limit:
+with three threads, the most this run could use, it had explored 16.5
+million states when the limit stopped it. The same model, generated with
+`--pack-state off` and a larger initial state set, finished in 465 s.
+
+```
+make -C murphi BUILD=$PWD/build/murphi RUMUR="rumur --threads 3" $PWD/build/murphi/bank_pipeline.pass
+rumur --threads 3 --pack-state off --set-capacity 1073741824 --output build/murphi/fast.c murphi/bank_pipeline.m
+cc -std=gnu11 -O2 -mcx16 -o build/murphi/fast build/murphi/fast.c -lpthread && build/murphi/fast
+```
+
+| Item | Engine of commit dbe5e94 | Write order, `make` target | Write order, without limit |
+|---|---|---|---|
+| Tool | rumur 2025.02.02, 4 threads | rumur 2025.02.02, 3 threads | rumur 2025.02.02, 3 threads, `--pack-state off` |
+| Result | `No error found.` | stopped at 300 s (FAIL) | `No error found.` |
+| States | 19,217,711 states, 63,678,013 rules fired | 16.5 million explored, 0.7 million queued | 28,547,849 states, 92,783,697 rules fired |
+| Time | 200 s of checking | 300 s | 465 s of checking, 7 min 46 s in all |
+
+The machine carried a load average of 14 to 21 on 15 cores during these
+runs. The model has 48% more states than that of commit dbe5e94, and the
+share of each change in that growth was not measured. The 5-minute limit is
+missed until the model runs on four or more threads or is made smaller, and
+neither was done here.
+
+Three of the four new parts were seen to fail on a planted fault, one thread
+each.
+
+| Planted fault | Failure | Steps |
+|---|---|---|
+| operation of an abandoned visit never leaves the queue | engine stalled with work waiting | 11 |
+| abandoned visit not marked void | engine stalled with work waiting | 11 |
+| abandoned visit not rewound | every sweep pass can finish | 4 |
+| full queue with a waiting lookup not written | no failure within 300 s on one thread | not found |
+
+The last fault gave no counterexample within 300 s on one thread, so the
+model does not show it. The engine unit suite catches the same fault
+(`full_queue_not_written`).
+
+## Command and result of commit dbe5e94
 
 The model was run again on the engine of commit dbe5e94, which adds the
 check stage of words that arrive before their bucket is complete, the second
@@ -46,6 +95,7 @@ more.
 | sweep done without a pass | assertion |
 | read issued right after a write | assertion at every read slot |
 | engine stalled with work waiting | assertion: never two cycles in a row with work waiting, no step taken and the response FIFO ready |
+| every sweep pass can finish | invariant: a pass the core side has started has its visits, its last visit, its done response or a new sweep start ahead of it |
 
 ## What the model leaves out
 
@@ -62,11 +112,12 @@ replaced by the bounded-stall assertion above. The model is cut as follows.
 | values | 32-bit signatures, 8-bit app and timestamp, θ register | 2 signatures, one application, timestamps mod 2, θ = 1 |
 | buckets | 32,768 | 1, or 2 in the SPREAD mode |
 | read return, write visibility, history | 4, 2, 6 cycles | 1, 2, 3 cycles (history = return + visibility kept) |
-| write queue, burst | 16 words, burst of 8 | 4 words, burst of 2 |
+| write queue, burst | 26 words, burst of 8 from 25 words | 4 words, burst of 2 from 3 words |
 | pending table, buffers, operation queue | 16, 3, 4 | 2, 2, 2 |
 | request register | 2 | 1 |
 | forced sweep visit | every 256 lookups | every 2 lookups |
 | execute stage | load, check, choose, commit | check, choose, commit, emit |
+| abandon of a visit | marks the buffer and rewinds the pass a cycle later | at once, with the same results |
 | parity, initialization pass, SRAM reset, op codes 4 to 7 | modelled in the RTL | not modelled |
 
 Three modes start from separate start states: COLLIDE (one bucket, two
@@ -119,3 +170,5 @@ followed by both inserts (parked image update).
 - Queued writes go out whenever no read waits; bursts alone leave writes
   behind.
 - A read never follows a write directly.
+- The operation of an abandoned visit must leave the queue unexecuted, and
+  the pass must go back to the visit's bucket, or the pass never ends.

@@ -10,17 +10,93 @@ core-side ports are not pins, which needs `--lpf-allow-unconstrained`.
 ## Command
 
 ```
-runs/ooc_engine/run.sh 1                              # synthesis, then seed 1
-for s in 2 3 4; do SYNTH=0 runs/ooc_engine/run.sh $s & done; wait
+runs/ooc_engine/run.sh 1 2                            # synthesis, then seeds 1 and 2
 ```
 
-The script runs `yosys` (`synth_ecp5 -nowidelut -top flow_bank`) and then
-`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --lpf
-flow_bank.lpf --lpf-allow-unconstrained --placer static --seed N`, with
-TMPDIR=/tmp and one core for each seed. `OUT` and `RTL_DIR` move the outputs
-and the RTL tree. The earlier runs below used the default placer.
+The script runs `yosys` (`synth_ecp5 -nowidelut -top flow_bank`) once and
+then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --lpf
+flow_bank.lpf --lpf-allow-unconstrained --placer static --seed N` for each
+seed side by side, with TMPDIR=/tmp and one core for each seed. It fails
+when a seed fails or reports no clock. `OUT` and `RTL_DIR` move the outputs
+and the RTL tree, and `SYNTH=0` places an earlier netlist again. The runs
+before the static placer used the default placer, and the runs up to run 20
+took one seed a call (`SYNTH=0 runs/ooc_engine/run.sh N` for the others).
 
-## Result
+## Write order for the verdict budget, tree of commit db4ef0a
+
+The engine was changed on commit db4ef0a so that a waiting lookup goes ahead
+of queued writes until the write queue of 26 words is full and takes the read
+port from a free sweep visit, a lookup result leaves ahead of its flow ends,
+and the SRAM I/O registers take the reset through their data inputs. Its
+netlist meets the 100 MHz target for `sram_clk` on both seeds, by 0.41% and
+0.26%, and `core_clk` passes on both.
+
+| Seed | `sram_clk` | `core_clk` |
+|---|---|---|
+| 1 | 100.41 MHz (PASS) | 144.15 MHz (PASS) |
+| 2 | 100.26 MHz (PASS) | 191.50 MHz (PASS) |
+
+```
+Info: Max frequency for clock 'sram_clk': 100.41 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock 'sram_clk': 100.26 MHz (PASS at 100.00 MHz)
+```
+
+Synthesis of the bank is compared below with the netlist of commit dbe5e94.
+
+| Cell | Before | After |
+|---|---|---|
+| LUT4 | 6,664 | 7,785 |
+| CCU2C | 122 | 122 |
+| TRELLIS_FF | 4,088 | 4,786 |
+| TRELLIS_DPR16X4 | 88 | 88 |
+| DP16KD | 6 | 6 |
+
+Seed 1 packs into 8,667 TRELLIS_COMB, 4,654 TRELLIS_FF and 88 TRELLIS_RAMW.
+All 61 SRAM pins keep their I/O registers (48 IOLOGIC and 13 SIOLOGIC), the
+DQ capture registers included, which lost their reset with the output
+registers.
+
+Size. The write queue grew from 16 to 26 words and its merge tree now uses
+31 of its 32 leaves, which accounts for most of the 1,121 LUT4 and 698
+flip-flops added. The 6,000 LUT4 aim is missed by 1,785.
+
+Timing. The first netlist closed at 68.83 and 69.15 MHz (run 21). The slot
+decision waited for the request register head to be a lookup with an
+operation slot and a buffer free, and the start of the next read waited for
+the slot decision, so the chain ran from `initializing` through the slot
+decision, the end of the read and `start_read` into the buffer registers.
+Writes are now held for a lookup at the head alone, and a flag beside each
+request entry marks a lookup. The abandon of a visit takes effect one cycle
+later, which nothing can observe because the lookup that took over reads for
+six cycles. The end of a lookup's or a forced visit's read and the start of a
+visit are worked out from registers, with a registered flag for 255 lookups.
+The initialization flag has three local copies, and a flag beside the oldest
+operation marks an abandoned visit. The lookup still takes the next slot and
+the result still leaves 12 cycles after the first read.
+
+The critical path on both seeds is now the merge lane tree, from the
+registered queue matches to the overlay register, 9 LUT levels.
+
+```
+Info:   clk-to-q  0.46  0.46 Source engine.write_queue.entry_hit_TRELLIS_FF_Q_10.Q
+Info:      setup  0.00  9.96 Source engine.write_queue.overlay_data_TRELLIS_FF_Q_3.DI
+Info: 2.12 ns logic, 7.84 ns routing
+```
+
+| Run | Change | `sram_clk`, seeds 1 and 2 | Critical path |
+|---|---|---|---|
+| 21 | new write order, queue of 26, abandon, result first, synchronous pin reset | 68.83, 69.15 MHz | `initializing`, held writes for a startable lookup, slot decision, end of read, `start_read` |
+| 22 | writes held for a lookup at the head alone | 72.63, 74.65 MHz | slot decision, end of read, accept, abandon into the sweep bucket |
+| 23 | lookup flag per request entry, abandon effects a cycle late, end of an urgent read from registers | 72.74, 86.11 MHz | slot decision, end of read, visit start, accept, `start_read` |
+| 24 | visit start from registers, forced-visit flag | 98.00, 94.95 MHz | oldest operation, abandoned-buffer lookup, load, operation queue; `initializing` into the slot decision |
+| 25 | three copies of the initialization flag, abandoned flag beside the oldest operation | 100.41, 100.26 MHz | merge lane tree |
+
+Runs 21 to 24 failed the target and are kept as a record only. Not checked
+in this section: other seeds, so the 0.3% margin may not hold for every
+placement, the falling-edge capture path and the pin timing (as below), and
+the full tap with this netlist.
+
+## Earlier result of commit dbe5e94
 
 The 100 MHz target for `sram_clk` is met on all four seeds, with 6.6% to
 12.7% to spare, and `core_clk` passes on all of them. The table compares the
@@ -57,9 +133,9 @@ component ... connected to PIO Bel` for all 61).
 The lookup takes 12 `sram_clk` cycles from the engine taking the request to
 the result entering the response FIFO, against 16 before, as measured by the
 engine unit testbench (`lookup latency: 12 to 24 sram_clk cycles`, the
-maximum with queued work ahead of it). A lookup that deletes an expired way
-takes 14, because its flow end response goes first; the engine unit suite
-lists that case as a miss against the verdict budget's 12.
+maximum with queued work ahead of it). A lookup that deleted an expired way
+took 14 on that netlist, because its flow end response went first. With the
+write order above, its result goes first and it takes 12 as well.
 
 ## Causes and fixes
 
@@ -113,7 +189,7 @@ Info:    routing  1.28  9.05 Net engine.start_read (38,76) -> (38,65)
 Info: 2.12 ns logic, 7.26 ns routing
 ```
 
-## Earlier result
+## First netlist
 
 The first netlist missed the 100 MHz target by 3.7% on the better seed and
 11% on the other, with the write queue merge and the clock enables of the
@@ -169,4 +245,5 @@ during placement (exit status 143) and were repeated.
 - The out-of-context placement ignores the rest of the chip, so the numbers
   are optimistic for the full design.
 - The full tap was not placed and routed with this netlist.
-- The size aim of 6,000 LUT4 for a bank is missed by 664 LUT4.
+- The size aim of 6,000 LUT4 for a bank is missed by 664 LUT4 on that
+  netlist and by 1,785 LUT4 on the netlist of the write-order section.
