@@ -90,21 +90,28 @@ The outputs that are not plain data take the states listed below.
 Output                 State
 =====================  ====================================================================
 ``phy_reset_n``        low from configuration until 32,768 ``wdog_clk`` cycles (13.5 ms)
-                       after both PLLs have first locked, then high and never low again
-``relay[2:0]``         tap: high from configuration. Inline: low until the host arms the
-                       watchdog, and low again on a trip
+                       after both PLLs have first locked, and while the PHY reset bit of
+                       register 0x0543 is set
+``relay[2:0]``         active high, all three at one level. High energizes relay k and
+                       connects ports 2k and 2k+1 to their PHYs. Low releases it and joins
+                       the pair's cables past the PHYs, which is also the unpowered
+                       position. Tap: high from configuration and never low. Inline: low
+                       from configuration, high from the first window boundary after an
+                       arm at which no trip condition holds, low again from a trip until
+                       the next arm
 ``phy_txc[5:0]``       125 MHz from PLL B, 90 degrees after ``tx_clk``, while PLL B is
                        locked
 ``phy_tx_ctl[5:0]``    low in the tap, and whenever no frame is being sent
 ``phy_txd[23:0]``      zero in the tap, and whenever no frame is being sent
-``phy_mdc``            low
-``phy_mdio``           not driven (the pull-up holds it high)
+``phy_mdc``            low, except during a management frame
+``phy_mdio``           not driven, except low during the 0 bits of a management frame
+                       (a board pull-up holds it high)
 bridge outputs         OE_N, RD_N and WR_N high, DATA and BE released while ``host_clk``
                        is in reset. RESET_N and SIWU_N always high.
 =====================  ====================================================================
 
-The PHYs take their whole configuration from their strap pins, because the
-management interface is not driven.
+The PHYs take their configuration from their strap pins, and the host can
+change it through the MDIO registers (section 3.6).
 
 1.3 RGMII
 ---------
@@ -138,14 +145,16 @@ CLK at which OE_N, RD_N and RXF_N are all low. A word passes from probe to
 host at a rising edge at which WR_N and TXE_N are both low, with BE all ones.
 The probe ignores BE on the words it reads.
 
-The probe learns one cycle after an edge whether a word passed at it. A cycle
-with WR_N low is therefore always followed by one with WR_N high, and a word
-that did not pass is offered again, so the probe sends at most one word every
-two cycles. RD_N is low only while the probe has room for the words in
-flight. The probe drives DATA and BE only while OE_N is high. It raises OE_N
-one cycle before it drives them and stops driving one cycle before it lowers
-OE_N. While both directions have words waiting, the probe changes direction
-after at most 64 words.
+The probe reads and writes one word every cycle while the host is ready. It
+learns two cycles after deciding WR_N whether the word passed, so it keeps
+every word until its outcome is known and offers a word only while the last
+TXE_N it has seen is low. The host must keep TXE_N high for at least two
+edges whenever it raises it. The word that follows a refused one is then
+refused as well, and the probe offers both again in order. RD_N is low only
+while the probe has room for the words in flight. The probe drives DATA and
+BE only while OE_N is high. It raises OE_N one cycle before it drives them
+and stops driving one cycle before it lowers OE_N. While both directions
+have words waiting, the probe changes direction after at most 64 words.
 
 2 Bridge packets
 ================
@@ -269,6 +278,7 @@ Address          Block
 0x0200-0x025F    per-port counters, 16 words a port
 0x0400-0x04FF    comparator staging, commit and readback
 0x0500-0x053F    forwarding and watchdog (inline)
+0x0540-0x054F    PHY management
 0x0580-0x058F    export and sampler (tap)
 0x0600-0x06FF    policy table (inline)
 0x1000-0x27FF    statistics, 4 words for each (port, application)
@@ -308,7 +318,7 @@ Address  Name            Access  Contents
 0x0100   theta           RW      [7:0] age limit θ, 1 to 255, default 6. A write of 0 is
                                  ignored.
 0x0101   tick period     RW      ``core_clk`` cycles a tick, default 1,000,000,000. A
-                                 write below 1024 is ignored.
+                                 write below 1024 sets 1024.
 0x0102   now             R       [7:0] current timestamp
 =======  ==============  ======  ===========================================================
 
@@ -342,6 +352,9 @@ Address        Counter
 0x0125         inserts sent
 0x0126         cancels sent
 0x0127         ticks
+0x0128         hand-overs of an entry and its parked image to a waiting key
+0x0129         ends discarded by the owner check
+0x012A         keys of an older port generation discarded
 =============  ==============================================================
 
 Writing the tick period restarts the tick count.
@@ -399,15 +412,42 @@ a core reset.
 Address  Name                Access  Contents
 =======  ==================  ======  ======================================================
 0x0500   watchdog control    W       [0] arm, [1] release. A write with both set
-                                     releases.
+                                     releases. A write with [1:0] not 0 completes
+                                     after 256 ``core_clk`` cycles (2.56 us).
 0x0500   watchdog state      R       [0] armed (relays energized), [1] tripped
 0x0501   watchdog cause      R       latched until the next arm: [0] release command,
                                      [1] ``core_clk`` heartbeat, [2] ``tx_clk``
                                      heartbeat, [3] PLL A lock, [4] PLL B lock, [10:5]
                                      head wait of direction d at bit 5+d, [16:11]
                                      receive stall of port i at bit 11+i
-0x0502   trips               R       trips since configuration, wraps
+0x0502   trips               R       [15:0] trips since configuration, wraps
 =======  ==================  ======  ======================================================
+
+An arm while armed or pending is ignored, and so is a release while
+disarmed or tripped. A lock loss or a release trips a pending arm at once.
+Every condition that holds in the trip cycle is latched in the cause.
+
+The PHY management registers are listed below. They return to their
+defaults on a core reset.
+
+=======  ==================  ======  ======================================================
+Address  Name                Access  Contents
+=======  ==================  ======  ======================================================
+0x0540   MDIO command        RW      a write starts a clause 22 frame: [15:0] write data,
+                                     [20:16] register, [25:21] PHY address, [26] 1 write,
+                                     0 read. Ignored while busy. Default 0.
+0x0541   MDIO status         R       [0] busy, [1] no response (MDIO high in the second
+                                     turnaround bit of the last read), [2] a command was
+                                     written while busy
+0x0542   MDIO read data      R       [15:0] data of the last read, all ones when no PHY
+                                     answered
+0x0543   PHY reset           RW      [0] hold the PHYs in reset, default 0. [1] PHY_RESET_N
+                                     is low (read only)
+=======  ==================  ======  ======================================================
+
+MDC is ``core_clk`` divided by 50 (2.0 MHz) and runs only during a frame.
+A frame starts with a 32-bit preamble. MDIO changes at the falling edge of
+MDC and is sampled at its rising edge.
 
 Each direction d (received on port d) has 8 counters at 0x0510 + 8d + w,
 listed below. They are 32 bits, wrap and are cleared by a core reset.
@@ -500,15 +540,22 @@ back-to-back operations on one     The engine serves its requests in arrival ord
 bucket                             with the earlier writes to its bucket (section 6.4). Each operation sees
                                    the effect of every earlier one, so the second of two lookups of a way
                                    sees the first one's refresh.
-lookup against insert of one flow  The flow manager keeps one key of a hash outstanding (section 5.1). A
+lookup against insert of one flow  The bank front keeps one key of a hash in progress (section 5.3). A
                                    later key of the hash waits and takes the first key's result, hit with
                                    the application once the insert result has returned. A lookup sent after
                                    an insert sees the inserted way.
-keys of one hash from two ports    The key that the round robin takes first takes the in-progress entry,
-                                   and the order between the ports is free. The first frame gets its own
-                                   lookup's verdict (miss for a new flow), and the other gets hit with the
-                                   application when the first is inserted, or is looked up after the first
-                                   ends otherwise.
+keys of one hash from two ports    The key that the bank front takes first owns the entry, and the order
+                                   between the ports is free (it depends on the request switch's round
+                                   robin). The first frame gets its own lookup's verdict (miss for a new
+                                   flow). The other gets hit with the application when the first is
+                                   inserted, or takes over the entry and its parked image with class miss
+                                   when the first ends without an insert, or is looked up after the first
+                                   ends unclassified.
+an end against a reset             Ends and a port's reset message travel in order on one path, so every
+                                   end of a frame reaches its bank front before the port's reset. After a
+                                   bank reset the entry named by an end may have passed to another key. The
+                                   end then fails the owner check and is discarded, and an insert end is
+                                   still answered, with created 0.
 sweep against lookup or insert on  Sweep reads are ordinary reads in the engine's issue order and are
 one bucket                         merged like lookups. The issue order is free and decides the outcome. A
                                    refresh issued before the sweep read keeps the way, and a delete issued

@@ -149,12 +149,14 @@ module host_bridge #(
     // Up to three words can be in flight when RD_N is decided, so RD_N is
     // held low only while at least four of the sixteen entries are free. The
     // room flag is registered and one cycle old, so its threshold is 11.
+    // The valid flag is registered as well but exact, because it is formed
+    // from the next count.
 
     reg  [31:0] receive_buffer [0:15];
     reg  [4:0]  receive_write;
     reg  [4:0]  receive_read;
     wire [4:0]  receive_count = receive_write - receive_read;
-    wire        receive_valid = (receive_count != 5'd0);
+    reg         receive_valid;
     wire [31:0] receive_word  = receive_buffer[receive_read[3:0]];
     reg         receive_room;
     reg         receive_pop;
@@ -168,8 +170,11 @@ module host_bridge #(
             receive_write <= 5'd0;
             receive_read  <= 5'd0;
             receive_room  <= 1'b1;
+            receive_valid <= 1'b0;
         end else begin
-            receive_room <= (receive_count <= 5'd11);
+            receive_room  <= (receive_count <= 5'd11);
+            receive_valid <= word_received || (receive_count > 5'd1)
+                          || (receive_count == 5'd1 && !receive_pop);
             if (word_received)
                 receive_write <= receive_write + 5'd1;
             if (receive_pop)
@@ -301,135 +306,234 @@ module host_bridge #(
     // ========================================================================
     // Transmit packets (host_clk)
     // ========================================================================
-    // Each FIFO feeds a one-entry stage, so the FIFO is read on registered
-    // state only. A response entry leaves its stage with its header word and
-    // the data follows from a hold register, so a read response is never cut
-    // by a core reset. A record packet is taken whole, and only between
-    // responses. The domain reset acknowledge follows any staged response.
+    // The packer moves whole packets into the transmit queue, one word a
+    // cycle. A response entry leaves its stage with its header word and the
+    // data follows from a hold register, so a read response is never cut by
+    // a core reset. A record is taken whole, and only between responses. The
+    // domain reset acknowledge follows any staged response.
 
     wire        record_read_valid;
     wire [32:0] record_read_data;
     wire        record_read_down;
-    wire        record_take;
 
     reg  [48:0] response_stage;
     reg         response_staged;
-    reg  [32:0] record_stage;
-    reg         record_staged;
+    reg  [31:0] record_head;
+    reg  [31:0] record_next;
+    reg  [1:0]  record_count;
 
     reg         in_packet;
     reg         packet_record;
+    reg  [15:0] packet_left;
+    reg         record_broken;
     reg         response_second;
     reg  [31:0] response_hold;
 
-    assign response_take = !response_staged && response_read_valid;
-    assign record_take   = !record_staged && record_read_valid;
+    // Record stage of two words, refilled on registered state only
+    wire        record_read_ready = (record_count != 2'd2);
+    wire        record_take       = record_read_valid && record_read_ready;
+    wire        unused_record_last = record_read_data[32];
 
+    assign response_take = !response_staged && response_read_valid;
+
+    reg         queue_room;
     wire        response_available = response_second || response_staged || local_ack_valid;
     wire        choose_record      = in_packet ? packet_record : !response_available;
     wire [48:0] response_entry     = response_staged ? response_stage
                                                      : {1'b0, DOMAIN_RESET_ADDRESS, 32'd0};
     wire [31:0] response_header    = {response_entry[48] ? 4'h2 : 4'h1, 12'h000, response_entry[47:32]};
     wire [31:0] response_word      = response_second ? response_hold : response_header;
-    wire        response_last      = response_second || !response_entry[48];
+    wire        record_available   = record_broken || (record_count != 2'd0 && !record_read_down);
+    wire [31:0] record_word        = record_broken ? 32'hFFFF_FFFF : record_head;
 
-    wire        head_valid = choose_record ? record_staged : response_available;
-    wire [31:0] head_word  = choose_record ? record_stage[31:0] : response_word;
-    wire        head_last  = choose_record ? record_stage[32] : response_last;
+    wire        head_valid = choose_record ? record_available : response_available;
+    wire [31:0] head_word  = choose_record ? record_word : response_word;
     wire        head_local = !choose_record && !response_second && !response_staged;
-
-    // ========================================================================
-    // Transmit slots (host_clk)
-    // ========================================================================
-    // Whether a word was taken is known only one cycle after its slot, so a
-    // slot with WR_N low is always followed by one with WR_N high. The word
-    // is offered again until the host takes it.
-
-    reg  [1:0]  mode;
-    reg  [1:0]  mode_next;
-    reg  [31:0] transmit_word;
-    reg         transmit_have;
-    reg         transmit_local;
-
-    wire        from_head       = !transmit_have || word_accepted;
-    wire        candidate_valid = from_head ? head_valid : 1'b1;
-    wire [31:0] candidate_word  = from_head ? head_word : transmit_word;
-    wire        launch          = (mode_next == MODE_WRITE) && !write_slot_now && candidate_valid;
-    wire        head_pop        = launch && from_head;
+    wire        head_pop   = head_valid && queue_room;
+    wire        record_pop = head_pop && choose_record && !record_broken;
+    wire        record_end = in_packet && packet_record && (packet_left == 16'd1);
 
     always @(posedge host_clk or posedge host_reset)
         if (host_reset) begin
             response_stage  <= 49'd0;
             response_staged <= 1'b0;
-            record_stage    <= 33'd0;
-            record_staged   <= 1'b0;
         end else begin
             if (response_take) begin
                 response_stage  <= response_read_data;
                 response_staged <= 1'b1;
             end else if (head_pop && !choose_record && !response_second)
                 response_staged <= 1'b0;
-
-            if (record_read_down)
-                record_staged <= 1'b0;
-            else if (record_take) begin
-                record_stage  <= record_read_data;
-                record_staged <= 1'b1;
-            end else if (head_pop && choose_record)
-                record_staged <= 1'b0;
         end
 
     always @(posedge host_clk or posedge host_reset)
         if (host_reset) begin
-            transmit_word   <= 32'd0;
-            transmit_have   <= 1'b0;
-            transmit_local  <= 1'b0;
+            record_head  <= 32'd0;
+            record_next  <= 32'd0;
+            record_count <= 2'd0;
+        end else if (record_read_down)
+            record_count <= 2'd0;
+        else
+            case ({record_take, record_pop})
+                2'b10: begin
+                    if (record_count == 2'd0)
+                        record_head <= record_read_data[31:0];
+                    else
+                        record_next <= record_read_data[31:0];
+                    record_count <= record_count + 2'd1;
+                end
+                2'b01: begin
+                    record_head  <= record_next;
+                    record_count <= record_count - 2'd1;
+                end
+                2'b11:
+                    if (record_count == 2'd1)
+                        record_head <= record_read_data[31:0];
+                    else begin
+                        record_head <= record_next;
+                        record_next <= record_read_data[31:0];
+                    end
+                default: ;
+            endcase
+
+    // A record cut short by a reset of its FIFO is completed with words of
+    // all ones, so the host keeps its framing.
+    always @(posedge host_clk or posedge host_reset)
+        if (host_reset) begin
             local_ack_valid <= 1'b0;
-            local_ack_sent  <= 1'b0;
             in_packet       <= 1'b0;
             packet_record   <= 1'b0;
+            packet_left     <= 16'd0;
+            record_broken   <= 1'b0;
             response_second <= 1'b0;
             response_hold   <= 32'd0;
         end else begin
-            local_ack_sent <= 1'b0;
             if (local_ack_request)
                 local_ack_valid <= 1'b1;
-            if (word_accepted && transmit_local) begin
-                transmit_local <= 1'b0;
-                local_ack_sent <= 1'b1;
-            end
 
             if (head_pop) begin
-                transmit_word  <= head_word;
-                transmit_have  <= 1'b1;
-                transmit_local <= head_local;
-                in_packet      <= !head_last;
-                packet_record  <= choose_record;
                 if (head_local)
                     local_ack_valid <= 1'b0;
+                if (!in_packet) begin
+                    packet_record <= choose_record;
+                    packet_left   <= head_word[15:0];
+                    in_packet     <= choose_record ? (head_word[15:0] != 16'd0) : response_entry[48];
+                end else if (packet_record) begin
+                    packet_left <= packet_left - 16'd1;
+                    in_packet   <= (packet_left != 16'd1);
+                end else
+                    in_packet <= 1'b0;
                 if (!choose_record) begin
                     response_second <= !response_second && response_entry[48];
                     response_hold   <= response_entry[31:0];
                 end
-            end else begin
-                if (word_accepted)
-                    transmit_have <= 1'b0;
-                // A record cut short by a reset of its FIFO is abandoned.
-                if (in_packet && packet_record && record_read_down)
-                    in_packet <= 1'b0;
+            end
+
+            if (head_pop && record_end)
+                record_broken <= 1'b0;
+            else if (record_read_down && in_packet && packet_record)
+                record_broken <= 1'b1;
+        end
+
+    // ========================================================================
+    // Transmit queue and replay (host_clk)
+    // ========================================================================
+    // Whether a word passed is known two cycles after it was launched, so a
+    // word is launched every cycle and kept until its outcome is seen. A word
+    // is launched only while the latest TXE_N seen is low. The host keeps
+    // TXE_N high for at least two edges, so the word after a refused one is
+    // refused as well, and the launch restarts from the oldest word that has
+    // not passed.
+    //
+    // A rewind needs TXE_N high and a launch needs it low, so a launch
+    // always starts from queue_launch. Launch and DATA skip the rewind
+    // multiplexer for this reason, which keeps TXE_N off the queue RAM.
+
+    reg  [31:0] queue_word [0:15];
+    reg  [4:0]  queue_fill;
+    reg  [4:0]  queue_launch;
+    reg  [4:0]  queue_done;
+    reg  [4:0]  slot_index_now;
+    reg  [4:0]  slot_index_last;
+    reg  [4:0]  local_index;
+    reg         local_queued;
+    reg         words_queued;
+
+    wire [4:0]  queue_count  = queue_fill - queue_done;
+    wire        word_refused = write_slot_last && txe_q;
+    wire        rewind       = word_refused && (slot_index_last == queue_done);
+    wire [4:0]  launch_index = rewind ? queue_done : queue_launch;
+    wire        launch_ready = (queue_launch != queue_fill);
+    wire [31:0] launch_word  = queue_word[queue_launch[3:0]];
+    wire        launch;
+
+    always @(posedge host_clk)
+        if (head_pop)
+            queue_word[queue_fill[3:0]] <= head_word;
+
+    always @(posedge host_clk or posedge host_reset)
+        if (host_reset) begin
+            queue_fill      <= 5'd0;
+            queue_launch    <= 5'd0;
+            queue_done      <= 5'd0;
+            slot_index_now  <= 5'd0;
+            slot_index_last <= 5'd0;
+            local_index     <= 5'd0;
+            local_queued    <= 1'b0;
+            local_ack_sent  <= 1'b0;
+            words_queued    <= 1'b0;
+            queue_room      <= 1'b1;
+        end else begin
+            if (head_pop)
+                queue_fill <= queue_fill + 5'd1;
+
+            // Both flags describe the next queue count, so neither lags.
+            // A word is accepted only from a queue that holds it, and a
+            // full queue takes no word.
+            words_queued <= head_pop || (queue_count > 5'd1)
+                         || (queue_count == 5'd1 && !word_accepted);
+            queue_room   <= word_accepted || (queue_count < 5'd15)
+                         || (queue_count == 5'd15 && !head_pop);
+
+            if (launch)
+                queue_launch <= launch_index + 5'd1;
+            else if (rewind)
+                queue_launch <= queue_done;
+            if (word_accepted)
+                queue_done <= queue_done + 5'd1;
+
+            slot_index_now  <= launch_index;
+            slot_index_last <= slot_index_now;
+
+            local_ack_sent <= 1'b0;
+            if (head_pop && head_local) begin
+                local_index  <= queue_fill;
+                local_queued <= 1'b1;
+            end else if (word_accepted && local_queued && slot_index_last == local_index) begin
+                local_queued   <= 1'b0;
+                local_ack_sent <= 1'b1;
             end
         end
 
     // ========================================================================
     // Bus direction (host_clk)
     // ========================================================================
+    // burst_words counts the slots offered since the direction was taken,
+    // whether or not their words passed, so it bounds the words of a burst.
 
-    reg  [BURST_LOG2-1:0] burst_count;
+    reg  [1:0]  mode;
+    reg  [1:0]  mode_next;
+    reg  [BURST_LOG2:0] burst_words;
 
-    wire transmit_pending = transmit_have || head_valid;
-    wire burst_done       = &burst_count;
+    // Queued words alone decide the direction, which keeps the packer off
+    // the pad enables. A packet word reaches the queue a cycle later. The
+    // flag is registered, so the queue pointers stay off the pad enables too.
+    wire transmit_pending = words_queued;
+    wire burst_done       = burst_words[BURST_LOG2];
     wire host_has_data    = !rxf_q;
     wire host_has_room    = !txe_q;
+    wire read_issue       = (mode_next == MODE_READ) && receive_room;
+
+    assign launch = (mode_next == MODE_WRITE) && launch_ready && host_has_room;
 
     always @(*) begin
         mode_next = mode;
@@ -451,30 +555,30 @@ module host_bridge #(
 
     always @(*) begin
         oe_n_next  = (mode_next != MODE_READ);
-        rd_n_next  = !((mode_next == MODE_READ) && receive_room);
+        rd_n_next  = !read_issue;
         drive_next = (mode_next == MODE_WRITE);
         wr_n_next  = !launch;
-        data_next  = candidate_word;
+        data_next  = launch_word;
     end
 
     always @(posedge host_clk or posedge host_reset)
         if (host_reset) begin
             mode            <= MODE_TURN_TO_READ;
-            burst_count     <= {BURST_LOG2{1'b0}};
+            burst_words     <= {(BURST_LOG2 + 1){1'b0}};
             read_slot_now   <= 1'b0;
             read_slot_last  <= 1'b0;
             write_slot_now  <= 1'b0;
             write_slot_last <= 1'b0;
         end else begin
             mode            <= mode_next;
-            read_slot_now   <= (mode_next == MODE_READ) && receive_room;
+            read_slot_now   <= read_issue;
             read_slot_last  <= read_slot_now;
             write_slot_now  <= launch;
             write_slot_last <= write_slot_now;
             if (mode_next != mode)
-                burst_count <= {BURST_LOG2{1'b0}};
-            else if ((word_received || word_accepted) && !burst_done)
-                burst_count <= burst_count + 1'b1;
+                burst_words <= {{BURST_LOG2{1'b0}}, launch || read_issue};
+            else if ((launch || read_issue) && !burst_done)
+                burst_words <= burst_words + 1'b1;
         end
 
     // ========================================================================
@@ -488,7 +592,10 @@ module host_bridge #(
     reg         command_read_ready;
     wire        unused_command_read_down;
     wire        unused_response_write_down;
-    wire        unused_record_write_down;
+    wire        record_write_down;
+    wire        record_write_ready;
+    reg         record_open;
+    reg         record_skip;
     wire [9:0]  unused_record_write_free;
 
     reg         response_write_valid;
@@ -540,18 +647,40 @@ module host_bridge #(
     ) record_fifo (
         .write_clk   (core_clk),
         .write_reset (core_reset),
-        .write_valid (record_valid),
-        .write_ready (record_ready),
+        .write_valid (record_valid && !record_skip),
+        .write_ready (record_write_ready),
         .write_data  ({record_last, record_data}),
-        .write_down  (unused_record_write_down),
+        .write_down  (record_write_down),
         .write_free  (unused_record_write_free),
         .read_clk    (host_clk),
         .read_reset  (host_reset),
         .read_valid  (record_read_valid),
-        .read_ready  (!record_staged),
+        .read_ready  (record_read_ready),
         .read_data   (record_read_data),
         .read_down   (record_read_down)
     );
+
+    // ========================================================================
+    // Record intake (core_clk)
+    // ========================================================================
+    // A host reset empties the record FIFO, possibly in the middle of a
+    // record. The rest of that record is then taken and discarded, so the
+    // host side always starts at a header.
+
+    assign record_ready = record_skip || record_write_ready;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            record_open <= 1'b0;
+            record_skip <= 1'b0;
+        end else if (record_skip) begin
+            if (record_valid && record_last)
+                record_skip <= 1'b0;
+        end else if (record_write_down) begin
+            record_skip <= record_open;
+            record_open <= 1'b0;
+        end else if (record_valid && record_write_ready)
+            record_open <= !record_last;
 
     // ========================================================================
     // Register bus master (core_clk)
@@ -589,6 +718,6 @@ module host_bridge #(
 
     wire unused_bridge = &{1'b0, command_write_free, response_write_ready, unused_be_in,
                            unused_command_read_down, unused_response_write_down,
-                           unused_record_write_down, unused_record_write_free};
+                           unused_record_write_free, unused_record_last};
 
 endmodule

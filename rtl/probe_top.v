@@ -75,6 +75,7 @@ module probe_top #(
     wire             sram_reset;
     wire             host_reset;
     wire [PORTS-1:0] rx_clock_present;
+    wire             phy_reset_release_n;
 
     wire             domain_reset_valid;
     wire [9:0]       domain_reset_bits;
@@ -111,7 +112,7 @@ module probe_top #(
         .sram_reset         (sram_reset),
         .host_reset         (host_reset),
         .rx_clock_present   (rx_clock_present),
-        .phy_reset_n        (phy_reset_n)
+        .phy_reset_n        (phy_reset_release_n)
     );
 
     // ========================================================================
@@ -129,7 +130,16 @@ module probe_top #(
     wire [PORTS*27-1:0]    tail_data;
     wire [PORTS-1:0]       port_down;
     wire [PORTS*16-1:0]    drop_count;
-    wire [PORTS-1:0]       unused_rx_active;
+    wire [PORTS-1:0]       rx_active;
+    wire [PORTS-1:0]       forward_start;
+    wire [PORTS*8-1:0]     forward_seq;
+    wire [PORTS-1:0]       forward_accepted;
+    wire [PORTS*4-1:0]     forward_lead;
+    wire [PORTS-1:0]       forward_valid;
+    wire [PORTS*8-1:0]     forward_data;
+    wire [PORTS-1:0]       forward_error;
+    wire [PORTS-1:0]       forward_end;
+    wire [PORTS-1:0]       forward_fcs_ok;
 
     generate
         for (i = 0; i < PORTS; i = i + 1) begin : receive
@@ -151,7 +161,16 @@ module probe_top #(
                 .tail_data    (tail_data[27*i +: 27]),
                 .port_down    (port_down[i]),
                 .drop_count   (drop_count[16*i +: 16]),
-                .rx_active    (unused_rx_active[i])
+                .rx_active    (rx_active[i]),
+                .forward_start    (forward_start[i]),
+                .forward_seq      (forward_seq[8*i +: 8]),
+                .forward_accepted (forward_accepted[i]),
+                .forward_lead     (forward_lead[4*i +: 4]),
+                .forward_valid    (forward_valid[i]),
+                .forward_data     (forward_data[8*i +: 8]),
+                .forward_error    (forward_error[i]),
+                .forward_end      (forward_end[i]),
+                .forward_fcs_ok   (forward_fcs_ok[i])
             );
         end
     endgenerate
@@ -185,17 +204,15 @@ module probe_top #(
     wire [7:0]    stat_app;
     wire [15:0]   stat_bytes;
 
-    wire          unused_verdict_valid;
-    wire [2:0]    unused_verdict_port;
-    wire [7:0]    unused_verdict_seq;
-    wire [1:0]    unused_verdict_class;
-    wire [7:0]    unused_verdict_app;
-    wire          unused_flow_start_valid;
-    wire [163:0]  unused_flow_start_data;
-    wire          unused_flow_end_valid;
-    wire [65:0]   unused_flow_end_data;
-    wire          unused_sample_valid;
-    wire [385:0]  unused_sample_data;
+    wire          verdict_valid;
+    wire [2:0]    verdict_port;
+    wire [7:0]    verdict_seq;
+    wire [1:0]    verdict_class;
+    wire [7:0]    verdict_app;
+    wire          record_valid;
+    wire          record_ready;
+    wire [31:0]   record_data;
+    wire          record_last;
 
     wire          bus_select;
     wire          bus_write;
@@ -217,11 +234,12 @@ module probe_top #(
     wire          statistics_ready;
     wire [31:0]   statistics_read_data;
 
-    // The tap export is not built, so its event streams are taken and
+    // The tap export is not built, so its record streams are taken and
     // dropped here.
-    flow_manager #(
+    flow_control #(
         .PORTS       (PORTS),
-        .BUCKET_BITS (BUCKET_BITS)
+        .BUCKET_BITS (BUCKET_BITS),
+        .VARIANT     (VARIANT)
     ) manager (
         .core_clk         (core_clk),
         .core_reset       (core_reset),
@@ -252,25 +270,20 @@ module probe_top #(
         .result_match     (result_match),
         .result_slot      (result_slot),
         .result_app       (result_app),
-        .verdict_valid    (unused_verdict_valid),
-        .verdict_port     (unused_verdict_port),
-        .verdict_seq      (unused_verdict_seq),
-        .verdict_class    (unused_verdict_class),
-        .verdict_app      (unused_verdict_app),
+        .verdict_valid    (verdict_valid),
+        .verdict_port     (verdict_port),
+        .verdict_seq      (verdict_seq),
+        .verdict_class    (verdict_class),
+        .verdict_app      (verdict_app),
         .stat_valid       (stat_valid),
         .stat_ready       (stat_ready),
         .stat_port        (stat_port),
         .stat_app         (stat_app),
         .stat_bytes       (stat_bytes),
-        .flow_start_valid (unused_flow_start_valid),
-        .flow_start_ready (1'b1),
-        .flow_start_data  (unused_flow_start_data),
-        .flow_end_valid   (unused_flow_end_valid),
-        .flow_end_ready   (1'b1),
-        .flow_end_data    (unused_flow_end_data),
-        .sample_valid     (unused_sample_valid),
-        .sample_ready     (1'b1),
-        .sample_data      (unused_sample_data),
+        .record_valid     (record_valid),
+        .record_ready     (record_ready),
+        .record_data      (record_data),
+        .record_last      (record_last),
         .bus_select       (manager_select),
         .bus_write        (bus_write),
         .bus_address      (bus_address),
@@ -378,7 +391,57 @@ module probe_top #(
     // Host bridge and registers
     // ========================================================================
 
-    wire unused_record_ready;
+    // The tap's records pass the export FIFO and its sampler. The inline
+    // unit exports none, so its stream is drained here.
+    wire          export_record_valid;
+    wire          export_record_ready;
+    wire [31:0]   export_record_data;
+    wire          export_record_last;
+
+    wire          watchdog_select;
+    wire          watchdog_ready;
+    wire [31:0]   watchdog_read_data;
+    wire          forward_select;
+    wire          forward_ready;
+    wire [31:0]   forward_read_data;
+    wire          mdio_select;
+    wire          mdio_ready;
+    wire [31:0]   mdio_read_data;
+    wire          export_select;
+    wire          export_ready;
+    wire [31:0]   export_read_data;
+
+    generate
+        if (VARIANT == 0) begin : tap
+            tap_export export_unit (
+                .core_clk         (core_clk),
+                .core_reset       (core_reset),
+                .record_in_valid  (record_valid),
+                .record_in_ready  (record_ready),
+                .record_in_data   (record_data),
+                .record_in_last   (record_last),
+                .record_out_valid (export_record_valid),
+                .record_out_ready (export_record_ready),
+                .record_out_data  (export_record_data),
+                .record_out_last  (export_record_last),
+                .bus_select       (export_select),
+                .bus_write        (bus_write),
+                .bus_address      (bus_address),
+                .bus_write_data   (bus_write_data),
+                .bus_ready        (export_ready),
+                .bus_read_data    (export_read_data)
+            );
+        end else begin : no_export
+            assign record_ready        = 1'b1;
+            assign export_record_valid = 1'b0;
+            assign export_record_data  = 32'd0;
+            assign export_record_last  = 1'b0;
+            assign export_ready        = 1'b0;
+            assign export_read_data    = 32'd0;
+            wire unused_export = &{1'b0, record_valid, record_data, record_last, export_record_ready,
+                                   export_select};
+        end
+    endgenerate
 
     host_bridge bridge (
         .host_clk           (host_clk),
@@ -400,13 +463,15 @@ module probe_top #(
         .bus_write_data     (bus_write_data),
         .bus_ready          (bus_ready),
         .bus_read_data      (bus_read_data),
-        .record_valid       (1'b0),
-        .record_ready       (unused_record_ready),
-        .record_data        (32'd0),
-        .record_last        (1'b0)
+        .record_valid       (export_record_valid),
+        .record_ready       (export_record_ready),
+        .record_data        (export_record_data),
+        .record_last        (export_record_last)
     );
 
-    register_bus decoder (
+    register_bus #(
+        .VARIANT (VARIANT)
+    ) decoder (
         .core_clk             (core_clk),
         .core_reset           (core_reset),
         .bus_select           (bus_select),
@@ -422,6 +487,18 @@ module probe_top #(
         .comparator_select    (comparator_select),
         .comparator_ready     (comparator_ready),
         .comparator_read_data (comparator_read_data),
+        .watchdog_select      (watchdog_select),
+        .watchdog_ready       (watchdog_ready),
+        .watchdog_read_data   (watchdog_read_data),
+        .forward_select       (forward_select),
+        .forward_ready        (forward_ready),
+        .forward_read_data    (forward_read_data),
+        .mdio_select          (mdio_select),
+        .mdio_ready           (mdio_ready),
+        .mdio_read_data       (mdio_read_data),
+        .export_select        (export_select),
+        .export_ready         (export_ready),
+        .export_read_data     (export_read_data),
         .statistics_select    (statistics_select),
         .statistics_ready     (statistics_ready),
         .statistics_read_data (statistics_read_data)
@@ -448,28 +525,128 @@ module probe_top #(
     // ========================================================================
     // Transmit side, PHY management and relays
     // ========================================================================
-    // The transmitters, the MDIO master and the inline watchdog are not built
-    // yet. Both builds keep the transmit pins idle, MDC low and MDIO released.
-    // The tap energizes every relay so each port reaches its PHY. The inline
-    // unit leaves them released, the fail-open position, until a watchdog
-    // exists to arm them.
+    // The inline unit forwards each port pair and drives the relays from its
+    // watchdog. The tap keeps its transmitters idle and energizes every relay,
+    // so each port reaches its PHY.
 
-    tx_idle #(
-        .PORTS (PORTS)
-    ) transmit (
-        .tx_clk_90  (tx_clk_90),
-        .phy_txc    (phy_txc),
-        .phy_txd    (phy_txd),
-        .phy_tx_ctl (phy_tx_ctl)
+    generate
+        if (VARIANT == 1) begin : forwarding
+            wire [PORTS-1:0] retire_pulse;
+            wire [PORTS-1:0] retire_toggle;
+            wire [PORTS-1:0] head_wait;
+            wire             tx_heartbeat;
+
+            inline_forward #(
+                .DIRECTIONS (PORTS)
+            ) forward (
+                .rx_clk           (phy_rxc),
+                .rx_reset         (rx_reset),
+                .forward_start    (forward_start),
+                .forward_seq      (forward_seq),
+                .forward_accepted (forward_accepted),
+                .forward_lead     (forward_lead),
+                .forward_valid    (forward_valid),
+                .forward_data     (forward_data),
+                .forward_error    (forward_error),
+                .forward_end      (forward_end),
+                .forward_fcs_ok   (forward_fcs_ok),
+                .tx_clk           (tx_clk),
+                .tx_clk_90        (tx_clk_90),
+                .tx_reset         (tx_reset),
+                .phy_txc          (phy_txc),
+                .phy_txd          (phy_txd),
+                .phy_tx_ctl       (phy_tx_ctl),
+                .tx_heartbeat     (tx_heartbeat),
+                .retire_pulse     (retire_pulse),
+                .retire_toggle    (retire_toggle),
+                .head_wait        (head_wait),
+                .core_clk         (core_clk),
+                .core_reset       (core_reset),
+                .verdict_valid    (verdict_valid),
+                .verdict_port     (verdict_port),
+                .verdict_seq      (verdict_seq),
+                .verdict_class    (verdict_class),
+                .verdict_app      (verdict_app),
+                .bus_select       (forward_select),
+                .bus_write        (bus_write),
+                .bus_address      (bus_address),
+                .bus_write_data   (bus_write_data),
+                .bus_ready        (forward_ready),
+                .bus_read_data    (forward_read_data)
+            );
+
+            bypass_watchdog #(
+                .VARIANT (VARIANT)
+            ) watchdog (
+                .wdog_clk       (wdog_clk),
+                .pll_a_lock     (pll_a_lock),
+                .pll_b_lock     (pll_b_lock),
+                .core_clk       (core_clk),
+                .core_reset     (core_reset),
+                .bus_select     (watchdog_select),
+                .bus_write      (bus_write),
+                .bus_address    (bus_address),
+                .bus_write_data (bus_write_data),
+                .bus_ready      (watchdog_ready),
+                .bus_read_data  (watchdog_read_data),
+                .tx_clk         (tx_clk),
+                .tx_reset       (tx_reset),
+                .retire         (retire_pulse),
+                .head_valid     (head_wait),
+                .rx_clk         (phy_rxc),
+                .rx_reset       (rx_reset),
+                .rx_active      (rx_active),
+                .relay          (relay)
+            );
+
+            wire unused_forwarding = &{1'b0, retire_toggle, tx_heartbeat};
+        end else begin : idle
+            tx_idle #(
+                .PORTS (PORTS)
+            ) transmit (
+                .tx_clk_90  (tx_clk_90),
+                .phy_txc    (phy_txc),
+                .phy_txd    (phy_txd),
+                .phy_tx_ctl (phy_tx_ctl)
+            );
+
+            assign relay              = 3'b111;
+            assign forward_ready      = 1'b0;
+            assign forward_read_data  = 32'd0;
+            assign watchdog_ready     = 1'b0;
+            assign watchdog_read_data = 32'd0;
+
+            wire unused_idle = &{1'b0, tx_clk, tx_reset, forward_start, forward_seq, forward_accepted,
+                                 forward_lead, forward_valid, forward_data, forward_error, forward_end,
+                                 forward_fcs_ok, verdict_valid, verdict_port, verdict_seq, verdict_class,
+                                 verdict_app, rx_active, forward_select, watchdog_select};
+        end
+    endgenerate
+
+    // PHY management. MDIO is driven low or released, never high.
+    wire mdio_drive_low;
+
+    mdio_master management (
+        .core_clk            (core_clk),
+        .core_reset          (core_reset),
+        .bus_select          (mdio_select),
+        .bus_write           (bus_write),
+        .bus_address         (bus_address),
+        .bus_write_data      (bus_write_data),
+        .bus_ready           (mdio_ready),
+        .bus_read_data       (mdio_read_data),
+        .mdc                 (phy_mdc),
+        .mdio_in             (phy_mdio),
+        .mdio_drive_low      (mdio_drive_low),
+        .phy_reset_release_n (phy_reset_release_n),
+        .phy_reset_n         (phy_reset_n)
     );
 
-    assign phy_mdc  = 1'b0;
-    assign phy_mdio = 1'bz;
-    assign relay    = (VARIANT == 0) ? 3'b111 : 3'b000;
+    assign phy_mdio = mdio_drive_low ? 1'b0 : 1'bz;
 
     assign bridge_reset_n = 1'b1;
     assign bridge_siwu_n  = 1'b1;
 
-    wire unused_top = &{1'b0, tx_clk, tx_reset, rx_clock_present, unused_record_ready, phy_mdio};
+    wire unused_top = &{1'b0, rx_clock_present};
 
 endmodule

@@ -20,7 +20,16 @@ module rx_port (
     output wire [26:0]  tail_data,
     output wire         port_down,
     output wire [15:0]  drop_count,
-    output wire         rx_active
+    output wire         rx_active,
+    output reg          forward_start,
+    output reg  [7:0]   forward_seq,
+    output reg          forward_accepted,
+    output reg  [3:0]   forward_lead,
+    output reg          forward_valid,
+    output reg  [7:0]   forward_data,
+    output reg          forward_error,
+    output reg          forward_end,
+    output reg          forward_fcs_ok
 );
 
     localparam [9:0] FRAME_WORDS = 10'd14;
@@ -45,6 +54,7 @@ module rx_port (
     reg fifo_read_reset;
     reg split_reset;
     reg drop_reset;
+    reg forward_reset;
 
     (* keep *)
     always @(posedge rx_clk or posedge rx_reset)
@@ -94,6 +104,13 @@ module rx_port (
             drop_reset <= 1'b1;
         else
             drop_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge rx_clk or posedge rx_reset)
+        if (rx_reset)
+            forward_reset <= 1'b1;
+        else
+            forward_reset <= 1'b0;
 
     // ------------------------------------------------------------------------
     // Capture, MAC and parser
@@ -470,6 +487,68 @@ module rx_port (
             drop_gray   <= drop_next ^ (drop_next >> 1);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Forwarding stream (rx_clk)
+    // ------------------------------------------------------------------------
+    // The inline buffer takes every byte from the destination address through
+    // the FCS, four bytes ahead of the parser. The MAC input stage and its
+    // framing are copied here, so a byte is valid exactly where the MAC counts
+    // it. The sequence number and intake decision are those of the frame's
+    // key record.
+
+    reg        copy_dv;
+    reg        copy_er;
+    reg [7:0]  copy_data;
+    reg        copy_open;
+    reg [15:0] copy_length;
+    reg        copy_limit;
+    reg [3:0]  copy_lead;
+
+    wire        copy_frame   = frame_start || copy_open;
+    wire [15:0] copy_count   = frame_start ? 16'd0 : copy_length;
+    wire        copy_advance = copy_frame && copy_dv && !(copy_limit && !frame_start);
+
+    always @(posedge rx_clk) begin
+        copy_er   <= rx_er;
+        copy_data <= rx_data;
+        if (copy_advance) begin
+            copy_length <= copy_count + 16'd1;
+            copy_limit  <= copy_count == 16'hFFFE;
+        end
+
+        forward_data  <= copy_data;
+        forward_error <= copy_er;
+        if (frame_start) begin
+            forward_seq      <= next_seq;
+            forward_accepted <= accept;
+            forward_lead     <= copy_lead;
+        end
+        if (frame_end)
+            forward_fcs_ok <= fcs_ok;
+    end
+
+    // Lead counts the RX_DV cycles in front of the first byte (preamble and
+    // start delimiter), up to 15
+    always @(posedge rx_clk or posedge forward_reset)
+        if (forward_reset) begin
+            copy_dv       <= 1'b0;
+            copy_open     <= 1'b0;
+            copy_lead     <= 4'd0;
+            forward_start <= 1'b0;
+            forward_valid <= 1'b0;
+            forward_end   <= 1'b0;
+        end else begin
+            copy_dv   <= rx_dv;
+            copy_open <= copy_advance;
+            if (!copy_dv)
+                copy_lead <= 4'd0;
+            else if (!copy_frame && copy_lead != 4'hF)
+                copy_lead <= copy_lead + 4'd1;
+            forward_start <= frame_start;
+            forward_valid <= copy_advance;
+            forward_end   <= frame_end;
+        end
 
     // ------------------------------------------------------------------------
     // Record split (core_clk)

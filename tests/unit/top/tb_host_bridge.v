@@ -229,6 +229,7 @@ module tb_host_bridge;
     integer     txe_busy_percent = 0;
     reg         txe_hold_high = 1'b0;
     reg         rxf_gap = 1'b0;
+    integer     txe_stall_left = 0;
 
     assign bridge_data = !bridge_oe_n ? host_words[host_next] : 32'bz;
     assign bridge_be   = !bridge_oe_n ? 4'hF : 4'bz;
@@ -238,7 +239,13 @@ module tb_host_bridge;
             host_next = host_next + 1;
         rxf_gap = ($random & 32'h7FFF_FFFF) % 100 < rxf_gap_percent;
         bridge_rxf_n <= (host_next >= host_count) || rxf_gap;
-        bridge_txe_n <= txe_hold_high || (($random & 32'h7FFF_FFFF) % 100 < txe_busy_percent);
+        // A stall holds TXE_N high for at least two edges, as the bridge
+        // signalling requires of the host.
+        if (txe_stall_left > 0)
+            txe_stall_left = txe_stall_left - 1;
+        else if (($random & 32'h7FFF_FFFF) % 100 < txe_busy_percent)
+            txe_stall_left = 2 + ($random & 32'h7FFF_FFFF) % 4;
+        bridge_txe_n <= txe_hold_high || (txe_stall_left > 0);
     end
 
     // Expected stream, parsed as packets
