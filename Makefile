@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 
 .PHONY: all lint unit pin-plan \
         synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds \
-        shell-lock shell-check netlist-tap netlist-inline FORCE
+        shell-lock shell-check unit-table netlist-tap netlist-inline FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -31,7 +31,10 @@ all: lint unit pack-tap pack-inline
 # ----------------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall --language 1364-2005 --timing --timescale 1ns/1ps --top-module probe_top $(RTL) $(SIM)
+	for variant in 0 1; do \
+	    verilator --lint-only -Wall --language 1364-2005 --timing --timescale 1ns/1ps --top-module probe_top \
+	        -GVARIANT=$$variant $(RTL) $(SIM) || exit 1; \
+	done
 
 # Every folder in tests/unit runs through its run.sh or, failing that, the
 # test target of its own Makefile. A folder with neither fails.
@@ -152,6 +155,18 @@ shell-lock: $(BUILD)/pnr-tap-s$(SEED)/report.json
 shell-check: $(BUILD)/pnr-tap-s$(SEED)/report.json $(BUILD)/pnr-inline-s$(SEED)/report.json
 	python3 flow/shell_check.py --netlists $(BUILD)/synth-tap/probe_top.json $(BUILD)/synth-inline/probe_top.json \
 	    --routed $(BUILD)/pnr-tap-s$(SEED)/routed.json $(BUILD)/pnr-inline-s$(SEED)/routed.json
+
+# ----------------------------------------------------------------------------
+# Cells of each unit, synthesized with the units kept whole
+# ----------------------------------------------------------------------------
+
+$(BUILD)/units-%/stat.txt: $(BUILD)/synth-%/inputs.sha256 flow/unit_table.tcl
+	mkdir -p $(@D)
+	VARIANT=$(VARIANT_$*) STATISTICS=$@ SOURCES="$(RTL)" yosys -q -l $(@D)/synth.log -c flow/unit_table.tcl
+
+unit-table: $(BUILD)/units-tap/stat.txt $(BUILD)/units-inline/stat.txt
+	python3 flow/unit_table.py $(BUILD)/units-tap/stat.txt
+	python3 flow/unit_table.py $(BUILD)/units-inline/stat.txt
 
 # ----------------------------------------------------------------------------
 # Release checks on the synthesized netlist

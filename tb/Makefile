@@ -13,18 +13,37 @@ SRAM_BW_EDGE ?= 0
 # Buckets a bank, log2, of the small-table build that runs the wrap case
 SMALL_BUCKET_BITS ?= 7
 
-# Instances observed inside probe_top (contract ports only)
-PATHS     ?= +define+PATH_MANAGER=dut.manager +define+PATH_BANK_A=dut.bank_a \
-             +define+PATH_BANK_B=dut.bank_b +define+PATH_BRIDGE=dut.bridge
+RTL_DIRECTORY ?= $(ROOT)/rtl
+
+# Instances observed inside probe_top (contract ports only). The flow manager
+# is the wrapper flow_control of port sequencers and bank fronts when
+# probe_top instantiates one, else the central flow_manager.
+MANAGER_FOUND    := $(shell python3 manager_instance.py $(RTL_DIRECTORY)/probe_top.v)
+MANAGER_MODULE   := $(word 1,$(MANAGER_FOUND))
+MANAGER          := dut.$(word 2,$(MANAGER_FOUND))
+FRONTS    := $(if $(filter flow_control,$(MANAGER_MODULE)),+define+PATH_FRONT_A=$(MANAGER).front_a \
+             +define+PATH_FRONT_B=$(MANAGER).front_b)
+PATHS     ?= +define+PATH_MANAGER=$(MANAGER) +define+PATH_BANK_A=dut.bank_a \
+             +define+PATH_BANK_B=dut.bank_b +define+PATH_BRIDGE=dut.bridge $(FRONTS)
+
+# Units of the variants that probe_top instantiates: the inline forwarder,
+# the watchdog, the MDIO master and the tap export
+UNITS_FOUND := $(shell grep -ow "inline_forward\|bypass_watchdog\|mdio_master\|tap_export" \
+                 $(RTL_DIRECTORY)/probe_top.v | sort -u)
+FORWARDER := $(shell python3 manager_instance.py $(RTL_DIRECTORY)/probe_top.v inline_forward)
+UNITS     := $(if $(filter inline_forward,$(UNITS_FOUND)),+define+HAVE_FORWARD +define+PATH_FORWARD=dut.$(FORWARDER)) \
+             $(if $(filter bypass_watchdog,$(UNITS_FOUND)),+define+HAVE_WATCHDOG) \
+             $(if $(filter mdio_master,$(UNITS_FOUND)),+define+HAVE_MDIO) \
+             $(if $(filter tap_export,$(UNITS_FOUND)),+define+HAVE_EXPORT)
 
 MODEL_LIB := $(BUILD)/model/libribbonfish.a
-RTL_DIRECTORY ?= $(ROOT)/rtl
 RTL       := $(sort $(wildcard $(RTL_DIRECTORY)/*.v))
 CELLS     := $(sort $(wildcard $(ROOT)/sim/cells_*.v))
-BOARD     := tb_top.v phy_rgmii.v sram_zbt.v bridge_chip.v crossing_watch.v
+BOARD     := tb_top.v phy_rgmii.v phy_rgmii_tx.v phy_mdio.v sram_zbt.v bridge_chip.v crossing_watch.v
 COMMON    := src/bench.cpp src/phy.cpp src/host.cpp src/sram.cpp
 BENCH_CPP := $(COMMON) src/sram_access.cpp src/frames.cpp src/scoreboard.cpp src/observe.cpp src/crossings.cpp \
-             src/probe.cpp src/cases.cpp src/main.cpp
+             src/transmit.cpp src/forward.cpp src/mdio.cpp src/probe.cpp src/cases.cpp src/cases_inline.cpp \
+             src/cases_tap.cpp src/main.cpp
 HEADERS   := $(wildcard src/*.hpp) $(wildcard $(ROOT)/model/include/ribbonfish/*.hpp)
 
 CXXOPT    := -O2 -std=c++17 -I$(CURDIR)/src -I$(ROOT)/model/include
@@ -32,8 +51,11 @@ VFLAGS    := --cc --exe --build --timing -j $(JOBS) --prefix Vtb --top-module tb
              -Wno-fatal -Wno-ZERODLY -Wno-lint -Wno-style \
              -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: all build test full selftest faults coverage clean model
+.PHONY: all build test full selftest faults coverage clean model manager
 all: build
+
+manager:
+	@echo "$(MANAGER_MODULE) $(MANAGER) $(FRONTS) $(UNITS)"
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -51,13 +73,26 @@ build: $(BINARIES)
 variant_of      = $(if $(filter inline,$(1)),1,0)
 bucket_bits_of  = $(if $(filter small,$(1)),$(SMALL_BUCKET_BITS),15)
 
-$(BUILD)/%/tb_probe: $(BOARD) $(BENCH_CPP) $(HEADERS) $(RTL) $(CELLS) $(MODEL_LIB)
+# The RTL is Verilog-2005, as the lint target reads it, while the board
+# models use SystemVerilog, so the RTL enters through a file that sets its
+# keywords
+.PRECIOUS: $(BUILD)/%/rtl_2005.v
+$(BUILD)/%/rtl_2005.v: $(RTL)
+	@mkdir -p $(dir $@)
+	@( echo '`begin_keywords "1364-2005"'; \
+	   for file in $(RTL); do echo "\`include \"$$file\""; done; \
+	   echo '`end_keywords' ) > $@
+
+$(BUILD)/%/tb_probe: $(BOARD) $(BENCH_CPP) $(HEADERS) $(RTL) $(CELLS) $(MODEL_LIB) $(BUILD)/%/rtl_2005.v
+	@test "$(MANAGER_MODULE)" = flow_control || \
+	    (echo "no flow_control instance in $(RTL_DIRECTORY)/probe_top.v, whose record stream the testbench observes"; exit 1)
 	@mkdir -p $(BUILD)/$*
+	@echo "$*: $(MANAGER_MODULE) $(MANAGER)" > $(BUILD)/$*/manager.txt
 	$(VERILATOR) $(VFLAGS) -GVARIANT=$(call variant_of,$*) -GSRAM_BW_EDGE=$(SRAM_BW_EDGE) \
-	    -GBUCKET_BITS=$(call bucket_bits_of,$*) $(PATHS) $(EXTRA_VFLAGS) \
+	    -GBUCKET_BITS=$(call bucket_bits_of,$*) $(PATHS) $(UNITS) $(EXTRA_VFLAGS) \
 	    -CFLAGS "$(CXXOPT) -DTB_VARIANT=$(call variant_of,$*)" \
 	    -LDFLAGS "$(MODEL_LIB)" \
-	    -Mdir $(BUILD)/$*/obj -o ../tb_probe $(BOARD) $(RTL) $(CELLS) \
+	    -Mdir $(BUILD)/$*/obj -o ../tb_probe $(BOARD) $(BUILD)/$*/rtl_2005.v $(CELLS) \
 	    $(addprefix $(CURDIR)/,$(BENCH_CPP)) $(EXTRA_CPP) > $(BUILD)/$*/build.log 2>&1 || \
 	    (tail -40 $(BUILD)/$*/build.log; exit 1)
 
@@ -103,8 +138,9 @@ selftest: $(foreach name,$(SELFTESTS),$(BUILD)/$(name)/$(name))
 	python3 selftest/run_selftests.py --build $(BUILD)
 
 # Each check of the probe testbench run once with a planted fault
-faults: $(BUILD)/tap/tb_probe $(BUILD)/small/tb_probe
-	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --binary-small $(BUILD)/small/tb_probe --faults --jobs $(JOBS) \
+faults: $(BINARIES)
+	python3 run_cases.py --binary $(BUILD)/tap/tb_probe --binary-small $(BUILD)/small/tb_probe \
+	    --binary-inline $(BUILD)/inline/tb_probe --faults --jobs $(JOBS) \
 	    --logs $(BUILD)/logs/faults -- $(SIGNATURES)
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,15 @@ def read_misses(path):
     return misses
 
 
+# Flow manager module of a build, as the build recorded it next to the binary
+def manager_module(binary):
+    try:
+        with open(os.path.join(os.path.dirname(binary), "manager.txt")) as handle:
+            return handle.read().split()[1]
+    except (OSError, IndexError):
+        return ""
+
+
 def plan_cases(options):
     listing = subprocess.run([options.binary("tap"), "--list"], capture_output=True, text=True)
     known = [line.split() for line in listing.stdout.splitlines() if line.strip()]
@@ -39,6 +48,8 @@ def plan_cases(options):
     jobs += [("tap", name) for group, name in known if group in sets and group != "ci"]
     jobs += [("tap", name) for group, name in known if group == "ci"]
     jobs += [("inline", name) for name in options.inline_cases]
+    jobs += [("inline", name) for group, name in known
+             if group == "inline" or (options.set == "full" and group == "inline_full")]
     if options.cases:
         jobs = [job for job in jobs if job[1] in options.cases]
     return jobs
@@ -81,7 +92,7 @@ def run_cases(options, jobs, misses):
                 status = "CRASH"
             elif code == 0 and f"PASS {name}" in text:
                 status = "PASS"
-            elif label in misses:
+            elif label in misses or f"{label}@{manager_module(options.binary(variant))}" in misses:
                 status = "MISS"
             else:
                 failures.append(f"case {label} failed (log {log_path})")

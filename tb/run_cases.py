@@ -24,6 +24,8 @@ FAULTS = [
     ("model", "model", "handshake_greeting", "tap"),
     ("stream", "statistics", "handshake_greeting", "tap"),
     ("flow_start", "flow_start", "handshake_greeting", "tap"),
+    ("flow_end", "flow_end", "handshake_greeting", "tap"),
+    ("record_word", "record_stream", "handshake_greeting", "tap"),
     ("bank_link", "bank_link", "handshake_greeting", "tap"),
     ("seq", "record_seq", "handshake_greeting", "tap"),
     ("first_cycle", "first_cycle", "handshake_greeting", "tap"),
@@ -37,6 +39,34 @@ FAULTS = [
     ("image_outside", "sram_image", "handshake_greeting", "small"),
     ("expected_class", "verdict", "short_tick_wraps", "small"),
     ("wraps", "case", "short_tick_wraps", "small"),
+    ("event_drops", "flow_start", "handshake_greeting", "tap"),
+    ("drop_count", "drop_count", "drop_count_core_reset", "tap"),
+    ("no_drops", "case", "drop_count_core_reset", "tap"),
+    ("hand_over", "hand_over", "unmatched_pair_line_rate", "tap"),
+    ("waiting_keys", "waiting_keys", "unmatched_pair_line_rate", "tap"),
+    ("not_resumed", "case", "bank_overload_recovers", "tap"),
+    ("no_waiting", "case", "reset_rx_waiting_keys", "tap"),
+    ("unexpected", "case", "reset_rx_waiting_keys", "tap"),
+    ("few_held", "case", "waiting_burst_fairness", "tap"),
+    # checks of the bank fronts' ports, which only a split flow manager has
+    ("front_key", "front_link", "handshake_greeting", "tap"),
+    ("front_offer", "model", "handshake_greeting", "tap"),
+    ("front_end", "model", "handshake_greeting", "tap"),
+    ("compare_tag", "compare_tag", "handshake_greeting", "tap"),
+    ("model_offer", "model", "handshake_greeting", "tap"),
+    # checks of the inline unit's forwarder
+    ("forward_frame", "forward_frame", "forward_policy", "inline"),
+    ("forward_counter", "forward_counters", "forward_policy", "inline"),
+    ("latency", "forward_latency", "forward_latency_worst", "inline"),
+    ("forward_gap", "forward_gap", "forward_policy", "inline"),
+    ("forward_timing", "forward_timing", "forward_policy", "inline"),
+    ("release_time", "watchdog", "watchdog_host_release", "inline"),
+    # checks of the tap export, the bridge and the MDIO master
+    ("export_record", "export", "export_records", "tap"),
+    ("export_counter", "export", "export_records", "tap"),
+    ("bridge_rate", "bridge_rate", "bridge_rate", "tap"),
+    ("mdio_read", "mdio", "mdio_registers", "tap"),
+    ("mdio_timing", "mdio", "mdio_registers", "tap"),
 ]
 
 
@@ -88,7 +118,7 @@ def main():
 
     # The small-table build runs first, because its case is the longest
     jobs = []
-    builds = {"tap": options.binary, "small": options.binary_small}
+    builds = {"tap": options.binary, "small": options.binary_small, "inline": options.binary_inline}
     if options.faults:
         for inject, check, case, build in FAULTS:
             if not builds[build]:
@@ -106,10 +136,21 @@ def main():
         jobs += [(options.binary, name, "") for name in names]
         if options.binary_inline:
             inline = options.inline_cases or [name for group, name in known if group == "ci"]
+            inline += [name for group, name in known
+                       if group == "inline" or (options.set == "full" and group == "inline_full")]
             jobs += [(options.binary_inline, name, "") for name in inline]
 
     # A listed miss still runs. Its failure is reported as listed and leaves the
     # pass count; a listed miss that passes fails the run, so the list stays true.
+    # A label ending in @module holds only for a build whose flow manager is
+    # that module, as the build recorded it next to the binary.
+    def manager_module(binary):
+        try:
+            with open(os.path.join(os.path.dirname(binary), "manager.txt")) as handle:
+                return handle.read().split()[1]
+        except (OSError, IndexError):
+            return ""
+
     misses = {}
     if options.misses:
         with open(options.misses) as handle:
@@ -147,6 +188,10 @@ def main():
             variant = ("inline " if "-inline" in log_path else
                        "small " if "-small" in log_path else "")
             full_label = f"{variant}{label}"
+            binary = {"inline ": options.binary_inline, "small ": options.binary_small}.get(variant, options.binary)
+            module_label = f"{full_label}@{manager_module(binary)}"
+            if module_label in misses and full_label not in misses:
+                full_label = module_label
             if full_label in misses:
                 if case_pass:
                     print(f"FAIL {full_label} passes but is listed as a miss ({elapsed:.0f} s)")

@@ -51,8 +51,19 @@ module tb_top #(
                 .rxc    (phy_rxc[index]),
                 .rxd    (phy_rxd[4*index +: 4]),
                 .rx_ctl (phy_rx_ctl[index]));
+            phy_rgmii_tx #(.PORT(index)) u_phy_tx (
+                .txc    (phy_txc[index]),
+                .txd    (phy_txd[4*index +: 4]),
+                .tx_ctl (phy_tx_ctl[index]));
         end
     endgenerate
+
+    // MDIO has the FPGA pin's pull-up
+    pullup (phy_mdio);
+
+    phy_mdio u_mdio (
+        .mdc  (phy_mdc),
+        .mdio (phy_mdio));
 
     // ------------------------------------------------------------------------
     // SRAMs, bus resolved here
@@ -165,6 +176,86 @@ module tb_top #(
         tb_bucket_bits = BUCKET_BITS;
     endfunction
 
+    // 1 when the flow manager is built from port sequencers and bank fronts
+    export "DPI-C" function tb_split;
+    function int tb_split();
+`ifdef PATH_FRONT_A
+        tb_split = 1;
+`else
+        tb_split = 0;
+`endif
+    endfunction
+
+    // Units of the variants that the probe instantiates: bit 0 forwarder,
+    // 1 watchdog, 2 MDIO master, 3 tap export
+    export "DPI-C" function tb_units;
+    function int tb_units();
+        tb_units = 0;
+`ifdef HAVE_FORWARD
+        tb_units = tb_units | 1;
+`endif
+`ifdef HAVE_WATCHDOG
+        tb_units = tb_units | 2;
+`endif
+`ifdef HAVE_MDIO
+        tb_units = tb_units | 4;
+`endif
+`ifdef HAVE_EXPORT
+        tb_units = tb_units | 8;
+`endif
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Faults forced by the cases
+    // ------------------------------------------------------------------------
+    // Bit 0 stops core_clk, 1 holds PLL B unlocked, 2 keeps direction 0's
+    // head frame from starting, 8 + i cuts port i's bytes to the forwarder.
+    reg [15:0] forced = 16'd0;
+
+    export "DPI-C" function tb_force;
+    function void tb_force(input int what, input int on);
+        forced[what[3:0]] = on[0];
+    endfunction
+
+    always @(forced[0])
+        if (forced[0])
+            force dut.core_clk = 1'b0;
+        else
+            release dut.core_clk;
+
+    always @(forced[1])
+        if (forced[1])
+            force dut.pll_b_lock = 1'b0;
+        else
+            release dut.pll_b_lock;
+
+`ifdef HAVE_FORWARD
+    generate
+        if (VARIANT == 1) begin : g_wedge
+            always @(forced[2])
+                if (forced[2])
+                    force `PATH_FORWARD.direction[0].queue.bytes_ready = 1'b0;
+                else
+                    release `PATH_FORWARD.direction[0].queue.bytes_ready;
+        end
+    endgenerate
+`endif
+
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : g_cut
+            always @(forced[8 + index])
+                if (forced[8 + index]) begin
+                    force dut.receive[index].port.forward_start = 1'b0;
+                    force dut.receive[index].port.forward_valid = 1'b0;
+                    force dut.receive[index].port.forward_end   = 1'b0;
+                end else begin
+                    release dut.receive[index].port.forward_start;
+                    release dut.receive[index].port.forward_valid;
+                    release dut.receive[index].port.forward_end;
+                end
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Pins seen by the board
     // ------------------------------------------------------------------------
@@ -175,7 +266,7 @@ module tb_top #(
         tb_pins({29'd0, relay}, {26'd0, phy_tx_ctl}, {8'd0, phy_txd}, {31'd0, phy_reset_n});
 
     // ------------------------------------------------------------------------
-    // Flow manager ports
+    // Flow manager ports, and the bank fronts' ports when it has them
     // ------------------------------------------------------------------------
     import "DPI-C" function void tb_key(input int port, input bit [177:0] data);
     import "DPI-C" function void tb_window(input int port, input bit [285:0] data);
@@ -187,8 +278,7 @@ module tb_top #(
     import "DPI-C" function void tb_manager_response(input int bank, input bit [86:0] data);
     import "DPI-C" function void tb_compare(input int tag, input bit [255:0] window);
     import "DPI-C" function void tb_result(input int tag, input int match, input int slot, input int app);
-    import "DPI-C" function void tb_flow_start(input bit [163:0] data);
-    import "DPI-C" function void tb_sample(input bit [385:0] data);
+    import "DPI-C" function void tb_record_word(input int data, input int last);
     import "DPI-C" function void tb_levels(input int core_reset, input int port_down,
                                            input int bank_down, input int bank_ready,
                                            input int sram_reset, input bit [95:0] drop_count);
@@ -199,6 +289,11 @@ module tb_top #(
     import "DPI-C" function void tb_bank_request(input int bank, input bit [84:0] data);
     import "DPI-C" function void tb_bank_response(input int bank, input bit [86:0] data);
     import "DPI-C" function void tb_manager_bus(input int address, input int write);
+`ifdef PATH_FRONT_A
+    import "DPI-C" function void tb_front_key(input int bank, input bit [59:0] data);
+    import "DPI-C" function void tb_front_end(input int bank, input bit [27:0] data);
+    import "DPI-C" function void tb_front_answer(input int bank, input int port, input bit [26:0] data);
+`endif
 
     wire        core_clk   = `PATH_MANAGER.core_clk;
     wire        core_reset = `PATH_MANAGER.core_reset;
@@ -223,9 +318,7 @@ module tb_top #(
         tb_core_cycle({26'd0, `PATH_MANAGER.key_valid}, {26'd0, `PATH_MANAGER.key_ready},
                       {26'd0, `PATH_MANAGER.window_valid}, {26'd0, `PATH_MANAGER.window_ready},
                       {26'd0, `PATH_MANAGER.tail_valid}, {26'd0, `PATH_MANAGER.tail_ready},
-                      {16'd0, `PATH_MANAGER.sample_valid, `PATH_MANAGER.sample_ready,
-                       `PATH_MANAGER.flow_end_valid, `PATH_MANAGER.flow_end_ready,
-                       `PATH_MANAGER.flow_start_valid, `PATH_MANAGER.flow_start_ready,
+                      {18'd0, `PATH_MANAGER.record_valid, `PATH_MANAGER.record_ready,
                        `PATH_MANAGER.response_valid, `PATH_MANAGER.response_ready,
                        `PATH_MANAGER.request_valid, `PATH_MANAGER.request_ready,
                        `PATH_MANAGER.compare_valid, `PATH_MANAGER.compare_ready,
@@ -290,10 +383,27 @@ module tb_top #(
             tb_stat({29'd0, `PATH_MANAGER.stat_port}, {24'd0, `PATH_MANAGER.stat_app},
                     {16'd0, `PATH_MANAGER.stat_bytes});
 
-        if (`PATH_MANAGER.flow_start_valid)
-            tb_flow_start(`PATH_MANAGER.flow_start_data);
-        if (`PATH_MANAGER.sample_valid)
-            tb_sample(`PATH_MANAGER.sample_data);
+        // record words in stream order, packets rebuilt by the harness
+        if (`PATH_MANAGER.record_valid && `PATH_MANAGER.record_ready)
+            tb_record_word(`PATH_MANAGER.record_data, {31'd0, `PATH_MANAGER.record_last});
+
+`ifdef PATH_FRONT_A
+        // keys and ends in the order each bank front takes them
+        if (`PATH_FRONT_A.key_valid && `PATH_FRONT_A.key_ready)
+            tb_front_key(0, `PATH_FRONT_A.key_data);
+        if (`PATH_FRONT_B.key_valid && `PATH_FRONT_B.key_ready)
+            tb_front_key(1, `PATH_FRONT_B.key_data);
+        if (`PATH_FRONT_A.end_valid && `PATH_FRONT_A.end_ready)
+            tb_front_end(0, `PATH_FRONT_A.end_data);
+        if (`PATH_FRONT_B.end_valid && `PATH_FRONT_B.end_ready)
+            tb_front_end(1, `PATH_FRONT_B.end_data);
+        for (port = 0; port < 6; port = port + 1) begin
+            if (`PATH_FRONT_A.answer_valid[port] && `PATH_FRONT_A.answer_ready[port])
+                tb_front_answer(0, port, `PATH_FRONT_A.answer_data[27*port +: 27]);
+            if (`PATH_FRONT_B.answer_valid[port] && `PATH_FRONT_B.answer_ready[port])
+                tb_front_answer(1, port, `PATH_FRONT_B.answer_data[27*port +: 27]);
+        end
+`endif
     end
 
     // ------------------------------------------------------------------------

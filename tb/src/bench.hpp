@@ -26,6 +26,20 @@ constexpr Time ms = 1000 * us;
 // Buckets a bank, log2, of the probe built into this binary
 int bucket_bits();
 
+// True when the probe's flow manager is built from port sequencers and bank
+// fronts, whose intake the testbench then observes
+bool split_manager();
+
+// Units of the variants that the probe instantiates
+namespace unit {
+constexpr int forwarder = 1, watchdog = 2, mdio = 4, tap_export = 8;
+}
+bool has_unit(int unit_bit);
+
+// Faults forced in the board: 0 core_clk stopped, 1 PLL B unlocked, 2
+// direction 0's head frame held, 8 + i port i cut from the forwarder
+void force_fault(int what, bool on);
+
 // ----------------------------------------------------------------------------
 // Failure log of the running case
 // ----------------------------------------------------------------------------

@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <array>
 #include <cstdio>
+#include <functional>
 #include <map>
 #include <random>
 #include <set>
@@ -96,26 +97,71 @@ void steady_traffic(const std::vector<int>& ports, int frames_each, uint32_t gap
     }
 }
 
+// A flow of the given bank found by trying client addresses from base
+Flow flow_in_bank(int bank, uint32_t& trial, uint32_t base, uint16_t server_port, int client_phy, int server_phy)
+{
+    for (;; ++trial) {
+        Flow flow = tcp_flow(base + trial, uint16_t(20000 + trial % 40000), 0x0A0C8001, server_port, client_phy,
+                             server_phy);
+        if (flow_split(flow).bank == bank) {
+            ++trial;
+            return flow;
+        }
+    }
+}
+
+std::vector<uint8_t> bytes(size_t count, uint8_t value) { return std::vector<uint8_t>(count, value); }
+
+// A greeting that matches http_get, padded to a 1,522-byte frame with its
+// VLAN tag
+std::vector<uint8_t> longest_frame(const Flow& flow)
+{
+    FrameSpec spec;
+    spec.source      = flow.client;
+    spec.destination = flow.server;
+    spec.vlan        = true;
+    spec.payload     = text("GET /long HTTP/1.1\r\n");
+    spec.payload.resize(1522 - 4 - 18 - 20 - 20, 'x');
+    return build_frame(spec);
+}
+
+// Frames keyed on a port and still without a verdict
+int frames_waiting(int port)
+{
+    int count = 0;
+    for (const Frame& frame : scoreboard().frames(port))
+        if (frame.key_seen && frame.key.lookup && !frame.verdict_seen &&
+            frame.generation == scoreboard().generation(port))
+            ++count;
+    return count;
+}
+
 // ----------------------------------------------------------------------------
 // Verdict time
 // ----------------------------------------------------------------------------
 // Sums of the specification's allowances from the start of frame through the
 // verdict release, for the shortest and the longest header
-constexpr Time budget_short_header = 1481 * ns;
-constexpr Time budget_long_header  = 1833 * ns;
+constexpr Time budget_short_header = 1441 * ns;
+constexpr Time budget_long_header  = 1793 * ns;
 constexpr Time verdict_deadline    = 1850 * ns;
 
 // From the first preamble byte at the pins to the verdict at the manager's
-// port, for every frame looked up that got a verdict
-void verdict_times(const std::string& label, Time budget)
+// port, for every frame looked up that got a verdict (of those chosen)
+void verdict_times(const std::string& label, Time budget,
+                   const std::function<bool(const Frame&)>& chosen = [](const Frame&) { return true; })
 {
-    std::vector<Time> times, key_times;
+    std::vector<Time> times, key_times, request_delays, verdict_delays;
     int without = 0;
     for (int port = 0; port < port_count; ++port) {
         std::map<int, Time> starts(phy(port).frame_starts.begin(), phy(port).frame_starts.end());
         for (const Frame& frame : scoreboard().frames(port)) {
-            if (!frame.key_seen || !frame.key.lookup)
+            if (!frame.key_seen || !frame.key.lookup || !chosen(frame))
                 continue;
+            if (frame.request_time != 0 && frame.response_time != 0 && frame.verdict_seen &&
+                frame.verdict_time >= frame.response_time) {
+                request_delays.push_back(frame.request_time - frame.key_time);
+                verdict_delays.push_back(frame.verdict_time - frame.response_time);
+            }
             auto start_time = starts.find(frame.id);
             if (!frame.verdict_seen || start_time == starts.end()) {
                 ++without;
@@ -151,6 +197,15 @@ void verdict_times(const std::string& label, Time budget)
                   "max %.0f ns", double(key_times.front()) / double(ns),
                   double(key_times[key_times.size() / 2]) / double(ns), double(key_times.back()) / double(ns));
     std::printf("  %s\n", line);
+    if (!request_delays.empty()) {
+        auto [fewest_request, most_request] = std::minmax_element(request_delays.begin(), request_delays.end());
+        auto [fewest_verdict, most_verdict] = std::minmax_element(verdict_delays.begin(), verdict_delays.end());
+        std::snprintf(line, sizeof line, "frames with their own lookup (%zu): key taken to request at the manager's "
+                      "port %.0f to %.0f ns, lookup result to verdict %.0f to %.0f ns", request_delays.size(),
+                      double(*fewest_request) / double(ns), double(*most_request) / double(ns),
+                      double(*fewest_verdict) / double(ns), double(*most_verdict) / double(ns));
+        std::printf("  %s\n", line);
+    }
     if (over_budget)
         log().fail("verdict_time", std::to_string(over_budget) + " verdicts later than the budget of " +
                                        std::to_string(budget / ns) + " ns (latest " +
@@ -893,11 +948,360 @@ void generated(const std::string& config_name, int flow_limit)
                                             " frames at intake at line rate");
 }
 
+// ----------------------------------------------------------------------------
+// Split flow manager
+// ----------------------------------------------------------------------------
+// Minimum DNS frames back to back on every port, a new flow each
+void dns_burst(int round, int frames_each, const std::string& note)
+{
+    for (int port = 0; port < port_count; ++port)
+        for (int count = 0; count < frames_each; ++count) {
+            Flow flow;
+            flow.client = Endpoint{0x0A500000u + uint32_t(round << 16) + uint32_t(port << 12) + uint32_t(count),
+                                   uint16_t(6000 + count)};
+            flow.server = Endpoint{0x08080404u, 53};
+            flow.protocol = 17;
+            flow.client_port = port;
+            udp(flow, true, dns_query(uint16_t(count)), 12, note);
+        }
+}
+
+// Drops at intake during two core resets; after the second, the intake-drop
+// counter must hold only the drops since each port's crossing came up
+void drop_count_core_reset()
+{
+    if (!start({"dns_query"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+
+    for (int reset = 0; reset < 2; ++reset) {
+        dns_burst(reset, 40, "through core reset " + std::to_string(reset + 1));
+        simulation().run_for(10 * us);
+        unit.domain_reset(reset_bit::core);
+        uint64_t command = host().read(reg::theta);
+        simulation().run_until([&] { return host().done(command); }, 200 * us, "first command after the reset");
+        unit.wait_sent();
+    }
+    steady_traffic({0, 1, 2, 3, 4, 5}, 12, 60, 23);
+    unit.finish();
+
+    uint64_t before = 0;
+    std::string bases;
+    for (int port = 0; port < port_count; ++port) {
+        before += board.drops_at_up[size_t(port)];
+        bases += " " + std::to_string(board.drops_at_up[size_t(port)]);
+    }
+    log().note("drop counts when the crossings came up after the second core reset:" + bases);
+    if (board.inject == "no_drops" && !board.injected) {
+        board.injected = true;
+        before = 0;
+    }
+    if (before == 0)
+        log().fail("case", "no frame was dropped at intake before the port counters restarted");
+    for (int port = 0; port < port_count; ++port) {
+        uint32_t seen = unit.read(reg::port_counters + 16 * uint32_t(port) + 5);
+        uint32_t want = uint32_t(board.drops_since_up[size_t(port)]);
+        if (board.inject == "drop_count" && !board.injected) {
+            board.injected = true;
+            want += 1;
+        }
+        if (seen != want)
+            log().fail("drop_count", "port " + std::to_string(port) + " intake drops " + std::to_string(seen) +
+                                         " after the core reset, expected " + std::to_string(want) +
+                                         " (drop count " + std::to_string(board.drops_at_up[size_t(port)]) +
+                                         " when the crossing came up)");
+    }
+}
+
+// Largest number of frames in progress on the ports given, over the keys
+// taken in [from, to)
+int most_in_progress(const std::vector<int>& ports, Time from, Time to)
+{
+    int most = 0;
+    for (const Scoreboard::Occupancy& sample : scoreboard().occupancy)
+        if (sample.time >= from && sample.time < to &&
+            std::find(ports.begin(), ports.end(), sample.port) != ports.end())
+            most = std::max(most, sample.frames);
+    return most;
+}
+
+// Both directions of one unmatched flow, minimum frames at line rate on
+// ports 0 and 1. Every key waits on the flow's entry and is handed the
+// entry and its image when the frame ahead of it ends.
+void unmatched_pair_line_rate()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+    uint32_t held_before = unit.read(reg::keys_held_aside);
+    uint32_t handed_before = unit.read(reg::hand_overs);
+
+    Flow flow = tcp_flow(0x0A110001, 50000, 0x0A110101, 5555, 0, 1);
+    constexpr int frames_each = 300;
+    for (int count = 0; count < frames_each; ++count) {
+        unit.client(flow, text("zzzzzz"), 0x18, "unmatched pair", 12);
+        unit.server(flow, text("yyyyyy"), 0x18, "unmatched pair", 12);
+    }
+    unit.finish();
+
+    for (int port = 0; port < 2; ++port)
+        if (board.drops_accumulated[size_t(port)] != 0 || board.skipped_drops()[size_t(port)] != 0)
+            log().fail("line_rate", "port " + std::to_string(port) + " dropped " +
+                                        std::to_string(board.drops_accumulated[size_t(port)]) + " frames at intake");
+    uint32_t held = unit.read(reg::keys_held_aside) - held_before;
+    uint32_t handed = unit.read(reg::hand_overs) - handed_before;
+    const ManagerCounters& model = board.manager().counters();
+    log().note("keys held aside " + std::to_string(held) + ", hand-overs " + std::to_string(handed) +
+               " (model " + std::to_string(model.waiting_keys) + " and " + std::to_string(model.hand_overs) +
+               "), lookups sent by the model " + std::to_string(model.lookups_sent));
+    if (held == 0)
+        log().fail("case", "no key was held aside, so no hand-over was needed");
+    if (board.inject == "hand_over" && !board.injected) {
+        board.injected = true;
+        handed += 1;
+    }
+    if (handed != held)
+        log().fail("hand_over", std::to_string(held) + " keys held aside but " + std::to_string(handed) +
+                                    " hand-overs; every key of an unmatched flow must take the entry over");
+
+    // The frames in progress stay bounded: at most one more in the last
+    // quarter of the traffic than in the first, and never more than the 22
+    // of a port's share of the ring (specification, section 13.5)
+    Time first = ~Time(0), last = 0;
+    for (const Scoreboard::Occupancy& sample : board.occupancy) {
+        first = std::min(first, sample.time);
+        last = std::max(last, sample.time);
+    }
+    Time quarter = (last - first) / 4;
+    int early = most_in_progress({0, 1}, first, first + quarter);
+    int late = most_in_progress({0, 1}, last - quarter, last + 1);
+    int most = most_in_progress({0, 1}, first, last + 1);
+    log().note("frames in progress on a port: at most " + std::to_string(early) + " in the first quarter, " +
+               std::to_string(late) + " in the last, " + std::to_string(most) + " in all");
+    if (board.inject == "waiting_keys" && !board.injected) {
+        board.injected = true;
+        late = early + 2;
+    }
+    if (late > early + 1 || most > 22)
+        log().fail("waiting_keys", "frames in progress grow from " + std::to_string(early) + " to " +
+                                       std::to_string(late) + " (largest " + std::to_string(most) + ")");
+}
+
+// New flows in bank 0 on every port at line rate until frames are dropped
+// at intake, then ordinary traffic, which must be taken
+void bank_overload_recovers()
+{
+    if (!start({"dns_query", "http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+
+    auto drops = [&] {
+        uint64_t total = 0;
+        for (uint64_t count : board.drops_accumulated)
+            total += count;
+        return total;
+    };
+    uint32_t trial = 0;
+    int chunks = 0, chunks_after_drop = 0;
+    while (chunks < 24 && chunks_after_drop < 2) {
+        for (int port = 0; port < port_count; ++port)
+            for (int count = 0; count < 40; ++count) {
+                Flow flow;
+                flow.server = Endpoint{0x08080808u, 53};
+                flow.protocol = 17;
+                flow.client_port = port;
+                do {
+                    flow.client = Endpoint{0x0A600000u + trial, uint16_t(7000 + trial % 50000)};
+                    ++trial;
+                } while (flow_split(flow).bank != 0);
+                udp(flow, true, dns_query(uint16_t(trial)), 12, "overload");
+            }
+        ++chunks;
+        simulation().run_until([] { return phy(0).queued() < 8; }, 100 * us, "overload chunk sent");
+        if (drops() > 0)
+            ++chunks_after_drop;
+    }
+    unit.wait_sent();
+    uint64_t overload_drops = drops();
+    log().note(std::to_string(chunks * 40) + " new flows a port, " + std::to_string(overload_drops) +
+               " frames dropped at intake");
+    if (overload_drops == 0)
+        log().fail("case", "no frame was dropped at intake, so bank 0 was never overloaded");
+    unit.wait_verdicts(2 * ms);
+
+    int first_ordinary = board.frame_count();
+    steady_traffic({0, 1, 2, 3, 4, 5}, 30, 60, 29);
+    unit.finish();
+    int missed = 0;
+    if (board.inject == "not_resumed" && !board.injected) {
+        board.injected = true;
+        log().fail("case", "planted: one frame after the overload counted as never taken");
+    }
+    for (int port = 0; port < port_count; ++port)
+        for (const Frame& frame : board.frames(port))
+            if (frame.id >= first_ordinary && !frame.key_seen) {
+                if (missed++ < 5)
+                    log().fail("case", frame.name() + " sent after the overload was never taken");
+            }
+    if (drops() != overload_drops)
+        log().fail("case", std::to_string(drops() - overload_drops) + " frames dropped after the overload ended");
+}
+
+// A receive reset of port 1 while its keys wait on port 0's entry
+void reset_rx_waiting_keys()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+
+    // Port 0's first frame matches after its tail, 12 us later; port 1's
+    // frames of the same flow wait on its entry. Port 1 is idle at its
+    // reset, so no frame of it is lost in flight.
+    Flow flow = tcp_flow(0x0A120001, 51000, 0x0A120101, 80, 0, 1);
+    scoreboard().send(0, longest_frame(flow), 12, false, "1522-byte greeting");
+    unit.server(flow, text("ok"), 0x18, "waits on port 0", 40);
+    for (int count = 1; count < 6; ++count)
+        unit.server(flow, text("ok"), 0x18, "waits on port 0", 12);
+    simulation().run_until([] { return frames_waiting(1) >= 6; }, 20 * us, "keys of port 1 waiting");
+    host().write(reg::domain_reset, 1u << 1);
+    int generation = board.generation(1);
+    simulation().run_until([&] { return board.generation(1) != generation; }, 20 * us, "port 1 down");
+
+    int waiting = 0, at_front = 0;
+    for (const Frame& frame : board.frames(1))
+        if (frame.key_seen && !frame.verdict_seen && frame.generation == generation) {
+            ++waiting;
+            at_front += frame.front_seen;
+        }
+    if (board.inject == "no_waiting" && !board.injected) {
+        board.injected = true;
+        waiting = 0;
+    }
+    log().note(std::to_string(waiting) + " keys of port 1 without a verdict when it went down, " +
+               std::to_string(at_front) + " of them taken by the bank front");
+    if (waiting == 0 || (board.split_build && at_front == 0))
+        log().fail("case", "no key of port 1 waited on port 0's entry when port 1 was reset");
+    unit.wait_verdicts();
+
+    // The flow is known to both sides afterwards
+    for (int count = 0; count < 4; ++count) {
+        unit.server(flow, text("after the reset"), 0x18, "after the reset", 12);
+        unit.client(flow, text("more"), 0x18, "after the reset", 12);
+    }
+    unit.finish();
+    uint32_t unexpected = unit.read(reg::unexpected);
+    if (board.inject == "unexpected" && !board.injected) {
+        board.injected = true;
+        ++unexpected;
+    }
+    log().note("unexpected answers and results " + std::to_string(unexpected) + ", stale keys " +
+               std::to_string(unit.read(reg::stale_keys)));
+    if (unexpected != 0)
+        log().fail("case", std::to_string(unexpected) + " answers or results no frame could take");
+}
+
+// Rounds of six 82-byte frames starting together, all new flows in bank 0,
+// each just behind timestamp writes of hits in that bank, with sweep passes
+// back to back
+void verdict_latency_worst()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    uint32_t trial = 0;
+    std::vector<Flow> known;
+    for (int index = 0; index < 12; ++index)
+        known.push_back(flow_in_bank(0, trial, 0x0A0D0000u, 80, index % port_count, index % port_count));
+    for (const Flow& flow : known)
+        unit.client(flow, text("GET /known HTTP/1.1"), 0x18, "filler greeting", 60);
+    unit.wait_verdicts();
+    unit.write(reg::tick_period, 1024);
+
+    for (int round = 0; round < 24; ++round) {
+        // One or two hits a port ahead of each 82-byte frame fill the write
+        // queue, and the gap after them moves the frames against the burst
+        int fillers = 1 + round % 2;
+        uint32_t gap = 12 + uint32_t(round / 2) * 8;
+        for (int port = 0; port < port_count; ++port) {
+            for (int count = 0; count < fillers; ++count)
+                unit.client(known[size_t((port + 6 * count) % known.size())], text("hit"), 0x18, "filler hit", 12);
+            Flow flow = flow_in_bank(0, trial, 0x0A0E0000u, 80, port, port);
+            FrameSpec spec;
+            spec.source      = flow.client;
+            spec.destination = flow.server;
+            spec.vlan        = true;
+            spec.ip_options  = 10;
+            spec.payload     = text("GET /long HTTP/1.1");
+            scoreboard().send(port, build_frame(spec), gap, false, "82-byte header new flow");
+        }
+        unit.wait_verdicts();
+        simulation().run_for(1 * us);
+    }
+    unit.write(reg::tick_period, 1000000000u);
+    simulation().run_until([] {
+        Scoreboard& board = scoreboard();
+        return board.sweep_dones[0] >= board.sweep_starts[0] && board.sweep_dones[1] >= board.sweep_starts[1];
+    }, 12 * ms, "last sweep pass done");
+    unit.finish();
+    verdict_times("82-byte headers behind timestamp writes and a sweep", budget_long_header,
+                  [](const Frame& frame) { return frame.note == "82-byte header new flow"; });
+}
+
+// A 1,522-byte greeting on port 0 matches after its tail while minimum
+// frames of port 1 wait on its entry; the walk that answers them must not
+// hold back the verdicts of ports 2 to 5 in the same bank
+void waiting_burst_fairness()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+    uint32_t trial = 0;
+    Flow flow = flow_in_bank(1, trial, 0x0A130000u, 80, 0, 1);
+    std::vector<Flow> others;
+    for (int port = 2; port < port_count; ++port)
+        for (int index = 0; index < 3; ++index)
+            others.push_back(flow_in_bank(1, trial, 0x0A140000u, 80, port, port));
+    for (const Flow& other : others)
+        unit.client(other, text("GET /"), 0x18, "other greeting", 60);
+    unit.wait_verdicts();
+    uint32_t held_before = unit.read(reg::keys_held_aside);
+
+    scoreboard().send(0, longest_frame(flow), 12, false, "1522-byte greeting");
+    unit.server(flow, text("ok"), 0x18, "waits on port 0", 40);
+    for (int count = 1; count < 19; ++count)
+        unit.server(flow, text("ok"), 0x18, "waits on port 0", 12);
+    for (int count = 0; count < 24; ++count)
+        for (size_t index = 0; index < others.size(); index += 3)
+            unit.client(others[index + size_t(count) % 3], text("zz"), 0x18, "other port", 12);
+    unit.finish();
+
+    uint32_t held = unit.read(reg::keys_held_aside) - held_before;
+    log().note(std::to_string(held) + " keys held aside");
+    if (board.inject == "few_held" && !board.injected) {
+        board.injected = true;
+        held = 14;
+    }
+    if (held < 15)
+        log().fail("case", "only " + std::to_string(held) + " keys waited on port 0's entry");
+    Time latest = 0;
+    for (const Frame& frame : board.frames(1))
+        if (frame.note == "waits on port 0" && frame.verdict_seen)
+            latest = std::max(latest, frame.verdict_time);
+    log().note("last verdict of a waiting key at " + std::to_string(latest / ns) + " ns");
+    verdict_times("ports 2 to 5 while port 1's keys are answered", budget_short_header,
+                  [](const Frame& frame) { return frame.note == "other port"; });
+}
+
 }  // namespace
 
 const std::vector<Case>& cases()
 {
-    static const std::vector<Case> list = {
+    static std::vector<Case> list = {
         {"handshake_greeting", "ci", handshake_greeting},
         {"back_to_back", "ci", back_to_back},
         {"bucket_pair", "ci", bucket_pair},
@@ -921,10 +1325,24 @@ const std::vector<Case>& cases()
         {"first_cycle_tx", "ci", [] { first_cycle(reset_bit::tx); }},
         {"first_cycle_host", "ci", [] { first_cycle(reset_bit::host); }},
         {"verdict_time_long_header", "ci", verdict_time_long_header},
+        {"drop_count_core_reset", "ci", drop_count_core_reset},
+        {"unmatched_pair_line_rate", "ci", unmatched_pair_line_rate},
+        {"bank_overload_recovers", "ci", bank_overload_recovers},
+        {"reset_rx_waiting_keys", "ci", reset_rx_waiting_keys},
+        {"verdict_latency_worst", "ci", verdict_latency_worst},
+        {"waiting_burst_fairness", "ci", waiting_burst_fairness},
         {"short_tick_wraps", "small", [] { tick_wraps(800); }},
         {"generated_mixed", "full", [] { generated("traffic_mixed.cfg", 0); }},
         {"generated_line_rate", "full", [] { generated("traffic_linerate.cfg", 600); }},
     };
+    static const bool added = [] {
+        for (const Case& entry : tap_cases())
+            list.push_back(entry);
+        for (const Case& entry : inline_cases())
+            list.push_back(entry);
+        return true;
+    }();
+    (void)added;
     return list;
 }
 

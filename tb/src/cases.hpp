@@ -11,10 +11,16 @@ namespace tb {
 
 struct Case {
     std::string name;
-    std::string set;      // ci or full
+    std::string set;      // ci, full or small on the tap, inline or inline_full on the inline unit
     std::function<void()> run;
 };
 
 const std::vector<Case>& cases();
+
+// Cases of the inline unit's forwarder and watchdog
+std::vector<Case> inline_cases();
+
+// Cases of the tap export, the bridge rate and the MDIO master
+std::vector<Case> tap_cases();
 
 }  // namespace tb

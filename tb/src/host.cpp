@@ -3,6 +3,8 @@
 // ============================================================================
 #include "host.hpp"
 
+#include <algorithm>
+
 #include "svdpi.h"
 
 namespace tb {
@@ -148,16 +150,23 @@ uint64_t Host::cycle(uint32_t control, uint32_t data, uint32_t data_z, uint32_t 
                                  (siwu_n ? "1" : "0") + ")");
 
     // Host to probe
+    bool sent = false, received = false;
     if (!oe_n && !rd_n && !rxf_n) {
         if (outgoing_.empty())
             log().fail("bridge", "probe read a word while none was offered");
         else {
             outgoing_.pop_front();
             ++words_sent_;
+            sent = true;
         }
     }
+    sent_run_ = sent ? sent_run_ + 1 : 0;
+    longest_sent_run = std::max(longest_sent_run, sent_run_);
 
     // Probe to host
+    received = !wr_n && !txe_n;
+    received_run_ = received ? received_run_ + 1 : 0;
+    longest_received_run = std::max(longest_received_run, received_run_);
     if (!wr_n && !txe_n) {
         if (data_z != 0 || be_z != 0)
             log().fail("bridge", "write strobe with DATA or BE not driven (z mask " +
@@ -177,10 +186,10 @@ uint64_t Host::cycle(uint32_t control, uint32_t data, uint32_t data_z, uint32_t 
     if (txe_stall_ > 0)
         --txe_stall_;
     else if (chance(random_) < txe_stall_rate)
-        txe_stall_ = length(random_);
+        txe_stall_ = std::max(2, length(random_));   // TXE_N high two edges at least
 
     rxf_n_ = outgoing_.empty() || rxf_stall_ > 0;
-    bool next_txe_n = txe_stall_ > 0;
+    bool next_txe_n = txe_stall_ > 0 || hold_txe;
     uint32_t word = outgoing_.empty() ? garbage_++ : outgoing_.front();
     return uint64_t(word) | (uint64_t(rxf_n_) << 32) | (uint64_t(next_txe_n) << 33);
 }

@@ -28,6 +28,8 @@ public:
 
     // Pin rules are checked once the probe answers
     bool   pins_checked   = false;
+    // TXE_N held high, so the probe can send the host nothing
+    bool   hold_txe       = false;
 
     // Commands; the returned number names the command
     uint64_t write(uint32_t address, uint32_t data);
@@ -53,6 +55,10 @@ public:
     void event(int kind, uint32_t detail);
 
     uint64_t cycles() const { return cycles_; }
+
+    // Longest runs of consecutive cycles that each moved a word, by direction
+    uint64_t longest_sent_run = 0, longest_received_run = 0;
+    void clear_runs() { longest_sent_run = longest_received_run = sent_run_ = received_run_ = 0; }
 
 private:
     struct Command {
@@ -81,6 +87,7 @@ private:
     uint64_t cycles_ = 0;
     uint64_t words_sent_ = 0;
     uint64_t words_received_ = 0;
+    uint64_t sent_run_ = 0, received_run_ = 0;
     uint32_t garbage_ = 0xBAD00000;
     std::mt19937_64 random_{7};
 };

@@ -2,6 +2,7 @@
 // observe.cpp  DPI entry points of the unit-port monitors
 // ============================================================================
 #include "scoreboard.hpp"
+#include "transmit.hpp"
 #include "svdpi.h"
 #include "Vtb__Dpi.h"
 
@@ -35,6 +36,32 @@ int tb::bucket_bits()
         bits = tb_bucket_bits();
     }
     return bits;
+}
+
+bool tb::split_manager()
+{
+    static int split = -1;
+    if (split < 0) {
+        svSetScope(svGetScopeFromName("TOP.tb_top"));
+        split = tb_split();
+    }
+    return split == 1;
+}
+
+bool tb::has_unit(int unit_bit)
+{
+    static int units = -1;
+    if (units < 0) {
+        svSetScope(svGetScopeFromName("TOP.tb_top"));
+        units = tb_units();
+    }
+    return (units & unit_bit) != 0;
+}
+
+void tb::force_fault(int what, bool on)
+{
+    svSetScope(svGetScopeFromName("TOP.tb_top"));
+    tb_force(what, on ? 1 : 0);
 }
 
 extern "C" {
@@ -114,9 +141,7 @@ void tb_compare(int tag, const svBitVecVal* data)
 
 void tb_result(int tag, int match, int slot, int app) { tb::scoreboard().result(tag, match != 0, slot, app); }
 
-void tb_flow_start(const svBitVecVal* data) { tb::scoreboard().flow_start(bits(164, data)); }
-
-void tb_sample(const svBitVecVal* data) { tb::scoreboard().sample(bits(386, data)); }
+void tb_record_word(int data, int last) { tb::scoreboard().record_word(uint32_t(data), last != 0); }
 
 void tb_levels(int core_reset, int port_down, int bank_down, int bank_ready, int sram_reset,
                const svBitVecVal* drop_count)
@@ -133,10 +158,79 @@ void tb_core_cycle(int key_valid, int key_ready, int window_valid, int window_re
 {
     tb::Scoreboard& board = tb::scoreboard();
     board.intake = {key_valid, key_ready, window_valid, window_ready, tail_valid, tail_ready, handshakes};
+    board.record_valid = (handshakes >> 13 & 1) != 0;
     board.core_cycle();
 }
 
 void tb_manager_bus(int address, int write) { tb::scoreboard().manager_bus(address, write != 0); }
+
+// Front key {gen 2, port 3, seq 8, bucket 15, signature 32}
+void tb_front_key(int bank, const svBitVecVal* data)
+{
+    Bits key = bits(60, data);
+    tb::FrontKey observed;
+    observed.bank = bank;
+    observed.gen = int(key.get(58, 2));
+    observed.port = int(key.get(55, 3));
+    observed.seq = int(key.get(47, 8));
+    observed.bucket = uint32_t(key.get(32, 15));
+    observed.signature = uint32_t(key.get(0, 32));
+    if (trace())
+        std::printf("  trace %.3f front %d key port %d gen %d seq %d bucket %04x sig %08x\n", tb::simulation().now_us(),
+                    bank, observed.port, observed.gen, observed.seq, observed.bucket, observed.signature);
+    tb::scoreboard().front_key(observed);
+}
+
+// Front end {kind 2, gen 2, port 3, seq 8, tag 5, app 8}
+void tb_front_end(int bank, const svBitVecVal* data)
+{
+    Bits end = bits(28, data);
+    tb::FrontEnd observed;
+    observed.bank = bank;
+    observed.kind = int(end.get(26, 2));
+    observed.gen = int(end.get(24, 2));
+    observed.port = int(end.get(21, 3));
+    observed.seq = int(end.get(13, 8));
+    observed.tag = int(end.get(8, 5));
+    observed.app = int(end.get(0, 8));
+    if (trace())
+        std::printf("  trace %.3f front %d end kind %d port %d gen %d seq %d tag %d app %d\n", tb::simulation().now_us(),
+                    bank, observed.kind, observed.port, observed.gen, observed.seq, observed.tag, observed.app);
+    tb::scoreboard().front_end(observed);
+}
+
+// Answer {kind 3, gen 2, seq 8, tag 5, app 8, created 1}
+void tb_front_answer(int bank, int port, const svBitVecVal* data)
+{
+    Bits answer = bits(27, data);
+    tb::FrontAnswer observed;
+    observed.bank = bank;
+    observed.port = port;
+    observed.kind = int(answer.get(24, 3));
+    observed.gen = int(answer.get(22, 2));
+    observed.seq = int(answer.get(14, 8));
+    observed.tag = int(answer.get(9, 5));
+    observed.app = int(answer.get(1, 8));
+    observed.created = answer.get(0, 1) != 0;
+    if (trace())
+        std::printf("  trace %.3f front %d answer port %d kind %d gen %d seq %d tag %d app %d created %d\n",
+                    tb::simulation().now_us(), bank, port, observed.kind, observed.gen, observed.seq, observed.tag,
+                    observed.app, int(observed.created));
+    tb::scoreboard().front_answer(observed);
+}
+
+void tb_tx_byte(int port, int data, int enable, int error) { tb::transmit(port).byte(data, enable != 0, error != 0); }
+
+void tb_tx_timing(int port, int hold, double margin) { tb::transmit(port).timing(hold != 0, margin); }
+
+double tb_tx_window()
+{
+    tb::Scoreboard& board = tb::scoreboard();
+    if (board.inject != "forward_timing")
+        return 1.0;
+    board.injected = true;
+    return 2.5;
+}
 
 void tb_pins(int relay, int tx_ctl, int txd, int phy_reset_n)
 {

@@ -5,9 +5,11 @@
 
 #include <cstdio>
 
+#include "forward.hpp"
 #include "host.hpp"
 #include "phy.hpp"
 #include "sram.hpp"
+#include "transmit.hpp"
 
 namespace tb {
 
@@ -22,6 +24,31 @@ Probe& probe()
 bool Probe::write(uint32_t address, uint32_t data) { return host().write_wait(address, data); }
 
 uint32_t Probe::read(uint32_t address) { return host().read_value(address); }
+
+// ----------------------------------------------------------------------------
+// Inline unit
+// ----------------------------------------------------------------------------
+bool Probe::set_policy(int app, const Policy& policy)
+{
+    Time issued = simulation().now();
+    bool ok = write(reg::policy + uint32_t(app), uint32_t(policy.action) | uint32_t(policy.dscp & 0x3F) << 2);
+    forward_check().policy_written(app, policy, issued, simulation().now());
+    return ok;
+}
+
+bool Probe::read_forward_counters(std::array<std::array<uint32_t, 8>, 6>& counters)
+{
+    std::array<std::array<uint64_t, 8>, 6> commands{};
+    for (int direction = 0; direction < 6; ++direction)
+        for (int word = 0; word < 8; ++word)
+            commands[size_t(direction)][size_t(word)] = host().read(reg::forward + uint32_t(8 * direction + word));
+    if (!host().wait_all(500 * us))
+        return false;
+    for (int direction = 0; direction < 6; ++direction)
+        for (int word = 0; word < 8; ++word)
+            counters[size_t(direction)][size_t(word)] = host().result(commands[size_t(direction)][size_t(word)]);
+    return true;
+}
 
 // ----------------------------------------------------------------------------
 // Power-up
@@ -312,8 +339,8 @@ bool Probe::check_port_counters()
             log().note("manager intake now: key valid " + hex(uint64_t(intake[0]), 2) + " ready " +
                        hex(uint64_t(intake[1]), 2) + ", window valid " + hex(uint64_t(intake[2]), 2) + " ready " +
                        hex(uint64_t(intake[3]), 2) + ", tail valid " + hex(uint64_t(intake[4]), 2) + " ready " +
-                       hex(uint64_t(intake[5]), 2) + "; valid/ready pairs (sample, flow end, flow start, " +
-                       "response 1:0, request 1:0, compare, stat) " + hex(uint64_t(intake[6]), 4));
+                       hex(uint64_t(intake[5]), 2) + "; valid/ready pairs (record, response 1:0, request 1:0, " +
+                       "compare, stat) " + hex(uint64_t(intake[6]), 4));
             log().fail("port_counters", "port " + std::to_string(port) + ": " + std::to_string(judged) +
                                             " frames never reached the flow manager (" +
                                             std::to_string(either) + " more started while it was down), " +
@@ -360,14 +387,52 @@ void Probe::finish()
 {
     Scoreboard& board = scoreboard();
     wait_quiet();
+    simulation().run_until([] { return scoreboard().record_idle(); }, 200 * us, "record stream idle");
     board.settle();
     board.check_frames();
+    board.event_drops = read(reg::event_drops);
+    if (board.inject == "event_drops" && !board.injected) {
+        board.injected = true;
+        ++board.event_drops;
+    }
     board.check_statistics_stream();
     check_port_counters();
     check_statistics();
     board.settle();
     for (int bank = 0; bank < 2; ++bank)
         board.check_image(bank);
+
+    // Forwarded frames once every transmitter is idle
+    if (variant == 1 && has_unit(unit::forwarder)) {
+        simulation().run_until(
+            [] {
+                for (int port = 0; port < port_count; ++port)
+                    if (transmit(port).in_frame())
+                        return false;
+                return true;
+            },
+            200 * us, "transmitters idle");
+        std::array<std::array<uint32_t, 8>, 6> counters{};
+        if (read_forward_counters(counters)) {
+            if (board.inject == "forward_counter" && !board.injected) {
+                board.injected = true;
+                ++counters[0][forward_word::sent];
+            }
+            forward_check().check(&counters);
+            forward_checked = true;
+        }
+    }
+    if (board.split_build) {
+        std::string text = "bank fronts took " + std::to_string(board.front_keys) + " keys and " +
+                           std::to_string(board.front_ends) + " ends (" + std::to_string(board.reset_ends) +
+                           " port resets); answers hit, parked, unclassified, inserted, reset done:";
+        for (int bank = 0; bank < 2; ++bank) {
+            text += bank ? "; front B" : " front A";
+            for (int kind = 0; kind < 5; ++kind)
+                text += " " + std::to_string(board.answers[size_t(bank)][size_t(kind)]);
+        }
+        log().note(text);
+    }
     for (int bank = 0; bank < 2; ++bank) {
         const SramCounters& counts = sram_monitor().counters[bank];
         log().note(std::string(bank ? "SRAM B" : "SRAM A") + ": " + std::to_string(counts.writes) + " writes, " +

@@ -3,6 +3,7 @@
 // ============================================================================
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <string>
 #include <vector>
@@ -10,6 +11,7 @@
 #include "bench.hpp"
 #include "frames.hpp"
 #include "scoreboard.hpp"
+#include "ribbonfish/policy.hpp"
 
 namespace tb {
 
@@ -23,6 +25,12 @@ constexpr uint32_t domain_reset    = 0x0008;
 constexpr uint32_t theta           = 0x0100;
 constexpr uint32_t tick_period     = 0x0101;
 constexpr uint32_t now             = 0x0102;
+constexpr uint32_t keys_held_aside = 0x0120;
+constexpr uint32_t event_drops     = 0x0123;
+constexpr uint32_t unexpected      = 0x0124;
+constexpr uint32_t hand_overs      = 0x0128;
+constexpr uint32_t owner_mismatch  = 0x0129;
+constexpr uint32_t stale_keys      = 0x012A;
 constexpr uint32_t port_counters   = 0x0200;
 constexpr uint32_t staging_pattern = 0x0400;
 constexpr uint32_t staging_mask    = 0x0408;
@@ -31,6 +39,15 @@ constexpr uint32_t commit          = 0x0411;
 constexpr uint32_t readback_slot   = 0x0412;
 constexpr uint32_t commits         = 0x0413;
 constexpr uint32_t readback        = 0x0420;
+constexpr uint32_t watchdog        = 0x0500;
+constexpr uint32_t watchdog_cause  = 0x0501;
+constexpr uint32_t watchdog_trips  = 0x0502;
+constexpr uint32_t forward         = 0x0510;
+constexpr uint32_t sample_period   = 0x0580;
+constexpr uint32_t token_interval  = 0x0581;
+constexpr uint32_t token_depth     = 0x0582;
+constexpr uint32_t export_counters = 0x0588;
+constexpr uint32_t policy          = 0x0600;
 constexpr uint32_t statistics      = 0x1000;
 }  // namespace reg
 
@@ -69,6 +86,11 @@ public:
     uint32_t read(uint32_t address);
     bool domain_reset(uint32_t mask);
     bool set_theta(uint8_t theta);
+
+    // Inline unit
+    bool set_policy(int app, const ribbonfish::Policy& policy);
+    bool read_forward_counters(std::array<std::array<uint32_t, 8>, 6>& counters);
+    bool forward_checked = false;
 
     // Traffic
     Frame& client(const Flow& flow, const std::vector<uint8_t>& payload, uint8_t flags = 0x18,

@@ -265,8 +265,10 @@ void BankReplay::resync()
     for (uint32_t bucket : uncertain)
         for (int word = 0; word < words_per_bucket; ++word) {
             SramWord value = sram_peek(index, word_address(bucket, word));
-            if (value.written == 0xF)
+            if (value.written == 0xF) {
                 bank.set_word(word_address(bucket, word), value.value);
+                resynced.insert(word_address(bucket, word));
+            }
         }
 }
 
@@ -294,6 +296,8 @@ Scoreboard::Scoreboard()
     model_banks_[0].reset(new Bank(0, bucket_bits()));
     model_banks_[1].reset(new Bank(1, bucket_bits()));
     manager_.reset(new FlowManager(*model_banks_[0], *model_banks_[1], model_comparator_));
+    split_build = split_manager();
+    manager_->set_caller_ends(split_build);
     for (int bank = 0; bank < 2; ++bank) {
         model_banks_[bank]->reset();
         replay_[bank].reset(new BankReplay(bank));
@@ -380,6 +384,9 @@ void Scoreboard::key(int port, const KeyRecord& record)
     frame.key        = record;
     frame.key_time   = simulation().now();
     frame.generation = generation_[port];
+    frame.port_gen   = port_gen_[port];
+    ++in_progress[port];
+    occupancy.push_back(Occupancy{frame.key_time, port, in_progress[port]});
 
     // Sequence numbers count accepted frames, or every frame when a drop
     // consumes one
@@ -507,6 +514,9 @@ void Scoreboard::attach_tail(Frame& frame, const TailRecord& record)
         record.frame_length != want.frame_length)
         log().fail("record_tail", frame.name() + ": tail " + tail_text(record) + ", expected " + tail_text(want));
 
+    if (frame.verdict_seen)
+        frame_done(frame);
+
     PortTotals& totals = port_totals[frame.port];
     totals.frames++;
     totals.bytes += record.frame_length;
@@ -522,7 +532,9 @@ void Scoreboard::attach_tail(Frame& frame, const TailRecord& record)
 }
 
 // A frame that started while its port was down, or up to 2 us before, is
-// lost to the receive reset rather than dropped at intake
+// lost to the receive reset rather than dropped at intake. So may be a frame
+// that started earlier and was still without its key when the port went
+// down, because a reset empties the record FIFO.
 bool Scoreboard::lost_in_reset(int port, int id) const
 {
     Time start = 0;
@@ -530,7 +542,8 @@ bool Scoreboard::lost_in_reset(int port, int id) const
         if (frame_id == id)
             start = time;
     for (const auto& [rise, fall] : down_intervals_[port])
-        if (start + 2 * us >= rise && (fall == 0 || start <= fall + 1 * us))
+        if ((start + 2 * us >= rise && (fall == 0 || start <= fall + 1 * us)) ||
+            (start < rise && rise <= simulation().now()))
             return true;
     return false;
 }
@@ -564,11 +577,19 @@ void Scoreboard::verdict(int port, int seq, int verdict_class, int app)
     frame->verdict_class = verdict_class;
     frame->verdict_app   = app;
     frame->verdict_time  = simulation().now();
+    if (frame->tail_seen)
+        frame_done(*frame);
     if ((verdict_class != 1 && app != 0) || (verdict_class == 1 && app == 0))
         log().fail("verdict", frame->name() + ": verdict " + verdict_text(verdict_class, app) +
                                   " pairs class and application wrongly");
     if (frame->model_verdict)
         compare_verdict(*frame);
+}
+
+void Scoreboard::frame_done(Frame& frame)
+{
+    if (frame.generation == generation_[frame.port] && in_progress[frame.port] > 0)
+        --in_progress[frame.port];
 }
 
 void Scoreboard::compare_verdict(Frame& frame)
@@ -601,6 +622,19 @@ void Scoreboard::manager_request(int bank, const Request& request)
         split.bucket = request.bucket;
         split.signature = request.signature;
         tag_hash_[request.tag] = split;
+
+        // Of the frames of that hash still without a verdict and a lookup,
+        // the one that reached its bank front (or the manager) first owns it
+        Frame* owner = nullptr;
+        auto arrival = [this](const Frame& frame) { return split_build ? frame.front_time : frame.key_time; };
+        for (auto& list : frames_)
+            for (Frame& frame : list)
+                if (frame.key_seen && frame.key.lookup && !frame.verdict_seen && frame.request_time == 0 &&
+                    (frame.front_seen || !split_build) && frame.generation == generation_[frame.port] &&
+                    split_hash(frame.key.hash, bucket_bits()) == split && (!owner || arrival(frame) < arrival(*owner)))
+                    owner = &frame;
+        if (owner)
+            owner->request_time = simulation().now();
     }
     if (request.op == RequestOp::sweep_start && request.now != now) {
         now = request.now;
@@ -611,6 +645,19 @@ void Scoreboard::manager_request(int bank, const Request& request)
 void Scoreboard::manager_response(int bank, const Response& response)
 {
     if (response.kind == ResponseKind::lookup_result) {
+        HashSplit split;
+        split.bank = bank;
+        split.bucket = response.bucket;
+        split.signature = response.signature;
+        Frame* owner = nullptr;
+        for (auto& list : frames_)
+            for (Frame& frame : list)
+                if (frame.request_time != 0 && frame.response_time == 0 &&
+                    split_hash(frame.key.hash, bucket_bits()) == split &&
+                    (!owner || frame.request_time < owner->request_time))
+                    owner = &frame;
+        if (owner)
+            owner->response_time = simulation().now();
         lookups_.push_back(Lookup{simulation().now(), bank, response.bucket, response.signature, response.flags});
         while (!lookups_.empty() && lookups_.front().time + 20 * ms < simulation().now())
             lookups_.pop_front();
@@ -650,6 +697,77 @@ void Scoreboard::bank_response(int bank, const Response& response)
 }
 
 // ----------------------------------------------------------------------------
+// Bank fronts
+// ----------------------------------------------------------------------------
+// The frame of a key or end at a front: of the port's frames keyed in that
+// generation with that seq, the newest not yet taken by the front
+Frame* Scoreboard::frame_by_gen(int port, int gen, int seq, bool front)
+{
+    if (port >= port_count)
+        return nullptr;
+    for (auto frame = frames_[port].rbegin(); frame != frames_[port].rend(); ++frame)
+        if (frame->key_seen && frame->key.lookup && frame->port_gen == gen && frame->key.seq == seq &&
+            (!front || !frame->front_seen))
+            return &*frame;
+    return nullptr;
+}
+
+void Scoreboard::front_key(const FrontKey& observed)
+{
+    ++front_keys;
+    FrontKey key = observed;
+    if (inject == "front_key" && !injected) {
+        injected = true;
+        key.bucket ^= 1;
+    }
+    Frame* frame = frame_by_gen(key.port, key.gen, key.seq, true);
+    if (!frame) {
+        log().fail("front_link", "bank front " + std::to_string(key.bank) + " took a key of port " +
+                                     std::to_string(key.port) + " gen " + std::to_string(key.gen) + " seq " +
+                                     std::to_string(key.seq) + " that matches no frame keyed");
+        return;
+    }
+    HashSplit hash = split_hash(frame->key.hash, bucket_bits());
+    if (hash.bank != key.bank || hash.bucket != key.bucket || hash.signature != key.signature)
+        log().fail("front_link", frame->name() + ": bank front " + std::to_string(key.bank) + " took bucket " +
+                                     hex(key.bucket, 4) + " signature " + hex(key.signature, 8) + ", expected bank " +
+                                     std::to_string(hash.bank) + " bucket " + hex(hash.bucket, 4) + " signature " +
+                                     hex(hash.signature, 8));
+    frame->front_seen = true;
+    frame->front_time = simulation().now();
+    feed_.push_back(Feed{Feed::front_key, key.port, frame, key.seq | key.gen << 8, simulation().now()});
+}
+
+void Scoreboard::front_end(const FrontEnd& end)
+{
+    ++front_ends;
+    Frame* frame = nullptr;
+    if (end.kind == 2) {
+        ++reset_ends;
+        port_gen_[size_t(end.port)] = end.gen;
+    } else if (end.kind == 0 || end.kind == 1) {
+        frame = frame_by_gen(end.port, end.gen, end.seq, false);
+        if (!frame)
+            log().fail("front_link", "bank front " + std::to_string(end.bank) + " took an end of kind " +
+                                         std::to_string(end.kind) + " for port " + std::to_string(end.port) + " gen " +
+                                         std::to_string(end.gen) + " seq " + std::to_string(end.seq) +
+                                         " that matches no frame keyed");
+    } else
+        log().fail("front_link", "bank front " + std::to_string(end.bank) + " took an end of kind 3");
+    if (end.kind == 2 || frame)
+        feed_.push_back(Feed{Feed::front_end, end.port, frame, end.seq | end.kind << 8 | end.bank << 12,
+                             simulation().now()});
+}
+
+void Scoreboard::front_answer(const FrontAnswer& answer)
+{
+    ++answers[size_t(answer.bank)][size_t(answer.kind)];
+    if (answer.kind > 4)
+        log().fail("front_link", "bank front " + std::to_string(answer.bank) + " answered port " +
+                                     std::to_string(answer.port) + " with kind " + std::to_string(answer.kind));
+}
+
+// ----------------------------------------------------------------------------
 // Comparator
 // ----------------------------------------------------------------------------
 void Scoreboard::commit_started(int slot, const Slot& value)
@@ -673,6 +791,34 @@ void Scoreboard::set_theta(uint8_t theta)
 
 void Scoreboard::compare(int tag, const Window& window)
 {
+    // A split manager tags a window with its port and ring index
+    // (the newest frame keyed into that slot of the ring)
+    if (split_build) {
+        if (inject == "compare_tag" && !injected) {
+            injected = true;
+            tag ^= 1 << 5;
+        }
+        int port = tag >> 5;
+        Frame* owner = nullptr;
+        if (port < port_count)
+            for (auto frame = frames_[port].rbegin(); frame != frames_[port].rend() && !owner; ++frame)
+                if (frame->key_seen && frame->key.lookup && (frame->key.seq & 31) == (tag & 31) &&
+                    frame->generation == generation_[port])
+                    owner = &*frame;
+        if (!owner)
+            log().fail("compare_tag", "window offered with tag " + std::to_string(tag) +
+                                          ", which names no frame in progress");
+        else if (owner->compared || !owner->window_seen || owner->window.window != window)
+            log().fail("compare_tag", owner->name() + ": window offered with tag " + std::to_string(tag) + " " +
+                                          (owner->compared ? "a second time" : !owner->window_seen
+                                                                                   ? "before the window was taken"
+                                                                                   : "is not the frame's own"));
+        if (owner)
+            owner->compared = true;
+        compares_.push_back(Compare{tag, window, simulation().now(), owner});
+        return;
+    }
+
     // The parked frame whose window this is: of the flow whose lookup went
     // out with this tag, the oldest with that window not yet compared
     Frame* owner = nullptr;
@@ -760,6 +906,103 @@ void Scoreboard::result(int tag, bool match, int slot, int app)
 
 void Scoreboard::flow_start(const Bits& data) { flow_starts_seen_.insert(std::to_string(probe_epoch_) + " " + data.hex()); }
 void Scoreboard::sample(const Bits& data) { samples_seen_.insert(std::to_string(probe_epoch_) + " " + data.hex()); }
+void Scoreboard::flow_end(const Bits& data) { flow_ends_seen_.insert(std::to_string(probe_epoch_) + " " + data.hex()); }
+
+// ----------------------------------------------------------------------------
+// Record stream
+// ----------------------------------------------------------------------------
+// Packets are rebuilt into the layouts of the model's FlowStart, FlowEnd and
+// Sample packs. After a framing error the words up to the next last word are
+// skipped, so one error is reported once.
+void Scoreboard::record_word(uint32_t data, bool last)
+{
+    ++record_words;
+    if (inject == "record_word" && !injected && record_packet_.size() == 2) {
+        injected = true;
+        return;
+    }
+    if (record_resync_) {
+        record_resync_ = !last;
+        return;
+    }
+    static const size_t lengths[4] = {0, 6, 3, 13};
+    static const char* const names[4] = {"", "flow start", "flow end", "sample"};
+    record_packet_.push_back(data);
+    uint32_t header = record_packet_.front();
+    int kind = int(header >> 24 & 0xF);
+    size_t length = header & 0xFFFF;
+
+    if (record_packet_.size() == 1) {
+        bool known = header >> 28 == 0x8 && (header >> 16 & 0xFF) == 0 && kind >= 1 && kind <= 3 &&
+                     length == lengths[kind];
+        if (!known || last) {
+            log().fail("record_stream", "header " + hex(header, 8) +
+                                            (known ? " has last set"
+                                                   : " is not a flow start (1, 6), flow end (2, 3) or sample (3, 13)"));
+            record_packet_.clear();
+            record_resync_ = !last;
+        }
+        return;
+    }
+    size_t position = record_packet_.size() - 1;
+    if (last != (position == length)) {
+        log().fail("record_stream", std::string(names[kind]) + " record: last " + (last ? "set" : "clear") +
+                                        " on word " + std::to_string(position) + " of " + std::to_string(length));
+        record_packet_.clear();
+        record_resync_ = !last;
+        return;
+    }
+    if (!last)
+        return;
+
+    const uint32_t* word = record_packet_.data() + 1;
+    bool reserved = false;
+    if (kind == 1) {
+        reserved = (word[5] & 0x0FFFFFFF) != 0;
+        Bits start(164);
+        start.set(160, 4, word[5] >> 28);
+        start.set(128, 32, word[0]);
+        start.set(112, 16, word[2] >> 16);
+        start.set(80, 32, word[1]);
+        start.set(64, 16, word[2] & 0xFFFF);
+        start.set(40, 24, word[4] & 0xFFFFFF);
+        start.set(8, 32, word[3]);
+        start.set(0, 8, word[4] >> 24);
+        flow_start(start);
+    } else if (kind == 2) {
+        reserved = (word[2] >> 2) != 0;
+        Bits end(66);
+        end.set(50, 16, word[1] & 0xFFFF);
+        end.set(18, 32, word[0]);
+        end.set(2, 16, word[1] >> 16);
+        end.set(0, 2, word[2] & 3);
+        flow_end(end);
+    } else {
+        reserved = (word[12] & 0x0FFFFFFF) != 0 || (word[11] >> 6 & 3) != 0;
+        Bits taken(386);
+        taken.set(382, 4, word[12] >> 28);
+        taken.set(350, 32, word[8]);
+        taken.set(334, 16, word[10] >> 16);
+        taken.set(302, 32, word[9]);
+        taken.set(286, 16, word[10] & 0xFFFF);
+        taken.set(278, 8, word[11] >> 8 & 0xFF);
+        taken.set(262, 16, word[11] >> 16);
+        taken.set(256, 6, word[11] & 0x3F);
+        for (int index = 0; index < 8; ++index)
+            taken.set(32 * index, 32, word[index]);
+        sample(taken);
+    }
+    if (reserved)
+        log().fail("record_stream", std::string(names[kind]) + " record with reserved bits set");
+    static const bool tracing = std::getenv("TB_TRACE") != nullptr;
+    if (tracing)
+        std::printf("  trace %.3f record %s\n", simulation().now_us(), names[kind]);
+    ++records_seen[size_t(kind)];
+    stream_records.push_back(StreamRecord{probe_epoch_, uint32_t(kind),
+                                          std::vector<uint32_t>(record_packet_.begin() + 1, record_packet_.end()),
+                                          simulation().now()});
+    record_packet_.clear();
+}
 
 // ----------------------------------------------------------------------------
 // Levels
@@ -783,13 +1026,23 @@ void Scoreboard::levels(bool core_reset_now, int port_down_now, int bank_down_no
             totals = PortTotals{};
         skipped_drops_.fill(0);
         drops_accumulated.fill(0);
+        drops_since_up.fill(0);
+        drop_base_due_.fill(true);
+        port_gen_.fill(0);
+        in_progress.fill(0);
+        if (!record_packet_.empty() || record_resync_)
+            ++records_cut;
+        record_packet_.clear();
+        record_resync_ = false;
         ++probe_epoch_;
+        last_core_reset = time;
         now = 0;
     }
     for (int port = 0; port < port_count; ++port) {
         bool was_down = port_down >> port & 1, is_down = port_down_now >> port & 1;
         if (is_down && !was_down) {
             down_intervals_[port].emplace_back(time, 0);
+            in_progress[port] = 0;
             if (keys_seen > 0)
                 ++downs_after_start[port];
         }
@@ -819,6 +1072,11 @@ void Scoreboard::levels(bool core_reset_now, int port_down_now, int bank_down_no
             manager_requests_[bank].clear();
             bank_resets_.emplace_back(time, bank);
             feed_.push_back(Feed{Feed::bank_reset, 0, nullptr, bank, time});
+            model_bank_down_[size_t(bank)] = true;
+        } else if (!link_down && model_bank_down_[size_t(bank)]) {
+            model_bank_down_[size_t(bank)] = false;
+            bank_ups_.emplace_back(time, bank);
+            feed_.push_back(Feed{Feed::bank_up, 0, nullptr, bank, time});
         }
     }
     if (!core_reset_now && core_reset && keys_seen > 0)
@@ -826,33 +1084,54 @@ void Scoreboard::levels(bool core_reset_now, int port_down_now, int bank_down_no
     for (int port = 0; port < port_count; ++port)
         if (!(port_down_now >> port & 1) && (port_down >> port & 1) && keys_seen > 0)
             port_up_time[port] = time;
+    int port_down_before = port_down;
     core_reset = core_reset_now;
     port_down  = port_down_now;
     bank_down  = bank_down_now;
     bank_ready = bank_ready_now;
     sram_reset = sram_reset_now;
+    // After a core reset the drop count is taken as a base once the port's
+    // crossing is up again
     for (int port = 0; port < port_count; ++port) {
         int bit = 16 * port;
         uint16_t value = uint16_t((drop_words[bit / 32] >> (bit % 32)) & 0xFFFF);
-        drops_accumulated[port] += uint16_t(value - drops[port]);
+        uint16_t delta = uint16_t(value - drops[port]);
+        bool counted = !drop_base_due_[size_t(port)];
+        if (counted)
+            drops_since_up[size_t(port)] += delta;
+        if (counted || (!split_build && !core_reset_now))
+            drops_accumulated[size_t(port)] += delta;
         drops[port] = value;
+        bool came_up = (port_down_before >> port & 1) && !(port_down_now >> port & 1);
+        if (drop_base_due_[size_t(port)] && came_up) {
+            drop_base_due_[size_t(port)] = false;
+            drops_at_up[size_t(port)] = value;
+        }
     }
 }
 
-void Scoreboard::pins(int relay, int tx_ctl, int txd, int phy_reset_n)
+void Scoreboard::pins(int relay_pins, int tx_ctl, int txd, int phy_reset_n)
 {
+    if (relay_pins != relay) {
+        relay_changes.emplace_back(simulation().now(), relay_pins);
+        relay = relay_pins;
+    }
     if (!pins_checked)
         return;
     int want_relay = variant == 0 ? 7 : 0;
+    // An armed watchdog drives the three relays together
+    if (variant == 1 && relay_armed && relay_pins == 7)
+        want_relay = 7;
     if (inject == "pins" && !injected) {
         injected = true;
-        want_relay = relay ^ 1;
+        want_relay = relay_pins ^ 1;
     }
     // Each wrong state is reported once, when the pins enter it
     std::string problem;
-    if (relay != want_relay)
-        problem += "RELAY " + std::to_string(relay) + ", expected " + std::to_string(want_relay) + ". ";
-    if (tx_ctl != 0)
+    if (relay_pins != want_relay)
+        problem += "RELAY " + std::to_string(relay_pins) + ", expected " + std::to_string(want_relay) + ". ";
+    bool forwarding = variant == 1 && has_unit(unit::forwarder);
+    if (tx_ctl != 0 && !forwarding)
         problem += "TX_CTL " + hex(uint64_t(tx_ctl), 2) + " while nothing is forwarded. ";
     if (variant == 0 && txd != 0)
         problem += "TXD " + hex(uint64_t(txd), 6) + " not zero in the tap. ";
@@ -902,6 +1181,9 @@ bool Scoreboard::explain_unclassified(const Frame& frame) const
     for (const auto& [time, bank] : bank_resets_)
         if (bank == split.bank && time >= frame.key_time && time <= end)
             return true;
+    for (const auto& [time, bank] : bank_ups_)
+        if (bank == split.bank && time >= frame.key_time && time <= end)
+            return true;
     return false;
 }
 
@@ -943,8 +1225,6 @@ void Scoreboard::feed_one(const Feed& entry)
             // from the probe, and so none from the model
             if (!frame.verdict_seen && frame.generation != generation_[frame.port]) {
                 frame.model_skip = true;
-                if (frame.key.lookup)
-                    drop_snapshot(frame);
                 return;
             }
             if (frame.key.lookup) {
@@ -953,7 +1233,6 @@ void Scoreboard::feed_one(const Feed& entry)
                 if (frame.verdict_seen && frame.verdict_class == 3 && explain_unclassified(frame)) {
                     frame.model_skip = true;
                     ++explained_unclassified;
-                    drop_snapshot(frame);
                     return;
                 }
                 if (bank.initializing() && frame.verdict_seen && (frame.verdict_class == 1 || frame.verdict_class == 2))
@@ -963,7 +1242,10 @@ void Scoreboard::feed_one(const Feed& entry)
             static const bool tracing_key = std::getenv("TB_TRACE") != nullptr;
             if (tracing_key)
                 std::printf("  trace %.3f model key %s\n", simulation().now_us(), frame.name().c_str());
-            model.key(frame.port, frame.key);
+            if (split_build)
+                model.sequencer_key(frame.port, frame.key);
+            else
+                model.key(frame.port, frame.key);
             break;
         }
         case Feed::window: {
@@ -1035,64 +1317,82 @@ void Scoreboard::feed_one(const Feed& entry)
         case Feed::theta:
             model.set_theta(uint8_t(entry.value));
             break;
+        case Feed::front_key: {
+            const Frame& frame = *entry.frame;
+            if (frame.model_skip || !frame.key_fed)
+                return;
+            int seq = entry.value & 0xFF, gen = entry.value >> 8;
+            if (inject == "front_offer" && !injected) {
+                injected = true;
+                seq ^= 0x80;
+            }
+            if (!model.front_key(entry.port, uint8_t(seq), gen))
+                log().fail("model", frame.name() + ": taken by its bank front with gen " + std::to_string(gen) +
+                                        ", and the model offers no such key");
+            break;
+        }
+        case Feed::front_end: {
+            if (entry.frame && (entry.frame->model_skip || !entry.frame->key_fed))
+                return;
+            int seq = entry.value & 0xFF, kind = entry.value >> 8 & 3, bank = entry.value >> 12;
+            if (inject == "front_end" && !injected && kind < 2) {
+                injected = true;
+                kind ^= 1;
+            }
+            bool taken = model.front_end(bank, entry.port, EndKind(kind), uint8_t(seq));
+            if (!taken && kind == 2) {
+                // a port reset the testbench did not see as one, such as a
+                // crossing still down after a core reset
+                model.port_down(entry.port);
+                taken = model.front_end(bank, entry.port, EndKind(kind), uint8_t(seq));
+            }
+            static const char* end_kinds[3] = {"insert", "release", "port reset"};
+            if (!taken)
+                log().fail("model", std::string("bank front ") + std::to_string(bank) + " took a " + end_kinds[kind] +
+                                        " end of " + (entry.frame ? entry.frame->name()
+                                                                  : "port " + std::to_string(entry.port)) +
+                                        " that the model has not made");
+            break;
+        }
+        case Feed::bank_up:
+            model.bank_up(entry.value);
+            break;
         }
         serve_model();
     } catch (const std::exception& error) {
-        static const char* kinds[] = {"key", "window", "tail", "port down", "core reset", "bank reset", "tick", "theta"};
+        static const char* kinds[] = {"key", "window", "tail", "port down", "core reset", "bank reset", "tick", "theta",
+                                      "front key", "front end", "bank up"};
         log().fail("model", std::string("reference model refused the ") + kinds[entry.kind] +
                                 (entry.frame ? " of " + entry.frame->name() : std::string()) + ": " + error.what());
     }
     collect_model();
 }
 
-// The model's lookups see the bucket as the probe's lookup of the same flow
+// The model's lookups see the bucket as the probe's lookup of the same frame
 // saw it, so the order in which the bank served flows of one bucket decides
-// hits and misses as it did in the probe
+// hits and misses as it did in the probe. A hash has at most one lookup
+// outstanding, so the probe's lookup of the frame is the one the bank served
+// between the frame's request and its result at the manager's ports. A frame
+// that had no lookup of its own in the probe sees the model bank as it is.
 void Scoreboard::apply_snapshot(int bank, uint32_t bucket, uint32_t signature)
 {
+    int port = 0;
+    uint8_t seq = 0;
+    if (!manager_->lookup_owner(bank, port, seq))
+        return;
+    Frame* owner = frame_for_verdict(port, seq, true);
+    if (!owner || owner->request_time == 0)
+        return;
     auto found = replay_[bank]->snapshots.find({bucket, signature});
-    if (found == replay_[bank]->snapshots.end() || found->second.empty())
+    if (found == replay_[bank]->snapshots.end())
         return;
-
-    // The model serves one lookup of a flow at a time, for its oldest frame
-    // still without a verdict; the probe's lookup for that frame came after
-    // the frame's key and before its verdict
-    const Frame* owner = nullptr;
-    for (const auto& list : frames_)
-        for (const Frame& frame : list) {
-            if (!frame.key_fed || frame.model_verdict || !frame.key.lookup)
-                continue;
-            HashSplit split = split_hash(frame.key.hash, bucket_bits());
-            if (split.bank != bank || split.bucket != bucket || split.signature != signature)
-                continue;
-            if (!owner || frame.key_time < owner->key_time)
-                owner = &frame;
-        }
-    if (!owner)
-        return;
-    Time end = owner->verdict_seen ? owner->verdict_time : ~Time(0);
+    Time end = owner->response_time ? owner->response_time : simulation().now();
     auto& list = found->second;
-    while (!list.empty() && list.front().time < owner->key_time)
-        list.pop_front();
-    if (list.empty() || list.front().time > end)
-        return;
-    const BankReplay::Snapshot snapshot = list.front();
-    list.pop_front();
-    for (int word = 0; word < words_per_bucket; ++word)
-        manager_->bank(bank).set_word(word_address(bucket, word), snapshot.words[size_t(word)]);
-}
-
-void Scoreboard::drop_snapshot(const Frame& frame)
-{
-    HashSplit split = split_hash(frame.key.hash, bucket_bits());
-    auto found = replay_[split.bank]->snapshots.find({split.bucket, split.signature});
-    if (found == replay_[split.bank]->snapshots.end())
-        return;
-    Time end = frame.verdict_seen ? frame.verdict_time : simulation().now();
-    auto& list = found->second;
-    for (auto it = list.begin(); it != list.end(); ++it)
-        if (it->time >= frame.key_time && it->time <= end) {
-            list.erase(it);
+    for (auto snapshot = list.begin(); snapshot != list.end(); ++snapshot)
+        if (snapshot->time >= owner->request_time && snapshot->time <= end) {
+            for (int word = 0; word < words_per_bucket; ++word)
+                manager_->bank(bank).set_word(word_address(bucket, word), snapshot->words[size_t(word)]);
+            list.erase(snapshot);
             return;
         }
 }
@@ -1138,10 +1438,18 @@ void Scoreboard::collect_model()
     }
     for (const StatUpdate& update : outputs.stat_updates)
         ++stat_balance_[{model_epoch_, update.port, update.app, update.bytes}];
+
+    // The inline unit's sequencers make no flow-start or sample records, but
+    // its fronts send flow ends into the same stream
+    bool events = !(split_build && variant == 1);
     for (const FlowStart& start : outputs.flow_starts)
-        flow_starts_expected_.insert(std::to_string(model_epoch_) + " " + start.pack().hex());
+        if (events)
+            flow_starts_expected_.insert(std::to_string(model_epoch_) + " " + start.pack().hex());
     for (const Sample& sample : outputs.samples)
-        samples_expected_.insert(std::to_string(model_epoch_) + " " + sample.pack().hex());
+        if (events)
+            samples_expected_.insert(std::to_string(model_epoch_) + " " + sample.pack().hex());
+    for (const FlowEnd& end : outputs.flow_ends)
+        flow_ends_expected_.insert(std::to_string(model_epoch_) + " " + end.pack().hex());
     outputs.clear();
 }
 
@@ -1155,6 +1463,29 @@ void Scoreboard::settle()
 
 void Scoreboard::check_frames()
 {
+    // Every key and end the model offered must have reached its front
+    if (split_build && inject == "model_offer" && !injected) {
+        injected = true;
+        KeyRecord stray;
+        stray.seq = 200;
+        stray.lookup = true;
+        manager_->sequencer_key(0, stray);
+    }
+    if (split_build)
+        for (int port = 0; port < port_count; ++port) {
+            const FlowManager& model = *manager_;
+            for (const KeyOffer& offer : model.key_offers(port))
+                if (offer.gen == model.generation(port))
+                    log().fail("model", "port " + std::to_string(port) + " seq " + std::to_string(offer.seq) +
+                                            ": the model's key offer never reached bank front " +
+                                            std::to_string(offer.bank));
+            for (const EndOffer& end : model.end_offers(port))
+                if (end.gen == model.generation(port))
+                    log().fail("model", "port " + std::to_string(port) + " seq " + std::to_string(end.seq) +
+                                            ": the model's end of kind " + std::to_string(int(end.kind)) +
+                                            " never reached bank front " + std::to_string(end.bank));
+        }
+
     for (int port = 0; port < port_count; ++port) {
         for (const WindowRecord& record : early_windows_[port])
             log().fail("record_window", "port " + std::to_string(port) + " window seq " + std::to_string(record.seq) +
@@ -1219,6 +1550,10 @@ void Scoreboard::check_statistics_stream()
         injected = true;
         flow_starts_expected_.insert(std::to_string(probe_epoch_) + " planted");
     }
+    if (inject == "flow_end" && !injected) {
+        injected = true;
+        flow_ends_expected_.insert(std::to_string(probe_epoch_) + " planted");
+    }
     int reported = 0;
     // Updates of frames in progress at a core reset may be lost, so only
     // the epoch after the last one is held to the model
@@ -1240,21 +1575,55 @@ void Scoreboard::check_statistics_stream()
                 kept.insert(entry);
         return kept;
     };
-    auto compare_sets = [](const char* check, const std::multiset<std::string>& seen,
-                           const std::multiset<std::string>& expected) {
-        if (seen == expected)
-            return;
-        std::vector<std::string> extra, missing;
-        std::set_difference(seen.begin(), seen.end(), expected.begin(), expected.end(), std::back_inserter(extra));
-        std::set_difference(expected.begin(), expected.end(), seen.begin(), seen.end(), std::back_inserter(missing));
-        log().fail(check, std::to_string(seen.size()) + " events, model " + std::to_string(expected.size()) + ": " +
-                              std::to_string(extra.size()) + " not in the model (first " +
-                              (extra.empty() ? std::string("none") : extra.front()) + "), " +
-                              std::to_string(missing.size()) + " missing (first " +
-                              (missing.empty() ? std::string("none") : missing.front()) + ")");
+    // A record whose sequencer still held the previous one is dropped and
+    // counted as a tap event drop, so the records missing must equal that
+    // count and none may be extra
+    struct Difference { std::vector<std::string> extra, missing; size_t seen = 0, expected = 0; };
+    auto difference = [](const std::multiset<std::string>& seen, const std::multiset<std::string>& expected) {
+        Difference result;
+        std::set_difference(seen.begin(), seen.end(), expected.begin(), expected.end(), std::back_inserter(result.extra));
+        std::set_difference(expected.begin(), expected.end(), seen.begin(), seen.end(),
+                            std::back_inserter(result.missing));
+        result.seen = seen.size();
+        result.expected = expected.size();
+        return result;
     };
-    compare_sets("flow_start", last_epoch(flow_starts_seen_), last_epoch(flow_starts_expected_));
-    compare_sets("sample", last_epoch(samples_seen_), last_epoch(samples_expected_));
+    Difference starts = difference(last_epoch(flow_starts_seen_), last_epoch(flow_starts_expected_));
+    Difference samples = difference(last_epoch(samples_seen_), last_epoch(samples_expected_));
+    size_t missing = starts.missing.size() + samples.missing.size();
+    bool counted = starts.extra.empty() && samples.extra.empty() && missing == event_drops;
+    if (counted && missing > 0)
+        log().note(std::to_string(starts.missing.size()) + " flow-start and " + std::to_string(samples.missing.size()) +
+                   " sample records missing, as many as the tap event drops counted");
+    auto report = [&](const char* check, const Difference& found) {
+        if (counted || (found.extra.empty() && found.missing.empty()))
+            return;
+        log().fail(check, std::to_string(found.seen) + " events, model " + std::to_string(found.expected) + ": " +
+                              std::to_string(found.extra.size()) + " not in the model (first " +
+                              (found.extra.empty() ? std::string("none") : found.extra.front()) + "), " +
+                              std::to_string(found.missing.size()) + " missing (first " +
+                              (found.missing.empty() ? std::string("none") : found.missing.front()) + "), " +
+                              std::to_string(event_drops) + " tap event drops counted");
+    };
+    report("flow_start", starts);
+    report("sample", samples);
+    if (!counted && missing == 0 && starts.extra.empty() && samples.extra.empty())
+        log().fail("flow_start", "no flow-start or sample record missing, but " + std::to_string(event_drops) +
+                                     " tap event drops counted");
+
+    // A front holds a flow end until the stream takes it, so none may be missing
+    Difference ends = difference(last_epoch(flow_ends_seen_), last_epoch(flow_ends_expected_));
+    if (!ends.extra.empty() || !ends.missing.empty())
+        log().fail("flow_end", std::to_string(ends.seen) + " flow ends, model " + std::to_string(ends.expected) + ": " +
+                                   std::to_string(ends.extra.size()) + " not in the model (first " +
+                                   (ends.extra.empty() ? std::string("none") : ends.extra.front()) + "), " +
+                                   std::to_string(ends.missing.size()) + " missing (first " +
+                                   (ends.missing.empty() ? std::string("none") : ends.missing.front()) + ")");
+    log().note("record stream: " + std::to_string(record_words) + " words, " + std::to_string(records_seen[1]) +
+               " flow starts, " + std::to_string(records_seen[2]) + " flow ends, " + std::to_string(records_seen[3]) +
+               " samples, " + std::to_string(records_cut) + " cut by a core reset; model of the last epoch " +
+               std::to_string(starts.expected) + ", " + std::to_string(ends.expected) + ", " +
+               std::to_string(samples.expected));
 }
 
 Scoreboard::Counts Scoreboard::expected_count(int port, int app) const
@@ -1298,7 +1667,7 @@ void Scoreboard::check_image(int bank)
                 if (seen.written)
                     problem = "written, but no bucket uses word " + std::to_string(word);
             } else {
-                bool model_written = replay.bank.written(address);
+                bool model_written = replay.bank.written(address) || replay.resynced.count(address);
                 uint64_t want = replay.bank.word(address);
                 if (model_written && seen.written != 0xF)
                     problem = "never written, expected " + hex(want, 9);

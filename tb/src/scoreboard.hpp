@@ -52,10 +52,32 @@ struct Frame {
     int  model_app = 0;
     bool verdict_optional = false;
     bool compared = false;        // the probe compared its window
+    int  port_gen = 0;            // the port's reset generation as the probe counts it (2 bits)
+    bool front_seen = false;      // taken by its bank front
+    Time front_time = 0;
+    Time request_time = 0;        // its own lookup at the manager's request port
+    Time response_time = 0;       // and that lookup's result
     bool tail_waits = false;      // tail taken before the window, fed after it
     int  compare_config = -1;     // comparator contents the probe used for it
 
     std::string name() const;
+};
+
+// ----------------------------------------------------------------------------
+// Bank front ports of a split flow manager
+// ----------------------------------------------------------------------------
+struct FrontKey {
+    int bank = 0, gen = 0, port = 0, seq = 0;
+    uint32_t bucket = 0, signature = 0;
+};
+
+struct FrontEnd {
+    int bank = 0, kind = 0, gen = 0, port = 0, seq = 0, tag = 0, app = 0;
+};
+
+struct FrontAnswer {
+    int bank = 0, port = 0, kind = 0, gen = 0, seq = 0, tag = 0, app = 0;
+    bool created = false;
 };
 
 // ----------------------------------------------------------------------------
@@ -70,6 +92,7 @@ public:
     std::deque<ribbonfish::Request> accepted;
     std::map<int, int> pending_map;     // probe pending index to model index
     std::set<uint32_t> uncertain;       // buckets with requests lost in a reset
+    std::set<uint32_t> resynced;        // word addresses taken from the SRAM after a reset
     bool resync_due = false;
     bool reset_seen = false;
 
@@ -122,12 +145,17 @@ public:
     void bank_response(int bank, const ribbonfish::Response& response);
     void compare(int tag, const ribbonfish::Window& window);
     void result(int tag, bool match, int slot, int app);
+    void record_word(uint32_t data, bool last);
     void flow_start(const ribbonfish::Bits& data);
     void sample(const ribbonfish::Bits& data);
+    void flow_end(const ribbonfish::Bits& data);
     void levels(bool core_reset, int port_down, int bank_down, int bank_ready, int sram_reset,
                 const uint32_t* drop_count);
     void core_cycle();
     void manager_bus(int address, bool write);
+    void front_key(const FrontKey& key);
+    void front_end(const FrontEnd& end);
+    void front_answer(const FrontAnswer& answer);
     std::array<int, 7> intake{};   // key, window, tail valid and ready, other handshakes, last cycle
 
     // Distance from the end of a reset to the first access behind it
@@ -138,12 +166,17 @@ public:
 
     // Settings
     int  variant = 0;
+    bool split_build = false;      // flow manager of port sequencers and bank fronts
     bool pins_checked = false;
+    bool relay_armed = false;      // the inline unit's watchdog has been armed, so RELAY may rise
+    int  relay = -1;               // RELAY as last sampled
+    std::vector<std::pair<Time, int>> relay_changes;
     Time model_lag = 60 * us;
 
     // State seen
     int  port_down = 0, bank_ready = 0, bank_down = 0;
     bool core_reset = false;
+    Time last_core_reset = 0;
     int  sram_reset = 0;
     uint16_t drops[port_count] = {};
     uint64_t verdicts_seen = 0, keys_seen = 0, stats_seen = 0;
@@ -166,7 +199,33 @@ public:
     Counts expected_count(int port, int app) const;
     std::array<int, port_count> skipped_drops() const { return skipped_drops_; }
     int generation(int port) const { return generation_[port]; }
-    std::array<uint64_t, port_count> drops_accumulated{};   // since the last core reset
+    // Intake drops since the last core reset, counted from the moment each
+    // port's crossing is up again after it (the specification's rule), or
+    // from the reset itself for the central manager
+    std::array<uint64_t, port_count> drops_accumulated{};
+    std::array<uint64_t, port_count> drops_since_up{};      // the specification's rule in every build
+    std::array<uint64_t, port_count> drops_at_up{};         // drop count taken as the base
+
+    // Frames between their key and both their verdict and tail, by port
+    std::array<int, port_count> in_progress{};
+    struct Occupancy { Time time; int port; int frames; };
+    std::vector<Occupancy> occupancy;    // at every key taken
+
+    uint32_t event_drops = 0;   // tap event drops counted by the probe since the last core reset
+
+    // Record stream at the flow manager's port
+    std::array<uint64_t, 4> records_seen{};   // by kind
+    uint64_t record_words = 0;
+    int records_cut = 0;                      // packets cut by a core reset
+    bool record_valid = false;                // the stream's valid in the last core cycle
+    bool record_idle() const { return record_packet_.empty() && !record_valid; }
+    struct StreamRecord { int epoch; uint32_t kind; std::vector<uint32_t> words; Time time; };
+    std::vector<StreamRecord> stream_records;   // whole packets, header left off
+    int epoch() const { return probe_epoch_; }
+
+    // Bank front observation
+    std::array<std::array<uint64_t, 8>, 2> answers{};       // by front and kind
+    uint64_t front_keys = 0, front_ends = 0, reset_ends = 0;
     std::array<int, port_count> downs_after_start{};        // port-down events after the first key
     int lost_to_reset = 0;
     std::array<int, port_count> ambiguous{};            // started while the port was down
@@ -187,7 +246,8 @@ public:
 
 private:
     struct Feed {
-        enum Kind { key, window, tail, port_down, core_reset, bank_reset, tick, theta } kind;
+        enum Kind { key, window, tail, port_down, core_reset, bank_reset, tick, theta, front_key, front_end,
+                    bank_up } kind;
         int    port  = 0;
         Frame* frame = nullptr;
         int    value = 0;
@@ -197,7 +257,6 @@ private:
     void feed(bool force);
     void serve_model();
     void apply_snapshot(int bank, uint32_t bucket, uint32_t signature);
-    void drop_snapshot(const Frame& frame);
     void feed_one(const Feed& entry);
     void collect_model();
     bool explain_unclassified(const Frame& frame) const;
@@ -207,6 +266,12 @@ private:
     std::array<std::deque<Frame>, port_count> frames_;
     std::array<size_t, port_count> key_cursor_{};
     std::array<int, port_count> generation_{};
+    std::array<int, port_count> port_gen_{};         // the probe's own 2-bit count
+    std::array<bool, port_count> drop_base_due_{};
+    std::array<bool, 2> model_bank_down_{};
+    std::vector<std::pair<Time, int>> bank_ups_;      // (time, bank)
+    void frame_done(Frame& frame);
+    Frame* frame_by_gen(int port, int gen, int seq, bool front);
     std::array<int, port_count> expected_seq_{};
     std::array<bool, port_count> seq_restart_{};
     std::array<int, port_count> skipped_drops_{};
@@ -233,6 +298,9 @@ private:
     int probe_epoch_ = 0, model_epoch_ = 0;
     std::multiset<std::string> flow_starts_expected_, flow_starts_seen_;
     std::multiset<std::string> samples_expected_, samples_seen_;
+    std::multiset<std::string> flow_ends_expected_, flow_ends_seen_;
+    std::vector<uint32_t> record_packet_;     // header and words of the packet being received
+    bool record_resync_ = false;              // skipping to the next last word after a framing error
 
     // Comparator contents after each commit, with the times each commit
     // started and finished, and windows in flight
