@@ -1104,3 +1104,62 @@ total of 208                                               121    121
 
 At 70 slots the slot configuration RAM needs 2,240 words and therefore 5
 block RAMs, so both variants use 122.
+
+This allocation predates the flow manager split. The port sequencers keep
+their windows and keys in block RAM (78 in the tap, 48 in the inline unit),
+and the counts after synthesis, 130 for the tap and 108 for the inline unit,
+are given in section 13.9.
+
+13.9 Resources after synthesis
+------------------------------
+
+The cells of each unit after synthesis are listed below beside the
+estimates of the requirements' unit table, for the tap and then for the
+inline unit. Each unit was synthesized with its hierarchy kept
+(``make unit-table``, commit 478ce91), so the totals are somewhat above those
+of the flattened build. The flow manager's units have no row in the
+requirements' table.
+
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+Unit                                           Count  LUT4    CCU2C  FF      DPR16X4  DP16KD  LUT est.  BRAM est.
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+receive port: MAC, parser, hash, record FIFO   6      14,970  846    16,038  0        6       19,200    60
+bank: flow engine, SRAM controller, FIFOs      2      15,685  244    9,572   176      12      8,000     16
+comparator array and arbiter                   1      4,006   35     7,204   1,032    4       11,500    0
+statistics                                     1      758     58     841     0        9       1,500     9
+host bridge, register bus, identity registers  1      877     107    906     16       5       2,500     8
+port sequencers                                6      10,773  1,116  8,964   264      78      none      none
+bank fronts                                    2      6,236   102    4,224   266      0       none      none
+request switch                                 1      1,160   0      213     0        0       none      none
+classifier switch                              1      1,628   0      295     0        0       none      none
+verdict merge                                  1      724     0      217     0        0       none      none
+flow registers and tick control                1      2,005   501    1,582   0        0       none      none
+tap export and sampler                         1      563     207    653     9        16      2,500     24
+bypass watchdog and MDIO                       1      188     6      172     0        0       none      none
+clocks, resets, idle transmitters              1      124     60     172     0        0       none      none
+whole design, kept hierarchy                          59,703  3,282  51,053  1,763    130
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+Unit                                           Count  LUT4    CCU2C  FF      DPR16X4  DP16KD  LUT est.  BRAM est.
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+receive port: MAC, parser, hash, record FIFO   6      14,964  846    16,038  0        6       19,200    60
+bank: flow engine, SRAM controller, FIFOs      2      15,636  244    9,572   176      12      8,000     16
+comparator array and arbiter                   1      4,006   35     7,204   1,032    4       11,500    0
+statistics                                     1      758     58     841     0        9       1,500     9
+host bridge, register bus, identity registers  1      907     113    906     16       5       2,500     8
+port sequencers                                6      8,522   1,110  7,290   258      48      none      none
+bank fronts                                    2      6,242   102    4,224   266      0       none      none
+request switch                                 1      1,160   0      213     0        0       none      none
+classifier switch                              1      1,628   0      295     0        0       none      none
+verdict merge                                  1      724     0      217     0        0       none      none
+flow registers and tick control                1      2,005   501    1,582   0        0       none      none
+inline forwarding and policy                   1      8,144   1,421  7,555   165      24      4,000     24
+bypass watchdog and MDIO                       1      442     56     579     0        0       none      none
+clocks, resets, idle transmitters              1      124     60     172     0        0       none      none
+whole design, kept hierarchy                          65,268  4,546  56,688  1,913    108
+=============================================  =====  ======  =====  ======  =======  ======  ========  =========
+
+After packing, the tap takes 76,933 of the 83,640 TRELLIS_COMB sites (91 %)
+and 130 block RAMs, and the inline unit 87,060 (104 %) and 108, so the inline
+unit does not fit the device as built.

@@ -277,7 +277,7 @@ module tx_mac (
         end else begin
             out_enable <= s3_data || s3_error;
             out_error  <= s3_error || (s3_data && s3_er);
-            if (s3_error)
+            if (!s3_data)
                 out_byte <= 8'd0;
             else if (s3_fcs && applied)
                 out_byte <= fcs_byte;
@@ -290,7 +290,8 @@ module tx_mac (
     // ------------------------------------------------------------------------
     // TXD and TX_CTL leave on tx_clk with the low nibble and TX_EN in the
     // high half of the cycle. TXC comes from the 90 degree clock, so its edges
-    // fall in the middle of each half.
+    // fall in the middle of each half. The output registers are held in reset
+    // with the MAC, so the pins are idle before tx_clk runs.
 
     genvar bit_index;
     generate
@@ -299,7 +300,7 @@ module tx_mac (
                 .D0   (out_byte[bit_index]),
                 .D1   (out_byte[bit_index + 4]),
                 .SCLK (tx_clk),
-                .RST  (1'b0),
+                .RST  (reset),
                 .Q    (phy_txd[bit_index])
             );
         end
@@ -309,7 +310,7 @@ module tx_mac (
         .D0   (out_enable),
         .D1   (out_enable ^ out_error),
         .SCLK (tx_clk),
-        .RST  (1'b0),
+        .RST  (reset),
         .Q    (phy_tx_ctl)
     );
 

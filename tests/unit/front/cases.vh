@@ -470,8 +470,8 @@
             check(cancel_of(4'd3, r0) >= 0, "parked entry without waiting keys cancelled");
             check(cancel_of(4'd4, r0) < 0, "entry of another port kept");
 
-            // The contract both cancels a parked image of the reset port and
-            // hands the entry over; either resolution of the other port's key is taken.
+            // The other port's key may take the entry over or be looked up again;
+            // either resolution is taken.
             handed = k_answers[k1] == 1 && k_kind[k1] == A_PARKED && k_tag[k1] == t0;
             r1 = lookup_of(12, r0);
             $display("  note  %0s: key of port 5 on the reset port's parked entry: %0s, cancel of its image %0s",

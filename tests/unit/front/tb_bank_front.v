@@ -504,7 +504,7 @@ module tb_bank_front;
         end
     endtask
 
-    // Event count with a range where the contract leaves the count open
+    // Event count with a range where the specification leaves the count open
     task event_range;
         input integer e;
         input integer low;

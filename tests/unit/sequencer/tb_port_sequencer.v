@@ -288,7 +288,7 @@ module tb_port_sequencer;
     function [15:0] f_length;  input integer f; f_length  = f_tail[f][15:0];      endfunction
     function        f_good_tail; input integer f; f_good_tail = f_tail[f][18] && !f_tail[f][17]; endfunction
 
-    // Verdict the contract asks for: {known, class, app}
+    // Verdict the specification asks for: {known, class, app}
     function [10:0] expected_verdict;
         input integer f;
         begin
@@ -305,7 +305,7 @@ module tb_port_sequencer;
         end
     endfunction
 
-    // End the contract asks for: {known, kind, app}
+    // End the specification asks for: {known, kind, app}
     function [10:0] expected_end;
         input integer f;
         begin
@@ -626,7 +626,7 @@ module tb_port_sequencer;
 
     // An output of a dropped frame first offered after the drop. A tap
     // record or statistics offer whose cause came before the reset took
-    // effect may still leave, because the contract only withholds verdicts.
+    // effect may still leave, because the specification only withholds verdicts.
     task after_drop;
         input integer kind;
         input integer f;

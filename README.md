@@ -23,14 +23,14 @@ The repository is laid out as follows.
 |---|---|
 | `rtl/` | synthesizable Verilog, one module a file, top level `probe_top` |
 | `sim/` | behavioural models of the ECP5 primitives, for simulation only |
-| `constraints/` | hand pin plan (`pin_plan.csv`) and the LPF generated from it |
+| `constraints/` | hand pin plan (`pin_plan.csv`), the LPF generated from it, and the shell lock written by `flow/shell_lock.py` |
 | `flow/` | synthesis script, pin-plan generator and checker, report parsers, crossing check, placement picture |
 | `model/` | bit-exact C++ reference model, traffic generator `rfgen`, `rfmodel`, occupancy run |
 | `tb/` | Verilator top-level testbench against the reference model |
 | `tests/unit/` | unit testbenches, one folder a unit, each with its own `run.sh` |
 | `tests/cases/` | signature set, traffic settings, planted-fault table |
 | `tests/faults/` | planted-fault runner |
-| `murphi/` | Murphi models of the bank pipeline and of the manager, classifier and bank messages |
+| `murphi/` | Murphi models of the bank pipeline and of the messages between port sequencers, bank front, classifier and bank |
 | `runs/` | run records with report excerpts |
 
 ## Build and test
@@ -52,13 +52,15 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another), with the crossing check, the placement picture and the bitstream |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another) with the shell lock, the crossing check, the hold check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
+| `make shell-lock` | writes `constraints/shell_lock.txt` from the tap placed with `LOCKED=0` |
+| `make shell-check` | compares every shell cell, net and site of the two routed images |
+| `make unit-table` | cells of each unit after synthesis with the units kept whole |
 | `make pnr-seeds` | both variants on seeds 1 to 4; `STRICT=1` drops `--timing-allow-fail` |
 | `make netlist-tap`, `make netlist-inline` | the top smoke test on the synthesized netlist (Verilator, about 7 minutes) |
 | `make -C tb full` | the testbench's long set |
 | `make -C tb coverage` | line coverage of `rtl/` by the testbench |
 | `make -C model occupancy` | collision, misclassification and eviction rates at full table occupancy |
-| `python3 flow/shell_check.py --netlists TAP INLINE --routed TAP INLINE` | shell identity of the two images |
 
 Tools: Yosys 0.69, nextpnr-ecp5 0.11.1 with the Trellis database,
 Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3, as installed on the
@@ -67,127 +69,127 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from commit 6bb9f66, the RTL of the last place and
-route (netlist C of `runs/pnr_third/record.md`), and from the run records
-named with them; a record names its own commit where its netlist was older.
-What is met:
+The figures below come from commit 478ce91 and the run records named with
+them; a record names its own commit where it is older. What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
-  SRAM timing budget and the review table of the plan.
-- The reference model and its 59 unit tests; the traffic generator; the rates
-  at full table occupancy (`runs/occupancy/record.md`: no collision in
-  1,359,995 flows, 0.325 % misclassified against the generator's ground truth,
-  every insert evicting once the table is full).
-- Both Murphi models pass `make model`: the message model (2,044,204 states,
-  126 s, `runs/model_messages/record.md`) and the bank pipeline model of the
-  reworked engine (`runs/model_bank/record.md`).
-- Out of context, three units meet their targets: the comparator array at
-  141.5 to 155.9 MHz (64 slots) and 138.6 to 155.3 MHz (70 slots) against
-  133 MHz (`runs/ooc_comparator/record.md`), the receive port at 171 to
-  180 MHz on `rx_clk` and 157 to 165 MHz on `core_clk` against 167 and 133 MHz
-  on four seeds (`runs/ooc_rx/record.md`), and the bank at 106.6 to 112.7 MHz
-  on `sram_clk` against 100 MHz on four seeds (`runs/ooc_engine/record.md`).
-- The testbench's CI set passes 24 of its 25 cases at full width against the
-  model, with every verdict, counter, statistic and the final contents of
-  both SRAMs checked; the 25th is a listed miss. It includes six-port line
-  rate with no intake drop, every domain reset alone in mid-traffic, an
-  access in the first cycle after each reset, and 800 ticks through three
-  timestamp wraps on a build with 128 buckets a bank.
-- Every unit suite passes; the engine suite lists one miss.
-- The whole probe runs four-state in Icarus for both variants with no unknown
-  control output after reset, and so do the receive port and comparator
-  array alone.
-- The top smoke test passes on the synthesized netlists of the tap and the
-  inline unit of commit 75cb7a5 (35 checks each), with the block RAMs on the
-  project's own DP16KD model because the installed one is an empty black
-  box.
-- The testbench covers 97.2 % of the RTL's lines (3,167 of 3,258, commit
-  75cb7a5, `make -C tb coverage` on the full set); the only file below 90 %
-  is `crc64_xz.v`, whose missed lines are functions evaluated at elaboration.
-- Every port has its pin and I/O standard; 245 pins, no bank mixing 2.5 V and
-  3.3 V, every RXC on a clock pin (`doc/pin_plan.rst`).
-- Both variants synthesize and pack (49,205 LUT4, 2,809 CCU2C, 44,270
-  flip-flops, 46 block RAMs, 1,329 DPR16X4, no multipliers for the tap).
-- The four planted faults of `tests/cases/planted_faults.csv` are caught.
-- In every place and route of both variants since the second
-  (`runs/pnr_second/record.md`, `runs/pnr_third/record.md`), every receive
-  clock meets 125 MHz, `sram_clk` meets 75 MHz (100.6 to 108.0 MHz) and
-  `bridge_clk` meets 100 MHz (108.0 to 129.1 MHz); every clock crossing is
-  synchronized and within its skew bound, and the shell check finds the
-  shell modules identical and every pin cell on the same site in both
-  images.
+  SRAM timing budget and the review table, now with the flow manager split
+  (specification, section 5) and its review findings 17 to 21.
+- The reference model and its 70 unit tests, including the hand-over rule
+  and the two-step key intake; the traffic generator; the rates at full table
+  occupancy (`runs/occupancy/record.md`).
+- Both Murphi models find no error: the message model of the split (port
+  sequencers, request switch, bank front, engine and comparator, 2,562,303
+  states, 26 s on 15 threads, `runs/model_messages/record.md`) and the bank
+  pipeline model with the new order (28,547,849 states,
+  `runs/model_bank/record.md`).
+- The testbench's CI set passes at full width against the model with every
+  verdict, counter, statistic, record and the final SRAM contents checked:
+  the old cases, six-port line rate with no intake drop, each domain reset
+  alone in mid-traffic and the first access after it, the split's cases
+  (`unmatched_pair_line_rate`, `bank_overload_recovers`,
+  `reset_rx_waiting_keys`, `verdict_latency_worst`,
+  `waiting_burst_fairness`), `drop_count_core_reset`, the tap's export and
+  bridge rate, MDIO, and the inline unit's forwarding, policy, overflow and
+  watchdog cases. The worst verdict at the flow manager's output is 1,746 ns
+  against the 1,793 ns that the budget allows there (82-byte headers, six
+  ports, one bank), and 1,254 ns against 1,441 ns at line rate. The largest
+  frame-start latency at the pins is 1,659 ns (`forward_latency_worst`,
+  six directions).
+- Unit suites of every unit pass; the port sequencer suite lists one miss.
+- Out of context (`runs/ooc_*`): port sequencer 133.10/137.85 MHz (tap) and
+  158.03/151.19 MHz (inline), request switch 158.33/164.96, classifier switch
+  145.35/146.05, flow registers with tick control 164.20/167.36, bank engine
+  100.41/100.26 MHz on `sram_clk` against 100, tap export 139.70/142.67,
+  bridge `core_clk` 142.49/135.19, watchdog 212.13/190.51 and MDIO master
+  190.99/193.80 MHz against 133 MHz.
+- The host bridge moves one word a cycle in both directions (unit bench
+  `tests/unit/bridge` and testbench `bridge_rate`).
+- The shell lock holds on netlist C: every one of 57,769 shell cells on its
+  reference site in a locked inline and a locked tap run, the shell check
+  passing on both (`runs/shell_lock/record.md`). The hold check finds no
+  negative hold slack on those images (worst 0.228 ns on `core_clk`).
+- The crossing check, the pin plan and the planted faults (F001 to F008, each
+  caught) as before.
 
 ## Known issues
 
 Every item below is open. A failing test stays in and is reported as a
-listed miss (`tb/known_misses.txt`, `tests/unit/engine/known_misses.txt`).
+listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
-1. The full device does not close on `core_clk`: 76.06 MHz at best against
-   100 MHz (tap, seed 1, commit 6bb9f66), 72.08 on seed 2 and 75.35 for the
-   inline unit (`runs/pnr_third/record.md`). The worst paths run from the
-   crossing FIFOs' down outputs across the device into the flow manager,
-   which also misses 100 MHz alone (item 2). Hold is not reported by
-   nextpnr 0.11.1 for this device and was not checked.
-2. The flow manager misses its out-of-context target: the pipelined
-   sequencer that reaches line rate closes at 88.79 and 87.03 MHz against
-   133 MHz, below its 100 MHz clock (`runs/ooc_manager/record.md`, run 18).
-   The worst path now counts the free entries and free waiting slots that
-   decide whether a second key may be in flight. New flows alone use 89 % of
-   the pick cycles at six-port line rate, so the margin is small.
-3. The design is larger than the unit table's estimates: about 6,660 LUT4 a
-   bank against 4,000 for an engine with its SRAM controller, and about
-   17,700 LUT4 for the flow manager with statistics.
-4. Verdict time misses its budget. Testbench `verdict_time_long_header`
-   (82-byte headers on six ports at once, one bank) fails as a listed miss at
-   1,880 ns against the 1,833 ns the budget allows at the flow manager's
-   output. The manager takes about 10 `core_clk` cycles from key to request
-   and 6 from lookup result to verdict against 3 and 2, the receive port's
-   key arrives about 60 ns after its allowance, and the budget itself misses
-   the 1.85 us deadline by 33 ns in that case (specification, section 13.4).
-   At line rate the largest verdict time is 1,333 ns against 1,481 ns.
-5. A lookup that deletes an expired way returns its result 14 `sram_clk`
-   cycles after issue against the budget's 12, because its flow end response
-   goes first; the engine suite lists the case as a miss.
-6. Not built: inline forwarding with its policy, the fail-open watchdog, the
-   tap's record export and unmatched-flow sampler, and the MDIO master. The
-   tap keeps its relays energized and its transmitters idle; the inline unit
-   keeps its relays released.
-7. The shell is not yet held in one floorplan. `flow/shell_check.py` compares
-   the shell modules of both netlists and the pin cells of both routed
-   images, but region constraints for the shell stalled the static placer's
-   legalisation, so no region is used and the shell's placement may differ
-   between the variants. The 70-slot closure of both variants is not done.
-8. The crossing check (`flow/crossings.py`) passes on the routed tap (91
-   crossings, largest pointer skew 0.584 ns against 7.0 ns), but it cannot
-   time block RAM storage paths and leaves clock-network skew to its 1.0 ns
-   margin.
-9. The first-cycle cases cannot hold a key record or a bank request waiting
-   across a receive, core or SRAM reset, because the reset empties the FIFO,
-   so those cases time the first frame and the first lookups after the reset
-   instead; the FIFO unit runs cover the first-cycle transfer itself.
-10. After a core reset the intake drop count of each port reads zero while
-    the core side is in reset, and the manager takes its first value after
-    the reset as the base, so drops from before the reset can be counted
-    again. This was found by reading the code; no test shows it yet.
-11. The bridge sends at most one word every two clocks, because it learns
-    that the host took a word one clock late.
+1. The full device does not close. `core_clk` stays at its best routed
+   figure, 76.06 MHz against 100 MHz (tap, netlist C of commit 6bb9f66,
+   `runs/pnr_third/record.md`), after four attempts: three with the central
+   flow manager (59.1, then 72.1 to 76.1 MHz) and the split. The split's tap
+   of commit 478ce91 packs to 91 % of the logic sites and its place and
+   route did not finish: placement estimated `core_clk` at 52.36 MHz and the
+   receive clocks at 80.26 to 141.96 MHz, and the router still had 360,464
+   arcs left after 10,000 iterations (1,318 s) when it was stopped
+   (`runs/pnr_fourth/record.md`). No routed figure exists for the split, so
+   its hold, crossing and shell checks were not run. The cause is area
+   (item 2).
+2. The inline unit does not fit the device: it packs to 87,060 TRELLIS_COMB
+   of 83,640 (104 %), and was therefore not placed. The forwarder alone is
+   8,144 LUT4, 1,421 CCU2C and 7,555 flip-flops against the 4,000 LUTs of the
+   unit table, and the split flow manager takes about 28,000 LUT4 in either
+   variant (specification, section 13.9). The tap packs to 76,933 (91 %).
+3. The shell lock is proved only on netlist C (`runs/shell_lock/record.md`).
+   The shell changed with this work (receive ports give byte streams, the
+   bank engine's new order, the full-rate bridge), so the lock file has to be
+   written again from a routed tap of the new netlist, and the locked pair of
+   the split has not been placed. Item 2 stops the inline image in any case.
+4. Out-of-context targets missed: the bank front reaches 123.21 and 128.11 MHz
+   against 133 MHz (`runs/ooc_front/record.md`); the bridge's `host_clk`
+   120.06 and 115.70 MHz against 133 (`runs/ooc_export/record.md`); the
+   forwarder's `tx_clk` stays near 117 MHz against 167 and below its 125 MHz
+   clock (`runs/ooc_forward/record.md`). The verdict merge was not timed again
+   after its record stream changed (last figure 135.92 MHz).
+5. The port sequencer's `key_ready`, `window_ready` and `tail_ready` depend on
+   the sequence number of the record shown at its input, not only on its own
+   registers, against the rule of specification section 5.1; its suite lists
+   the case as a miss.
+6. A port sequencer keeps one record in flight, so at line rate of new flows
+   some flow-start records and samples are dropped and counted (tap event
+   drops); flow starts are also dropped right after a core reset (5 in
+   `drop_count_core_reset`).
+7. Full-rate bridge output needs the host to hold TXE_N high for at least two
+   edges whenever it raises it (interface specification, section 1.5). This
+   is an assumed property of the host's FIFO chip and has not been checked
+   against a datasheet.
+8. The message model's design run has one bank front; two fronts were decided
+   only with one flow per bank and no bank reset, and two fronts with a bank
+   reset and three frames a port timed out undecided. Its counterexample of
+   an entry left in its hit walk after a port reset is fixed in the model and
+   the specification but has no RTL test yet. The bank pipeline model passes
+   within the five-minute limit only with many threads (224 s on 15); it fails
+   the limit on 3 threads.
+9. Test gaps: the sequencer suite does not catch the planted defect that
+   drops the waiting-slot check of the direct release path; 36 of the front
+   suite's 52 planted defects no longer apply to the reworked front and were
+   not re-aimed; the watchdog was tested against a model of the forwarder in
+   its unit suite and against the real one only in the testbench's two
+   inline watchdog cases; line coverage was not measured again on the new
+   RTL.
+10. The watchdog's receive activity includes RX_ER-only states, so a false
+    carrier with no frame retired in the next window could trip it. Its
+    heartbeats catch a stopped clock or a domain held in reset, not a hung
+    flow manager.
+11. A bank front holds 16 in-progress entries and a sequencer 16 frames
+    (specification, section 13.5). Six ports of minimum frames that all open
+    flows in one bank fill the entries, and that bank's keys then wait at the
+    request switch.
 12. RXC of ports 4 and 5 enter on general-routing clock pins of bank 3, so
     their clock delay differs from the other ports.
 13. Pin timing of RGMII and the bridge is not analysed; nextpnr does not time
-    I/O, and the SRAM interface has only its hand budget.
-14. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
+    I/O, and only the SRAM interface has its hand budget.
+14. The crossing check cannot time block RAM storage paths and leaves
+    clock-network skew to its 1.0 ns margin; the crossings of the watchdog
+    and the forwarder are not yet in the specification's crossing table.
+15. The first-cycle cases cannot hold a record or a bank request waiting
+    across a reset, because the reset empties the FIFO.
+16. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
     and it has no aging or bank latency.
-15. The bank pipeline model takes about 4 minutes with 4 threads against the
-    5-minute limit of `make model`, so it can time out on a loaded machine.
-16. The manager's pipeline hazard rules are covered by its unit suite, its
-    planted defects and the testbench, not by a proof, and the Murphi message
-    model does not model the pipeline.
-17. In the coverage build only, `reset_sram` fails with an SRAM setup
-    violation at 928.693 us; the normal build passes it. The SRAM reset is
-    asserted asynchronously to `sram_clk`, so the address and control output
-    registers can change at any point of the cycle; the init pass that
-    follows rewrites the table, but the pins' behaviour at that moment is not
-    yet specified.
-18. Release checks not yet run: four seeds of both variants without
-    `--timing-allow-fail`, the bitstream, and the netlist smoke test of the
-    inline variant.
+17. The 70-slot closure of both variants is not done.
+18. Release checks not run: four seeds of both variants without
+    `--timing-allow-fail`, the bitstream, and the netlist smoke test and
+    line coverage on the new RTL.
