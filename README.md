@@ -70,7 +70,10 @@ one of these tools is missing.
 ## Status
 
 The figures below come from commit 478ce91 and the run records named with
-them; a record names its own commit where it is older. What is met:
+them; a record names its own commit where it is older. Commit 5a2459d then
+holds the transmit output registers in reset, which the forwarding unit suite
+and the four-state top run passed; the testbench was not run again on it.
+What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
   SRAM timing budget and the review table, now with the flow manager split
