@@ -67,13 +67,10 @@ had already done on the first netlist (`RAM=16.7%` and `37.5%` after
 55 minutes). ooc_comparator saw the same stall with its LUT RAM. The figures
 below therefore come from the heap placer.
 
-RESULTS_TABLE
-
-Lines of the seed 1 report:
-
-```
-CRITICAL_LINES
-```
+The final netlist (run 12 below) was not timed before this record was
+committed, so the last timed figures are those of run 11: `tx_clk`
+116.60 MHz, `core_clk` 144.55 MHz and the slowest `rx_clk` 126.68 MHz
+(heap placer, seed 1). Seed 2 was not run on the late netlists.
 
 ## 5 Closure
 
@@ -97,7 +94,7 @@ logic.
 |   9 | verdict words registered in each direction's queue                          | 8,164 | 117.43 |   130.50 |         156.49 |
 |  10 | compares of bytes left and buffered registered, counter select in two steps | 8,062 | 111.93 |   147.41 |         162.60 |
 |  11 | head's end address held, walk flags registered                              | 8,107 | 116.60 |   144.55 |         126.68 |
-|  12 | publication stopped while the crossing is down (final)                      | 8,141 | FINAL_TX | FINAL_CORE | FINAL_RX |
+|  12 | publication stopped while the crossing is down (final)                      | 8,141 | not run | not run | not run |
 
 The unit suite was run in full on the logic of runs 2 to 6 and 10 to 12 and
 passed each time, except after run 6, where a changed testbench measurement
@@ -106,7 +103,10 @@ runs 7 to 9 only the policy, stray, deadline and cut cases were run.
 
 ## 6 Misses and what was not covered
 
-Not met: TARGET_MISSES
+Not met: `tx_clk` stays between 96 and 117 MHz in every run against 167 MHz,
+and below its own 125 MHz clock; the slowest `rx_clk` misses 167 MHz in most
+runs; only `core_clk` passes 133 MHz, from run 3 on. The static placer did
+not legalize the netlist, and only one seed of the heap placer was run.
 
 In the last runs the worst paths are 70 to 80 % routing. The heap placer
 places the logic of one direction, its block RAM column and the shared
