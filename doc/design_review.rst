@@ -27,15 +27,19 @@ No.  Case                                                               Severity
 3    Inserts left out of the bank budget. With every frame a new        serious         A miss parks its bucket image, kept current by every   line-rate new-flow run,
      matching flow, inserts done as read-modify-writes needed 97% of                    write, and an insert only writes two words (6.2,       Murphi pipeline model
      a bank's raw cycles.                                                               6.3, 13.2).
-4    Verdict past its deadline at full load. A frame with a VLAN tag    serious         Inserts take no reads, the sweep takes one read slot   latency run, not built
-     and IHL 15 behind six lookups, two insert reads and a sweep read                   in 256, and the deadline is 1.85 us (13.4). The worst  yet
-     got its verdict after about 2.17 us.                                               case still misses by 33 ns and its frame passes late.
-5    Drop policy tripping the watchdog. A port carrying only dropped    serious         A frame retires when it is sent or dropped, and the    not built yet
-     traffic sent nothing for 1 ms, and the stall check released every                  stall checks count retirements (10.3, 10.4).
-     relay.
-6    Receive-side stop missed. A wedged receive MAC with RXC running    serious         Receive activity during a whole window without a       not built yet
-     left no frame waiting and every heartbeat running, so the relays                   retirement in its direction trips the watchdog
-     stayed energized.                                                                  (10.4).
+4    Verdict past its deadline at full load. A frame with a VLAN tag    serious         Inserts take no reads, the sweep takes one read slot   testbench cases
+     and IHL 15 behind six lookups, two insert reads and a sweep read                   in 256, and the deadline is 1.85 us (13.4). The worst  ``verdict_latency_
+     got its verdict after about 2.17 us.                                               case misses by 33 ns with this fix alone, and          worst`` and inline
+                                                                                        finding 20 closes it (13.4).                           ``forward_latency_
+                                                                                                                                               worst``
+5    Drop policy tripping the watchdog. A port carrying only dropped    serious         A frame retires when it is sent or dropped, and the    watchdog unit suite,
+     traffic sent nothing for 1 ms, and the stall check released every                  stall checks count retirements (10.3, 10.4).           testbench case
+     relay.                                                                                                                                    ``watchdog_drop_
+                                                                                                                                               traffic``
+6    Receive-side stop missed. A wedged receive MAC with RXC running    serious         Receive activity during a whole window without a       watchdog unit suite,
+     left no frame waiting and every heartbeat running, so the relays                   retirement in its direction trips the watchdog         testbench case
+     stayed energized.                                                                  (10.4).                                                ``watchdog_receive_
+                                                                                                                                               stall``
 7    One-sided FIFO reset. A cable pulled mid-frame reset the write     serious         A reset of either side resets the whole FIFO through   asynchronous FIFO unit
      pointer alone, the reader saw entries that did not exist, and                      a request and acknowledge, and every record carries    test, testbench domain
      keys and windows fell out of step.                                                 its sequence number (2.2, 3.2).                        reset cases
@@ -58,8 +62,9 @@ No.  Case                                                               Severity
      pass let ways reach age 256 and look fresh again.                                  their pass (5.6).                                      tick
 15   Slot configuration block RAMs. The configuration RAM was missing   minor           Counted (13.8), now 4 after later case 6.              resource count
      from the block RAM count.
-16   Underrun of frames without a lookup. A 1,518-byte non-IP frame     minor           No frame starts before 16 of its bytes are buffered    not built yet
-     started at once with the transmit clock 200 ppm fast.                              (10.1).
+16   Underrun of frames without a lookup. A 1,518-byte non-IP frame     minor           No frame starts before 16 of its bytes are buffered    forwarding unit suite,
+     started at once with the transmit clock 200 ppm fast.                              (10.1).                                                testbench case
+                                                                                                                                               ``forward_drift``
 ===  =================================================================  ==============  =====================================================  =======================
 
 2 Later changes
@@ -73,8 +78,9 @@ No.  Case                                                              Severity 
 ===  ================================================================  ========  =====================================================  ======================
 1    SRAM turnaround. The SRAM drives a read from tCLZ after the edge  serious   One idle cycle after the last write, with writes       SRAM interface budget,
      that takes the last write data, while the FPGA still drives that            collected so that waiting reads go first (6.4). A new  Murphi pipeline model,
-     data for half a cycle.                                                      flow costs 9 cycles, and the verdict budget was        latency run, not built
-                                                                                 recomputed (13.2, 13.4).                               yet
+     data for half a cycle.                                                      flow costs 9 cycles, and the verdict budget was        testbench case
+                                                                                 recomputed (13.2, 13.4).                               ``verdict_latency_
+                                                                                                                                        worst``
 2    Verdicts in port order. A key waiting for a flow in               serious   Verdicts carry port and sequence number and leave as   testbench case
      classification held back the later keys of its port, whose                  soon as known, a waiting key is held aside, and a no   back-to-back frames of
      verdicts then passed their deadlines.                                       match ends the entry at once (5.2, 5.5).               one flow, Murphi
@@ -118,9 +124,9 @@ No.  Case                                                              Severity 
      link. Nothing drained again.                                                (5.2, 5.4).                                            message model
 19   A port reset left its waiting keys in a front. Port 1's key of F  serious   A port reset sends a reset message on the end path to  testbench case
      waited on port 0's entry when ``rx_clk[1]`` was reset. The entry            both fronts, which drop the port's waiting keys and    ``reset_rx_waiting_
-     later passed to the dropped key, whose result reached a sequencer           end its entries; keys and answers carry the port's     keys``, Murphi message
-     that no longer held it, so F stayed in progress for ever.                   generation, and every end is checked against its       model, bank front unit
-                                                                                 owner (5.7).                                           suite
+     later passed to the dropped key, whose result reached a                     end its entries; keys and answers carry the port's     keys``, Murphi message
+     sequencer that no longer held it, so F stayed in progress                   generation, and every end is checked against its       model, bank front unit
+     for ever.                                                                   owner (5.7).                                           suite
 20   The verdict budget did not close. Six ports started frames with   serious   A waiting lookup goes ahead of an unfinished sweep     testbench case
      82-byte headers together on bank 0 with a sweep read running and            read, which is repeated later, and of queued writes    ``verdict_latency_
      the write queue nearly full. With two more cycles for the split,            until the write queue is full, and the queue is deep   worst``
@@ -138,7 +144,8 @@ No.  Case                                                              Severity 
 
 The tests and runs that now cover each entry are listed below. Testbench
 cases are those of the top-level testbench, unit suites those of
-``tests/unit``. A case that fails is named with its state.
+``tests/unit``. A case that fails is named with its state, and a case
+marked long set runs only in the testbench's long set, which CI does not run.
 
 =======  ====================================================================
 Entry    Covered by
@@ -147,8 +154,8 @@ Entry    Covered by
 1.2      testbench ``back_to_back``, Murphi message model, flow manager unit suite
 1.3      Murphi bank pipeline model; testbench ``line_rate`` (minimum frames on six ports, three in four a new flow, no intake drop)
 1.4      testbench ``verdict_time_long_header`` and ``verdict_latency_worst`` (verdict at the flow manager within the budget of 13.4); inline ``forward_latency_worst`` (frame-start latency at the pins on six directions)
-1.5      not built yet (inline watchdog)
-1.6      not built yet (inline watchdog)
+1.5      watchdog unit suite (dropped traffic for six windows does not trip); testbench ``watchdog_drop_traffic`` (every frame dropped by policy for 4.5 ms, long set)
+1.6      watchdog unit suite (receive stall trip, against its forwarder model); testbench ``watchdog_receive_stall`` (port 2's bytes cut from the forwarder while its frames arrive, long set)
 1.7      asynchronous FIFO runs of the receive unit suite; testbench ``reset_rx_clock``, ``reset_rx_register``, ``reset_core``, ``reset_sram``, ``reset_tx``, ``reset_host`` and the ``first_cycle_*`` cases
 1.8      testbench ``reset_sram``, bank engine unit suite
 1.9      comparator unit suite, testbench ``commit_mid_traffic``
@@ -158,7 +165,7 @@ Entry    Covered by
 1.13     comparator unit suite (a core reset at each of 140 points of a commit)
 1.14     testbench ``short_tick`` (several ticks) and ``short_tick_wraps`` (800 ticks, three wraps of ``now``, on a build with 128 buckets a bank)
 1.15     comparator resource count (4 block RAMs at 64 slots, 5 at 70)
-1.16     not built yet (inline forwarding)
+1.16     forwarding unit suite (``drift``, 1,518-byte frames without a lookup at 200 ppm either way, no underrun); testbench ``forward_drift`` (900 such frames a port with receive clocks 200 ppm fast and slow, long set)
 2.1      bank engine unit suite; SRAM model contention check in every testbench case
 2.2      testbench ``bulk_unmatched``, flow manager unit suite
 2.3      crossing check unit suite; the check passes on the routed tap (largest pointer skew 0.533 ns against 7.0 ns)
@@ -183,3 +190,8 @@ deleting lookup answers in 12 cycles. The testbench measures it at the flow
 manager's verdict output against the 1,793 ns allowed there. The margin is
 small, and the receive port's 260 ns allowance is a measured figure rather
 than a design limit.
+
+Findings 5, 6 and 16 are covered in simulation only. The inline unit does
+not fit the device (104 % of the logic sites after packing, specification,
+section 13.9), so it has not been placed, and the forwarder's ``tx_clk``
+misses its out-of-context target.

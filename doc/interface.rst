@@ -328,9 +328,9 @@ cleared by a core reset. The words are listed below.
 =============  ==============================================================
 Address        Counter
 =============  ==============================================================
-0x0110         lookups sent
-0x0111         hits
-0x0112         parked misses
+0x0110         lookups sent to the banks
+0x0111         lookup results that hit
+0x0112         lookup results that missed and parked their bucket image
 0x0113         unclassified verdicts
 0x0114         pending table full
 0x0115         bank initializing
@@ -342,12 +342,20 @@ Address        Counter
 0x011B         expiries
 0x011C         sweep deletions
 0x011D         parity errors
-0x011E         bad-FCS cancels
-0x011F         empty-window cancels
-0x0120         keys held aside
+0x011E         bad-FCS releases: matched frames released because their tail
+               has fcs_ok 0, whether the image is then cancelled or handed
+               over. A tail with only rx_error set is not counted.
+0x011F         empty-window releases: frames released because their window
+               holds no payload byte, whether the image is then cancelled or
+               handed over
+0x0120         keys that waited on an entry in progress (specification 5.3)
 0x0121         stale responses (older epoch)
 0x0122         sweep passes
-0x0123         tap event drops
+0x0123         tap event drops: flow starts and unmatched windows that a port
+               sequencer drops without offering them to the export, because
+               it is still sending a record or another of its records falls
+               due in the same cycle. They are not counted at 0x058B to
+               0x058D. Always 0 in the inline unit.
 0x0124         unexpected responses or results
 0x0125         inserts sent
 0x0126         cancels sent
@@ -357,7 +365,8 @@ Address        Counter
 0x012A         keys of an older port generation discarded
 =============  ==============================================================
 
-Writing the tick period restarts the tick count.
+Keys answered from an entry in progress, and hand-overs, are not counted at
+0x0110 to 0x0112. Writing the tick period restarts the tick count.
 
 3.4 Port counters
 -----------------
@@ -392,7 +401,8 @@ Address        Name              Access  Contents
 0x0411         commit            W, R    write: slot number to commit the staging
                                          registers to. Read: [0] commit or rebuild busy
 0x0412         readback slot     RW      [6:0] slot shown at 0x0420-0x0430
-0x0413         commits           R       commits completed, wraps
+0x0413         commits           R       commits completed, wraps. A commit to a slot
+                                         at or above ``SLOTS`` is not counted.
 0x0420-0x0427  readback pattern  R       committed pattern of the readback slot
 0x0428-0x042F  readback mask     R       committed mask of the readback slot
 0x0430         readback control  R       [7:0] application, [8] enable of that slot
@@ -438,7 +448,8 @@ Address  Name                Access  Contents
                                      0 read. Ignored while busy. Default 0.
 0x0541   MDIO status         R       [0] busy, [1] no response (MDIO high in the second
                                      turnaround bit of the last read), [2] a command was
-                                     written while busy
+                                     written while busy, cleared when a command is
+                                     accepted
 0x0542   MDIO read data      R       [15:0] data of the last read, all ones when no PHY
                                      answered
 0x0543   PHY reset           RW      [0] hold the PHYs in reset, default 0. [1] PHY_RESET_N
@@ -483,8 +494,7 @@ Address  Name                      Access  Contents
 0x0588   flow starts sent          R       flow-start records written to the export FIFO
 0x0589   flow ends sent            R       flow-end records written to the export FIFO
 0x058A   samples sent              R       samples written to the export FIFO
-0x058B   flow starts dropped       R       flow-start records lost to a full FIFO or a
-                                           busy export side
+0x058B   flow starts dropped       R       flow-start records lost to a full export FIFO
 0x058C   flow ends dropped         R       flow-end records lost likewise
 0x058D   samples dropped           R       samples lost likewise
 0x058E   samples without a token   R       chosen windows that found no token

@@ -131,11 +131,15 @@ PLL lock       ``wdog_clk``,       lock                                      lev
 ----------
 
 The MAC strips the preamble and start delimiter, checks the FCS and passes
-every frame to the parser. The parser accepts Ethernet II with at most one
-802.1Q tag, IPv4 with options (skipped by IHL) and TCP (skipped by data
-offset) or UDP. Other IPv4 protocols are looked up with both ports zero.
-Non-IPv4 frames, non-first fragments, and frames whose headers are malformed
-or cut short get a key marked no lookup. A first fragment is looked up.
+every frame to the parser. It passes a byte only once four more bytes have
+arrived, so the FCS never reaches the parser. The parser accepts Ethernet II
+with at most one 802.1Q tag, IPv4 with options (skipped by IHL) and TCP
+(skipped by data offset) or UDP. Other IPv4 protocols are looked up with both
+ports zero. Non-IPv4 frames, non-first fragments, and frames whose headers
+are malformed or cut short get a key marked no lookup. A frame whose key
+fields (through the destination port, or through the IPv4 header for other
+protocols) reach into its last four bytes is therefore cut short. A first
+fragment is looked up.
 
 3.2 Records
 -----------
@@ -143,12 +147,13 @@ or cut short get a key marked no lookup. A first fragment is looked up.
 Every frame that the receive side accepts produces exactly three records in
 this order: a key, a window and a tail. All three carry the port's 8-bit
 frame sequence number, which counts frames from 0 after a receive reset and
-wraps. The key leaves as soon as the destination port has been received (or
-at the end of a frame whose headers end early). A key marked no lookup leaves
-as soon as the header byte that decides it has been received, so the inline
-forwarder can start such a frame without waiting for its end. The window leaves once 32
-payload bytes have been received or the payload or frame has ended. The tail
-leaves at the end of the frame.
+wraps. The key leaves no earlier than four bytes after the destination port
+has arrived (the end of the IPv4 header for other protocols), or at the end
+of a frame whose headers are cut short. A key marked no lookup leaves as soon
+as the header byte that decides it reaches the parser, so the inline
+forwarder can start such a frame without waiting for its end. The window
+leaves once 32 payload bytes have been received or the payload or frame has
+ended. The tail leaves at the end of the frame.
 
 A frame is accepted only when its port's crossing FIFO has room for all three
 records when the frame starts. Otherwise the whole frame is dropped and the
@@ -188,8 +193,7 @@ Bits       Field             Meaning
 =========  ================  ================================================
 
 window_bytes is the smallest of 32, payload_length and the payload bytes
-received before the frame ended. Ethernet padding is never part of the
-window.
+received before the FCS. Ethernet padding is never part of the window.
 
 The tail record (27 bits) is laid out as follows.
 
@@ -691,8 +695,6 @@ are given in the interface specification.
 10 Inline forwarding and fail-open
 ==================================
 
-This section is not built yet. Its rules are complete and bind the build.
-
 10.1 Forwarding
 ---------------
 
@@ -811,8 +813,6 @@ policy keeps retiring them and does not trip the watchdog.
 11 Tap export
 =============
 
-This section is not built yet. Its rules are complete and bind the build.
-
 The tap drives RELAY[2:0] high from the end of configuration, so every port
 reaches its PHY, and keeps its transmitters idle with TX_CTL low, TXD zero
 and TXC running.
@@ -832,9 +832,11 @@ token. A chosen window that finds no token is counted and not sent.
 Records wait in an export FIFO of 16 block RAMs (8,192 words of 32 bits) on
 ``core_clk`` and cross to ``host_clk`` through the bridge's record FIFO. A
 record is written into the export FIFO whole or not at all. A record that
-does not fit, and an event that the flow manager offers while the export
-side is not ready, is dropped and counted by kind. Records leave through the
-bridge only between register responses.
+does not fit is dropped and counted by kind. A flow start or unmatched window
+that falls due while its port sequencer is still sending a record, or
+together with another of that sequencer's records, is dropped before the
+sampler and counted as a tap event drop. Records leave through the bridge
+only between register responses.
 
 12 Domain resets
 ================
@@ -949,12 +951,13 @@ tick of 10 s. A shorter tick waits for the pass (section 5.6).
 13.4 Verdict time
 -----------------
 
-The key is ready when the destination port has been received. Two headers
-bound this time. The shortest is Ethernet II and IPv4 without options, 38
-bytes from the destination address through the destination port. The
-longest carries an 802.1Q tag and 40 bytes of IPv4 options, 82 bytes.
-Counting the 8 bytes of preamble and start delimiter, their destination
-ports end 368 ns and 720 ns after the start of frame.
+The key is ready no earlier than four bytes after the destination port has
+been received (section 3.2), and the receive port's allowance below includes
+those bytes. Two headers bound this time. The shortest is Ethernet II and
+IPv4 without options, 38 bytes from the destination address through the
+destination port. The longest carries an 802.1Q tag and 40 bytes of IPv4
+options, 82 bytes. Counting the 8 bytes of preamble and start delimiter,
+their destination ports end 368 ns and 720 ns after the start of frame.
 
 The worst case arises when frames on all six ports start together, all hash
 to one bank, a sweep read is running and the write queue is nearly full.
