@@ -99,6 +99,10 @@ pack-inline: $(BUILD)/pack-inline/summary.txt
 
 STRICT ?= 0
 ALLOW  := $(if $(filter 1,$(STRICT)),,--timing-allow-fail)
+
+# router2 negotiates congestion across every net at once, where router1
+# stalled with 360,000 arcs left on the split tap at 91 % of the logic sites.
+ROUTER ?= router2
 SEEDS  := 1 2 3 4
 
 SHELL_LOCK := constraints/shell_lock.txt
@@ -111,14 +115,14 @@ pnr_variant = $(word 1,$(subst -s, ,$*))
 pnr_seed    = $(word 2,$(subst -s, ,$*))
 
 $(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-$$(word 1,$$(subst -s, ,$$*))/probe_top.json FORCE
-	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) $(ALLOW) $(LOCKING)" \
+	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) --router $(ROUTER) $(ALLOW) $(LOCKING)" \
 	    $< $(PLAN) $(LPF) flow/pin_plan.py $(LOCK_FILES)
 
 $(BUILD)/pnr-%/report.json: $(BUILD)/pnr-%/inputs.sha256
 	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(@D)/probe.lpf
 	diff $(@D)/probe.lpf $(LPF)
 	SHELL_LOCK=$(SHELL_LOCK) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json \
-	    --lpf $(LPF) --placer static --seed $(pnr_seed) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
+	    --lpf $(LPF) --placer static --seed $(pnr_seed) --router $(ROUTER) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q \
 	    > $(@D)/scripts.log
 
@@ -135,13 +139,19 @@ $(BUILD)/pnr-%/hold.txt: $(BUILD)/pnr-%/report.json
 	python3 flow/hold_check.py $(@D)/routed.sdf > $@.new
 	mv $@.new $@
 
+# 36 DQ input registers a bank, captured on the falling edge of sram_clk
+# (13.333 ns), retimed on the next rising edge
+$(BUILD)/pnr-%/capture.txt: $(BUILD)/pnr-%/report.json
+	python3 flow/capture_check.py $(@D)/routed.sdf --count 72 --half-period 6.666 > $@.new
+	mv $@.new $@
+
 $(BUILD)/pnr-%/placement.png: $(BUILD)/pnr-%/report.json
 	python3 flow/placement_png.py $(@D)/routed.json $@
 
 $(BUILD)/pnr-%/probe_top.bit: $(BUILD)/pnr-%/report.json
 	ecppack --compress $(@D)/probe_top.config $@
 
-pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt hold.txt placement.png)
+pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt hold.txt capture.txt placement.png)
 
 pnr-tap: $(call pnr_outputs,tap,$(SEED))
 pnr-inline: $(call pnr_outputs,inline,$(SEED))

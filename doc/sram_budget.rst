@@ -141,9 +141,21 @@ next rising edge, R + 13.333 ns       11.00 ns     -3.97 ns     fails
 
 Setup slack is the capture time less the end of the data settling, tSUI
 and tJ. Hold slack is the start of the next data less the capture time,
-tHI and tJ. The input register then feeds a fabric register on the next
-rising edge, a half-period path inside the FPGA that the place-and-route
-timing analysis covers.
+tHI and tJ.
+
+The input register then feeds a fabric register on the next rising edge, a
+half-period path inside the FPGA. nextpnr-ecp5 times the input register of
+an I/O cell on the rising edge although its clock is inverted there, so its
+own analysis checks this path against a whole period only. The path is
+therefore checked after routing from the routed SDF file
+(``flow/capture_check.py``). The clock to output of the input register, the
+route to the fabric register, its setup time and the clock skew must stay
+within half a period less a margin of 1.0 ns. The margin allows 0.67 ns for
+a duty cycle of 45 % to 55 %, the 0.2 ns of tJ, and 0.13 ns for clock skew,
+which the SDF file gives as zero. The duty cycle and the skew allowance are
+assumed. With the bank A port alone on its pins (flowchecks suite, seed 1)
+the latest arrival is 1.51 ns against the 5.67 ns allowed. No routed image
+of the full design has been checked.
 
 5 Bus turnaround
 ================

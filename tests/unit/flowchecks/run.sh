@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Hold check, shell lock and shell check on small designs
+# run.sh  Hold, capture, shell lock and shell checks on small designs
 # ============================================================================
 # Prints one PASS or FAIL line per check and "N passed, N failed" last.
 # Exits non-zero when any check fails or cannot run.
@@ -190,6 +190,92 @@ printf 'instance  shell\n1  TRELLIS_FF  X2/Y2/SLICEA.FF0\n' > "$build/unparsed.l
 lock_file=$build/unparsed.lock
 expect lock_unparsed_line error "shell lock: error: .*unparsed\\.lock:2: unparsed line" \
     place_shown unparsed_lock 1 1 --pre-place "$script"
+
+# ------------------------------------------------------------ capture check
+# One SRAM port on the bank A pins and clock input of probe.lpf: 62 pins,
+# each with a LOCATE and an IOBUF line, and the clock frequency.
+lpf=$root/constraints/probe.lpf
+{
+    grep -E '^FREQUENCY PORT "clk25"' "$lpf"
+    grep -E '^(LOCATE COMP|IOBUF PORT) "(clk25|sram_a_[a-z_]+(\[[0-9]+\])?)"' "$lpf"
+} > "$build/capture_pair.lpf"
+if [ "$(wc -l < "$build/capture_pair.lpf")" -eq 125 ]; then
+    result "capture pins from probe.lpf" pass
+else
+    result "capture pins from probe.lpf ($(wc -l < "$build/capture_pair.lpf") lines, want 125)" fail
+fi
+
+capture_sources="$here/capture_pair.v $root/rtl/sram_ctrl.v $root/rtl/clock_gen.v"
+if verilator --lint-only -Wall --language 1364-2005 --timing --timescale 1ns/1ps --top-module capture_pair \
+       $capture_sources "$root"/sim/*.v > "$build/capture_lint.log" 2>&1; then
+    result "lint capture_pair" pass
+else
+    result "lint capture_pair" fail
+    sed -n 1,10p "$build/capture_lint.log"
+fi
+
+if yosys -q -l "$build/capture_synth.log" -p "
+        read_verilog $capture_sources
+        synth_ecp5 -nowidelut -top capture_pair -json $build/capture_pair.json" > /dev/null 2>&1; then
+    result "synthesis capture_pair" pass
+else
+    result "synthesis capture_pair" fail
+fi
+
+if nextpnr-ecp5 $device --json "$build/capture_pair.json" --lpf "$build/capture_pair.lpf" \
+       --placer static --seed 1 --sdf "$build/capture.sdf" --report "$build/capture_report.json" \
+       --detailed-timing-report -l "$build/capture_pnr.log" > "$build/capture_pnr.out" 2>&1; then
+    result "place and route capture_pair" pass
+else
+    result "place and route capture_pair" fail
+fi
+
+# nextpnr times the input registers on the rising edge, so it sees a whole
+# period. This case fails once it learns the inverted clock.
+edges='
+import json, sys
+nets = [net for net in json.load(open(sys.argv[1]))["detailed_net_timings"] if net["port"] == "INFF"]
+rising = [net for net in nets if net["event"].startswith("posedge ")]
+print("INFF nets launched on the rising edge: %d of %d" % (len(rising), len(nets)))'
+expect capture_nextpnr_edge 0 "^INFF nets launched on the rising edge: 36 of 36\$" \
+    python3 -c "$edges" "$build/capture_report.json"
+
+for case in slow_route skew setup logic no_load untimed_logic no_clock_to_output no_clock_route other_clock \
+            unparsed truncated; do
+    python3 "$here/plant_capture.py" $case "$build/capture.sdf" "$build/capture_$case.sdf"
+done
+
+capture="python3 $root/flow/capture_check.py --half-period 6.666"
+path='port\.data_bit\[[0-9]+\]\.data_pad\$IOL/INFF -> port\.read_data[^ ]*/M$'
+
+expect capture_clean 0 "^RESULT: PASS" $capture --count 36 "$build/capture.sdf"
+expect capture_clean_paths 0 "^SDF lines read: [0-9]+, capture registers: 36, paths: 36\$" \
+    $capture --count 36 "$build/capture.sdf"
+expect capture_slow_route 1 "^ +-0\\.834 ns +6\\.500 ns +0\\.000 ns +0 +$path" \
+    $capture --count 36 "$build/capture_slow_route.sdf"
+expect capture_slow_route_result 1 "^FAIL 1 paths arrive later than 5\\.666 ns\$" \
+    $capture --count 36 "$build/capture_slow_route.sdf"
+expect capture_skew 0 "^ +3\\.766 ns +1\\.900 ns +0\\.400 ns +0 +$path" $capture --count 36 "$build/capture_skew.sdf"
+expect capture_setup 0 "^ +3\\.866 ns +1\\.800 ns +0\\.000 ns +0 +$path" $capture --count 36 "$build/capture_setup.sdf"
+expect capture_logic 0 "^ +4\\.416 ns +1\\.250 ns +0\\.000 ns +1 +$path" $capture --count 36 "$build/capture_logic.sdf"
+expect capture_no_room 1 "^FAIL 36 paths arrive later than 0\\.000 ns\$" \
+    $capture --count 36 --margin 6.666 "$build/capture.sdf"
+expect capture_count 1 "^FAIL 36 capture registers found, 72 expected\$" $capture --count 72 "$build/capture.sdf"
+expect capture_no_load 1 '^FAIL port\.data_bit\[[0-9]+\]\.data_pad\$IOL/INFF has no load$' \
+    $capture --count 36 "$build/capture_no_load.sdf"
+expect capture_untimed_logic 1 \
+    '^FAIL load planted_lut/A of port\.data_bit\[[0-9]+\]\.data_pad\$IOL/INFF has no setup check and no delay arc$' \
+    $capture --count 36 "$build/capture_untimed_logic.sdf"
+expect capture_no_clock_to_output 1 '^FAIL port\.data_bit\[[0-9]+\]\.data_pad\$IOL has no CLK -> INFF delay$' \
+    $capture --count 36 "$build/capture_no_clock_to_output.sdf"
+expect capture_no_clock_route 1 '^FAIL no clock route to port\.data_bit\[[0-9]+\]\.data_pad\$IOL/CLK$' \
+    $capture --count 36 "$build/capture_no_clock_route.sdf"
+expect capture_other_clock 1 '^FAIL port\.read_data[^ ]*/M is clocked from planted_clock/O, ' \
+    $capture --count 36 "$build/capture_other_clock.sdf"
+expect capture_unparsed_line 1 'capture_unparsed\.sdf:[0-9]+: unparsed line: \(SETUP ' \
+    $capture --count 36 "$build/capture_unparsed.sdf"
+expect capture_truncated 1 "ends inside an open construct" $capture --count 36 "$build/capture_truncated.sdf"
+expect capture_missing_file 1 "capture_check: error: .*absent\\.sdf" $capture --count 36 "$build/absent.sdf"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

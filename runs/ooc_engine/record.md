@@ -235,10 +235,11 @@ during placement (exit status 143) and were repeated.
 ## Not checked
 
 - The DQ input registers capture on the falling edge of `sram_clk` (CLKIMUX
-  inverted in the IOLOGIC). The report lists no falling-edge path, so the
-  half-period path from these registers to the retiming register is not
-  shown as checked by nextpnr. The interface budget carries it as an
-  allowance.
+  inverted in the IOLOGIC). nextpnr times them on the rising edge, so in
+  these runs the path from these registers to the retiming register was
+  checked against a whole period, not the half period that applies. The
+  half-period check on the routed SDF (`flow/capture_check.py`) was not run
+  for these records.
 - nextpnr knows no I/O delay. The pin timing is in the SRAM interface budget.
   The path from the slot decision to the address and control I/O registers
   is now a fabric path that nextpnr times, and it is not the critical one.
