@@ -185,6 +185,7 @@ module bank_front #(
         .write_valid ((filling && !fill_count[4]) || entry_release),
         .write_data  (filling ? fill_count[3:0] : released_entry),
         .full        (),
+        .stored      (),
         .read_ready  (entry_claim),
         .read_valid  (entry_free_valid),
         .read_data   (entry_free_head));
@@ -196,6 +197,7 @@ module bank_front #(
         .write_valid (filling || slot_release),
         .write_data  (filling ? fill_count[4:0] : released_slot),
         .full        (),
+        .stored      (),
         .read_ready  (slot_claim),
         .read_valid  (slot_free_valid),
         .read_data   (slot_free_head));
@@ -262,6 +264,7 @@ module bank_front #(
 
     // Ready is the FIFO's full flag, which never rises in operation
     wire        end_full;
+    wire        end_stored;
     wire        end_head_valid;
     wire [27:0] end_head;
     wire        end_pop;
@@ -275,6 +278,7 @@ module bank_front #(
         .write_valid (end_valid),
         .write_data  (end_data),
         .full        (end_full),
+        .stored      (end_stored),
         .read_ready  (end_pop),
         .read_valid  (end_head_valid),
         .read_data   (end_head));
@@ -487,7 +491,11 @@ module bank_front #(
     wire load_scan        = scan_active;
     wire load_response    = !scan_active && response_held;
     wire load_end         = !scan_active && !response_held && end_head_valid;
-    wire load_end_in      = !scan_active && !response_held && !end_head_valid && !key_take && end_valid && !end_full;
+    // An arriving end is read straight from the input only when the FIFO
+    // passes it to its empty head in this cycle. An end held in the storage
+    // refills the head first and is decided ahead of it.
+    wire load_end_in      = !scan_active && !response_held && !end_head_valid && !end_stored && !key_take
+                            && end_valid && !end_full;
     wire load_response_in = !scan_active && !response_held && !end_head_valid && !key_take && !end_valid
                             && response_valid;
     wire load             = load_open && (load_scan || load_response || load_end || key_take || load_end_in
@@ -1003,6 +1011,7 @@ module bank_front #(
         .write_valid (apply_resolve),
         .write_data  ({apply_head, apply_tail, apply_unclassified, apply_app}),
         .full        (),
+        .stored      (),
         .read_ready  (walk_load),
         .read_valid  (resolved_valid),
         .read_data   (resolved_head));
@@ -1169,6 +1178,7 @@ module bank_front #(
         .write_valid (apply_end_request),
         .write_data  ({apply_insert, operation_tag, apply_request_pending, end_app}),
         .full        (),
+        .stored      (),
         .read_ready  (send_end),
         .read_valid  (ends_head_valid),
         .read_data   (ends_head));
@@ -1180,6 +1190,7 @@ module bank_front #(
         .write_valid (apply_claim_queue || apply_relookup),
         .write_data  (apply_claim_queue ? {1'b0, apply_claim_entry} : operation_tag),
         .full        (),
+        .stored      (),
         .read_ready  (send_lookup),
         .read_valid  (lookup_head_valid),
         .read_data   (lookup_head));

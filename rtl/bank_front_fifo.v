@@ -13,6 +13,7 @@ module bank_front_fifo #(
     input  wire             write_valid,
     input  wire [WIDTH-1:0] write_data,
     output reg              full,
+    output wire             stored,
     input  wire             read_ready,
     output reg              read_valid,
     output reg  [WIDTH-1:0] read_data
@@ -29,7 +30,7 @@ module bank_front_fifo #(
     // while the storage and the head are empty goes straight to the head.
     // The write side does not look at the read, which keeps the read enable
     // off the pointer arithmetic.
-    wire stored = write_pointer != read_pointer;
+    assign stored = write_pointer != read_pointer;
     wire bypass = write_valid && !stored && !read_valid;
     wire push   = write_valid && !bypass && !full;
     wire load   = stored && (!read_valid || read_ready);

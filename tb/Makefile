@@ -43,7 +43,7 @@ BOARD     := tb_top.v phy_rgmii.v phy_rgmii_tx.v phy_mdio.v sram_zbt.v bridge_ch
 COMMON    := src/bench.cpp src/phy.cpp src/host.cpp src/sram.cpp
 BENCH_CPP := $(COMMON) src/sram_access.cpp src/frames.cpp src/scoreboard.cpp src/observe.cpp src/crossings.cpp \
              src/transmit.cpp src/forward.cpp src/mdio.cpp src/probe.cpp src/cases.cpp src/cases_inline.cpp \
-             src/cases_tap.cpp src/main.cpp
+             src/cases_tap.cpp src/cases_bridge.cpp src/cases_front.cpp src/main.cpp
 HEADERS   := $(wildcard src/*.hpp) $(wildcard $(ROOT)/model/include/ribbonfish/*.hpp)
 
 CXXOPT    := -O2 -std=c++17 -I$(CURDIR)/src -I$(ROOT)/model/include

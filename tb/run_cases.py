@@ -48,6 +48,12 @@ FAULTS = [
     ("no_waiting", "case", "reset_rx_waiting_keys", "tap"),
     ("unexpected", "case", "reset_rx_waiting_keys", "tap"),
     ("few_held", "case", "waiting_burst_fairness", "tap"),
+    ("refill_pattern", "case", "front_end_refill", "tap"),
+    ("refill_verdict", "flow_verdict", "front_end_refill", "tap"),
+    ("refill_start", "flow_start", "front_end_refill", "tap"),
+    ("refill_image", "sram_image", "front_end_refill", "tap"),
+    ("refill_counter", "manager_counters", "front_end_refill", "tap"),
+    ("refill_pending", "pending", "front_end_refill", "tap"),
     # checks of the bank fronts' ports, which only a split flow manager has
     ("front_key", "front_link", "handshake_greeting", "tap"),
     ("front_offer", "model", "handshake_greeting", "tap"),

@@ -1340,6 +1340,10 @@ const std::vector<Case>& cases()
             list.push_back(entry);
         for (const Case& entry : inline_cases())
             list.push_back(entry);
+        for (const Case& entry : bridge_reset_cases())
+            list.push_back(entry);
+        for (const Case& entry : front_cases())
+            list.push_back(entry);
         return true;
     }();
     (void)added;

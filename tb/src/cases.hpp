@@ -23,4 +23,10 @@ std::vector<Case> inline_cases();
 // Cases of the tap export, the bridge rate and the MDIO master
 std::vector<Case> tap_cases();
 
+// Cases of commands around domain resets
+std::vector<Case> bridge_reset_cases();
+
+// Cases of the bank fronts' end and response order
+std::vector<Case> front_cases();
+
 }  // namespace tb
