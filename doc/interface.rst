@@ -182,7 +182,14 @@ when its response has room, so the response of a command with side effects
 is never dropped, except by the resets in the last row of section 4. A write
 to the domain reset register (0x0008) waits until every earlier command has
 been answered, is acknowledged, and pulses its resets once the acknowledge
-has been sent.
+has been sent. Once the bridge has parsed the data word of that write, it
+starts no further read from the host and parses no later command until every
+domain the write pulsed is out of reset again. A receive port without RXC and
+a domain whose PLL is unlocked are not waited for. The words already read or
+in flight on the pins are kept through the reset, a host reset included, so
+the commands after the write are answered in order. After the acknowledge of a write that resets the host
+domain, no record starts until that reset is over. No command is taken into
+the core while the command or the response FIFO is down.
 
 2.2 Records
 -----------

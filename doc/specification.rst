@@ -117,9 +117,13 @@ both sides     both sides          reset request and acknowledge of a FIFO   lev
                                                                              re-arm
 ``sram_clk``   ``core_clk``        bank ready                                level                  two flops        none
 PLL lock       ``wdog_clk``,       lock                                      level                  two flops        none
-               ``core_clk``
+               ``core_clk``,
+               ``host_clk``
 ``host_clk``   every other domain  domain reset pulses                       level, asserted        reset bridge     none
                                                                              asynchronously
+each domain    ``host_clk``        in-reset flag of ``rx_clk[i]``,           level                  two flops        none
+                                   ``tx_clk``, ``core_clk``, ``sram_clk``
+``wdog_clk``   ``host_clk``        receive clock presence                    level                  two flops        none
 ``wdog_clk``   every domain        power-on, lock and clock-absent resets    level, asserted        reset bridge     none
                                                                              asynchronously
 =============  ==================  ========================================  =====================  ===============  ==========================
@@ -877,10 +881,11 @@ Domain            Reset by                             Effect
                                                        unclassified and moves to a new epoch (section 5.7). The engines
                                                        then write every bucket empty (0.87 ms), so every flow is lost,
                                                        and lookups meanwhile return bank initializing.
-``host_clk``      power-up, domain reset bit 9         The bridge restarts and drops a partly received command. The
-                                                       command, response and record FIFOs are emptied. A command being
-                                                       executed completes but its response is lost, and records are
-                                                       dropped and counted while the FIFO is down.
+``host_clk``      power-up, domain reset bit 9         The bridge restarts, the command, response and record FIFOs are
+                                                       emptied, and records are dropped and counted while the FIFO is
+                                                       down. A reset through bit 9 keeps the words already read from the
+                                                       host and the parser state, so the commands after the write are
+                                                       answered after the reset (interface specification, section 2.1).
 ``wdog_clk``      configuration only                   Every other domain is reset as at power-up. Inline: the watchdog
                                                        is disarmed and the relays are released.
 ================  ===================================  ===================================================================

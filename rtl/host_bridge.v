@@ -8,6 +8,7 @@ module host_bridge #(
     // Host pins (host_clk)
     input  wire        host_clk,
     input  wire        host_reset,
+    input  wire        host_power_on,
     inout  wire [31:0] bridge_data,
     inout  wire [3:0]  bridge_be,
     input  wire        bridge_txe_n,
@@ -19,6 +20,7 @@ module host_bridge #(
     // Domain reset register (host_clk)
     output reg         domain_reset_valid,
     output reg  [9:0]  domain_reset_bits,
+    input  wire        reset_busy,
 
     // Register bus master (core_clk)
     input  wire        core_clk,
@@ -151,6 +153,11 @@ module host_bridge #(
     // room flag is registered and one cycle old, so its threshold is 11.
     // The valid flag is registered as well but exact, because it is formed
     // from the next count.
+    //
+    // The room flag also stays low while a domain reset write is pending, so
+    // no word is in flight when the host domain is reset. The buffer and the
+    // parser are cleared only at power-on, and the words read after the
+    // reset write are parsed once the reset is over.
 
     reg  [31:0] receive_buffer [0:15];
     reg  [4:0]  receive_write;
@@ -160,19 +167,20 @@ module host_bridge #(
     wire [31:0] receive_word  = receive_buffer[receive_read[3:0]];
     reg         receive_room;
     reg         receive_pop;
+    reg         reset_pending;
 
     always @(posedge host_clk)
         if (word_received)
             receive_buffer[receive_write[3:0]] <= data_q;
 
-    always @(posedge host_clk or posedge host_reset)
-        if (host_reset) begin
+    always @(posedge host_clk or posedge host_power_on)
+        if (host_power_on) begin
             receive_write <= 5'd0;
             receive_read  <= 5'd0;
             receive_room  <= 1'b1;
             receive_valid <= 1'b0;
         end else begin
-            receive_room  <= (receive_count <= 5'd11);
+            receive_room  <= (receive_count <= 5'd11) && !reset_pending;
             receive_valid <= word_received || (receive_count > 5'd1)
                           || (receive_count == 5'd1 && !receive_pop);
             if (word_received)
@@ -187,15 +195,22 @@ module host_bridge #(
     // Writes to the domain reset register never reach the core. They wait
     // until every earlier command has its response on the way out, queue
     // their own acknowledge, and pulse the resets once the host has taken it.
+    // The next command is parsed once reset_control reports every pulsed
+    // domain out of reset.
 
-    localparam [1:0] PARSE_HEADER      = 2'd0;
-    localparam [1:0] PARSE_DATA        = 2'd1;
-    localparam [1:0] PARSE_RESET_DRAIN = 2'd2;
-    localparam [1:0] PARSE_RESET_ACK   = 2'd3;
+    localparam [2:0] PARSE_HEADER      = 3'd0;
+    localparam [2:0] PARSE_DATA        = 3'd1;
+    localparam [2:0] PARSE_RESET_DRAIN = 3'd2;
+    localparam [2:0] PARSE_RESET_ACK   = 3'd3;
+    localparam [2:0] PARSE_RESET_PULSE = 3'd4;
+    localparam [2:0] PARSE_RESET_WAIT  = 3'd5;
 
-    reg  [1:0]  parse_state;
+    reg  [2:0]  parse_state;
     reg  [15:0] parse_address;
+    reg         parse_reset;
     reg  [9:0]  reset_bits;
+    reg         host_reset_pending;
+    reg         records_held;
     reg  [10:0] outstanding;
     reg         local_ack_request;
     reg         local_ack_valid;
@@ -215,6 +230,11 @@ module host_bridge #(
     wire [3:0]  receive_opcode = receive_word[31:28];
     wire        command_pushed = command_push && command_write_ready;
 
+    // A command is pushed only while the response FIFO is up as well. The
+    // outstanding count restarts while either crossing is down, and would
+    // miss a command pushed before the response FIFO came up.
+    wire        command_open   = command_write_ready && !response_read_down;
+
     always @(*) begin
         receive_pop   = 1'b0;
         command_push  = 1'b0;
@@ -223,30 +243,36 @@ module host_bridge #(
             PARSE_HEADER:
                 if (receive_valid) begin
                     if (receive_opcode == 4'h2) begin
-                        command_push = 1'b1;
-                        receive_pop  = command_write_ready;
+                        command_push = !response_read_down;
+                        receive_pop  = command_open;
                     end else
                         receive_pop = 1'b1;
                 end
             PARSE_DATA:
                 if (receive_valid) begin
                     command_entry = {1'b1, parse_address, receive_word};
-                    if (parse_address == DOMAIN_RESET_ADDRESS)
+                    if (parse_reset)
                         receive_pop = 1'b1;
                     else begin
-                        command_push = 1'b1;
-                        receive_pop  = command_write_ready;
+                        command_push = !response_read_down;
+                        receive_pop  = command_open;
                     end
                 end
             default: ;
         endcase
     end
 
-    always @(posedge host_clk or posedge host_reset)
-        if (host_reset) begin
+    // reset_control takes the request at the edge that ends
+    // PARSE_RESET_PULSE and raises reset_busy at the same edge, so the wait
+    // never sees the flag before the pulse.
+    always @(posedge host_clk or posedge host_power_on)
+        if (host_power_on) begin
             parse_state        <= PARSE_HEADER;
             parse_address      <= 16'd0;
+            parse_reset        <= 1'b0;
             reset_bits         <= 10'd0;
+            reset_pending      <= 1'b0;
+            host_reset_pending <= 1'b0;
             local_ack_request  <= 1'b0;
             domain_reset_valid <= 1'b0;
             domain_reset_bits  <= 10'd0;
@@ -257,14 +283,17 @@ module host_bridge #(
                 PARSE_HEADER:
                     if (receive_valid && receive_opcode == 4'h1) begin
                         parse_address <= receive_word[15:0];
+                        parse_reset   <= (receive_word[15:0] == DOMAIN_RESET_ADDRESS);
                         parse_state   <= PARSE_DATA;
                     end
                 PARSE_DATA:
                     if (receive_valid) begin
-                        if (parse_address == DOMAIN_RESET_ADDRESS) begin
-                            reset_bits  <= receive_word[9:0];
-                            parse_state <= PARSE_RESET_DRAIN;
-                        end else if (command_write_ready)
+                        if (parse_reset) begin
+                            reset_bits         <= receive_word[9:0];
+                            reset_pending      <= 1'b1;
+                            host_reset_pending <= receive_word[9];
+                            parse_state        <= PARSE_RESET_DRAIN;
+                        end else if (command_open)
                             parse_state <= PARSE_HEADER;
                     end
                 PARSE_RESET_DRAIN:
@@ -272,10 +301,18 @@ module host_bridge #(
                         local_ack_request <= 1'b1;
                         parse_state       <= PARSE_RESET_ACK;
                     end
-                default:
+                PARSE_RESET_ACK:
                     if (local_ack_sent) begin
                         domain_reset_valid <= 1'b1;
                         domain_reset_bits  <= reset_bits;
+                        parse_state        <= PARSE_RESET_PULSE;
+                    end
+                PARSE_RESET_PULSE:
+                    parse_state <= PARSE_RESET_WAIT;
+                default:
+                    if (!reset_busy) begin
+                        reset_pending      <= 1'b0;
+                        host_reset_pending <= 1'b0;
                         parse_state        <= PARSE_HEADER;
                     end
             endcase
@@ -311,6 +348,10 @@ module host_bridge #(
     // data follows from a hold register, so a read response is never cut by
     // a core reset. A record is taken whole, and only between responses. The
     // domain reset acknowledge follows any staged response.
+    //
+    // A host reset cuts whatever follows the acknowledge on the pins. Once
+    // the acknowledge of a write that resets the host domain is queued, no
+    // record starts until that reset is over.
 
     wire        record_read_valid;
     wire [32:0] record_read_data;
@@ -338,7 +379,7 @@ module host_bridge #(
 
     reg         queue_room;
     wire        response_available = response_second || response_staged || local_ack_valid;
-    wire        choose_record      = in_packet ? packet_record : !response_available;
+    wire        choose_record      = in_packet ? packet_record : !(response_available || records_held);
     wire [48:0] response_entry     = response_staged ? response_stage
                                                      : {1'b0, DOMAIN_RESET_ADDRESS, 32'd0};
     wire [31:0] response_header    = {response_entry[48] ? 4'h2 : 4'h1, 12'h000, response_entry[47:32]};
@@ -400,6 +441,7 @@ module host_bridge #(
     always @(posedge host_clk or posedge host_reset)
         if (host_reset) begin
             local_ack_valid <= 1'b0;
+            records_held    <= 1'b0;
             in_packet       <= 1'b0;
             packet_record   <= 1'b0;
             packet_left     <= 16'd0;
@@ -410,9 +452,14 @@ module host_bridge #(
             if (local_ack_request)
                 local_ack_valid <= 1'b1;
 
+            if (!host_reset_pending)
+                records_held <= 1'b0;
+
             if (head_pop) begin
-                if (head_local)
+                if (head_local) begin
                     local_ack_valid <= 1'b0;
+                    records_held    <= host_reset_pending;
+                end
                 if (!in_packet) begin
                     packet_record <= choose_record;
                     packet_left   <= head_word[15:0];
@@ -531,9 +578,30 @@ module host_bridge #(
     wire burst_done       = burst_words[BURST_LOG2];
     wire host_has_data    = !rxf_q;
     wire host_has_room    = !txe_q;
-    wire read_issue       = (mode_next == MODE_READ) && receive_room;
 
-    assign launch = (mode_next == MODE_WRITE) && launch_ready && host_has_room;
+    // The pin outputs take the direction decision in a split form, with TXE_N
+    // and RXF_N entering last. Each equals its plain form of mode_next, for
+    // example drive_next == (mode_next == MODE_WRITE). The terms of
+    // registered state are kept as nets, because the mapper otherwise folds
+    // them into a deeper tree behind the pin flags.
+    (* keep *) wire write_wanted    = (mode == MODE_READ) && transmit_pending;
+    (* keep *) wire write_forced    = write_wanted && (!receive_room || burst_done);
+    (* keep *) wire write_held      = (mode == MODE_TURN_TO_WRITE) || (mode == MODE_WRITE);
+    (* keep *) wire drive_held      = (mode == MODE_TURN_TO_WRITE)
+                                   || (mode == MODE_WRITE && transmit_pending && !receive_room);
+    (* keep *) wire drive_room      = (mode == MODE_WRITE) && transmit_pending && receive_room && !burst_done;
+    (* keep *) wire drive_quiet     = (mode == MODE_WRITE) && transmit_pending && receive_room && burst_done;
+    (* keep *) wire launch_held     = launch_ready && (drive_held || drive_room);
+    (* keep *) wire launch_quiet    = launch_ready && drive_quiet;
+    (* keep *) wire read_after_turn = receive_room && (mode == MODE_TURN_TO_READ);
+    (* keep *) wire read_in_place   = receive_room && (mode == MODE_READ);
+
+    wire turn_to_write = host_has_room && (write_forced || (write_wanted && !host_has_data));
+    wire read_issue    = read_after_turn || (read_in_place && !turn_to_write);
+    wire drive_write   = drive_held || (drive_room && (host_has_room || !host_has_data))
+                      || (drive_quiet && !host_has_data);
+
+    assign launch = host_has_room && (launch_held || (launch_quiet && !host_has_data));
 
     always @(*) begin
         mode_next = mode;
@@ -554,9 +622,9 @@ module host_bridge #(
     end
 
     always @(*) begin
-        oe_n_next  = (mode_next != MODE_READ);
+        oe_n_next  = write_held || turn_to_write;
         rd_n_next  = !read_issue;
-        drive_next = (mode_next == MODE_WRITE);
+        drive_next = drive_write;
         wr_n_next  = !launch;
         data_next  = launch_word;
     end

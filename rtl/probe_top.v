@@ -74,6 +74,8 @@ module probe_top #(
     wire             core_reset;
     wire             sram_reset;
     wire             host_reset;
+    wire             host_power_on;
+    wire             reset_busy;
     wire [PORTS-1:0] rx_clock_present;
     wire             phy_reset_release_n;
 
@@ -111,6 +113,8 @@ module probe_top #(
         .core_reset         (core_reset),
         .sram_reset         (sram_reset),
         .host_reset         (host_reset),
+        .host_power_on      (host_power_on),
+        .reset_busy         (reset_busy),
         .rx_clock_present   (rx_clock_present),
         .phy_reset_n        (phy_reset_release_n)
     );
@@ -234,8 +238,6 @@ module probe_top #(
     wire          statistics_ready;
     wire [31:0]   statistics_read_data;
 
-    // The tap export is not built, so its record streams are taken and
-    // dropped here.
     flow_control #(
         .PORTS       (PORTS),
         .BUCKET_BITS (BUCKET_BITS),
@@ -446,6 +448,7 @@ module probe_top #(
     host_bridge bridge (
         .host_clk           (host_clk),
         .host_reset         (host_reset),
+        .host_power_on      (host_power_on),
         .bridge_data        (bridge_data),
         .bridge_be          (bridge_be),
         .bridge_txe_n       (bridge_txe_n),
@@ -455,6 +458,7 @@ module probe_top #(
         .bridge_oe_n        (bridge_oe_n),
         .domain_reset_valid (domain_reset_valid),
         .domain_reset_bits  (domain_reset_bits),
+        .reset_busy         (reset_busy),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
         .bus_select         (bus_select),

@@ -26,6 +26,8 @@ module reset_control #(
     output wire             core_reset,
     output wire             sram_reset,
     output wire             host_reset,
+    output wire             host_power_on,
+    output reg              reset_busy,
     output wire [PORTS-1:0] rx_clock_present,
     output reg              phy_reset_n
 );
@@ -59,7 +61,6 @@ module reset_control #(
     // One counter times every pulse. It is cleared only at power-on, so a pulse
     // on bit 9 runs to its end while it holds the host domain itself in reset.
 
-    wire                  host_power_on;
     reg  [PULSE_LOG2-1:0] pulse_count;
     reg  [9:0]            pulse;
 
@@ -168,6 +169,136 @@ module reset_control #(
         .reset_in  (power_on || pulse[9]),
         .reset_out (host_reset)
     );
+
+    // ------------------------------------------------------------------------
+    // Reset progress (host_clk)
+    // ------------------------------------------------------------------------
+    // reset_busy rises with the pulse and stays high while a domain of the
+    // last request is still in reset. A domain whose clock cannot end its
+    // reset is left out (no RXC, or its PLL unlocked), so the bridge never
+    // waits on it.
+    //
+    // Each domain marks its reset in a flag of its own clock, set with the
+    // reset and cleared one cycle after it, so no reset net is sampled as
+    // data. The flag is set asynchronously, so it is seen here within two
+    // cycles of the pulse, and reset_busy has no gap.
+
+    localparam DOMAINS = PORTS + 3;
+
+    reg  [PORTS-1:0]   rx_in_reset;
+    reg                tx_in_reset;
+    reg                core_in_reset;
+    reg                sram_in_reset;
+    reg                host_in_reset;
+    wire [DOMAINS-1:0] in_reset_seen;
+    wire [PORTS-1:0]   absent_seen;
+    wire [1:0]         locks_host;
+    wire [DOMAINS-1:0] releasable = {locks_host[0], locks_host[0], locks_host[1], ~absent_seen};
+    wire [DOMAINS-1:0] pulsed_held;
+    reg  [9:0]         requested;
+
+    generate
+        for (i = 0; i < PORTS; i = i + 1) begin : rx_progress
+            always @(posedge rx_clk[i] or posedge rx_reset[i])
+                if (rx_reset[i])
+                    rx_in_reset[i] <= 1'b1;
+                else
+                    rx_in_reset[i] <= 1'b0;
+
+            sync_bits #(
+                .WIDTH (1)
+            ) in_reset_sync (
+                .clk      (host_clk),
+                .reset    (host_power_on),
+                .data_in  (rx_in_reset[i]),
+                .data_out (in_reset_seen[i])
+            );
+
+            sync_bits #(
+                .WIDTH (1)
+            ) absent_sync (
+                .clk      (host_clk),
+                .reset    (host_power_on),
+                .data_in  (absent[i]),
+                .data_out (absent_seen[i])
+            );
+        end
+    endgenerate
+
+    always @(posedge tx_clk or posedge tx_reset)
+        if (tx_reset)
+            tx_in_reset <= 1'b1;
+        else
+            tx_in_reset <= 1'b0;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            core_in_reset <= 1'b1;
+        else
+            core_in_reset <= 1'b0;
+
+    always @(posedge sram_clk or posedge sram_reset)
+        if (sram_reset)
+            sram_in_reset <= 1'b1;
+        else
+            sram_in_reset <= 1'b0;
+
+    always @(posedge host_clk or posedge host_reset)
+        if (host_reset)
+            host_in_reset <= 1'b1;
+        else
+            host_in_reset <= 1'b0;
+
+    sync_bits #(
+        .WIDTH (1)
+    ) tx_in_reset_sync (
+        .clk      (host_clk),
+        .reset    (host_power_on),
+        .data_in  (tx_in_reset),
+        .data_out (in_reset_seen[PORTS])
+    );
+
+    sync_bits #(
+        .WIDTH (1)
+    ) core_in_reset_sync (
+        .clk      (host_clk),
+        .reset    (host_power_on),
+        .data_in  (core_in_reset),
+        .data_out (in_reset_seen[PORTS + 1])
+    );
+
+    sync_bits #(
+        .WIDTH (1)
+    ) sram_in_reset_sync (
+        .clk      (host_clk),
+        .reset    (host_power_on),
+        .data_in  (sram_in_reset),
+        .data_out (in_reset_seen[PORTS + 2])
+    );
+
+    sync_bits #(
+        .WIDTH (2)
+    ) host_lock_sync (
+        .clk      (host_clk),
+        .reset    (host_power_on),
+        .data_in  ({pll_b_lock, pll_a_lock}),
+        .data_out (locks_host)
+    );
+
+    assign pulsed_held = {requested[8:6], requested[PORTS-1:0]} & in_reset_seen & releasable;
+
+    always @(posedge host_clk or posedge host_power_on)
+        if (host_power_on) begin
+            requested  <= 10'd0;
+            reset_busy <= 1'b0;
+        end else begin
+            if (domain_reset_valid)
+                requested <= domain_reset_bits;
+            reset_busy <= (domain_reset_valid && (|domain_reset_bits))
+                       || ((|pulse) && !(&pulse_count))
+                       || (|pulsed_held)
+                       || (requested[9] && host_in_reset);
+        end
 
     // ------------------------------------------------------------------------
     // PHY reset (wdog_clk)

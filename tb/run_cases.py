@@ -73,6 +73,22 @@ FAULTS = [
     ("bridge_rate", "bridge_rate", "bridge_rate", "tap"),
     ("mdio_read", "mdio", "mdio_registers", "tap"),
     ("mdio_timing", "mdio", "mdio_registers", "tap"),
+    # checks of the commands around power-up and domain resets
+    ("power_up_answer", "bridge_reset", "bridge_count_power_up", "tap"),
+    ("power_up_unseen", "case", "bridge_count_power_up", "tap"),
+    ("power_up_idle", "case", "bridge_count_power_up", "tap"),
+    ("power_up_lead", "case", "bridge_count_power_up", "tap"),
+    ("sram_reset_ack", "timeout", "bridge_count_power_up", "tap"),
+    ("sram_reset_lost", "timeout", "bridge_count_power_up", "tap"),
+    ("sram_theta", "register", "bridge_count_power_up", "tap"),
+    ("host_missing", "bridge_reset", "bridge_after_host_reset", "tap"),
+    ("host_data", "bridge_reset", "bridge_after_host_reset", "tap"),
+    ("host_early", "bridge_reset", "bridge_after_host_reset", "tap"),
+    ("host_unseen", "case", "bridge_after_host_reset", "tap"),
+    ("core_missing", "bridge_reset", "bridge_after_core_reset", "tap"),
+    ("core_data", "bridge_reset", "bridge_after_core_reset", "tap"),
+    ("core_early", "bridge_reset", "bridge_after_core_reset", "tap"),
+    ("core_unseen", "case", "bridge_after_core_reset", "tap"),
 ]
 
 

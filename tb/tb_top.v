@@ -209,7 +209,8 @@ module tb_top #(
     // Faults forced by the cases
     // ------------------------------------------------------------------------
     // Bit 0 stops core_clk, 1 holds PLL B unlocked, 2 keeps direction 0's
-    // head frame from starting, 8 + i cuts port i's bytes to the forwarder.
+    // head frame from starting, 3 brings the bridge's response FIFO up late,
+    // 8 + i cuts port i's bytes to the forwarder.
     reg [15:0] forced = 16'd0;
 
     export "DPI-C" function tb_force;
@@ -228,6 +229,30 @@ module tb_top #(
             force dut.pll_b_lock = 1'b0;
         else
             release dut.pll_b_lock;
+
+    // The host side of the response FIFO sees the core side's acknowledge
+    // fall four host_clk edges after the command FIFO has come up, as late
+    // resolving synchronizers of the two FIFOs can make it
+    reg       response_late_held = 1'b0;
+    reg       response_late_done = 1'b0;
+    reg [1:0] response_late_edges = 2'd0;
+
+    always @(posedge bridge_clk)
+        if (!forced[3])
+            response_late_done <= 1'b0;
+        else if (!response_late_held && !response_late_done
+                 && `PATH_BRIDGE.response_fifo.write_acknowledge_seen) begin
+            force `PATH_BRIDGE.response_fifo.write_acknowledge_seen = 1'b1;
+            response_late_held  <= 1'b1;
+            response_late_edges <= 2'd0;
+        end else if (response_late_held && !`PATH_BRIDGE.command_fifo.write_down) begin
+            if (response_late_edges == 2'd3) begin
+                release `PATH_BRIDGE.response_fifo.write_acknowledge_seen;
+                response_late_held <= 1'b0;
+                response_late_done <= 1'b1;
+            end else
+                response_late_edges <= response_late_edges + 2'd1;
+        end
 
 `ifdef HAVE_FORWARD
     generate

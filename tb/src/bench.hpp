@@ -37,7 +37,8 @@ constexpr int forwarder = 1, watchdog = 2, mdio = 4, tap_export = 8;
 bool has_unit(int unit_bit);
 
 // Faults forced in the board: 0 core_clk stopped, 1 PLL B unlocked, 2
-// direction 0's head frame held, 8 + i port i cut from the forwarder
+// direction 0's head frame held, 3 the bridge's response FIFO up four
+// host_clk edges after its command FIFO, 8 + i port i cut from the forwarder
 void force_fault(int what, bool on);
 
 // ----------------------------------------------------------------------------

@@ -5,9 +5,11 @@
 
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <cstdio>
 #include <functional>
 #include <map>
+#include <memory>
 #include <random>
 #include <set>
 
@@ -737,17 +739,18 @@ void tick_wraps(int ticks)
 // ----------------------------------------------------------------------------
 // First access after a domain reset
 // ----------------------------------------------------------------------------
-Time reset_asserted(int port, Time since)
+constexpr Time host_period = 10 * ns;
+
+std::string microseconds(Time time)
 {
-    simulation().run_until([&] { return !crossings().periods(port, since).empty(); }, 20 * us,
-                           "reset seen at the " + crossings().name(port));
-    std::vector<CrossingPeriod> periods = crossings().periods(port, since);
-    return periods.empty() ? 0 : periods.front().down;
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", double(time) / double(us));
+    return text;
 }
 
-// The ports named must have gone down after since, and the first of them
-// must have come up with a transfer waiting, taken in its first cycle up
-void report_periods(const std::vector<int>& ports, Time since, int waiting_port, bool first_edge = true)
+// Notes of every down period of the ports since the time given. The waiting
+// port must have gone down and had a transfer waiting when it came up.
+void report_periods(const std::vector<int>& ports, Time since, int waiting_port = -1)
 {
     for (int port : ports)
         for (const CrossingPeriod& period : crossings().periods(port, since))
@@ -755,21 +758,91 @@ void report_periods(const std::vector<int>& ports, Time since, int waiting_port,
     if (waiting_port < 0)
         return;
     std::vector<CrossingPeriod> periods = crossings().periods(waiting_port, since);
-    if (periods.empty()) {
+    if (periods.empty())
         log().fail("first_cycle", crossings().name(waiting_port) + " never went down");
+    else if (!periods.front().waiting)
+        log().fail("case", crossings().name(waiting_port) + ": no transfer was waiting when the reset ended");
+}
+
+// A domain reset write with a read of θ straight behind it and chip_reads
+// more reads after that, all answered with θ 6. Returns the time at which the
+// first read passed the bridge pins (0 if it never did).
+Time reset_with_reads(uint32_t mask, int chip_reads)
+{
+    Host& bridge = host();
+    if (!bridge.wait_all(200 * us))
+        return 0;
+    if (mask & reset_bit::core)
+        probe().core_reset_seen = true;
+
+    // RXF_N stalls are held off, so the read follows the reset write at once
+    double stall_rate = bridge.rxf_stall_rate;
+    bridge.rxf_stall_rate = 0.0;
+    auto read_taken = std::make_shared<Time>(0);
+    uint64_t words = bridge.words_sent() + 3;
+    simulation().after_step.push_back([read_taken, words] {
+        if (*read_taken == 0 && host().words_sent() >= words)
+            *read_taken = simulation().now();
+    });
+    uint64_t reset = bridge.write(reg::domain_reset, mask);
+    if (scoreboard().inject == "no_wait" && !scoreboard().injected) {
+        scoreboard().injected = true;
+        simulation().run_until([&] { return bridge.done(reset); }, 100 * us, "acknowledge of the reset write");
+    }
+    std::vector<uint64_t> reads;
+    for (int count = 0; count <= chip_reads; ++count)
+        reads.push_back(bridge.read(reg::theta));
+    simulation().run_until([&] { return bridge.done(reads.back()); }, 200 * us, "reads behind the reset");
+    bridge.rxf_stall_rate = stall_rate;
+
+    for (uint64_t command : reads)
+        if (bridge.done(command) && bridge.result(command) != 6)
+            log().fail("register", "theta " + std::to_string(bridge.result(command)) + " after the reset, expected 6");
+    return *read_taken;
+}
+
+// The read must have reached the bridge before the reset took the command
+// FIFO down, and must be pushed into it at the first host_clk edge at which
+// both bridge FIFOs are up and the domains reset have left reset
+void first_push(Time since, Time read_taken)
+{
+    Crossings& watch = crossings();
+    std::vector<CrossingPeriod> command = watch.periods(crossing::command_write, since);
+    std::vector<CrossingPeriod> response = watch.periods(crossing::response_read, since);
+    if (command.empty() || response.empty() || command.front().up == 0 || response.front().up == 0) {
+        log().fail("first_cycle", "the bridge FIFOs were not seen going down and up again");
         return;
     }
-    const CrossingPeriod& period = periods.front();
-    if (!period.waiting)
-        log().fail("case", crossings().name(waiting_port) + ": no transfer was waiting when the reset ended");
-    int first_cycles = period.first_cycles;
+    const CrossingPeriod& write = command.front();
+    if (read_taken == 0 || read_taken >= write.down) {
+        log().fail("case", "the read behind the reset write was " +
+                               (read_taken ? "taken at " + microseconds(read_taken) : std::string("never taken")) +
+                               ", not before the command FIFO went down at " + microseconds(write.down));
+        return;
+    }
+    if (write.first_cycles < 0) {
+        log().fail("first_cycle", "no command was pushed into the command FIFO after the reset");
+        return;
+    }
+
+    Time open = std::max(write.up, response.front().up);
+    if (write.release >= write.down)
+        open = std::max(open, write.release);
+    if (write.other_free >= write.down)
+        open = std::max(open, write.other_free);
+    long edges = std::lround((double(write.first) - double(open)) / double(host_period));
     if (scoreboard().inject == "first_transfer" && !scoreboard().injected) {
         scoreboard().injected = true;
-        ++first_cycles;
+        ++edges;
     }
-    if (period.waiting && first_edge && first_cycles != 0)
-        log().fail("first_cycle", crossings().name(waiting_port) + ": the waiting transfer was taken " +
-                                      std::to_string(first_cycles) + " edges after the port came up");
+    if (edges != 0)
+        log().fail("first_cycle", "the read behind the reset write was pushed at " + microseconds(write.first) + ", " +
+                                      std::to_string(edges) + (edges == 1 ? " edge" : " edges") +
+                                      " after the first edge at which the bridge could push (" +
+                                      microseconds(open) + ")");
+    else
+        log().note("read behind the reset write taken at " + microseconds(read_taken) + ", pushed at " +
+                   microseconds(write.first) + ", the first edge with both bridge FIFOs up");
 }
 
 void first_cycle(uint32_t mask)
@@ -782,34 +855,20 @@ void first_cycle(uint32_t mask)
     int reset_port = mask < reset_bit::tx ? __builtin_ctz(mask) : -1;
 
     if (mask & reset_bit::core) {
-        // A read reaches the bridge while the core is in reset and waits
-        // there for the command FIFO
-        unit.domain_reset(mask);
-        reset_asserted(crossing::command_write, begin);
-        if (scoreboard().inject == "no_wait") {
-            scoreboard().injected = true;
-            simulation().run_until([&] { return watch.periods(crossing::command_write, begin).front().up != 0; },
-                                   20 * us, "command FIFO up");
-        }
-        uint64_t command = host().read(reg::theta);
-        simulation().run_until([&] { return host().done(command); }, 200 * us, "read behind the core reset");
+        Time read_taken = reset_with_reads(mask, 0);
         report_periods({crossing::command_write, crossing::command_read, crossing::response_write,
                         crossing::response_read, crossing::manager_request, crossing::manager_request + 1},
-                       begin, crossing::command_write);
+                       begin);
+        first_push(begin, read_taken);
         steady_traffic({0, 1, 2, 3, 4, 5}, 20, 60, 7);
     } else if (mask & reset_bit::host) {
-        // A read waits in the chip while the bridge is in reset. RXF_N
-        // stalls are held off so the chip offers it through the reset.
-        double stall_rate = host().rxf_stall_rate;
-        host().rxf_stall_rate = 0.0;
-        unit.domain_reset(mask);
-        reset_asserted(crossing::chip_read, begin);
-        uint64_t command = host().read(reg::theta);
-        simulation().run_until([&] { return host().done(command); }, 200 * us, "read behind the host reset");
-        host().rxf_stall_rate = stall_rate;
-        report_periods({crossing::chip_read}, begin, crossing::chip_read, false);
+        // Six more reads keep RXF_N low through the reset, more than the
+        // bridge takes before it stops reading
+        Time read_taken = reset_with_reads(mask, 6);
+        report_periods({crossing::chip_read}, begin, crossing::chip_read);
         report_periods({crossing::command_write, crossing::command_read, crossing::response_write,
-                        crossing::response_read}, begin, crossing::command_write);
+                        crossing::response_read}, begin);
+        first_push(begin, read_taken);
         std::vector<CrossingPeriod> chip = watch.periods(crossing::chip_read, begin);
         if (!chip.empty() && chip.front().first_cycles >= 0) {
             char line[120];
@@ -835,7 +894,7 @@ void first_cycle(uint32_t mask)
         simulation().run_for(30 * us);
         report_periods({crossing::manager_request, crossing::manager_request + 1, crossing::manager_response,
                         crossing::manager_response + 1, crossing::engine_request, crossing::engine_request + 1,
-                        crossing::engine_response, crossing::engine_response + 1}, begin, -1);
+                        crossing::engine_response, crossing::engine_response + 1}, begin);
         for (int bank = 0; bank < 2; ++bank) {
             std::vector<CrossingPeriod> periods = watch.periods(crossing::manager_request + bank, begin);
             bool taken = !periods.empty() && periods.front().first_cycles >= 0;
@@ -877,7 +936,7 @@ void first_cycle(uint32_t mask)
             std::vector<CrossingPeriod> periods = watch.periods(write_port, begin);
             return !periods.empty() && periods.front().up != 0;
         }, 100 * us, "port up again");
-        report_periods({write_port, crossing::manager_intake + reset_port}, begin, -1);
+        report_periods({write_port, crossing::manager_intake + reset_port}, begin);
         unit.wait_verdicts();
 
         // The first frame to start after the port is up must be taken

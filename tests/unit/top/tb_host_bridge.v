@@ -61,6 +61,7 @@ module tb_host_bridge;
     host_bridge dut (
         .host_clk           (host_clk),
         .host_reset         (host_reset),
+        .host_power_on      (host_reset),
         .bridge_data        (bridge_data),
         .bridge_be          (bridge_be),
         .bridge_txe_n       (bridge_txe_n),
@@ -70,6 +71,7 @@ module tb_host_bridge;
         .bridge_oe_n        (bridge_oe_n),
         .domain_reset_valid (domain_reset_valid),
         .domain_reset_bits  (domain_reset_bits),
+        .reset_busy         (1'b0),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
         .bus_select         (bus_select),
