@@ -110,11 +110,11 @@ module inline_forward_counters #(
     reg  [7:0]  decoded;
     integer     k;
 
-    always @(*) begin
-        decoded[7] = gray_a[7];
-        for (k = 6; k >= 0; k = k - 1)
-            decoded[k] = decoded[k + 1] ^ gray_a[k];
-    end
+    // Each bit is the parity of the Gray bits above it, taken whole so that
+    // no bit waits for the next one
+    always @(*)
+        for (k = 0; k < 8; k = k + 1)
+            decoded[k] = ^(gray_a >> k);
 
     integer g;
 

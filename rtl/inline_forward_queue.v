@@ -107,11 +107,14 @@ module inline_forward_queue #(
             verdict_head  <= mine && verdict_word[16:9] == head_seq;
         end
 
-    always @(posedge tx_clk) begin
-        verdict_seq    <= verdict_word[16:9];
-        verdict_action <= verdict_word[8] ? verdict_word[1:0] : 2'd0;
-        verdict_dscp   <= verdict_word[7:2];
-    end
+    // Loaded only with this direction's words, which also keeps synthesis
+    // from merging the six copies into one far from the slot compares
+    always @(posedge tx_clk)
+        if (mine) begin
+            verdict_seq    <= verdict_word[16:9];
+            verdict_action <= verdict_word[8] ? verdict_word[1:0] : 2'd0;
+            verdict_dscp   <= verdict_word[7:2];
+        end
 
     // ------------------------------------------------------------------------
     // Slots

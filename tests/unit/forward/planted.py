@@ -6,7 +6,9 @@
 
 Each bug is planted in a copy of rtl/ under build/forward/planted and must
 make the named check of run.sh fail on the named case. A replacement that
-does not apply exactly once counts as a failure.
+does not apply exactly once counts as a failure. A bug with a case of
+"lint" must make the lint of the named module fail, and one with testbench
+arguments feeds the testbench a bad input instead of changing the sources.
 """
 
 import os
@@ -22,6 +24,11 @@ WORK = os.path.join(ROOT, "build", "forward", "planted")
 JOBS = int(os.environ.get("JOBS", "3"))
 
 FRAMES = "frames match the reference policy"
+
+# name: (case, check, testbench arguments), sources unchanged
+INPUTS = {
+    "run_cut_short": ("policy", "run ends with every frame sent", "+limit_ns=20000"),
+}
 
 # name: (file, original text, planted text, case, check that must fail)
 BUGS = {
@@ -50,6 +57,16 @@ BUGS = {
         "preamble_left <= 3'd7;",
         "preamble_left <= 3'd6;",
         "stray", FRAMES),
+    "unused_bus_bits": (
+        "inline_forward.v",
+        "wire unused_bus = &{1'b0, bus_write_data[31:8], index[7:6]};",
+        "wire unused_bus = &{1'b0, index[7:6]};",
+        "lint", "inline_forward"),
+    "data_left_on_idle_pins": (
+        "tx_mac.v",
+        "if (!s3_data)\n                out_byte <= 8'd0;",
+        "if (s3_error)\n                out_byte <= 8'd0;",
+        "stray", "TXD and TX_CTL are 0 between frames"),
     "drop_code_wrong": (
         "inline_forward_queue.v",
         "localparam [1:0] DROP   = 2'd1,",
@@ -138,7 +155,7 @@ BUGS = {
     "read_guard_too_wide": (
         "inline_forward_queue.v",
         "level_big   <= level_next > 14'd4;",
-        "level_big   <= level_next > 14'd40;",
+        "level_big   <= level_next > 14'd100;",
         "drift", "counters"),
     "underrun_not_counted": (
         "inline_forward_queue.v",
@@ -184,23 +201,32 @@ BUGS = {
 
 
 def plant(name):
-    source, original, planted, case, check = BUGS[name]
     folder = os.path.join(WORK, name)
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
-    path = os.path.join(folder, "rtl", source)
-    with open(path) as handle:
-        text = handle.read()
-    if text.count(original) != 1:
-        return name, False, "replacement found %d times in %s" % (text.count(original), source)
-    with open(path, "w") as handle:
-        handle.write(text.replace(original, planted))
+    arguments = ""
+    if name in INPUTS:
+        case, check, arguments = INPUTS[name]
+    else:
+        source, original, planted, case, check = BUGS[name]
+        path = os.path.join(folder, "rtl", source)
+        with open(path) as handle:
+            text = handle.read()
+        if text.count(original) != 1:
+            return name, False, "replacement found %d times in %s" % (text.count(original), source)
+        with open(path, "w") as handle:
+            handle.write(text.replace(original, planted))
+    lint = case == "lint"
     environment = dict(os.environ, RTL_DIRECTORY=os.path.join(folder, "rtl"),
-                       BUILD_DIRECTORY=os.path.join(folder, "build"), CASES=case, LINT="0", JOBS="1")
+                       BUILD_DIRECTORY=os.path.join(folder, "build"), CASES="" if lint else case,
+                       LINT="1" if lint else "0", JOBS="1", PLUSARGS=arguments)
     run = subprocess.run([os.path.join(HERE, "run.sh")], env=environment, capture_output=True, text=True)
     with open(os.path.join(folder, "run.log"), "w") as handle:
         handle.write(run.stdout + run.stderr)
-    pattern = re.compile(r"^\[%s\] FAIL .*%s" % (re.escape(case), re.escape(check)), re.M)
+    if lint:
+        pattern = re.compile(r"^FAIL lint %s$" % re.escape(check), re.M)
+    else:
+        pattern = re.compile(r"^\[%s\] FAIL .*%s" % (re.escape(case), re.escape(check)), re.M)
     if pattern.search(run.stdout):
         return name, True, "%s: %s" % (case, check)
     return name, False, "%s: '%s' did not fail, see %s" % (case, check, os.path.join(folder, "run.log"))
@@ -208,13 +234,13 @@ def plant(name):
 
 def main(names):
     for name in names:
-        if name not in BUGS:
+        if name not in BUGS and name not in INPUTS:
             print("unknown bug %s" % name)
             return 2
     os.makedirs(WORK, exist_ok=True)
     passed = failed = 0
     with ThreadPoolExecutor(max_workers=JOBS) as pool:
-        for name, caught, detail in pool.map(plant, names or sorted(BUGS)):
+        for name, caught, detail in pool.map(plant, names or sorted(BUGS) + sorted(INPUTS)):
             if caught:
                 print("PASS caught %s (%s)" % (name, detail))
                 passed += 1

@@ -5,14 +5,15 @@
 # usage: run.sh [--planted [BUG ...]]
 # Prints one PASS or FAIL line per check and "N passed, N failed" last.
 # RTL_DIRECTORY overrides the source folder, BUILD_DIRECTORY the results,
-# CASES the cases run and JOBS the simulations run at once (3). --planted
-# runs planted.py, which must see every planted bug caught.
+# CASES the cases run, JOBS the simulations run at once (3) and PLUSARGS
+# extra testbench arguments. --planted runs planted.py, which must see every
+# planted bug caught.
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIRECTORY:-$root/rtl}
 build=${BUILD_DIRECTORY:-$root/build/forward/unit}
-cases=${CASES:-"policy policy_write deadline stray drift overflow cut gap underrun reset primitive_policy primitive_overflow sampling_policy"}
+cases=${CASES-"policy policy_write deadline stray drift overflow cut gap underrun reset primitive_policy primitive_overflow sampling_policy"}
 jobs=${JOBS:-3}
 lint=${LINT:-1}
 
@@ -136,7 +137,8 @@ for name in $cases; do
     if ! "$tools/forward_cases" "$script" "$build/$script.txt" > "$build/$name.log" 2>&1; then
         continue
     fi
-    ( timeout 3600 vvp -n "$build/$build_name.vvp" +script="$build/$script.txt" > "$build/$name.log" 2>&1 ) &
+    ( timeout 3600 vvp -n "$build/$build_name.vvp" +script="$build/$script.txt" ${PLUSARGS:-} \
+          > "$build/$name.log" 2>&1 ) &
     running=$((running + 1))
     if [ "$running" -ge "$jobs" ]; then
         wait -n 2> /dev/null || wait

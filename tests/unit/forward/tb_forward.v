@@ -610,6 +610,7 @@ module tb_forward;
     // bytes and TX_ER exactly, or for a frame cut by an underrun or a reset,
     // a prefix ended by one byte with TX_ER.
 
+    integer idle_errors = 0;
     integer received_total [0:PORTS-1];
     integer mismatches     [0:PORTS-1];
     integer gaps_short     [0:PORTS-1];
@@ -734,6 +735,8 @@ module tb_forward;
                 end else begin
                     idle = idle + 1;
                 end
+                if (!enable && ({phy_txd[4*p +: 4], low} !== 8'd0 || phy_tx_ctl[p] !== 1'b0) && traffic)
+                    idle_errors = idle_errors + 1;
             end
         end
     endgenerate
@@ -914,6 +917,7 @@ module tb_forward;
 
     integer d, w, expected_retires, word_errors;
     real    quiet_since;
+    integer limit_ns;
 
     initial begin
         for (d = 0; d < PORTS; d = d + 1) begin
@@ -935,6 +939,8 @@ module tb_forward;
         for (d = 0; d < 8 * 256; d = d + 1)
             release_by_seq[d] = 0.0;
         read_script;
+        if (!$value$plusargs("limit_ns=%d", limit_ns))
+            limit_ns = 2000000;
         for (d = 0; d < PORTS; d = d + 1)
             rx_half[d] = 4.0 / (1.0 + port_ppm[d] * 1.0e-6);
         for (d = 0; d < 256; d = d + 1)
@@ -970,14 +976,14 @@ module tb_forward;
         // pins have been quiet for 40 us
         quiet_since = $realtime;
         while (($realtime - quiet_since < 40000.0 || $realtime - traffic_start < 10000.0)
-               && $realtime < 2000000.0) begin
+               && $realtime < limit_ns) begin
             #1000;
             if (port_done != {PORTS{1'b1}} || pending_total != 0
                 || $realtime - last_tx_byte < 2000.0 || $realtime - last_rx_byte < 2000.0)
                 quiet_since = $realtime;
         end
         pass_fail("run ends with every frame sent and every verdict released",
-                  $realtime < 2000000.0 && port_done == {PORTS{1'b1}} && pending_total == 0);
+                  $realtime < limit_ns && port_done == {PORTS{1'b1}} && pending_total == 0);
 
         // Frames
         for (d = 0; d < PORTS; d = d + 1)
@@ -1045,6 +1051,9 @@ module tb_forward;
         bus_access(1'b0, 16'h0540, 32'd0, bus_result);
         word_errors = word_errors + (bus_result != 0);
         pass_fail("policy entries read back, unused words read 0", word_errors == 0);
+        if (idle_errors != 0)
+            $display("  error: %0d idle transmit cycles with TXD or TX_CTL not 0", idle_errors);
+        pass_fail("TXD and TX_CTL are 0 between frames", idle_errors == 0);
 
         // Watchdog signals
         word_errors = 0;

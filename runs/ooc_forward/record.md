@@ -22,7 +22,7 @@ to `oddrx1f_ooc.v`, which takes both data inputs into fabric flip-flops.
 
 ```
 runs/ooc_forward/run.sh 1 2                      # BUILD=build/forward/ooc by default
-PLACER=heap BUILD=build/forward/ooc_heap runs/ooc_forward/run.sh 1 2
+PLACER=heap BUILD=build/forward/ooc_final runs/ooc_forward/run.sh 1 2
 ```
 
 `BUILD`, `RTL_DIRECTORY`, `PLACER` (static by default) and `LIMIT` (seconds a
@@ -44,15 +44,15 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
 The final netlist uses the resources below (yosys `stat` after
 `synth_ecp5 -nowidelut`, wrapper included, and nextpnr's device utilisation).
 
-| Resource       | Count | Of LFE5U-85F |
-|----------------|------:|-------------:|
-| LUT4           | 8,141 |              |
-| CCU2C          | 1,421 |              |
-| TRELLIS_FF     | 7,837 |       83,640 |
-| TRELLIS_DPR16X4 |  165 |              |
-| DP16KD         |    24 |          208 |
-| TRELLIS_COMB   | 13,067 |      83,640 |
-| TRELLIS_RAMW   |   165 |       10,455 |
+| Resource        |  Count | Of LFE5U-85F |
+|-----------------|-------:|-------------:|
+| LUT4            |  8,042 |              |
+| CCU2C           |  1,421 |              |
+| TRELLIS_FF      |  7,917 |       83,640 |
+| TRELLIS_DPR16X4 |    165 |              |
+| DP16KD          |     24 |          208 |
+| TRELLIS_COMB    | 12,968 |       83,640 |
+| TRELLIS_RAMW    |    165 |       10,455 |
 
 The 24 DP16KD are the six buffers of four. The DPR16X4 hold the two copies of
 the policy table (64), the forwarding counters (30), the verdict FIFO (5)
@@ -60,17 +60,41 @@ and, in each direction, the start and end descriptors and the deadlines.
 
 ## 4 Results
 
-The static placer did not legalize the final netlist. Both seeds still
-reported `overlap: ... RAM=29.2%` after about 18,400 iterations and were
-stopped by the 45-minute limit with no timing result, as the static placer
-had already done on the first netlist (`RAM=16.7%` and `37.5%` after
-55 minutes). ooc_comparator saw the same stall with its LUT RAM. The figures
-below therefore come from the heap placer.
+The static placer did not legalize the run 12 netlist, which differs from the
+final one only in the verdict registers, the counter decode and the idle TXD
+value. Both seeds still reported `overlap: ... RAM=29.2%` after about 18,400
+iterations and were stopped by the 45-minute limit with no timing result, as
+the static placer had already done on the first netlist (`RAM=16.7%` and
+`37.5%` after 55 minutes). ooc_comparator saw the same stall with its LUT
+RAM. The static placer was not tried on the final netlist. The figures below
+come from the heap placer on the final netlist, in MHz against 167 MHz
+(`rx_clk`, `tx_clk`) and 133 MHz (`core_clk`).
 
-The final netlist (run 12 below) was not timed before this record was
-committed, so the last timed figures are those of run 11: `tx_clk`
-116.60 MHz, `core_clk` 144.55 MHz and the slowest `rx_clk` 126.68 MHz
-(heap placer, seed 1). Seed 2 was not run on the late netlists.
+| Seed | rx_clk[0] | rx_clk[1] | rx_clk[2] | rx_clk[3] | rx_clk[4] | rx_clk[5] | tx_clk | core_clk |
+|-----:|----------:|----------:|----------:|----------:|----------:|----------:|-------:|---------:|
+|    1 |    176.55 |    210.66 |    163.59 |    181.62 |    196.46 |    190.66 | 119.53 |   149.50 |
+|    2 |    190.04 |    213.31 |    160.28 |    191.02 |    183.79 |    184.23 | 113.02 |   139.41 |
+
+Lines of the seed 1 report:
+
+```
+Info: Critical path report for clock 'tx_clk' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source forward.verdicts.read_pointer_TRELLIS_FF_Q_1.Q
+Info:    routing  2.39  5.39 Net forward.verdict_take (71,19) -> (34,16)
+Info:    routing  1.70  7.29 Net forward.direction[4].queue.head_open[0] (34,16) -> (11,14)
+Info:      setup  0.00  8.37 Source forward.direction[4].queue.head_open_LUT4_D_C_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 6.66 ns routing
+Info: Critical path report for clock 'rx_clk[2]' (posedge -> posedge):
+Info:   clk-to-q  0.46  0.46 Source forward.direction[2].buffer.write_down_TRELLIS_FF_DI.Q
+Info:      setup  0.00  6.11 Source forward.direction[2].buffer.end_memory.0.0_DI_LUT4_Z_D_TRELLIS_FF_Q.CE
+Info: 1.71 ns logic, 4.41 ns routing
+ERROR: Max frequency for clock 'rx_clk[2]': 163.59 MHz (FAIL at 167.00 MHz)
+ERROR: Max frequency for clock    'tx_clk': 119.53 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock  'core_clk': 149.50 MHz (PASS at 133.01 MHz)
+```
+
+The `tx_clk` path runs from the verdict FIFO's read pointer, through the
+read enable, to the verdict registers of a queue on the far side of the die.
 
 ## 5 Closure
 
@@ -94,24 +118,29 @@ logic.
 |   9 | verdict words registered in each direction's queue                          | 8,164 | 117.43 |   130.50 |         156.49 |
 |  10 | compares of bytes left and buffered registered, counter select in two steps | 8,062 | 111.93 |   147.41 |         162.60 |
 |  11 | head's end address held, walk flags registered                              | 8,107 | 116.60 |   144.55 |         126.68 |
-|  12 | publication stopped while the crossing is down (final)                      | 8,141 | not run | not run | not run |
+|  12 | publication stopped while the crossing is down                              | 8,141 | 118.47 |   147.28 |         176.30 |
+|  13 | verdict fields loaded only with the direction's own words, counter decode as parities, TXD zero between frames (final) | 8,042 | 119.53 | 149.50 | 163.59 |
 
-The unit suite was run in full on the logic of runs 2 to 6 and 10 to 12 and
+The unit suite was run in full on the logic of runs 2 to 6 and 10 to 13 and
 passed each time, except after run 6, where a changed testbench measurement
 failed eight checks and was corrected before the next run. On the logic of
-runs 7 to 9 only the policy, stray, deadline and cut cases were run.
+runs 7 to 9 only the policy, stray, deadline and cut cases were run. From run
+5 to run 12 synthesis merged the six per-direction copies of the verdict
+fields back into one, because each loaded the same word. In run 13 each copy
+loads only its own direction's words, which keeps them apart.
 
 ## 6 Misses and what was not covered
 
-Not met: `tx_clk` stays between 96 and 117 MHz in every run against 167 MHz,
-and below its own 125 MHz clock; the slowest `rx_clk` misses 167 MHz in most
-runs; only `core_clk` passes 133 MHz, from run 3 on. The static placer did
-not legalize the netlist, and only one seed of the heap placer was run.
+Not met. `tx_clk` reaches 119.53 and 113.02 MHz on the final netlist, below
+the 167 MHz target and below the 125 MHz clock itself. `rx_clk[2]` misses
+167 MHz on both seeds by 3.4 and 6.7 MHz. The other receive clocks and
+`core_clk` meet their targets on both seeds. The static placer did not
+legalize the netlist, so no figure comes from it.
 
 In the last runs the worst paths are 70 to 80 % routing. The heap placer
 places the logic of one direction, its block RAM column and the shared
 verdict FIFO and counters far apart, for example the verdict words crossing
-from the FIFO at X63 to a queue at X26 (2.4 ns) before its sixteen compares.
+from the FIFO at X71 to a queue at X34 (2.4 ns) and on to X11 (1.7 ns).
 The remaining `tx_clk` paths are the queue's head and retire decisions, the
 sixteen slot compares of an arriving verdict, and the verdict word into each
 queue's registers. Further closure needs either a placement that keeps each
