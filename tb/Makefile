@@ -15,7 +15,7 @@ SMALL_BUCKET_BITS ?= 7
 
 RTL_DIRECTORY ?= $(ROOT)/rtl
 
-# Instances observed inside probe_top (contract ports only). The flow manager
+# Instances observed inside probe_top (interface ports only). The flow manager
 # is the wrapper flow_control of port sequencers and bank fronts when
 # probe_top instantiates one, else the central flow_manager.
 MANAGER_FOUND    := $(shell python3 manager_instance.py $(RTL_DIRECTORY)/probe_top.v)

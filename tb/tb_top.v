@@ -3,7 +3,7 @@
 // ============================================================================
 `timescale 1ns/1fs
 
-// Instances observed inside the probe (contract ports only)
+// Instances observed inside the probe (interface ports only)
 `ifndef PATH_MANAGER
 `define PATH_MANAGER dut.u_flow_manager
 `endif

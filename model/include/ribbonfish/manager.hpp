@@ -28,7 +28,7 @@ struct Verdict {
     bool operator==(const Verdict& other) const;
 };
 
-// Event records of the tap (bit layouts of the module contracts)
+// Event records of the tap (bit layouts of the unit interfaces)
 struct FlowStart {
     int      port = 0;
     FlowKey  key;

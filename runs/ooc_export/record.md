@@ -90,6 +90,27 @@ logic     0.21  6.42 Source launch_LUT4_Z.F
 setup     0.10  8.33 Source bridge_wr_n$tr_io$IOL.TXDATA0
 ```
 
+### Bridge with the domain-reset wait
+
+The bridge was run again with the same script on eight seeds after the
+changes around domain resets (the wait for `reset_busy`, the reads held
+while a reset write is pending, the receive buffer and parser on the
+power-on reset). The pin outputs WR_N, OE_N, RD_N and the release are now
+each formed from registered terms with TXE_N and RXF_N entering last; a
+yosys SAT miter showed them equal to the earlier `mode_next` forms.
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| `host_clk` before (MHz) | 120.06 | 115.70 | 115.86 | 118.71 | 119.30 | 118.05 | 114.16 | 111.16 |
+| `host_clk` after (MHz) | 124.66 | 126.15 | 122.73 | 120.08 | 108.74 | 122.25 | 124.08 | 124.70 |
+
+Every seed still misses 133 MHz. On seeds 1 and 2 the path now starts at
+the record FIFO's block RAM output (about 5 ns clock to output) and passes
+three LUTs into the record stage, about 8.0 ns. Seed 5 is worse than before:
+its path runs from `choose_record` through `head_pop` to an enable of the
+record stage. `core_clk` reaches 160.98 and 154.94 MHz on seeds 1 and 2.
+The unit grew from 674 to 689 LUT4 and from 836 to 842 flip-flops.
+
 ## 5 Checks
 
 Both unit suites pass on the revised units. The export testbench now keeps

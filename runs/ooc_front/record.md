@@ -34,6 +34,25 @@ ERROR: Max frequency for clock 'core_clk': 128.11 MHz (FAIL at 133.00 MHz)     (
 Info: 1.92 ns logic, 5.89 ns routing                                           (seed 2)
 ```
 
+### End input taken only into an empty FIFO
+
+The front was run again (seeds 1 and 2, same script) after an end is taken
+straight from the input only when the end FIFO's storage is empty
+(`load_end_in` gains `!end_stored`). Both seeds still miss 133 MHz:
+
+| Seed | Before (MHz) | After (MHz) | Critical path after |
+|---|---|---|---|
+| 1 | 123.21 | 130.46 | resolved-list FIFO read pointer carry, 2.38 ns logic and 5.29 ns routing |
+| 2 | 128.11 | 127.65 | registered response state to an answer valid flag, 1.92 ns logic and 5.92 ns routing |
+
+```
+ERROR: Max frequency for clock 'core_clk': 130.46 MHz (FAIL at 133.00 MHz)     (seed 1)
+ERROR: Max frequency for clock 'core_clk': 127.65 MHz (FAIL at 133.00 MHz)     (seed 2)
+```
+
+Synthesis of the front alone gives 3,124 LUT4, 51 CCU2C, 133 DPR16X4 and
+2,112 flip-flops.
+
 ## 2 Area
 
 Synthesis of `bank_front` alone (`synth_ecp5 -nowidelut`) gives the cells

@@ -11,9 +11,9 @@ the relays.
 ## Build
 
 `probe_top` names its units `manager`, `bank_a`, `bank_b`, `comparator`,
-`application_statistics`, `bridge` and `receive[i].port`, where the module
-contracts give `u_flow_manager`, `u_bank_a`, `u_bank_b` and so on. The
-default build, which uses the contract names, stops in Verilator:
+`application_statistics`, `bridge` and `receive[i].port`, where the
+testbench's default paths were `u_flow_manager`, `u_bank_a`, `u_bank_b` and
+so on. The default build, which used those names, stops in Verilator:
 
     %Error: tb_top.v:237:40: Can't find definition of 'u_flow_manager' in dotted scope/variable: 'dut.u_flow_manager'
 
