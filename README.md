@@ -40,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is
     make -j 12 ci
 
 It lints the RTL, runs the reference model's unit tests, every unit suite,
-the testbench's CI set on the tap (and one inline case), checks the generated
+the testbench's CI set on the tap and the inline unit's cases, checks the generated
 LPF against the pin plan, synthesizes both variants with `synth_ecp5
 -nowidelut` and packs them for the device with `nextpnr-ecp5 --pack-only`, and
 runs the planted faults of `tests/cases/planted_faults.csv`, each of which
@@ -52,7 +52,7 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another) with the shell lock, the crossing check, the hold check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another) with the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
 | `make shell-lock` | writes `constraints/shell_lock.txt` from the tap placed with `LOCKED=0` |
 | `make shell-check` | compares every shell cell, net and site of the two routed images |
 | `make unit-table` | cells of each unit after synthesis with the units kept whole |
@@ -69,14 +69,13 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from commit 478ce91 and the run records named with
-them; a record names its own commit where it is older. Commit 5a2459d then
-holds the transmit output registers in reset, which the forwarding unit suite
-and the four-state top run passed; the testbench was not run again on it.
+The figures below come from the RTL of commit cfccc5c and the run records
+named with them; a record names its own commit where it is older. The
+testbench's full set passes 78 cases with its 11 listed misses (item 21).
 What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
-  SRAM timing budget and the review table, now with the flow manager split
+  SRAM timing budget and the review table, with the flow manager split
   (specification, section 5) and its review findings 17 to 21.
 - The reference model and its 70 unit tests, including the hand-over rule
   and the two-step key intake; the traffic generator; the rates at full table
@@ -86,28 +85,42 @@ What is met:
   states, 26 s on 15 threads, `runs/model_messages/record.md`) and the bank
   pipeline model with the new order (28,547,849 states,
   `runs/model_bank/record.md`).
-- The testbench's CI set passes at full width against the model with every
-  verdict, counter, statistic, record and the final SRAM contents checked:
-  the old cases, six-port line rate with no intake drop, each domain reset
-  alone in mid-traffic and the first access after it, the split's cases
+- The testbench's CI set passes, 46 of 46, at full width against the model
+  with every verdict, counter, statistic, record and the final SRAM contents
+  checked: the old cases, six-port line rate with no intake drop, each domain
+  reset alone in mid-traffic and the first access after it, the split's cases
   (`unmatched_pair_line_rate`, `bank_overload_recovers`,
   `reset_rx_waiting_keys`, `verdict_latency_worst`,
   `waiting_burst_fairness`), `drop_count_core_reset`, the tap's export and
-  bridge rate, MDIO, and the inline unit's forwarding, policy, overflow and
-  watchdog cases. The worst verdict at the flow manager's output is 1,746 ns
+  bridge rate, MDIO, the inline unit's forwarding, policy, overflow and
+  watchdog cases, and the cases of the bridge around domain resets
+  (`bridge_count_power_up`, `bridge_after_host_reset`,
+  `bridge_after_core_reset`) and of ends reaching a bank front in successive
+  cycles (`front_end_refill`). Each of those four failed on the RTL before
+  its change. The worst verdict at the flow manager's output is 1,746 ns
   against the 1,793 ns that the budget allows there (82-byte headers, six
   ports, one bank), and 1,254 ns against 1,441 ns at line rate. The largest
   frame-start latency at the pins is 1,659 ns (`forward_latency_worst`,
   six directions).
+- A write to the domain reset register waits for every earlier answer, and
+  the commands after it are answered in order once every pulsed domain is
+  out of reset, a host reset included (interface specification, section
+  2.1). A bank front decides every end with that end's own entry.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
+  The bridge's unit bench runs the bridge with the real reset control.
 - Out of context (`runs/ooc_*`): port sequencer 133.10/137.85 MHz (tap) and
   158.03/151.19 MHz (inline), request switch 158.33/164.96, classifier switch
   145.35/146.05, flow registers with tick control 164.20/167.36, bank engine
   100.41/100.26 MHz on `sram_clk` against 100, tap export 139.70/142.67,
-  bridge `core_clk` 142.49/135.19, watchdog 212.13/190.51 and MDIO master
+  bridge `core_clk` 160.98/154.94, watchdog 212.13/190.51 and MDIO master
   190.99/193.80 MHz against 133 MHz.
 - The host bridge moves one word a cycle in both directions (unit bench
   `tests/unit/bridge` and testbench `bridge_rate`).
+- The half-period path from the SRAM's falling-edge input registers to the
+  fabric is bounded after routing by `flow/capture_check.py` from the routed
+  SDF (SRAM interface budget, section 4); on one bank's port alone the latest
+  arrival is 1.51 ns against 5.67 ns. Its suite plants eleven faults, each
+  caught.
 - The shell lock holds on netlist C: every one of 57,769 shell cells on its
   reference site in a locked inline and a locked tap run, the shell check
   passing on both (`runs/shell_lock/record.md`). The hold check finds no
@@ -120,32 +133,36 @@ What is met:
 Every item below is open. A failing test stays in and is reported as a
 listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
-1. The full device does not close. `core_clk` stays at its best routed
-   figure, 76.06 MHz against 100 MHz (tap, netlist C of commit 6bb9f66,
-   `runs/pnr_third/record.md`), after four attempts: three with the central
-   flow manager (59.1, then 72.1 to 76.1 MHz) and the split. The split's tap
-   of commit 478ce91 packs to 91 % of the logic sites and its place and
-   route did not finish: placement estimated `core_clk` at 52.36 MHz and the
-   receive clocks at 80.26 to 141.96 MHz, and the router still had 360,464
-   arcs left after 10,000 iterations (1,318 s) when it was stopped
-   (`runs/pnr_fourth/record.md`). No routed figure exists for the split, so
-   its hold, crossing and shell checks were not run. The cause is area
-   (item 2).
-2. The inline unit does not fit the device: it packs to 87,060 TRELLIS_COMB
-   of 83,640 (104 %), and was therefore not placed. The forwarder alone is
-   8,144 LUT4, 1,421 CCU2C and 7,555 flip-flops against the 4,000 LUTs of the
-   unit table, and the split flow manager takes about 28,000 LUT4 in either
-   variant (specification, section 13.9). The tap packs to 76,933 (91 %).
+1. Neither variant is placed and routed, so the layout, its timing and its
+   sign-off checks (hold, crossing, half-period SRAM capture, shell) do not
+   exist for the split design. The tap of this work did not place: the
+   static placer did not finish strict legalisation in 96 minutes, and the
+   heap placer found no legal site for a flip-flop, or ran 60 minutes without
+   a result when allowed unlimited attempts (`runs/pnr_fifth/record.md`).
+   `core_clk` stays at its best routed figure, 76.06 MHz against 100 MHz
+   (tap, netlist C of commit 6bb9f66, `runs/pnr_third/record.md`). The cause
+   is area (item 2).
+2. The device is too full. The tap packs to 75,137 LUT4 sites of 83,640
+   (89 %) plus 3,526 RAMW LUTs, 77,032 TRELLIS_COMB; the inline unit to
+   84,177 LUT4 sites (100 %), 87,132 TRELLIS_COMB, and cannot be placed. Both
+   need to come below about 80 %. The forwarder alone is 8,144 LUT4 against
+   the 4,000 of the unit table, and the split flow manager takes about 28,000
+   LUT4 in either variant (specification, section 13.9). No cut within reach
+   keeps the unit behaviour and brings both below 80 %; the largest are the
+   comparator's match tables in block RAM (about 6,000 sites) and the engine's
+   write queue as a ring (2,000 to 2,800), neither made
+   (`runs/area_study/record.md`).
 3. The shell lock is proved only on netlist C (`runs/shell_lock/record.md`).
-   The shell changed with this work (receive ports give byte streams, the
-   bank engine's new order, the full-rate bridge), so the lock file has to be
-   written again from a routed tap of the new netlist, and the locked pair of
-   the split has not been placed. Item 2 stops the inline image in any case.
-4. Out-of-context targets missed: the bank front reaches 123.21 and 128.11 MHz
+   The shell changed since (receive ports give byte streams, the bank
+   engine's new order, the full-rate bridge and its domain-reset wait), so
+   `constraints/shell_lock.txt` is not in the tree and `make pnr-tap` needs
+   `LOCKED=0` until a routed tap of the new netlist writes it again.
+4. Out-of-context targets missed: the bank front reaches 130.46 and 127.65 MHz
    against 133 MHz (`runs/ooc_front/record.md`); the bridge's `host_clk`
-   120.06 and 115.70 MHz against 133 (`runs/ooc_export/record.md`); the
-   forwarder's `tx_clk` stays near 117 MHz against 167 and below its 125 MHz
-   clock (`runs/ooc_forward/record.md`). The verdict merge was not timed again
+   124.66 and 126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds)
+   against 133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` stays
+   near 117 MHz against 167 and below its 125 MHz clock
+   (`runs/ooc_forward/record.md`). The verdict merge was not timed again
    after its record stream changed (last figure 135.92 MHz).
 5. The port sequencer's `key_ready`, `window_ready` and `tail_ready` depend on
    the sequence number of the record shown at its input, not only on its own
@@ -169,10 +186,14 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 9. Test gaps: the sequencer suite does not catch the planted defect that
    drops the waiting-slot check of the direct release path; 36 of the front
    suite's 52 planted defects no longer apply to the reworked front and were
-   not re-aimed; the watchdog was tested against a model of the forwarder in
-   its unit suite and against the real one only in the testbench's two
-   inline watchdog cases; line coverage was not measured again on the new
-   RTL.
+   not re-aimed; line coverage was not measured again on the new RTL. The
+   scoreboard accepts an unclassified verdict flagged pending-table-full
+   without checking that the table was full, except in `front_end_refill`.
+   In simulation both bridge FIFOs come up in the same cycle, so
+   `bridge_count_power_up` needs the board to hold the response FIFO down
+   four edges longer; the first-cycle cases take the first edge at which both
+   FIFOs are up and the resets released as the bridge's earliest push, as the
+   testbench does not observe `reset_busy`.
 10. The watchdog's receive activity includes RX_ER-only states, so a false
     carrier with no frame retired in the next window could trip it. Its
     heartbeats catch a stopped clock or a domain held in reset, not a hung
@@ -196,3 +217,21 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 18. Release checks not run: four seeds of both variants without
     `--timing-allow-fail`, the bitstream, and the netlist smoke test and
     line coverage on the new RTL.
+19. The half-period SRAM capture check has run only on one bank's port
+    placed alone; its register count of 72 and the full design's arrivals
+    are unchecked, because no routed image exists. Its 1.0 ns margin rests on
+    an assumed PLL duty cycle of 45 % to 55 % and clock skew, which the SDF
+    gives as zero.
+20. A receive reset requested while the port's RXC stops keeps the bridge
+    waiting until the port is found absent (53 us), and commands wait that
+    long.
+21. The testbench's full set runs every CI case on the inline unit as well.
+    There, eight reset cases (`reset_rx_clock`, `reset_rx_register`,
+    `reset_core`, `reset_tx`, `first_cycle_rx`, `first_cycle_tx`,
+    `drop_count_core_reset`, `reset_rx_waiting_keys`) fail on the forwarding
+    checks around the reset: frames cut with TX_ER and the late, overflow and
+    underrun counts differ from what the checks expect. They fail the same way
+    at commit d080c75 and have not been analysed, so it is not known whether
+    the forwarder or the checks are wrong. The three export and bridge-rate
+    cases fail there because they need the tap. All eleven are listed misses
+    (`tb/known_misses.txt`).
