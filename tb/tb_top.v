@@ -281,6 +281,23 @@ module tb_top #(
         end
     endgenerate
 
+`ifdef HAVE_FORWARD
+    // ------------------------------------------------------------------------
+    // Reset ports of the forwarder
+    // ------------------------------------------------------------------------
+    // Taken at every change, as the resets are asserted asynchronously
+    import "DPI-C" function void tb_forward_resets(input int rx_reset, input int tx_reset,
+                                                   input int core_reset);
+
+    generate
+        if (VARIANT == 1) begin : g_forward_resets
+            always @(`PATH_FORWARD.rx_reset or `PATH_FORWARD.tx_reset or `PATH_FORWARD.core_reset)
+                tb_forward_resets({26'd0, `PATH_FORWARD.rx_reset}, {31'd0, `PATH_FORWARD.tx_reset},
+                                  {31'd0, `PATH_FORWARD.core_reset});
+        end
+    endgenerate
+`endif
+
     // ------------------------------------------------------------------------
     // Pins seen by the board
     // ------------------------------------------------------------------------

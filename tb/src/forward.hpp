@@ -40,18 +40,30 @@ struct DirectionResult {
     std::string worst_frame;
 };
 
+// One assertion of a reset port of the forwarder; released is 0 while held
+struct ResetPeriod {
+    Time asserted = 0;
+    Time released = 0;
+};
+
 class ForwardCheck {
 public:
     std::vector<PolicyChange> changes;
     std::array<DirectionResult, direction_count> results;
     // Verdicts this close to a frame's deadline may fall on either side of it
     Time deadline_margin = 150 * ns;
-    Time epoch_start = 0;   // frames received before the last core reset are not matched
     // Times in which a port's frames were cut from the forwarder by a case,
     // so a frame that started inside may be missing without being counted
     std::array<std::vector<std::pair<Time, Time>>, port_count> cut_times;
 
+    // Reset ports of the forwarder
+    std::array<std::vector<ResetPeriod>, direction_count> receive_resets;
+    std::vector<ResetPeriod> transmit_resets;
+    std::vector<ResetPeriod> core_resets;
+    bool resets_seen = false;
+
     void policy_written(int app, const ribbonfish::Policy& policy, Time issued, Time answered);
+    void reset_levels(int receive, bool transmit, bool core);
 
     // Matches the frames sent on every port with the frames received on its
     // pair, and compares the direction counters when they are given

@@ -3,8 +3,6 @@
 // ============================================================================
 #include "transmit.hpp"
 
-#include <algorithm>
-
 namespace tb {
 
 TransmitPort& transmit(int port)
@@ -69,11 +67,7 @@ void TransmitPort::byte(int data, bool enable, bool error)
 
 void TransmitPort::timing(bool hold, double margin)
 {
-    ++timing_problems;
-    if (hold)
-        worst_hold = std::min(worst_hold, margin);
-    else
-        worst_setup = std::min(worst_setup, margin);
+    problems.push_back(PinProblem{simulation().now(), hold, margin});
 }
 
 }  // namespace tb

@@ -22,12 +22,18 @@ struct SentFrame {
     uint32_t gap       = 0;            // idle byte times since the previous frame
 };
 
+// A TXD or TX_CTL change inside the setup or hold window of a TXC edge
+struct PinProblem {
+    Time   time   = 0;
+    bool   hold   = false;
+    double margin = 0.0;   // ns
+};
+
 class TransmitPort {
 public:
     int port = 0;
     std::vector<SentFrame> frames;
-    int  timing_problems = 0;
-    double worst_setup = 1.0e9, worst_hold = 1.0e9;   // ns, at any edge with a change
+    std::vector<PinProblem> problems;
     int  error_without_enable = 0;                    // TX_ER with TX_EN low
     uint64_t bytes_sent = 0;
 
