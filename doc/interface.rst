@@ -330,7 +330,11 @@ Address  Name            Access  Contents
 =======  ==============  ======  ===========================================================
 
 The flow manager's counters start at 0x0110. Each is 32 bits, wraps and is
-cleared by a core reset. The words are listed below.
+cleared by a core reset. A read or write of 0x0110 to 0x012A is answered
+within 33 ``core_clk`` cycles, because the upper 24 bits of every counter
+sit in one block RAM that a sweep visits once every 27 cycles. The value
+read is the count at the cycle of the sweep's visit. The words are listed
+below.
 
 =============  ==============================================================
 Address        Counter

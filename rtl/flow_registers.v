@@ -88,7 +88,8 @@ module flow_registers #(
                F_STALE_KEY      = 19;
 
     integer counter_index;
-    integer group_index;
+    integer low_index;
+    integer ring_index;
     integer group_port;
 
     // ------------------------------------------------------------------------
@@ -183,25 +184,119 @@ module flow_registers #(
     // Counters
     // ------------------------------------------------------------------------
 
-    reg [32*COUNTERS-1:0] counters;
+    // Each counter keeps its low byte in a register and its high bits in a
+    // block RAM. A carry out of the low byte waits in a pending flag until
+    // the sweep, which visits every counter once in COUNTERS cycles, adds it
+    // to the high bits. One counter takes at most PORTS + 2 pulses a cycle,
+    // so its carries are at least 256 / 8 = 32 cycles apart, more than one
+    // sweep, and one pending flag is enough.
+    localparam LOW  = 8;
+    localparam HIGH = 32 - LOW;
+
+    reg  [LOW*COUNTERS-1:0] low_parts;
+    reg  [LOW*COUNTERS-1:0] low_next;
+    reg  [COUNTERS-1:0]     carry_pending;
+    reg  [COUNTERS-1:0]     sweep_ring;
+    reg  [4:0]              sweep_number;
+
+    always @* begin
+        for (low_index = 0; low_index < COUNTERS; low_index = low_index + 1)
+            low_next[LOW*low_index +: LOW] = low_parts[LOW*low_index +: LOW]
+                                                 + {{LOW-4{1'b0}}, increments[4*low_index +: 4]};
+    end
 
     always @(posedge core_clk or posedge counter_reset)
-        if (counter_reset)
-            counters <= {32*COUNTERS{1'b0}};
-        else
+        if (counter_reset) begin
+            low_parts     <= {LOW*COUNTERS{1'b0}};
+            carry_pending <= {COUNTERS{1'b0}};
+            sweep_ring    <= {{COUNTERS-1{1'b0}}, 1'b1};
+            sweep_number  <= 5'd0;
+        end else begin
+            low_parts    <= low_next;
+            sweep_ring   <= {sweep_ring[COUNTERS-2:0], sweep_ring[COUNTERS-1]};
+            sweep_number <= sweep_number == COUNTERS - 1 ? 5'd0 : sweep_number + 5'd1;
             for (counter_index = 0; counter_index < COUNTERS; counter_index = counter_index + 1)
-                counters[32*counter_index +: 32] <= counters[32*counter_index +: 32]
-                                                    + {28'd0, increments[4*counter_index +: 4]};
+                carry_pending[counter_index] <= (low_parts[LOW*counter_index + LOW-1]
+                                                 && !low_next[LOW*counter_index + LOW-1])
+                                                || (carry_pending[counter_index] && !sweep_ring[counter_index]);
+        end
+
+    // Sweep stage 1: pending flag and low byte of the visited counter
+    reg           visit_carry;
+    reg [LOW-1:0] visit_low;
+    reg [4:0]     visit_number;
+
+    reg           ring_carry;
+    reg [LOW-1:0] ring_low;
+
+    always @* begin
+        ring_carry = 1'b0;
+        ring_low   = {LOW{1'b0}};
+        for (ring_index = 0; ring_index < COUNTERS; ring_index = ring_index + 1)
+            if (sweep_ring[ring_index]) begin
+                ring_carry = ring_carry | carry_pending[ring_index];
+                ring_low   = ring_low | low_parts[LOW*ring_index +: LOW];
+            end
+    end
+
+    // Sweep stage 2: high bits plus the carry, written back
+    reg            sum_carry;
+    reg [LOW-1:0]  sum_low;
+    reg [4:0]      sum_number;
+    reg            clearing;
+    reg [HIGH-1:0] high_read;
+    reg [HIGH-1:0] high_registered;
+
+    wire            clearing_next = clearing && sum_number != COUNTERS - 1;
+    wire [HIGH-1:0] high_sum      = high_registered + {{HIGH-1{1'b0}}, sum_carry};
+
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset) begin
+            visit_carry  <= 1'b0;
+            visit_low    <= {LOW{1'b0}};
+            visit_number <= 5'd0;
+            sum_carry    <= 1'b0;
+            sum_low      <= {LOW{1'b0}};
+            sum_number   <= 5'd0;
+            clearing     <= 1'b1;
+        end else begin
+            visit_carry  <= ring_carry;
+            visit_low    <= ring_low;
+            visit_number <= sweep_number;
+            sum_carry    <= visit_carry;
+            sum_low      <= visit_low;
+            sum_number   <= visit_number;
+            clearing     <= clearing_next;
+        end
+
+    // The high bits are not reset, so the first sweep after a reset writes
+    // zero plus the carry into every word. The reads run two counters ahead
+    // of the writes and never meet them after that sweep.
+    (* ram_style = "block" *)
+    reg [HIGH-1:0] high_parts [0:31];
+
+    always @(posedge core_clk)
+        high_read <= high_parts[sweep_number];
+
+    // The block RAM output is registered again before the adder, because
+    // its clock-to-output is slow. It reads zero while clearing.
+    always @(posedge core_clk) begin
+        high_registered <= clearing_next ? {HIGH{1'b0}} : high_read;
+        high_parts[sum_number] <= high_sum;
+    end
 
     // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
 
-    // A read is decoded in one cycle and selected in the next three.
+    // A read is decoded in one cycle and selected in the next three. A
+    // counter read instead waits for the sweep to reach its counter and
+    // takes the value there.
     reg        bus_pending;
     reg        bus_decoded;
     reg        bus_grouped;
     reg        bus_selected;
+    reg        counter_waiting;
     reg        bus_pending_write;
     reg [15:0] bus_pending_address;
     reg [31:0] bus_pending_data;
@@ -218,16 +313,12 @@ module flow_registers #(
     reg [2:0]  port_number;
     reg [3:0]  port_word;
 
-    localparam GROUPS = (COUNTERS + 7) / 8;
+    wire       counter_found = counter_waiting && sum_number == counter_number;
 
-    reg [32*GROUPS-1:0] counter_groups;
     reg [32*PORTS-1:0]  port_groups;
     reg [31:0]          counter_value;
     reg [31:0]          port_value;
     reg [31:0]          read_value;
-
-    // Unused words of the last group read 0
-    wire [256*GROUPS-1:0] counters_padded = {{256*GROUPS-32*COUNTERS{1'b0}}, counters};
 
     function [31:0] port_select;
         input [223:0] words;
@@ -259,16 +350,14 @@ module flow_registers #(
         end
     endfunction
 
-    // The wide selections are made in two registered steps, first within
-    // each group of eight counters and each port, then across them.
+    // The port selection is made in two registered steps, first within
+    // each port, then across the ports.
     always @(posedge core_clk) begin
-        for (group_index = 0; group_index < GROUPS; group_index = group_index + 1)
-            counter_groups[32*group_index +: 32] <= word_select(counters_padded[256*group_index +: 256], 8,
-                                                                counter_number[2:0]);
         for (group_port = 0; group_port < PORTS; group_port = group_port + 1)
             port_groups[32*group_port +: 32] <= port_select(port_counters[224*group_port +: 224], port_word);
-        counter_value <= word_select({{256-32*GROUPS{1'b0}}, counter_groups}, GROUPS, {1'b0, counter_number[4:3]});
-        port_value    <= word_select({{256-32*PORTS{1'b0}}, port_groups}, PORTS, port_number);
+        port_value <= word_select({{256-32*PORTS{1'b0}}, port_groups}, PORTS, port_number);
+        if (counter_found)
+            counter_value <= {high_sum, sum_low};
     end
 
     always @* begin
@@ -307,6 +396,7 @@ module flow_registers #(
             bus_decoded         <= 1'b0;
             bus_grouped         <= 1'b0;
             bus_selected        <= 1'b0;
+            counter_waiting     <= 1'b0;
             bus_pending_write   <= 1'b0;
             bus_pending_address <= 16'd0;
             bus_pending_data    <= 32'd0;
@@ -316,9 +406,13 @@ module flow_registers #(
             tick_period_written <= 1'b0;
         end else begin
             bus_decoded         <= bus_pending;
-            bus_grouped         <= bus_decoded;
-            bus_selected        <= bus_grouped;
+            bus_grouped         <= bus_decoded && !select_counter;
+            bus_selected        <= bus_grouped || counter_found;
             bus_ready           <= bus_selected;
+            if (bus_decoded && select_counter)
+                counter_waiting <= 1'b1;
+            else if (counter_found)
+                counter_waiting <= 1'b0;
             tick_period_written <= bus_pending && bus_pending_write && bus_pending_address == 16'h0101;
             if (bus_pending) begin
                 bus_pending <= 1'b0;
@@ -328,8 +422,8 @@ module flow_registers #(
                 if (bus_pending_write && bus_pending_address == 16'h0101)
                     tick_period <= bus_pending_data < PERIOD_MINIMUM ? PERIOD_MINIMUM
                                                                      : bus_pending_data;
-            end else if (bus_select && !bus_pending && !bus_decoded && !bus_grouped && !bus_selected
-                         && !bus_ready) begin
+            end else if (bus_select && !bus_pending && !bus_decoded && !bus_grouped && !counter_waiting
+                         && !bus_selected && !bus_ready) begin
                 bus_pending         <= 1'b1;
                 bus_pending_write   <= bus_write;
                 bus_pending_address <= bus_address;

@@ -23,10 +23,10 @@ module statistics #(
 );
 
     localparam COUNTERS = PORTS * 256;
+    localparam LANES    = 11;
     localparam [15:0] BASE = 16'h1000;
 
-    // Counter words hold bytes in 95:48 and packets in 47:0.
-    reg [95:0] counters [0:COUNTERS-1];
+    genvar lane;
 
     // ------------------------------------------------------------------------
     // Local reset
@@ -79,7 +79,7 @@ module statistics #(
     reg  [15:0] read_bytes;
     reg         read_count;
     reg         read_snapshot;
-    reg  [95:0] read_data;
+    wire [95:0] read_data;
 
     reg         hold_valid;
     reg  [10:0] hold_address;
@@ -98,14 +98,29 @@ module statistics #(
     reg  [95:0] last_value;
     reg  [95:0] older_value;
 
-    always @(posedge core_clk)
-        read_data <= counters[start_address];
+    // Counter words hold bytes in 95:48 and packets in 47:0. They are kept
+    // in lanes of 9 bits, so that each lane fills one block RAM of 2,048 x 9
+    // and no multiplexer is needed between block RAMs of 512 words.
+    wire [95:0] write_port_value   = clearing ? 96'd0 : write_value;
+    wire [10:0] write_port_address = clearing ? clear_address : write_address;
 
-    always @(posedge core_clk)
-        if (clearing)
-            counters[clear_address] <= 96'd0;
-        else if (write_valid)
-            counters[write_address] <= write_value;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+            localparam WIDTH = lane < LANES - 1 ? 9 : 96 - 9 * (LANES - 1);
+
+            reg [WIDTH-1:0] counters [0:COUNTERS-1];
+            reg [WIDTH-1:0] lane_data;
+
+            always @(posedge core_clk)
+                lane_data <= counters[start_address];
+
+            always @(posedge core_clk)
+                if (clearing || write_valid)
+                    counters[write_port_address] <= write_port_value[9*lane +: WIDTH];
+
+            assign read_data[9*lane +: WIDTH] = lane_data;
+        end
+    endgenerate
 
     // The RAM output is registered once before use, because the block RAM has
     // a slow clock-to-output; the three newest writes are forwarded.

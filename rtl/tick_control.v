@@ -34,7 +34,8 @@ module tick_control (
     // Tick count
     // ------------------------------------------------------------------------
 
-    // The count runs down from the period and holds at zero until both
+    // The count runs down from the period to 2, because the elapsed flag
+    // and the tick take the last two cycles, and holds there until both
     // sweep passes have finished. A write of the period starts a new count.
     reg  [31:0] tick_left;
     reg         tick_elapsed;
@@ -45,7 +46,7 @@ module tick_control (
 
     always @(posedge core_clk or posedge tick_reset)
         if (tick_reset) begin
-            tick_left            <= PERIOD_DEFAULT - 32'd2;
+            tick_left            <= PERIOD_DEFAULT;
             tick_elapsed         <= 1'b0;
             restart              <= 1'b0;
             now                  <= 8'd0;
@@ -58,9 +59,9 @@ module tick_control (
             bank_down_registered <= bank_down;
 
             if (tick || restart) begin
-                tick_left    <= tick_period - 32'd2;
+                tick_left    <= tick_period;
                 tick_elapsed <= 1'b0;
-            end else if (tick_left == 32'd0)
+            end else if (tick_left == 32'd2)
                 tick_elapsed <= 1'b1;
             else
                 tick_left <= tick_left - 32'd1;
