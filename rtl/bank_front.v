@@ -90,6 +90,7 @@ module bank_front #(
     integer port_index;
     integer slot_index;
     genvar  g;
+    genvar  pair;
 
     function [3:0] index_of;
         input [15:0] select;
@@ -271,7 +272,7 @@ module bank_front #(
 
     assign end_ready = !end_full;
 
-    bank_front_fifo #(.WIDTH(28), .DEPTH_LOG2(6), .FULL_FLAG(1)) end_fifo (
+    bank_front_fifo #(.WIDTH(28), .DEPTH_LOG2(6), .FULL_FLAG(1), .BLOCK_RAM(1)) end_fifo (
         .clk         (core_clk),
         .reset       (front_reset),
         .flush       (1'b0),
@@ -323,12 +324,11 @@ module bank_front #(
     // Entries
     // ------------------------------------------------------------------------
 
-    // Only the hashes and the small state flags are flops. Owner, pending
-    // index, hash copy and waiting list pointers are LUT RAM.
+    // Only the hashes, the states and the first-key flags are flops, because
+    // they are compared or cleared in every entry at once. Owner, pending
+    // index, hash copy, the orphan, silent and waiting flags and the waiting
+    // list pointers are LUT RAM.
     wire [2*ENTRIES-1:0] entry_state;
-    wire [ENTRIES-1:0]   entry_orphan;
-    wire [ENTRIES-1:0]   entry_silent;
-    wire [ENTRIES-1:0]   entry_waiters;
     wire [ENTRIES-1:0]   entry_first_live;
 
     reg          apply_claim;
@@ -352,9 +352,6 @@ module bank_front #(
     generate
         for (g = 0; g < ENTRIES; g = g + 1) begin : entry
             reg  [1:0]  state;
-            reg         orphan;
-            reg         silent;
-            reg         waiters;
             reg         first_live;
             reg  [2:0]  first_port;
             reg  [46:0] hash;
@@ -366,24 +363,12 @@ module bank_front #(
             always @(posedge core_clk or posedge front_reset)
                 if (front_reset) begin
                     state      <= FREE;
-                    orphan     <= 1'b0;
-                    silent     <= 1'b0;
-                    waiters    <= 1'b0;
                     first_live <= 1'b0;
                 end else begin
-                    if (claim) begin
-                        state  <= LOOKUP;
-                        orphan <= 1'b0;
-                        silent <= 1'b0;
-                    end else if (apply_entry_write && apply_select[g]) begin
-                        state  <= apply_state;
-                        orphan <= apply_orphan;
-                        silent <= apply_silent;
-                    end
-                    if (append)
-                        waiters <= 1'b1;
-                    else if (apply_waiters_clear && apply_select[g])
-                        waiters <= 1'b0;
+                    if (claim)
+                        state <= LOOKUP;
+                    else if (apply_entry_write && apply_select[g])
+                        state <= apply_state;
                     if (append && apply_append_first)
                         first_live <= 1'b1;
                     else if (popped)
@@ -401,12 +386,20 @@ module bank_front #(
                     first_port <= apply_pop_port;
             end
 
-            assign key_equal_in[g]       = hash == key_hash_in;
+            // The hash compare is kept as one LUT for every two bits. Left
+            // to itself, synthesis maps it to about 55 LUTs an entry
+            // instead of 33.
+            wire [47:0] same_bits = {1'b1, ~(hash ^ key_hash_in)};
+            (* keep *)
+            wire [23:0] same_pairs;
+
+            for (pair = 0; pair < 24; pair = pair + 1) begin : pairs
+                assign same_pairs[pair] = &same_bits[2*pair +: 2];
+            end
+
+            assign key_equal_in[g]       = &same_pairs;
             assign entry_used[g]         = state != FREE;
             assign entry_state[2*g +: 2] = state;
-            assign entry_orphan[g]       = orphan;
-            assign entry_silent[g]       = silent;
-            assign entry_waiters[g]      = waiters;
             assign entry_first_live[g]   = first_live;
         end
     endgenerate
@@ -417,6 +410,17 @@ module bank_front #(
     (* ram_style = "distributed" *) reg [4:0]  head_store    [0:ENTRIES-1];
     (* ram_style = "distributed" *) reg [4:0]  tail_store    [0:ENTRIES-1];
     (* ram_style = "distributed" *) reg [12:0] first_store   [0:ENTRIES-1];
+    (* ram_style = "distributed" *) reg [1:0]  flag_store    [0:ENTRIES-1];    // orphan, silent
+    (* ram_style = "distributed" *) reg        waiters_store [0:ENTRIES-1];
+
+    // The orphan and silent flags are written at every claim, so they need
+    // no reset. They are cleared here only to keep simulation free of X. The
+    // waiting flags are cleared while the free lists fill after a reset.
+    integer entry_index;
+
+    initial
+        for (entry_index = 0; entry_index < ENTRIES; entry_index = entry_index + 1)
+            flag_store[entry_index] = 2'b00;
 
     // ------------------------------------------------------------------------
     // Waiting slots
@@ -552,15 +556,14 @@ module bank_front #(
 
     always @(posedge core_clk) begin
         response_state      <= response_outside ? FREE : entry_state[2*response_index +: 2];
-        response_orphan     <= entry_orphan[response_index];
-        response_silent     <= entry_silent[response_index];
-        response_waiters    <= entry_waiters[response_index] && !response_outside;
+        {response_orphan, response_silent} <= flag_store[response_index];
+        response_waiters    <= waiters_store[response_index] && !response_outside;
         response_first_live <= entry_first_live[response_index];
         response_owner      <= response_owner_read[9:0];
         response_head       <= head_store[response_index];
         response_tail       <= tail_store[response_index];
         response_first      <= first_store[response_index];
-        response_clean      <= !(entry_waiters[response_index] && !response_outside
+        response_clean      <= !(waiters_store[response_index] && !response_outside
                                  && !entry_first_live[response_index]);
     end
 
@@ -571,7 +574,7 @@ module bank_front #(
     wire        end_outside    = end_side_tag[4];
     wire [12:0] end_owner_read = owner_store[end_index];
     wire [12:0] end_first_read = first_store[end_index];
-    wire        end_waiters_read = entry_waiters[end_index] && !end_outside;
+    wire        end_waiters_read = waiters_store[end_index] && !end_outside;
 
     reg  [1:0]  end_state;
     reg         end_waiters;
@@ -618,9 +621,8 @@ module bank_front #(
 
     always @(posedge core_clk) begin
         scan_state      <= entry_state[2*scan_entry +: 2];
-        scan_orphan     <= entry_orphan[scan_entry];
-        scan_silent     <= entry_silent[scan_entry];
-        scan_waiters    <= entry_waiters[scan_entry];
+        {scan_orphan, scan_silent} <= flag_store[scan_entry];
+        scan_waiters    <= waiters_store[scan_entry];
         scan_first_live <= entry_first_live[scan_entry];
         scan_owner      <= scan_owner_read;
         scan_pending    <= pending_store[scan_entry];
@@ -879,7 +881,7 @@ module bank_front #(
         apply_state           <= plan_state;
         apply_orphan          <= plan_orphan;
         apply_silent          <= plan_silent;
-        apply_append_first    <= !((entry_waiters & key_match) != 16'd0);
+        apply_append_first    <= !waiters_store[key_tag];
         apply_key_select      <= key_match;
         apply_key_tag         <= key_tag;
         apply_key_tail        <= tail_store[key_tag];
@@ -899,13 +901,15 @@ module bank_front #(
         apply_reset_gen       <= end_gen;
     end
 
-    // The slot after a popped first key gives the entry its new first key
+    // The slot after a popped first key gives the entry its new first key.
+    // Its port is read from the owner word in LUT RAM, which holds the same
+    // value as the port flops of the reset compare.
     wire [4:0]  popped_next = apply_popped_next;
     wire [12:0] next_first  = slot_owner_store[popped_next];
 
     always @* begin
         apply_pop_live = slot_live[popped_next];
-        apply_pop_port = slot_port[3*popped_next +: 3];
+        apply_pop_port = next_first[12:10];
     end
 
     wire [3:0] apply_index = operation_tag[3:0];
@@ -920,6 +924,18 @@ module bank_front #(
             owner_store[apply_claim_entry] <= apply_key_owner;
         else if (apply_owner_write)
             owner_store[apply_index] <= apply_owner;
+
+        if (filling)
+            waiters_store[fill_count[3:0]] <= 1'b0;
+        else if (apply_append)
+            waiters_store[apply_key_tag] <= 1'b1;
+        else if (apply_waiters_clear && !operation_tag[4])
+            waiters_store[apply_index] <= 1'b0;
+
+        if (apply_claim)
+            flag_store[apply_claim_entry] <= 2'b00;
+        else if (apply_entry_write && !operation_tag[4])
+            flag_store[apply_index] <= {apply_orphan, apply_silent};
 
         if (apply_pending_write)
             pending_store[apply_index] <= apply_pending;
@@ -1097,9 +1113,12 @@ module bank_front #(
     reg  [161:0] answer_register;
 
     // The register aimed at was free at the decision, and the walker keeps
-    // off it until the operation has applied.
-    wire [5:0] engine_write = operation_aim & ~answer_busy & {6{decide_open && fast_answer}};
-    wire [5:0] apply_write  = apply_aim & {6{apply_answer}};
+    // off it until the operation has applied. No decision is made in an
+    // apply step, so the two answers of the operation stage share one word.
+    wire [5:0]  engine_write          = operation_aim & ~answer_busy & {6{decide_open && fast_answer}};
+    wire [5:0]  apply_write           = apply_aim & {6{apply_answer}};
+    wire [5:0]  operation_write       = engine_write | apply_write;
+    wire [26:0] operation_answer_word = apply_answer ? apply_answer_word : plan_answer_word;
 
     assign answer_busy = answer_register_valid;
 
@@ -1107,14 +1126,12 @@ module bank_front #(
         if (front_reset)
             answer_register_valid <= 6'd0;
         else
-            answer_register_valid <= (answer_register_valid & ~answer_ready) | engine_write | apply_write | reply_write;
+            answer_register_valid <= (answer_register_valid & ~answer_ready) | operation_write | reply_write;
 
     always @(posedge core_clk)
         for (port_index = 0; port_index < PORTS; port_index = port_index + 1)
-            if (engine_write[port_index])
-                answer_register[27*port_index +: 27] <= plan_answer_word;
-            else if (apply_write[port_index])
-                answer_register[27*port_index +: 27] <= apply_answer_word;
+            if (operation_write[port_index])
+                answer_register[27*port_index +: 27] <= operation_answer_word;
             else if (reply_write[port_index])
                 answer_register[27*port_index +: 27] <= reply_word;
 

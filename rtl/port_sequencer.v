@@ -44,10 +44,10 @@ module port_sequencer #(
     output reg           stat_valid,
     input  wire          stat_taken,
     output reg  [26:0]   stat_data,
-    output reg           record_valid,
+    output wire          record_valid,
     input  wire          record_ready,
-    output reg  [31:0]   record_data,
-    output reg           record_last,
+    output wire [31:0]   record_data,
+    output wire          record_last,
     output reg  [6:0]    events,
     output wire [223:0]  port_counters
 );
@@ -202,15 +202,12 @@ module port_sequencer #(
     (* ram_style = "distributed" *)
     reg  [3:0] seq_memory [0:SLOTS-1];
 
-    reg        key_open;
-    reg        record_active;
-    reg        record_sample;
-    reg  [3:0] record_slot;
-    reg        record_high;                 // sequence bit 4 of the record's frame
-    reg        record_read_key;             // key word in the read stage
-    wire       record_window_read;
-    reg  [3:0] record_index;
-    reg  [SLOTS-1:0] record_select;
+    reg              key_open;
+    wire             record_active;
+    wire [SLOTS-1:0] record_held;
+    wire             record_window_read;
+    wire [4:0]       record_window_index;
+    wire [2:0]       tap_drops;
 
     // A record packet of a dropped frame still reads its slot, so intake
     // waits for it during a port reset.
@@ -708,7 +705,7 @@ module port_sequencer #(
     wire [SLOTS-1:0] held = ((compare_loading || compare_valid) && compare_frame ? compare_select : {SLOTS{1'b0}})
                             | (stat_valid ? stat_select : {SLOTS{1'b0}})
                             | (end_valid ? end_select : {SLOTS{1'b0}})
-                            | (record_active ? record_select : {SLOTS{1'b0}})
+                            | record_held
                             | settled_insert_0 | settled_insert_1;
 
     // ------------------------------------------------------------------------
@@ -771,10 +768,6 @@ module port_sequencer #(
     wire [SLOTS-1:0] compare_due_vector;
     wire [SLOTS-1:0] stat_due_vector;
     wire [SLOTS-1:0] end_due_vector;
-    wire [SLOTS-1:0] blank_vector;
-    wire [SLOTS-1:0] matched_vector;
-    wire [SLOTS-1:0] fcs_ok_vector;
-    wire [SLOTS-1:0] rx_error_vector;
 
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : slot
@@ -782,11 +775,8 @@ module port_sequencer #(
             reg key_seen;
             reg window_stored;
             reg tail_seen;
-            reg matched;
             reg stat_sent;
             reg window_blank;
-            reg fcs_ok;
-            reg rx_error;
             reg bank;
 
             // Classification steps, at most one set
@@ -824,7 +814,6 @@ module port_sequencer #(
                     key_seen      <= 1'b0;
                     window_stored <= 1'b0;
                     tail_seen     <= 1'b0;
-                    matched       <= 1'b0;
                     stat_sent     <= 1'b0;
                     lookup_wait   <= 1'b0;
                     parked_wait   <= 1'b0;
@@ -844,8 +833,6 @@ module port_sequencer #(
                         window_stored <= 1'b1;
                     if (tail_staged[g])
                         tail_seen <= 1'b1;
-                    if (result_here && result_staged_match)
-                        matched <= 1'b1;
                     if (stat_consume && stat_pick_select[g])
                         stat_sent <= 1'b1;
 
@@ -883,10 +870,6 @@ module port_sequencer #(
                     bank <= key_staged_bank;
                 if (window_staged[g])
                     window_blank <= window_staged_blank;
-                if (tail_staged[g]) begin
-                    fcs_ok   <= tail_staged_fcs_ok;
-                    rx_error <= tail_staged_rx_error;
-                end
             end
 
             assign occupied_vector[g]      = occupied;
@@ -899,10 +882,6 @@ module port_sequencer #(
             assign compare_due_vector[g]   = parked_wait && window_stored && !window_blank;
             assign stat_due_vector[g]      = key_seen && !lookup_wait && tail_seen && !stat_sent;
             assign end_due_vector[g]       = end_due;
-            assign blank_vector[g]         = window_blank;
-            assign matched_vector[g]       = matched;
-            assign fcs_ok_vector[g]        = fcs_ok;
-            assign rx_error_vector[g]      = rx_error;
         end
     endgenerate
 
@@ -911,7 +890,9 @@ module port_sequencer #(
     // ------------------------------------------------------------------------
 
     // Fields with a single writer are kept in LUT RAM and read by the pick
-    // stages, which avoids a 32-way select of slot registers per offer.
+    // stages, which avoids a 32-way select of slot registers per offer. The
+    // end flags (blank, matched, fcs_ok, rx_error) are never cleared, because
+    // each is written for the slot's frame before its end can fall due.
     reg  [1:0]  route_memory    [0:SLOTS-1];    // lookup, bank
     reg  [7:0]  hit_memory_0    [0:SLOTS-1];    // application of a hit, else 0
     reg  [7:0]  hit_memory_1    [0:SLOTS-1];
@@ -919,6 +900,9 @@ module port_sequencer #(
     reg  [4:0]  tag_memory_1    [0:SLOTS-1];
     reg  [7:0]  match_memory    [0:SLOTS-1];
     reg  [15:0] length_memory   [0:SLOTS-1];
+    reg         blank_memory    [0:SLOTS-1];
+    reg         matched_memory  [0:SLOTS-1];
+    reg  [1:0]  tail_memory     [0:SLOTS-1];    // fcs_ok, rx_error
 
     always @(posedge core_clk) begin
         if (key_staged_valid)
@@ -931,10 +915,16 @@ module port_sequencer #(
             hit_memory_1[staged_slot_1] <= staged_kind_1 == ANSWER_HIT ? staged_app_1 : 8'd0;
             tag_memory_1[staged_slot_1] <= staged_tag_1;
         end
-        if (result_accepted)
-            match_memory[result_settled_slot] <= result_settled_app;
-        if (tail_staged_valid)
+        if (result_accepted) begin
+            match_memory[result_settled_slot]   <= result_settled_app;
+            matched_memory[result_settled_slot] <= result_settled_match;
+        end
+        if (tail_staged_valid) begin
             length_memory[tail_staged_slot] <= tail_staged_length;
+            tail_memory[tail_staged_slot]   <= {tail_staged_fcs_ok, tail_staged_rx_error};
+        end
+        if (window_staged_valid)
+            blank_memory[window_staged_seq[3:0]] <= window_staged_blank;
     end
 
     // ------------------------------------------------------------------------
@@ -1061,7 +1051,8 @@ module port_sequencer #(
     // Each stage holds the lowest due slot that it has not yet handed on. The
     // slot's own flag clears when the stage hands it to its offer register.
     // The index is encoded from the one-hot pick a cycle later, and the end
-    // stage takes one more cycle, in which it reads the picked slot's flags.
+    // stage takes one more cycle, in which it reads the picked slot's end
+    // flags at that index.
     wire [SLOTS-1:0] compare_candidates = compare_due_vector & ~compare_pick_select;
     wire [SLOTS-1:0] stat_candidates    = stat_due_vector & ~stat_pick_select;
     wire [SLOTS-1:0] end_candidates     = end_due_vector & ~end_pick_select;
@@ -1121,8 +1112,8 @@ module port_sequencer #(
         compare_pick_high  <= seq_memory[encode(compare_pick_select)][0];
         stat_pick_index    <= encode(stat_pick_select);
         end_pick_index     <= encode(end_pick_select);
-        end_reason_bits    <= {(blank_vector & end_pick_select) != 0, (matched_vector & end_pick_select) != 0,
-                               (fcs_ok_vector & end_pick_select) != 0, (rx_error_vector & end_pick_select) != 0};
+        end_reason_bits    <= {blank_memory[end_pick_index], matched_memory[end_pick_index],
+                               tail_memory[end_pick_index]};
     end
 
     // ------------------------------------------------------------------------
@@ -1217,6 +1208,11 @@ module port_sequencer #(
     wire [7:0]   window_clear;
     wire [31:0]  window_upper = {10'd0, window_data[277:256]};
 
+    assign window_read       = compare_start || record_window_read || window_idle;
+    assign window_read_index = compare_pick_ready && !compare_valid && !compare_loading
+                               ? {compare_pick_high, compare_pick_index}
+                               : record_window_read ? record_window_index : fast_index;
+
     // One block per word of the window, with four of the upper bits
     generate
         for (g = 0; g < 8; g = g + 1) begin : window_slice
@@ -1242,20 +1238,79 @@ module port_sequencer #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Key memory
+    // Compare offer
     // ------------------------------------------------------------------------
 
-    // The tap unit keeps five words of each key for its records, one block
-    // each: lo_addr, hi_addr, both ports, signature and {reverse, proto,
-    // bank, bucket}. A key is written while it is shown, like a window, and
-    // a word is read with the other blocks' outputs cleared.
-    wire [31:0] key_output;
-    reg         key_reverse;
-    wire        key_read;
-    wire [2:0]  key_read_word;
+    // An offer of a dropped frame is kept but no longer names its slot. One
+    // that is still loading at the port reset is not made.
+    always @(posedge core_clk or posedge sequencer_reset)
+        if (sequencer_reset) begin
+            compare_loading <= 1'b0;
+            compare_valid   <= 1'b0;
+            compare_frame   <= 1'b0;
+        end else begin
+            compare_loading <= compare_begin;
+            if (compare_loading && !down_event)
+                compare_valid <= 1'b1;
+            else if (compare_taken)
+                compare_valid <= 1'b0;
+            if (down_event)
+                compare_frame <= 1'b0;
+            else if (compare_begin)
+                compare_frame <= 1'b1;
+        end
 
+    // The slot of the next compare is loaded in every cycle in which none is
+    // loading or offered, so its enable does not wait for the answer check
+    always @(posedge core_clk)
+        if (!compare_valid && !compare_loading) begin
+            compare_index  <= compare_start ? {compare_pick_high, compare_pick_index} : fast_index;
+            compare_select <= compare_start ? compare_pick_select : decode(1'b1, fast_index[3:0]);
+        end
+
+    assign compare_data = {THIS_PORT, compare_index, window_output[255:0]};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_window_bits = &{1'b0, window_output[287:278]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // ------------------------------------------------------------------------
+    // Flow-start and sample records
+    // ------------------------------------------------------------------------
+
+    // Only the tap unit sends flow-start and sample records. The inline unit
+    // keeps no key words and has no record stream.
     generate
-        if (VARIANT == 0) begin : tap_keys
+        if (VARIANT == 0) begin : tap_records
+            reg              packet_active;
+            reg              record_sample;
+            reg  [3:0]       record_slot;
+            reg              record_high;               // sequence bit 4 of the record's frame
+            reg              record_read_key;           // key word in the read stage
+            reg  [3:0]       record_index;
+            reg  [SLOTS-1:0] record_select;
+            reg              record_register_valid;
+            reg  [31:0]      record_register;
+            reg              record_register_last;
+
+            assign record_active = packet_active;
+            assign record_held   = packet_active ? record_select : {SLOTS{1'b0}};
+            assign record_valid  = record_register_valid;
+            assign record_data   = record_register;
+            assign record_last   = record_register_last;
+
+            // Key memory
+
+            // Five words of each key are kept for the records, one block
+            // each: lo_addr, hi_addr, both ports, signature and {reverse,
+            // proto, bank, bucket}. A key is written while it is shown, like
+            // a window, and a word is read with the other blocks' outputs
+            // cleared.
+            wire [31:0] key_output;
+            reg         key_reverse;
+            wire        key_read;
+            wire [2:0]  key_read_word;
+
             wire [159:0] key_words = {key_tuple[104], 7'd0, key_tuple[7:0], key_bank, key_bucket, key_signature,
                                       key_tuple[71:56], key_tuple[23:8], key_tuple[55:24], key_tuple[103:72]};
             wire [4:0]   key_clear = key_read ? ~(5'd1 << key_read_word) : 5'd0;
@@ -1305,241 +1360,208 @@ module port_sequencer #(
             wire unused_key_bits = &{1'b0, key_slices[35:32], key_slices[71:68], key_slices[107:104],
                                      key_slices[143:140], key_slices[179:176], key_slices[174:168]};
             /* verilator lint_on UNUSEDSIGNAL */
-        end else begin : no_keys
-            assign key_output = 32'd0;
+
+            // Record stream
+
+            // One record packet at a time, a word a cycle. Every word is read in
+            // order, reaches the memory outputs two edges later, and is then built
+            // and queued, so a stalled stream never holds a read. A word is read
+            // only when the queue has room for it and for every word still in the
+            // read pipeline. A sample reads its window words through the window
+            // memory port whenever no compare uses it. A record due while one is
+            // being sent is dropped and counted.
+            localparam [31:0] FLOW_START_HEADER = {4'h8, 4'd1, 8'h00, 16'd6};
+            localparam [31:0] SAMPLE_HEADER     = {4'h8, 4'd3, 8'h00, 16'd13};
+
+            reg  [7:0]  flow_app;
+            reg  [15:0] sample_payload_length;
+            reg  [5:0]  sample_window_bytes;
+            reg         record_reverse;
+
+            wire sample_due   = result_accepted && !result_settled_match && !down_event;
+            wire flow_due_0   = inserted_accepted[0] && settled_created[0] && !down_event;
+            wire flow_due_1   = inserted_accepted[1] && settled_created[1] && !down_event;
+            wire sample_start = sample_due && !packet_active;
+            wire flow_start_0 = flow_due_0 && !packet_active && !sample_due;
+            wire flow_start_1 = flow_due_1 && !packet_active && !sample_due && !flow_due_0;
+            assign tap_drops  = {sample_due && packet_active, flow_due_0 && (packet_active || sample_due),
+                                 flow_due_1 && (packet_active || sample_due || flow_due_0)};
+
+            // Read side
+            reg  [3:0] record_issue_index;
+            reg        record_read_valid;
+            reg  [3:0] record_read_index;
+            reg        record_built_valid;
+            reg        record_read_window;
+            reg  [2:0] queue_count;
+
+            // The kind of the next word to read, whether one is left and whether
+            // the queue has room for it are registered, because the read decision
+            // drives the address of every window block
+            reg        issue_window_word;
+            reg        issue_key_word;
+            reg        record_more;
+            reg  [2:0] queue_claimed;               // queued words and words being read
+            reg        record_room;
+
+            wire       record_request = packet_active && record_more && record_room
+                                        && (!issue_window_word
+                                            || (!compare_valid && !compare_loading && !compare_pick_ready));
+            wire [3:0] issue_next     = record_issue_index + 4'd1;
+
+            assign record_window_read = record_request && issue_window_word;
+            assign window_clear       = record_window_read && record_issue_index != 4'd0
+                                        ? ~(8'd1 << (record_issue_index[2:0] - 3'd1)) : 8'd0;
+            assign record_window_index = {record_high, record_slot};
+            assign key_read           = record_request && issue_key_word;
+            assign key_read_word      = !record_sample ? record_issue_index[2:0] - 3'd1
+                                        : record_issue_index == 4'd12 ? 3'd4 : record_issue_index[2:0] - 3'd1;
+
+            // Build side, at the word position of the data at the memory outputs:
+            // 0 header, then the record words
+            wire record_made_word   = record_index == 4'd0 || record_index == (record_sample ? 4'd13 : 4'd6);
+            wire record_last_word   = record_index == (record_sample ? 4'd13 : 4'd6);
+            wire record_key_last    = record_index == (record_sample ? 4'd12 : 4'd5);
+
+            // A sample reads its window row once for the lengths and then once per
+            // word, with every other block's output cleared. The words are then
+            // merged by OR, half in the read stage and half in the build stage, so
+            // the block RAM output passes through one LUT level only. Read-stage
+            // registers of words that are not read hold zero, so a record word is
+            // the OR of every source.
+            reg  [31:0] window_word_low;
+            reg  [31:0] window_word_high;
+            wire [31:0] window_word = window_word_low | window_word_high;
+            reg  [31:0] record_extra;
 
             always @(posedge core_clk)
-                key_reverse <= 1'b0;
+                if (!record_read_window) begin
+                    window_word_low  <= 32'd0;
+                    window_word_high <= 32'd0;
+                end else begin
+                    window_word_low  <= window_output[31:0] | window_output[63:32] | window_output[95:64]
+                                        | window_output[127:96];
+                    window_word_high <= window_output[159:128] | window_output[191:160] | window_output[223:192]
+                                        | window_output[255:224];
+                end
+
+            always @* begin
+                record_extra = 32'd0;
+                if (record_index == 4'd0)
+                    record_extra = record_sample ? SAMPLE_HEADER : FLOW_START_HEADER;
+                else if (record_made_word)
+                    record_extra = {THIS_PORT, record_reverse, 28'd0};
+                else if (record_sample && record_index == 4'd12)
+                    record_extra = {sample_payload_length, 8'd0, 2'b00, sample_window_bytes};
+                else if (!record_sample && record_index == 4'd5)
+                    record_extra = {flow_app, 24'd0};
+            end
+
+            wire [31:0] record_next = record_extra | window_word | key_output;
+
+            // Word queue in LUT RAM
+            (* ram_style = "distributed" *)
+            reg  [32:0] record_queue [0:3];
+            reg  [1:0]  queue_write;
+            reg  [1:0]  queue_read;
+
+            wire        record_free = !record_register_valid || record_ready;
+            wire [32:0] queue_head  = record_queue[queue_read];
+            wire        record_load = queue_count != 3'd0 && record_free;
+
+            always @(posedge core_clk)
+                if (record_built_valid)
+                    record_queue[queue_write] <= {record_last_word, record_next};
+
+            // A packet whose first word has been read is always completed, and the
+            // port reset waits for it, so no new frame reuses its slot meanwhile.
+            always @(posedge core_clk or posedge sequencer_reset)
+                if (sequencer_reset) begin
+                    packet_active         <= 1'b0;
+                    record_read_valid     <= 1'b0;
+                    record_read_window    <= 1'b0;
+                    record_read_key       <= 1'b0;
+                    record_built_valid    <= 1'b0;
+                    record_register_valid <= 1'b0;
+                    queue_write           <= 2'd0;
+                    queue_read            <= 2'd0;
+                    queue_count           <= 3'd0;
+                    queue_claimed         <= 3'd0;
+                    record_room           <= 1'b1;
+                end else begin
+                    if (record_load)
+                        record_register_valid <= 1'b1;
+                    else if (record_ready)
+                        record_register_valid <= 1'b0;
+                    if (down_event && record_issue_index == 4'd0 && !record_request)
+                        packet_active <= 1'b0;
+                    else if (sample_start || flow_start_0 || flow_start_1)
+                        packet_active <= 1'b1;
+                    else if (record_load && queue_head[32])
+                        packet_active <= 1'b0;
+                    record_read_valid  <= record_request;
+                    record_read_window <= record_window_read && record_issue_index != 4'd0;
+                    record_read_key    <= key_read;
+                    record_built_valid <= record_read_valid;
+                    if (record_built_valid)
+                        queue_write <= queue_write + 2'd1;
+                    if (record_load)
+                        queue_read <= queue_read + 2'd1;
+                    queue_count   <= queue_count + {2'd0, record_built_valid} - {2'd0, record_load};
+                    queue_claimed <= queue_claimed + {2'd0, record_request} - {2'd0, record_load};
+                    record_room   <= queue_claimed + {2'd0, record_request} - {2'd0, record_load} < 3'd4;
+                end
+
+            always @(posedge core_clk) begin
+                if (!packet_active) begin
+                    record_sample      <= sample_due;
+                    record_slot        <= sample_due ? result_settled_slot
+                                          : flow_due_0 ? settled_slot_0 : settled_slot_1;
+                    record_high        <= seq_memory[sample_due ? result_settled_slot
+                                                     : flow_due_0 ? settled_slot_0 : settled_slot_1][0];
+                    record_select      <= sample_due ? result_settled_vector
+                                          : flow_due_0 ? settled_insert_0 : settled_insert_1;
+                    flow_app           <= flow_due_0 ? settled_app_0 : settled_app_1;
+                    record_issue_index <= 4'd0;
+                    issue_window_word  <= sample_due;
+                    issue_key_word     <= 1'b0;
+                    record_more        <= 1'b1;
+                end else if (record_request) begin
+                    record_issue_index <= issue_next;
+                    issue_window_word  <= record_sample && issue_next <= 4'd8;
+                    issue_key_word     <= !(record_sample && issue_next <= 4'd8)
+                                          && issue_next != (record_sample ? 4'd13 : 4'd6);
+                    record_more        <= issue_next != (record_sample ? 4'd14 : 4'd7);
+                end
+                record_read_index <= record_issue_index;
+                record_index      <= record_read_index;
+                if (record_load)
+                    {record_register_last, record_register} <= queue_head;
+                if (record_read_valid && record_sample && record_read_index == 4'd0) begin
+                    sample_payload_length <= window_output[277:262];
+                    sample_window_bytes   <= window_output[261:256];
+                end
+                if (record_built_valid && record_key_last)
+                    record_reverse <= key_reverse;
+            end
+        end else begin : no_records
+            assign record_active       = 1'b0;
+            assign record_held         = {SLOTS{1'b0}};
+            assign record_window_read  = 1'b0;
+            assign record_window_index = 5'd0;
+            assign window_clear        = 8'd0;
+            assign tap_drops           = 3'b000;
+            assign record_valid        = 1'b0;
+            assign record_data         = 32'd0;
+            assign record_last         = 1'b0;
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_key_bits = &{1'b0, key_tuple, key_read, key_read_word, record_read_key};
+            wire unused_record_inputs = &{1'b0, key_tuple, record_ready, window_output[277:256], settled_created,
+                                          settled_app_0, settled_app_1, settled_slot_0, settled_slot_1,
+                                          result_settled_vector, result_settled_match, inserted_accepted};
             /* verilator lint_on UNUSEDSIGNAL */
         end
     endgenerate
-
-    // ------------------------------------------------------------------------
-    // Compare offer
-    // ------------------------------------------------------------------------
-
-    // An offer of a dropped frame is kept but no longer names its slot. One
-    // that is still loading at the port reset is not made.
-    always @(posedge core_clk or posedge sequencer_reset)
-        if (sequencer_reset) begin
-            compare_loading <= 1'b0;
-            compare_valid   <= 1'b0;
-            compare_frame   <= 1'b0;
-        end else begin
-            compare_loading <= compare_begin;
-            if (compare_loading && !down_event)
-                compare_valid <= 1'b1;
-            else if (compare_taken)
-                compare_valid <= 1'b0;
-            if (down_event)
-                compare_frame <= 1'b0;
-            else if (compare_begin)
-                compare_frame <= 1'b1;
-        end
-
-    // The slot of the next compare is loaded in every cycle in which none is
-    // loading or offered, so its enable does not wait for the answer check
-    always @(posedge core_clk)
-        if (!compare_valid && !compare_loading) begin
-            compare_index  <= compare_start ? {compare_pick_high, compare_pick_index} : fast_index;
-            compare_select <= compare_start ? compare_pick_select : decode(1'b1, fast_index[3:0]);
-        end
-
-    assign compare_data = {THIS_PORT, compare_index, window_output[255:0]};
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_window_bits = &{1'b0, window_output[287:278]};
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // ------------------------------------------------------------------------
-    // Record stream
-    // ------------------------------------------------------------------------
-
-    // One record packet at a time, a word a cycle. Every word is read in
-    // order, reaches the memory outputs two edges later, and is then built
-    // and queued, so a stalled stream never holds a read. A word is read
-    // only when the queue has room for it and for every word still in the
-    // read pipeline. A sample reads its window words through the window
-    // memory port whenever no compare uses it. A record due while one is
-    // being sent is dropped and counted.
-    localparam [31:0] FLOW_START_HEADER = {4'h8, 4'd1, 8'h00, 16'd6};
-    localparam [31:0] SAMPLE_HEADER     = {4'h8, 4'd3, 8'h00, 16'd13};
-
-    reg  [7:0]  flow_app;
-    reg  [15:0] sample_payload_length;
-    reg  [5:0]  sample_window_bytes;
-    reg         record_reverse;
-
-    wire sample_due   = VARIANT == 0 && result_accepted && !result_settled_match && !down_event;
-    wire flow_due_0   = VARIANT == 0 && inserted_accepted[0] && settled_created[0] && !down_event;
-    wire flow_due_1   = VARIANT == 0 && inserted_accepted[1] && settled_created[1] && !down_event;
-    wire sample_start = sample_due && !record_active;
-    wire flow_start_0 = flow_due_0 && !record_active && !sample_due;
-    wire flow_start_1 = flow_due_1 && !record_active && !sample_due && !flow_due_0;
-    wire [2:0] tap_drops = {sample_due && record_active, flow_due_0 && (record_active || sample_due),
-                            flow_due_1 && (record_active || sample_due || flow_due_0)};
-
-    // Read side
-    reg  [3:0] record_issue_index;
-    reg        record_read_valid;
-    reg  [3:0] record_read_index;
-    reg        record_built_valid;
-    reg        record_read_window;
-    reg  [2:0] queue_count;
-
-    // The kind of the next word to read, whether one is left and whether
-    // the queue has room for it are registered, because the read decision
-    // drives the address of every window block
-    reg        issue_window_word;
-    reg        issue_key_word;
-    reg        record_more;
-    reg  [2:0] queue_claimed;               // queued words and words being read
-    reg        record_room;
-
-    wire       record_request = record_active && record_more && record_room
-                                && (!issue_window_word || (!compare_valid && !compare_loading && !compare_pick_ready));
-    wire [3:0] issue_next     = record_issue_index + 4'd1;
-
-    assign record_window_read = record_request && issue_window_word;
-    assign window_clear       = record_window_read && record_issue_index != 4'd0
-                                ? ~(8'd1 << (record_issue_index[2:0] - 3'd1)) : 8'd0;
-    assign window_read        = compare_start || record_window_read || window_idle;
-    assign window_read_index  = compare_pick_ready && !compare_valid && !compare_loading
-                                ? {compare_pick_high, compare_pick_index}
-                                : record_window_read ? {record_high, record_slot} : fast_index;
-    assign key_read           = record_request && issue_key_word;
-    assign key_read_word      = !record_sample ? record_issue_index[2:0] - 3'd1
-                                : record_issue_index == 4'd12 ? 3'd4 : record_issue_index[2:0] - 3'd1;
-
-    // Build side, at the word position of the data at the memory outputs:
-    // 0 header, then the record words
-    wire record_made_word   = record_index == 4'd0 || record_index == (record_sample ? 4'd13 : 4'd6);
-    wire record_last_word   = record_index == (record_sample ? 4'd13 : 4'd6);
-    wire record_key_last    = record_index == (record_sample ? 4'd12 : 4'd5);
-
-    // A sample reads its window row once for the lengths and then once per
-    // word, with every other block's output cleared. The words are then
-    // merged by OR, half in the read stage and half in the build stage, so
-    // the block RAM output passes through one LUT level only. Read-stage
-    // registers of words that are not read hold zero, so a record word is
-    // the OR of every source.
-    reg  [31:0] window_word_low;
-    reg  [31:0] window_word_high;
-    wire [31:0] window_word = window_word_low | window_word_high;
-    reg  [31:0] record_extra;
-
-    always @(posedge core_clk)
-        if (!record_read_window) begin
-            window_word_low  <= 32'd0;
-            window_word_high <= 32'd0;
-        end else begin
-            window_word_low  <= window_output[31:0] | window_output[63:32] | window_output[95:64]
-                                | window_output[127:96];
-            window_word_high <= window_output[159:128] | window_output[191:160] | window_output[223:192]
-                                | window_output[255:224];
-        end
-
-    always @* begin
-        record_extra = 32'd0;
-        if (record_index == 4'd0)
-            record_extra = record_sample ? SAMPLE_HEADER : FLOW_START_HEADER;
-        else if (record_made_word)
-            record_extra = {THIS_PORT, record_reverse, 28'd0};
-        else if (record_sample && record_index == 4'd12)
-            record_extra = {sample_payload_length, 8'd0, 2'b00, sample_window_bytes};
-        else if (!record_sample && record_index == 4'd5)
-            record_extra = {flow_app, 24'd0};
-    end
-
-    wire [31:0] record_next = record_extra | window_word | key_output;
-
-    // Word queue in LUT RAM
-    (* ram_style = "distributed" *)
-    reg  [32:0] record_queue [0:3];
-    reg  [1:0]  queue_write;
-    reg  [1:0]  queue_read;
-
-    wire        record_free = !record_valid || record_ready;
-    wire [32:0] queue_head  = record_queue[queue_read];
-    wire        record_load = queue_count != 3'd0 && record_free;
-
-    always @(posedge core_clk)
-        if (record_built_valid)
-            record_queue[queue_write] <= {record_last_word, record_next};
-
-    // A packet whose first word has been read is always completed, and the
-    // port reset waits for it, so no new frame reuses its slot meanwhile.
-    always @(posedge core_clk or posedge sequencer_reset)
-        if (sequencer_reset) begin
-            record_active      <= 1'b0;
-            record_read_valid  <= 1'b0;
-            record_read_window <= 1'b0;
-            record_read_key    <= 1'b0;
-            record_built_valid <= 1'b0;
-            record_valid       <= 1'b0;
-            queue_write        <= 2'd0;
-            queue_read         <= 2'd0;
-            queue_count        <= 3'd0;
-            queue_claimed      <= 3'd0;
-            record_room        <= 1'b1;
-        end else begin
-            if (record_load)
-                record_valid <= 1'b1;
-            else if (record_ready)
-                record_valid <= 1'b0;
-            if (down_event && record_issue_index == 4'd0 && !record_request)
-                record_active <= 1'b0;
-            else if (sample_start || flow_start_0 || flow_start_1)
-                record_active <= 1'b1;
-            else if (record_load && queue_head[32])
-                record_active <= 1'b0;
-            record_read_valid  <= record_request;
-            record_read_window <= record_window_read && record_issue_index != 4'd0;
-            record_read_key    <= key_read;
-            record_built_valid <= record_read_valid;
-            if (record_built_valid)
-                queue_write <= queue_write + 2'd1;
-            if (record_load)
-                queue_read <= queue_read + 2'd1;
-            queue_count   <= queue_count + {2'd0, record_built_valid} - {2'd0, record_load};
-            queue_claimed <= queue_claimed + {2'd0, record_request} - {2'd0, record_load};
-            record_room   <= queue_claimed + {2'd0, record_request} - {2'd0, record_load} < 3'd4;
-        end
-
-    always @(posedge core_clk) begin
-        if (!record_active) begin
-            record_sample      <= sample_due;
-            record_slot        <= sample_due ? result_settled_slot : flow_due_0 ? settled_slot_0 : settled_slot_1;
-            record_high        <= seq_memory[sample_due ? result_settled_slot
-                                             : flow_due_0 ? settled_slot_0 : settled_slot_1][0];
-            record_select      <= sample_due ? result_settled_vector
-                                  : flow_due_0 ? settled_insert_0 : settled_insert_1;
-            flow_app           <= flow_due_0 ? settled_app_0 : settled_app_1;
-            record_issue_index <= 4'd0;
-            issue_window_word  <= sample_due;
-            issue_key_word     <= 1'b0;
-            record_more        <= 1'b1;
-        end else if (record_request) begin
-            record_issue_index <= issue_next;
-            issue_window_word  <= record_sample && issue_next <= 4'd8;
-            issue_key_word     <= !(record_sample && issue_next <= 4'd8)
-                                  && issue_next != (record_sample ? 4'd13 : 4'd6);
-            record_more        <= issue_next != (record_sample ? 4'd14 : 4'd7);
-        end
-        record_read_index <= record_issue_index;
-        record_index      <= record_read_index;
-        if (record_load)
-            {record_last, record_data} <= queue_head;
-        if (record_read_valid && record_sample && record_read_index == 4'd0) begin
-            sample_payload_length <= window_output[277:262];
-            sample_window_bytes   <= window_output[261:256];
-        end
-        if (record_built_valid && record_key_last)
-            record_reverse <= key_reverse;
-    end
 
     // ------------------------------------------------------------------------
     // Events
