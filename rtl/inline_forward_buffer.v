@@ -54,6 +54,19 @@ module inline_forward_buffer (
         gray14 = value ^ (value >> 1);
     endfunction
 
+    // Compares with a constant are written out as logic, which takes a few
+    // LUTs where a carry chain would take seven CCU2C
+    function above;
+        input [13:0] value;
+        input [13:0] limit;
+        integer k;
+        begin
+            above = 1'b0;
+            for (k = 0; k < 14; k = k + 1)
+                above = limit[k] ? value[k] && above : value[k] || above;
+        end
+    endfunction
+
     function [4:0] gray5;
         input [4:0] value;
         gray5 = value ^ (value >> 1);
@@ -223,7 +236,7 @@ module inline_forward_buffer (
     reg  [4:0]  start_gray;
     reg  [4:0]  end_count;
     reg  [4:0]  end_gray;
-    reg  [13:0] publish_pointer;
+    reg  [13:0] publish_ahead;
     reg  [13:0] publish_gray;
     reg  [13:0] publish_gray_next;
     reg  [3:0]  lag;
@@ -255,7 +268,7 @@ module inline_forward_buffer (
     wire        storing       = admit || (writing && writing_whole && !frame_start);
     wire        lost          = byte_valid && storing && full;
     wire        close         = frame_end && writing && !down;
-    wire [13:0] publish_after = publish_pointer + 14'd2;
+    wire [13:0] publish_after = publish_ahead + 14'd1;
 
     // The next cycle's publish decision, taken from the counts as they will
     // be after this cycle. Lag takes each store a cycle late and the hold
@@ -278,7 +291,7 @@ module inline_forward_buffer (
     always @(posedge rx_clk)
         if (write_clear) begin
             write_pointer     <= 14'd0;
-            publish_pointer   <= 14'd0;
+            publish_ahead     <= 14'd1;
             publish_gray      <= 14'd0;
             publish_gray_next <= gray14(14'd1);
             start_count       <= 5'd0;
@@ -291,7 +304,7 @@ module inline_forward_buffer (
             // The Gray value one step ahead is kept ready, so a step only
             // loads registers
             if (publish) begin
-                publish_pointer   <= publish_pointer + 14'd1;
+                publish_ahead     <= publish_after;
                 publish_gray      <= publish_gray_next;
                 publish_gray_next <= gray14(publish_after);
             end
@@ -358,8 +371,8 @@ module inline_forward_buffer (
             end else begin
                 read_seen    <= binary14(read_gray_seen);
                 retired_seen <= binary5(retired_gray_seen);
-                room         <= used <= ROOM_LIMIT && open_frames != 5'd16;
-                full         <= used >= FULL_LIMIT;
+                room         <= !above(used, ROOM_LIMIT) && open_frames != 5'd16;
+                full         <= above(used, FULL_LIMIT - 14'd1);
                 overflow     <= (frame_start && !room) || lost;
 
                 if (admit) begin

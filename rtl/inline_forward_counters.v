@@ -78,12 +78,13 @@ module inline_forward_counters #(
     // Accumulation (core_clk)
     // ------------------------------------------------------------------------
     // A scan visits one counter a cycle. It adds the steps of its Gray count
-    // since the last visit to the 32-bit value in LUT RAM, six stages deep:
+    // since the last visit to the 32-bit value in block RAM, six stages deep:
     // select within the direction, select the direction, decode and read,
-    // step count, add, write back.
+    // step count, add, write back. The Gray count of the last visit is kept
+    // in LUT RAM.
 
     (* ram_style = "distributed" *)
-    reg  [39:0] memory [0:COUNTERS-1];
+    reg  [7:0]  last_memory [0:COUNTERS-1];
 
     reg  [5:0]  scan;
     reg  [5:0]  index_s;
@@ -105,8 +106,9 @@ module inline_forward_counters #(
     reg         pending;
     reg  [5:0]  wanted;
 
+    wire [31:0] count_a;
+
     wire        clearing = clear_left != 7'd0;
-    wire [39:0] stored   = memory[index_a];
     reg  [7:0]  decoded;
     integer     k;
 
@@ -126,8 +128,8 @@ module inline_forward_counters #(
         gray_a  <= gray_s[8*index_s[5:3] +: 8];
         index_b <= index_a;
         seen_b  <= decoded;
-        count_b <= stored[39:8];
-        last_b  <= stored[7:0];
+        count_b <= count_a;
+        last_b  <= last_memory[index_a];
         index_c <= index_b;
         seen_c  <= seen_b;
         count_c <= count_b;
@@ -135,8 +137,84 @@ module inline_forward_counters #(
         index_d <= index_c;
         seen_d  <= seen_c;
         updated <= clearing ? 32'd0 : count_c + {24'd0, steps_c};
-        memory[index_d] <= {updated, seen_d};
+        last_memory[index_d] <= seen_d;
     end
+
+    // ------------------------------------------------------------------------
+    // Count memory
+    // ------------------------------------------------------------------------
+    // One DP16KD of 512 x 36 bits, written every cycle at the write-back
+    // stage and read with its output register, so the count of a visit
+    // leaves it in the select stage from the scan address two edges before.
+    // The output register keeps the block RAM's clock to output (4.9 ns)
+    // off the core_clk paths, and yosys does not infer it. In 36-bit mode
+    // the low half leaves on DOA, so REGMODE_A must match REGMODE_B. The read and
+    // write addresses of one edge are five counters apart, so no read
+    // meets a write.
+
+`ifdef SYNTHESIS
+
+    wire [3:0] unused_high;
+
+    DP16KD #(
+        .DATA_WIDTH_A (36),
+        .DATA_WIDTH_B (36),
+        .REGMODE_A    ("OUTREG"),
+        .REGMODE_B    ("OUTREG"),
+        .RESETMODE    ("SYNC"),
+        .CSDECODE_A   ("0b000"),
+        .CSDECODE_B   ("0b000"),
+        .WRITEMODE_A  ("NORMAL"),
+        .WRITEMODE_B  ("NORMAL"),
+        .GSR          ("DISABLED")
+    ) count_memory (
+        .DIA17 (updated[17]), .DIA16 (updated[16]), .DIA15 (updated[15]), .DIA14 (updated[14]),
+        .DIA13 (updated[13]), .DIA12 (updated[12]), .DIA11 (updated[11]), .DIA10 (updated[10]),
+        .DIA9 (updated[9]), .DIA8 (updated[8]), .DIA7 (updated[7]), .DIA6 (updated[6]),
+        .DIA5 (updated[5]), .DIA4 (updated[4]), .DIA3 (updated[3]), .DIA2 (updated[2]),
+        .DIA1 (updated[1]), .DIA0 (updated[0]),
+        .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0),
+        .DIB13 (updated[31]), .DIB12 (updated[30]), .DIB11 (updated[29]), .DIB10 (updated[28]),
+        .DIB9 (updated[27]), .DIB8 (updated[26]), .DIB7 (updated[25]), .DIB6 (updated[24]),
+        .DIB5 (updated[23]), .DIB4 (updated[22]), .DIB3 (updated[21]), .DIB2 (updated[20]),
+        .DIB1 (updated[19]), .DIB0 (updated[18]),
+        .ADA13 (1'b0), .ADA12 (1'b0), .ADA11 (1'b0), .ADA10 (index_d[5]), .ADA9 (index_d[4]),
+        .ADA8 (index_d[3]), .ADA7 (index_d[2]), .ADA6 (index_d[1]), .ADA5 (index_d[0]), .ADA4 (1'b0),
+        .ADA3 (1'b1), .ADA2 (1'b1), .ADA1 (1'b1), .ADA0 (1'b1),
+        .CEA (1'b1), .OCEA (1'b1), .CLKA (core_clk), .WEA (1'b1), .RSTA (1'b0),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+        .ADB13 (1'b0), .ADB12 (1'b0), .ADB11 (1'b0), .ADB10 (scan[5]), .ADB9 (scan[4]),
+        .ADB8 (scan[3]), .ADB7 (scan[2]), .ADB6 (scan[1]), .ADB5 (scan[0]), .ADB4 (1'b0),
+        .ADB3 (1'b0), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+        .CEB (1'b1), .OCEB (1'b1), .CLKB (core_clk), .WEB (1'b0), .RSTB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+        .DOA17 (count_a[17]), .DOA16 (count_a[16]), .DOA15 (count_a[15]), .DOA14 (count_a[14]),
+        .DOA13 (count_a[13]), .DOA12 (count_a[12]), .DOA11 (count_a[11]), .DOA10 (count_a[10]),
+        .DOA9 (count_a[9]), .DOA8 (count_a[8]), .DOA7 (count_a[7]), .DOA6 (count_a[6]),
+        .DOA5 (count_a[5]), .DOA4 (count_a[4]), .DOA3 (count_a[3]), .DOA2 (count_a[2]),
+        .DOA1 (count_a[1]), .DOA0 (count_a[0]),
+        .DOB17 (unused_high[3]), .DOB16 (unused_high[2]), .DOB15 (unused_high[1]), .DOB14 (unused_high[0]),
+        .DOB13 (count_a[31]), .DOB12 (count_a[30]), .DOB11 (count_a[29]), .DOB10 (count_a[28]),
+        .DOB9 (count_a[27]), .DOB8 (count_a[26]), .DOB7 (count_a[25]), .DOB6 (count_a[24]),
+        .DOB5 (count_a[23]), .DOB4 (count_a[22]), .DOB3 (count_a[21]), .DOB2 (count_a[20]),
+        .DOB1 (count_a[19]), .DOB0 (count_a[18])
+    );
+
+`else
+
+    reg [31:0] count_memory [0:COUNTERS-1];
+    reg [31:0] count_latch;
+    reg [31:0] count_register;
+
+    always @(posedge core_clk) begin
+        count_memory[index_d] <= updated;
+        count_latch           <= count_memory[scan];
+        count_register        <= count_latch;
+    end
+
+    assign count_a = count_register;
+
+`endif
 
     // After a core reset the synchronizers read 0 for two cycles, so the
     // clearing pass runs long enough to write every counter once more after

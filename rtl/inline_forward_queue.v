@@ -67,6 +67,19 @@ module inline_forward_queue #(
     localparam [4:0] GAP_LONG  = 5'd16;
     localparam [4:0] GAP_SHORT = 5'd12;
 
+    // Compares with a constant are written out as logic, which takes a few
+    // LUTs where a carry chain would take seven CCU2C
+    function above;
+        input [13:0] value;
+        input [13:0] limit;
+        integer k;
+        begin
+            above = 1'b0;
+            for (k = 0; k < 14; k = k + 1)
+                above = limit[k] ? value[k] && above : value[k] || above;
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Local reset
     // ------------------------------------------------------------------------
@@ -130,6 +143,8 @@ module inline_forward_queue #(
     reg  [15:0] slot_have;
     reg  [15:0] slot_late;
     reg  [7:0]  slot_seq    [0:15];
+    (* ram_style = "distributed" *)
+    reg  [7:0]  seq_memory  [0:15];
     reg  [1:0]  slot_action [0:15];
     reg  [5:0]  slot_dscp   [0:15];
 
@@ -249,13 +264,11 @@ module inline_forward_queue #(
                              : state == DISCARD ? discard_to
                              : read_pointer + {13'd0, issue};
     wire [4:0]  checked_next = down ? 5'd0 : checked + {4'd0, check_advance};
-    wire [13:0] limit        = end_valid ? end_held : written;
     wire [13:0] left_now     = end_held - read_pointer;
-    wire [13:0] left_after   = end_held + ~read_pointer;
     wire [13:0] level_now    = written - read_pointer;
     wire [13:0] level_after  = written + ~read_pointer;
-    wire [13:0] left_next    = issue ? left_after : left_now;
     wire [13:0] level_next   = issue ? level_after : level_now;
+    wire        level_high   = above(level, HIGH_WATER);
     wire [3:0]  seq_slot     = head_next[3:0];
     wire        move         = retire || down || (intake && taken == head);
 
@@ -268,19 +281,20 @@ module inline_forward_queue #(
         passed_valid  <= !check_advance && !(intake && intake_slot == check_slot) && !down;
         check_pending <= checked_next != taken_next;
         check_decided <= slot_have[check_slot] || slot_late[check_slot];
-        left_low    <= left_next[1:0];
+        // Bytes left after this cycle's read, one less than left_now
+        left_low    <= left_now[1:0] - {1'b0, issue};
+        left_zero   <= issue ? left_now == 14'd1 : left_now == 14'd0;
+        left_small  <= issue ? left_now != 14'd0 && !above(left_now, 14'd5) : !above(left_now, 14'd4);
         level       <= level_next;
-        left_zero   <= left_next == 14'd0;
-        left_small  <= left_next <= 14'd4;
-        level_big   <= level_next > 14'd4;
+        level_big   <= above(level_next, 14'd4);
         end_held     <= end_address;
         cut_held     <= end_cut;
         fcs_bad_held <= !end_fcs_ok;
         end_valid    <= ended != head && !move;
         head_ended   <= end_valid && !move;
         head_known   <= end_valid;
-        head_bytes  <= limit - read_pointer;
-        bytes_ready <= head_known || head_bytes >= START_BYTES;
+        head_bytes  <= end_valid ? left_now : level_now;
+        bytes_ready <= head_known || above(head_bytes, START_BYTES - 14'd1);
         // A verdict that matches in the cycle its frame is marked late
         // counts as in time, so have wins over late wherever both are set
         head_open   <= slot_open[head_slot] && !verdict_head && !(check_late && check_slot == head_slot);
@@ -291,7 +305,7 @@ module inline_forward_queue #(
         if (intake && intake_slot == seq_slot)
             head_seq <= start_seq;
         else
-            head_seq <= slot_seq[seq_slot];
+            head_seq <= seq_memory[seq_slot];
     end
 
     // ------------------------------------------------------------------------
@@ -303,6 +317,7 @@ module inline_forward_queue #(
     always @(posedge tx_clk) begin
         if (intake) begin
             slot_seq[intake_slot]        <= start_seq;
+            seq_memory[intake_slot]      <= start_seq;
             deadline_memory[intake_slot] <= deadline_new;
         end
         for (s = 0; s < 16; s = s + 1)
@@ -398,14 +413,14 @@ module inline_forward_queue #(
             dropped      <= drop;
             late         <= start && head_late && !head_have && !bypass;
             underrun     <= starve;
-            short_gap    <= complete && level > HIGH_WATER;
+            short_gap    <= complete && level_high;
             retire_pulse <= retire || (down && head_valid);
             head_wait    <= head_valid && !down && !retire;
             head         <= head_next;
             read_pointer <= pointer_next;
 
             if (complete) begin
-                gap_count <= (level > HIGH_WATER ? GAP_SHORT : GAP_LONG) + {4'd0, cut_held};
+                gap_count <= (level_high ? GAP_SHORT : GAP_LONG) + {4'd0, cut_held};
                 gap_zero  <= 1'b0;
             end else if (starve) begin
                 gap_count <= GAP_LONG + 5'd1;
@@ -459,8 +474,8 @@ module inline_forward_queue #(
         if (start) begin
             frame_remark      <= bypass ? verdict_action == REMARK : head_have && head_action == REMARK;
             frame_dscp        <= bypass ? verdict_dscp : head_dscp;
-            frame_long_plain  <= head_bytes >= 14'd38;
-            frame_long_tagged <= head_bytes >= 14'd42;
+            frame_long_plain  <= above(head_bytes, 14'd37);
+            frame_long_tagged <= above(head_bytes, 14'd41);
         end
     end
 

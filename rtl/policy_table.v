@@ -21,19 +21,21 @@ module policy_table (
     // ------------------------------------------------------------------------
     // Entries
     // ------------------------------------------------------------------------
-    // Two copies in LUT RAM, written together: one read by verdicts, one by
-    // the host, so that neither read address passes a multiplexer. A whole
-    // entry is written at once, so a verdict sees the old or the new entry,
-    // never a mix.
+    // Two copies, written together: one in LUT RAM read by verdicts in their
+    // own cycle, one in block RAM read by the host, so that neither read
+    // address passes a multiplexer. A whole entry is written at once, so a
+    // verdict sees the old or the new entry, never a mix.
 
     (* ram_style = "distributed" *)
     reg  [7:0] entries [0:255];
-    (* ram_style = "distributed" *)
+    (* ram_style = "block" *)
     reg  [7:0] host_entries [0:255];
 
     reg  [7:0] clear_address;
+    reg  [7:0] host_data;
+    reg        reading;
 
-    wire       bus_free      = bus_select && !bus_ready && !clearing;
+    wire       bus_free      = bus_select && !bus_ready && !reading && !clearing;
     wire       host_write    = bus_free && bus_write;
     wire       host_read     = bus_free && !bus_write;
     wire [7:0] write_address = clearing ? clear_address : bus_address;
@@ -41,22 +43,28 @@ module policy_table (
 
     assign lookup_entry = entries[lookup_app];
 
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
         if (clearing || host_write) begin
             entries[write_address]      <= write_entry;
             host_entries[write_address] <= write_entry;
         end
+        if (host_read)
+            host_data <= host_entries[bus_address];
+    end
 
     // ------------------------------------------------------------------------
     // Clear after a core reset and bus handshake
     // ------------------------------------------------------------------------
     // The table is not reset by the flip-flop reset, so every entry is written
     // to pass (0) before the host can reach it. A verdict meanwhile passes.
+    // A read answers a cycle after the block RAM has taken its address, and
+    // a write in the cycle after it is taken.
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             clearing      <= 1'b1;
             clear_address <= 8'd0;
+            reading       <= 1'b0;
             bus_ready     <= 1'b0;
             bus_read_data <= 8'd0;
         end else begin
@@ -66,9 +74,10 @@ module policy_table (
                     clearing <= 1'b0;
             end
 
-            bus_ready <= host_write || host_read;
-            if (host_read)
-                bus_read_data <= host_entries[bus_address];
+            reading   <= host_read;
+            bus_ready <= host_write || reading;
+            if (reading)
+                bus_read_data <= host_data;
         end
 
 endmodule

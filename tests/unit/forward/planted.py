@@ -109,8 +109,8 @@ BUGS = {
         "stray", "counters"),
     "policy_read_wrong_bit": (
         "policy_table.v",
-        "bus_read_data <= host_entries[bus_address];",
-        "bus_read_data <= host_entries[bus_address] ^ 8'h80;",
+        "host_data <= host_entries[bus_address];",
+        "host_data <= host_entries[bus_address] ^ 8'h80;",
         "policy_write", "policy entries read back"),
     "no_retire_pulse_on_drop": (
         "inline_forward_queue.v",
@@ -144,7 +144,7 @@ BUGS = {
         "deadline", "late frames are marked"),
     "store_and_forward": (
         "inline_forward_queue.v",
-        "bytes_ready <= head_known || head_bytes >= START_BYTES;",
+        "bytes_ready <= head_known || above(head_bytes, START_BYTES - 14'd1);",
         "bytes_ready <= head_known;",
         "drift", "within 2 us"),
     "no_verdict_bypass": (
@@ -154,8 +154,8 @@ BUGS = {
         "stray", "1 core_clk and 5 tx_clk"),
     "read_guard_too_wide": (
         "inline_forward_queue.v",
-        "level_big   <= level_next > 14'd4;",
-        "level_big   <= level_next > 14'd100;",
+        "level_big   <= above(level_next, 14'd4);",
+        "level_big   <= above(level_next, 14'd100);",
         "drift", "counters"),
     "underrun_not_counted": (
         "inline_forward_queue.v",
@@ -164,8 +164,8 @@ BUGS = {
         "underrun", "counters"),
     "gap_never_short": (
         "inline_forward_queue.v",
-        "gap_count <= (level > HIGH_WATER ? GAP_SHORT : GAP_LONG)",
-        "gap_count <= (level > HIGH_WATER ? GAP_LONG : GAP_LONG)",
+        "gap_count <= (level_high ? GAP_SHORT : GAP_LONG)",
+        "gap_count <= (level_high ? GAP_LONG : GAP_LONG)",
         "gap", "8 above the high-water mark"),
     "gap_eleven": (
         "inline_forward_queue.v",
@@ -174,7 +174,7 @@ BUGS = {
         "policy", "every gap is 8 bytes or at least 12"),
     "admission_ignores_level": (
         "inline_forward_buffer.v",
-        "room         <= used <= ROOM_LIMIT && open_frames != 5'd16;",
+        "room         <= !above(used, ROOM_LIMIT) && open_frames != 5'd16;",
         "room         <= open_frames != 5'd16;",
         "overflow", "counters"),
     "underrun_without_error": (
