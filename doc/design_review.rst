@@ -56,8 +56,8 @@ No.  Case                                                               Severity
      flow, because its window ends long before its FCS.                                 only on a good FCS (5.5).                              greeting
 12   Duplicate flow-start records. Two inserts of one flow each         minor           The insert result says whether it created the entry,   flow manager unit test
      reported a new flow.                                                               and only then is a record sent (11).
-13   Core reset during a commit. The group's tables were left half      minor           Every table is rebuilt from the configuration RAM      comparator unit test
-     rebuilt.                                                                           after a core reset (7).
+13   Core reset during a commit. The group's tables were left half      minor           A flag without reset marks the lane being written,     comparator unit test
+     rebuilt.                                                                           and that lane is rebuilt after a core reset (7).
 14   Wrap guarantee tied to the tick. A tick shorter than a sweep       minor           The next tick waits until both banks have finished     testbench case short
      pass let ways reach age 256 and look fresh again.                                  their pass (5.6).                                      tick
 15   Slot configuration block RAMs. The configuration RAM was missing   minor           Counted (13.8), now 4 after later case 6.              resource count
@@ -162,7 +162,7 @@ Entry    Covered by
 1.10     SRAM interface budget
 1.11     testbench ``bad_fcs_greeting``
 1.12     flow manager unit suite; flow-start events compared in every testbench case
-1.13     comparator unit suite (a core reset at each of 140 points of a commit)
+1.13     comparator unit suite (a core reset at each of 360 points of a commit, and ``slots_kept_through_reset``)
 1.14     testbench ``short_tick`` (several ticks) and ``short_tick_wraps`` (800 ticks, three wraps of ``now``, on a build with 128 buckets a bank)
 1.15     comparator resource count (4 block RAMs at 64 slots, 5 at 70)
 1.16     forwarding unit suite (``drift``, 1,518-byte frames without a lookup at 200 ppm either way, no underrun); testbench ``forward_drift`` (900 such frames a port with receive clocks 200 ppm fast and slow, long set)

@@ -662,14 +662,26 @@ by a core reset, so a reset at any point of a commit leaves either the old or
 the new slot, never a mix. A commit to a slot number at or above ``SLOTS`` is
 ignored. After configuration every slot is disabled.
 
-After the switch the loader reads the four slots of the committed slot's
-group, holds the array input while the pipeline drains, rebuilds the group's
-match tables and switches the group's applications and enables in the same
-held interval. A window is therefore compared with either the old or the new
-contents of a slot. The input is held for at most 32 ``core_clk`` cycles per
-commit. After a core reset every group is rebuilt from the configuration RAM
-before any window enters, in at most 90 cycles a group (14.4 us at 64 slots,
-16.2 us at 70). Flows already in the table keep their applications.
+The match tables are 64 block RAMs of 256 words by 36 bits, two for each
+window byte. The word at address v of the RAM for byte i and half h has bit
+9k + b set when slot 36h + 9k + b is live and byte v matches byte i of its
+pattern under its mask, so the tables serve up to 72 slots. Each window byte
+addresses its two RAMs directly, the 32 bits of a slot are ANDed after the
+RAM's output register, and a result leaves seven cycles after its window. The nine
+slots 9k to 9k + 8 form a lane, which is one 9-bit byte lane of the RAM word.
+
+After the switch the loader reads the nine slots of the committed slot's
+lane, holds the array input while the pipeline drains, writes the lane's 256
+words in the 32 RAMs of its half and switches the lane's applications and
+enables in the same held interval. A window is therefore compared with either
+the old or the new contents of a slot. The input is held for at most 280
+``core_clk`` cycles per commit. The match tables and applications keep their contents through a
+core reset. A flag without reset marks the lane from its switch until its
+tables are written, and after a core reset the loader rebuilds only that
+lane. The input is then ready within 460 cycles of the reset, and within 16
+cycles when no commit was interrupted. After configuration the RAMs and the
+active-area bits are zero, so every slot is disabled without a rebuild.
+Flows already in the table keep their applications.
 
 8 Statistics and counters
 =========================
@@ -1015,8 +1027,8 @@ The depth of every queue and table is derived below for frames of up to
 ===============================  ====================  ===================================================================
 Queue or table                   Depth                 Reason
 ===============================  ====================  ===================================================================
-record FIFO, each port           512 words, 36 frames  14 words a frame, 24 us of minimum frames, above the array rebuild
-                                                       after a core reset (14.4 us)
+record FIFO, each port           512 words, 36 frames  14 words a frame, 24 us of minimum frames, above the array's input
+                                                       hold of a commit (2.8 us) and its lane rebuild after a core reset (4.6 us)
 request FIFO, each bank          512 requests          a bank has at most 49 requests outstanding (32 lookups, 16 inserts
                                                        or cancels, one sweep start), so it never fills
 response FIFO, each bank         512 responses         the bank front takes every response, and the sweep waits while

@@ -27,12 +27,13 @@ module comparator_array #(
     output wire [31:0]  bus_read_data
 );
 
-    localparam GROUPS = (SLOTS + 3) / 4;
+    localparam LANES  = (SLOTS + 8) / 9;
+    localparam HALVES = (SLOTS + 35) / 36;
     localparam PIPES  = (SLOTS + 7) / 8;
     localparam BLOCKS = (PIPES + 3) / 4;
     localparam STAGES = 7;
 
-    genvar pipe;
+    genvar pipe, half, position, part, slot;
     integer index;
 
     // ------------------------------------------------------------------------
@@ -71,18 +72,19 @@ module comparator_array #(
             stage_valid <= {stage_valid[STAGES-2:0], window_valid & ~window_hold};
 
     // Tables are read by the window in stage 1 and applications by the
-    // window in stage 3, so those stages must be empty before a rebuild.
-    wire pipeline_empty = ~|stage_valid[3:0];
+    // window in stage 5, so those stages must be empty before a rebuild.
+    wire pipeline_empty = ~|stage_valid[4:0];
 
     // ------------------------------------------------------------------------
     // Configuration and table loader
     // ------------------------------------------------------------------------
 
-    wire [4*GROUPS-1:0] table_write_address;
-    wire [255:0]        table_write_data;
-    wire [4*GROUPS-1:0] table_write_enable;
-    wire [GROUPS-1:0]   application_load;
-    wire [31:0]         application_data;
+    wire [8*HALVES-1:0] table_write_address;
+    wire [4*HALVES-1:0] table_byte_enable;
+    wire [HALVES-1:0]   table_write_enable;
+    wire [287:0]        table_write_data;
+    wire [LANES-1:0]    application_load;
+    wire [71:0]         application_data;
 
     comparator_config #(
         .SLOTS (SLOTS)
@@ -92,8 +94,9 @@ module comparator_array #(
         .pipeline_empty      (pipeline_empty),
         .window_hold         (window_hold),
         .table_write_address (table_write_address),
-        .table_write_data    (table_write_data),
+        .table_byte_enable   (table_byte_enable),
         .table_write_enable  (table_write_enable),
+        .table_write_data    (table_write_data),
         .application_load    (application_load),
         .application_data    (application_data),
         .bus_select          (bus_select),
@@ -105,8 +108,72 @@ module comparator_array #(
     );
 
     // ------------------------------------------------------------------------
+    // Match tables
+    // ------------------------------------------------------------------------
+    // One block RAM for each window byte and half of the slots, addressed by
+    // the byte. Bit 9*lane + b of a half holds slot 36*half + 9*lane + b.
+
+    // bits of slots past SLOTS are written as zero and never read
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1152*HALVES-1:0] table_out;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (half = 0; half < HALVES; half = half + 1) begin : halves
+            for (position = 0; position < 32; position = position + 1) begin : positions
+                comparator_table_ram match_table (
+                    .core_clk      (core_clk),
+                    .write_enable  (table_write_enable[half]),
+                    .byte_enable   (table_byte_enable[4*half +: 4]),
+                    .write_address (table_write_address[8*half +: 8]),
+                    .write_data    ({4{table_write_data[9*position +: 9]}}),
+                    .read_address  (input_window[8*position +: 8]),
+                    .read_data     (table_out[1152*half + 36*position +: 36])
+                );
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Position reduction
+    // ------------------------------------------------------------------------
+
+    // The 32 table outputs of a slot come from blocks spread over the die,
+    // so they are reduced in two clocks, four neighbouring positions first.
+    reg [8*SLOTS-1:0] part_match;
+    reg [SLOTS-1:0]   slot_match;
+
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : slots
+            wire [31:0] position_match;
+
+            for (position = 0; position < 32; position = position + 1) begin : columns
+                assign position_match[position] = table_out[1152*(slot/36) + 36*position + slot%36];
+            end
+
+            for (part = 0; part < 8; part = part + 1) begin : parts
+                always @(posedge core_clk)
+                    part_match[8*slot + part] <= &position_match[4*part +: 4];
+            end
+
+            always @(posedge core_clk)
+                slot_match[slot] <= &part_match[8*slot +: 8];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Pipelines of eight slots
     // ------------------------------------------------------------------------
+
+    wire [SLOTS-1:0]   slot_load;
+    wire [8*SLOTS-1:0] slot_application;
+
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : loads
+            assign slot_load[slot]               = application_load[slot/9];
+            assign slot_application[8*slot +: 8] = application_data[8*(slot%9) +: 8];
+        end
+    endgenerate
 
     wire [PIPES-1:0]   pipe_match;
     wire [3*PIPES-1:0] pipe_index;
@@ -114,23 +181,18 @@ module comparator_array #(
 
     generate
         for (pipe = 0; pipe < PIPES; pipe = pipe + 1) begin : pipes
-            localparam PIPE_SLOTS  = (SLOTS - 8*pipe < 8) ? SLOTS - 8*pipe : 8;
-            localparam PIPE_GROUPS = (PIPE_SLOTS + 3) / 4;
+            localparam PIPE_SLOTS = (SLOTS - 8*pipe < 8) ? SLOTS - 8*pipe : 8;
 
             comparator_pipeline #(
-                .SLOT_COUNT  (PIPE_SLOTS),
-                .GROUP_COUNT (PIPE_GROUPS)
+                .SLOT_COUNT (PIPE_SLOTS)
             ) pipeline (
-                .core_clk            (core_clk),
-                .window              (input_window),
-                .table_write_address (table_write_address[8*pipe +: 4*PIPE_GROUPS]),
-                .table_write_data    (table_write_data),
-                .table_write_enable  (table_write_enable[8*pipe +: 4*PIPE_GROUPS]),
-                .application_load    (application_load[2*pipe +: PIPE_GROUPS]),
-                .application_data    (application_data),
-                .lowest_match         (pipe_match[pipe]),
-                .lowest_index         (pipe_index[3*pipe +: 3]),
-                .lowest_application   (pipe_application[8*pipe +: 8])
+                .core_clk           (core_clk),
+                .slot_match         (slot_match[8*pipe +: PIPE_SLOTS]),
+                .application_load   (slot_load[8*pipe +: PIPE_SLOTS]),
+                .application_data   (slot_application[64*pipe +: 8*PIPE_SLOTS]),
+                .lowest_match       (pipe_match[pipe]),
+                .lowest_index       (pipe_index[3*pipe +: 3]),
+                .lowest_application (pipe_application[8*pipe +: 8])
             );
         end
     endgenerate
@@ -138,10 +200,8 @@ module comparator_array #(
     // ------------------------------------------------------------------------
     // Arbiter, blocks of four pipelines
     // ------------------------------------------------------------------------
-
-    reg [BLOCKS-1:0]   block_match;
-    reg [7*BLOCKS-1:0] block_slot;
-    reg [8*BLOCKS-1:0] block_application;
+    // The block and final selections share one clock, which leaves the
+    // position reduction its second clock.
 
     reg [BLOCKS-1:0]   block_match_next;
     reg [7*BLOCKS-1:0] block_slot_next;
@@ -157,12 +217,6 @@ module comparator_array #(
                 block_slot_next[7*(index/4) +: 7]     = {index[3:0], pipe_index[3*index +: 3]};
                 block_application_next[8*(index/4) +: 8] = pipe_application[8*index +: 8];
             end
-    end
-
-    always @(posedge core_clk) begin
-        block_match       <= block_match_next;
-        block_slot        <= block_slot_next;
-        block_application <= block_application_next;
     end
 
     // ------------------------------------------------------------------------
@@ -182,10 +236,10 @@ module comparator_array #(
         final_slot_next        = 7'd0;
         final_application_next = 8'd0;
         for (index = BLOCKS - 1; index >= 0; index = index - 1)
-            if (block_match[index]) begin
+            if (block_match_next[index]) begin
                 final_match_next       = 1'b1;
-                final_slot_next        = block_slot[7*index +: 7];
-                final_application_next = block_application[8*index +: 8];
+                final_slot_next        = block_slot_next[7*index +: 7];
+                final_application_next = block_application_next[8*index +: 8];
             end
     end
 

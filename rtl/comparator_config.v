@@ -11,13 +11,14 @@ module comparator_config #(
     input  wire                 pipeline_empty,
     output reg                  window_hold,
 
-    // four per group of four slots, written out for tools that need the
-    // port widths before the local parameters
-    output reg  [4*((SLOTS+3)/4)-1:0] table_write_address,
-    output reg  [255:0]               table_write_data,
-    output reg  [4*((SLOTS+3)/4)-1:0] table_write_enable,
-    output reg  [(SLOTS+3)/4-1:0]     application_load,
-    output reg  [31:0]                application_data,
+    // per half of the slots and per lane of nine slots, written out for
+    // tools that need the port widths before the local parameters
+    output reg  [8*((SLOTS+35)/36)-1:0] table_write_address,
+    output reg  [4*((SLOTS+35)/36)-1:0] table_byte_enable,
+    output reg  [(SLOTS+35)/36-1:0]     table_write_enable,
+    output reg  [287:0]                 table_write_data,
+    output reg  [(SLOTS+8)/9-1:0]       application_load,
+    output reg  [71:0]                  application_data,
 
     input  wire                 bus_select,
     input  wire                 bus_write,
@@ -27,13 +28,12 @@ module comparator_config #(
     output reg  [31:0]          bus_read_data
 );
 
-    localparam GROUPS       = (SLOTS + 3) / 4;
+    localparam LANES        = (SLOTS + 8) / 9;
+    localparam HALVES       = (SLOTS + 35) / 36;
     localparam SLOT_BITS    = $clog2(SLOTS);
-    localparam GROUP_BITS   = SLOT_BITS - 2;
     localparam ADDRESS_BITS = SLOT_BITS + 5;
 
-    localparam [31:0] FINAL_GROUP = GROUPS - 1;
-    localparam [31:0] SLOT_LIMIT  = SLOTS;
+    localparam [31:0] SLOT_LIMIT = SLOTS;
 
     // register addresses
     localparam [15:0] ADDRESS_STAGING  = 16'h0400;
@@ -44,14 +44,15 @@ module comparator_config #(
     localparam [15:0] ADDRESS_WORDS    = 16'h0420;
 
     // loader states
-    localparam [2:0] LOADER_IDLE   = 3'd0;
-    localparam [2:0] LOADER_COPY   = 3'd1;
-    localparam [2:0] LOADER_SWITCH = 3'd2;
-    localparam [2:0] LOADER_READ   = 3'd3;
-    localparam [2:0] LOADER_DRAIN  = 3'd4;
-    localparam [2:0] LOADER_WRITE  = 3'd5;
-    localparam [2:0] LOADER_FINISH = 3'd6;
-    localparam [2:0] LOADER_SELECT = 3'd7;
+    localparam [3:0] LOADER_IDLE    = 4'd0;
+    localparam [3:0] LOADER_COPY    = 4'd1;
+    localparam [3:0] LOADER_SWITCH  = 4'd2;
+    localparam [3:0] LOADER_READ    = 4'd3;
+    localparam [3:0] LOADER_DRAIN   = 4'd4;
+    localparam [3:0] LOADER_WRITE   = 4'd5;
+    localparam [3:0] LOADER_FINISH  = 4'd6;
+    localparam [3:0] LOADER_SELECT  = 4'd7;
+    localparam [3:0] LOADER_RESTART = 4'd8;
 
     // bus states
     localparam [2:0] BUS_IDLE    = 3'd0;
@@ -61,8 +62,8 @@ module comparator_config #(
     localparam [2:0] BUS_DATA    = 3'd4;
     localparam [2:0] BUS_STAGING = 3'd5;
 
-    genvar slot, word, position, copy;
-    integer index;
+    genvar slot, position, half, copy;
+    integer index, member, candidate, lane_index, capture_index;
 
     // ------------------------------------------------------------------------
     // Local resets
@@ -99,15 +100,16 @@ module comparator_config #(
     reg                  readback_valid;
     reg [31:0]           commit_count;
 
-    reg [2:0]            loader_state;
+    reg [3:0]            loader_state;
     reg                  loader_busy;
     reg                  commit_start;
-    reg                  rebuild;
+    reg                  recovery;
     reg [SLOT_BITS-1:0]  commit_slot;
     reg                  commit_area;
     reg [7:0]            commit_part;
-    reg [GROUP_BITS-1:0] group;
-    reg [5:0]            step;
+    reg [3:0]            commit_lane;
+    reg [3:0]            lane;
+    reg [7:0]            step;
 
     reg [2:0]            bus_state;
     reg [1:0]            bus_delay;
@@ -121,6 +123,17 @@ module comparator_config #(
 
     initial
         active_area = {SLOTS{1'b0}};
+
+    // Lane being rebuilt, set with the area switch of a commit and cleared
+    // when the lane's tables and applications are complete. No reset either,
+    // so a core reset in between rebuilds that lane and nothing else.
+    reg                  rebuild_pending;
+    reg [3:0]            rebuild_lane;
+
+    initial begin
+        rebuild_pending = 1'b0;
+        rebuild_lane    = 4'd0;
+    end
 
     // ------------------------------------------------------------------------
     // Configuration RAM
@@ -179,8 +192,15 @@ module comparator_config #(
             request_slot     <= bus_write_data < SLOT_LIMIT;
         end
 
-    // Staging accesses, commits and readback wait while the loader runs.
-    wire bus_wait = loader_busy &
+    // Pattern and mask words live in a 16 x 32 LUT RAM, which saves the two
+    // 16:1 word multiplexers of the copy and the readout. It cannot be reset,
+    // so it is written to zero in the first 16 clocks after a reset.
+    reg  [4:0]  clear_count;
+    wire        staging_clear = ~clear_count[4];
+
+    // Staging accesses, commits and readback wait while the loader runs or
+    // the staging words are cleared.
+    wire bus_wait = (loader_busy | staging_clear) &
                     (request_write ? (request_staging | request_control | request_commit)
                                    : (request_staging | request_words));
     wire bus_take = bus_state == BUS_DECODE & ~bus_wait;
@@ -193,11 +213,6 @@ module comparator_config #(
 
     wire register_write = bus_take & request_write;
 
-    // Pattern and mask words live in a 16 x 32 LUT RAM, which saves the two
-    // 16:1 word multiplexers of the copy and the readout. It cannot be reset,
-    // so it is written to zero in the first 16 clocks of the rebuild.
-    reg  [4:0]  clear_count;
-    wire        staging_clear = ~clear_count[4];
     wire [3:0]  staging_read_address = loader_busy ? step[3:0] : request_word[3:0];
     wire [31:0] staging_read_data    = staging_word[staging_read_address];
 
@@ -254,22 +269,24 @@ module comparator_config #(
     // ------------------------------------------------------------------------
     // Loader sequence
     // ------------------------------------------------------------------------
+    // A commit copies the staging words, switches the slot's area and reads
+    // the nine slots of its lane while windows still flow. Only the table
+    // writes and the application load are held.
 
     // read data arrives four clocks after its step
     reg  [3:0] capture_valid;
-    reg  [5:0] capture_step [0:3];
+    reg  [7:0] capture_step [0:2];
 
-    wire [SLOT_BITS-1:0] read_slot   = {group, step[5:4]};
-    wire                 last_group  = group == FINAL_GROUP[GROUP_BITS-1:0];
-    wire                 group_ready = pipeline_empty & ~|capture_valid;
+    wire last_read  = step == 8'd143;
+    wire lane_ready = pipeline_empty & ~|capture_valid;
 
     always @(posedge core_clk or posedge loader_reset)
         if (loader_reset) begin
-            loader_state <= LOADER_SELECT;
+            loader_state <= LOADER_RESTART;
             loader_busy  <= 1'b1;
             commit_start <= 1'b0;
-            rebuild      <= 1'b1;
-            group        <= {GROUP_BITS{1'b0}};
+            recovery     <= 1'b1;
+            lane         <= 4'd0;
             window_hold  <= 1'b1;
             commit_count <= 32'd0;
         end else begin
@@ -279,6 +296,17 @@ module comparator_config #(
                 loader_busy <= 1'b1;
 
             case (loader_state)
+                LOADER_RESTART:
+                    if (rebuild_pending) begin
+                        lane         <= rebuild_lane;
+                        loader_state <= LOADER_SELECT;
+                    end else begin
+                        recovery     <= 1'b0;
+                        window_hold  <= 1'b0;
+                        loader_busy  <= 1'b0;
+                        loader_state <= LOADER_IDLE;
+                    end
+
                 LOADER_IDLE:
                     if (commit_start)
                         loader_state <= LOADER_COPY;
@@ -289,7 +317,7 @@ module comparator_config #(
                         loader_state <= LOADER_SWITCH;
 
                 LOADER_SWITCH: begin
-                    group        <= commit_slot[SLOT_BITS-1:2];
+                    lane         <= commit_lane;
                     loader_state <= LOADER_SELECT;
                 end
 
@@ -297,31 +325,28 @@ module comparator_config #(
                     loader_state <= LOADER_READ;
 
                 LOADER_READ:
-                    if (step == 6'd63) begin
+                    if (last_read) begin
                         window_hold  <= 1'b1;
                         loader_state <= LOADER_DRAIN;
                     end
 
                 LOADER_DRAIN:
-                    if (group_ready)
+                    if (lane_ready)
                         loader_state <= LOADER_WRITE;
 
                 LOADER_WRITE:
-                    if (step[3:0] == 4'd15)
+                    if (step == 8'd255)
                         loader_state <= LOADER_FINISH;
 
-                LOADER_FINISH:
-                    if (rebuild & ~last_group) begin
-                        group        <= group + 1'b1;
-                        loader_state <= LOADER_SELECT;
-                    end else begin
-                        if (~rebuild)
-                            commit_count <= commit_count + 32'd1;
-                        rebuild      <= 1'b0;
-                        window_hold  <= 1'b0;
-                        loader_busy  <= 1'b0;
-                        loader_state <= LOADER_IDLE;
-                    end
+                // the last table write and the application load land here
+                LOADER_FINISH: begin
+                    if (~recovery)
+                        commit_count <= commit_count + 32'd1;
+                    recovery     <= 1'b0;
+                    window_hold  <= 1'b0;
+                    loader_busy  <= 1'b0;
+                    loader_state <= LOADER_IDLE;
+                end
 
                 default:
                     loader_state <= LOADER_IDLE;
@@ -339,33 +364,38 @@ module comparator_config #(
             LOADER_IDLE:
                 if (commit_start) begin
                     commit_area <= ~commit_part[request_data[6:4]];
-                    step        <= 6'd0;
+                    step        <= 8'd0;
                 end
 
-            LOADER_COPY, LOADER_READ:
-                step <= step + 6'd1;
+            LOADER_COPY, LOADER_READ, LOADER_WRITE:
+                step <= step + 8'd1;
 
             LOADER_SELECT:
-                step <= 6'd0;
+                step <= 8'd0;
 
             LOADER_DRAIN:
-                if (group_ready)
-                    step <= 6'd0;
-
-            LOADER_WRITE:
-                step <= step + 6'd1;
+                if (lane_ready)
+                    step <= 8'd0;
 
             default: ;
         endcase
     end
 
-    // A load left over from a reset is harmless, because the rebuild after
-    // the reset loads every group again before a window enters.
+    // lane of the commit slot, stable from the copy on
+    always @(posedge core_clk) begin
+        commit_lane <= 4'd0;
+        for (candidate = 1; candidate < LANES; candidate = candidate + 1)
+            if ({{(32 - SLOT_BITS){1'b0}}, commit_slot} >= 9*candidate)
+                commit_lane <= candidate[3:0];
+    end
+
+    // A load left over from a reset is harmless: it carries the complete
+    // lane, and the rebuild record is cleared only on the same edge.
     generate
-        for (copy = 0; copy < GROUPS; copy = copy + 1) begin : loads
+        for (copy = 0; copy < LANES; copy = copy + 1) begin : loads
             always @(posedge core_clk)
-                application_load[copy] <= loader_state == LOADER_WRITE && step[3:0] == 4'd15
-                                       && group == copy;
+                application_load[copy] <= loader_state == LOADER_WRITE && step == 8'd255
+                                       && lane == copy;
         end
     endgenerate
 
@@ -375,9 +405,14 @@ module comparator_config #(
 
     // The switch is one flop write, one clock after the last word of the new
     // area was written, so a core reset leaves either the old or the new area.
-    // The select and commit_area have no reset: a select already set when a
-    // reset arrives still completes its switch to the fully written area.
+    // The selects and commit_area have no reset: a select already set when a
+    // reset arrives still completes its switch to the fully written area, and
+    // records the lane for a rebuild in the same clock.
     reg [SLOTS-1:0] switch_select;
+    reg             switch_commit;
+
+    initial
+        switch_commit = 1'b0;
 
     generate
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : switches
@@ -391,13 +426,23 @@ module comparator_config #(
         end
     endgenerate
 
+    always @(posedge core_clk)
+        switch_commit <= loader_state == LOADER_COPY && step[4];
+
+    always @(posedge core_clk)
+        if (switch_commit) begin
+            rebuild_pending <= 1'b1;
+            rebuild_lane    <= commit_lane;
+        end else if (loader_state == LOADER_FINISH) begin
+            rebuild_pending <= 1'b0;
+        end
+
     // Lookups by slot number take two clocks, sixteen slots in the first.
     // The commit lookup reads the request while it is decoded, the readback
     // lookup a slot number written at least two clocks before it is used.
     wire [127:0] area_padded = {{(128 - SLOTS){1'b0}}, active_area};
 
     reg [7:0] readback_part;
-    reg [3:0] group_area;
     reg       readback_area;
 
     always @(posedge core_clk) begin
@@ -408,12 +453,22 @@ module comparator_config #(
         readback_area <= readback_part[readback_slot[6:4]];
     end
 
-    generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : areas
-            always @(posedge core_clk)
-                group_area[slot] <= area_padded[4*group + slot];
+    // lane lookups, settled in the select state before the read
+    wire [143:0] lane_padded = {16'd0, area_padded};
+
+    reg [8:0] lane_area;
+    reg [8:0] lane_exists;
+
+    always @(posedge core_clk)
+        for (member = 0; member < 9; member = member + 1) begin
+            lane_area[member]   <= 1'b0;
+            lane_exists[member] <= 1'b0;
+            for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
+                if (lane == lane_index[3:0]) begin
+                    lane_area[member]   <= lane_padded[9*lane_index + member];
+                    lane_exists[member] <= 9*lane_index + member < SLOTS;
+                end
         end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Configuration RAM ports
@@ -437,19 +492,29 @@ module comparator_config #(
         else
             ram_write_enable <= loader_state == LOADER_COPY && !step[4];
 
+    // slot numbers past SLOTS wrap in the read address; their words are
+    // read but the slots are never live
+    reg  [6:0]  read_slot;
+    wire [15:0] read_area = {7'd0, lane_area};
+
     always @(posedge core_clk) begin
         ram_write_address <= {commit_slot, commit_area, step[3:0]};
         ram_write_data    <= copy_word;
 
+        if (loader_state == LOADER_SELECT)
+            read_slot <= {lane[3:0], 3'd0} + {3'd0, lane};
+        else if (loader_state == LOADER_READ && step[3:0] == 4'd15)
+            read_slot <= read_slot + 7'd1;
+
         // the loader owns the read port while it reads; readback waits for it
         if (loader_state == LOADER_READ)
-            ram_read_address <= {read_slot, group_area[step[5:4]], step[3:0]};
+            ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]], step[3:0]};
         else
             ram_read_address <= {readback_slot[SLOT_BITS-1:0], readback_area, bus_word};
     end
 
     // ------------------------------------------------------------------------
-    // Group registers
+    // Lane registers
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk or posedge loader_reset)
@@ -462,33 +527,68 @@ module comparator_config #(
         capture_step[0] <= step;
         capture_step[1] <= capture_step[0];
         capture_step[2] <= capture_step[1];
-        capture_step[3] <= capture_step[2];
     end
 
-    reg [1023:0] group_pattern;
-    reg [1023:0] group_mask;
-    reg [31:0]   group_application;
-    reg [3:0]    group_enable;
+    // The 144 pattern and mask words of the lane enter a shift register in
+    // read order, so the slot RAM output drives one register a bit and its
+    // own output registers stay next to their blocks. Word 16*slot + word
+    // ends at bits 32*(16*slot + word) after the read. The shift enable has a
+    // copy for each slot to bound its fanout; the copies must not be merged.
+    reg [4607:0] lane_words;
+    reg [8:0]    shift_enable;
 
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : group_slots
-            for (word = 0; word < 8; word = word + 1) begin : words
-                always @(posedge core_clk)
-                    if (capture_valid[3] && capture_step[3] == 16*slot + word)
-                        group_pattern[256*slot + 32*word +: 32] <= ram_read_data[31:0];
+        for (slot = 0; slot < 9; slot = slot + 1) begin : shifts
+            (* keep *)
+            always @(posedge core_clk)
+                shift_enable[slot] <= capture_valid[2];
 
+            if (slot == 8) begin : head
                 always @(posedge core_clk)
-                    if (capture_valid[3] && capture_step[3] == 16*slot + 8 + word)
-                        group_mask[256*slot + 32*word +: 32] <= ram_read_data[31:0];
+                    if (shift_enable[slot])
+                        lane_words[4607:4096] <= {ram_read_data[31:0], lane_words[4607:4128]};
+            end else begin : body
+                always @(posedge core_clk)
+                    if (shift_enable[slot])
+                        lane_words[512*slot +: 512] <= lane_words[512*slot + 32 +: 512];
             end
+        end
+    endgenerate
 
+    wire [2303:0] lane_pattern;
+    wire [2303:0] lane_mask;
+
+    generate
+        for (slot = 0; slot < 9; slot = slot + 1) begin : lane_slots
+            assign lane_pattern[256*slot +: 256] = lane_words[512*slot +: 256];
+            assign lane_mask[256*slot +: 256]    = lane_words[512*slot + 256 +: 256];
+        end
+    endgenerate
+
+    // application and enable bits of the lane's slots, by one-hot slot and
+    // word in step with capture_valid[3]
+    reg [8:0]  capture_slot;
+    reg [2:0]  capture_word;
+    reg [71:0] lane_application;
+    reg [8:0]  lane_enable;
+
+    always @(posedge core_clk) begin
+        for (capture_index = 0; capture_index < 9; capture_index = capture_index + 1)
+            capture_slot[capture_index] <= capture_valid[2] &&
+                                           capture_step[2][7:4] == capture_index[3:0];
+        for (capture_index = 0; capture_index < 3; capture_index = capture_index + 1)
+            capture_word[capture_index] <= capture_step[2][3:0] == capture_index[3:0];
+    end
+
+    generate
+        for (slot = 0; slot < 9; slot = slot + 1) begin : controls
             always @(posedge core_clk) begin
-                if (capture_valid[3] && capture_step[3] == 16*slot)
-                    group_application[8*slot +: 4] <= ram_read_data[35:32];
-                if (capture_valid[3] && capture_step[3] == 16*slot + 1)
-                    group_application[8*slot + 4 +: 4] <= ram_read_data[35:32];
-                if (capture_valid[3] && capture_step[3] == 16*slot + 2)
-                    group_enable[slot] <= ram_read_data[32];
+                if (capture_slot[slot] && capture_word[0])
+                    lane_application[8*slot +: 4] <= ram_read_data[35:32];
+                if (capture_slot[slot] && capture_word[1])
+                    lane_application[8*slot + 4 +: 4] <= ram_read_data[35:32];
+                if (capture_slot[slot] && capture_word[2])
+                    lane_enable[slot] <= ram_read_data[32];
             end
         end
     endgenerate
@@ -501,28 +601,30 @@ module comparator_config #(
     // slot that is not live gets zero entries and never matches.
     // It is registered, which is safe because the application and enable
     // words are captured early in the read and the writes start after it.
-    reg [3:0] group_live;
+    reg [8:0] lane_live;
 
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : live
+        for (slot = 0; slot < 9; slot = slot + 1) begin : live
             always @(posedge core_clk) begin
-                group_live[slot] <= 4*group + slot < SLOTS &&
-                                    group_enable[slot] &&
-                                    group_application[8*slot +: 8] != 8'd0;
+                lane_live[slot] <= lane_exists[slot] &&
+                                   lane_enable[slot] &&
+                                   lane_application[8*slot +: 8] != 8'd0;
                 application_data[8*slot +: 8] <=
-                    group_live[slot] ? group_application[8*slot +: 8] : 8'd0;
+                    lane_live[slot] ? lane_application[8*slot +: 8] : 8'd0;
             end
         end
     endgenerate
 
-    wire [255:0] entry;
+    // Entry 9*position + slot is the table bit of the lane's slot for the
+    // window byte at that position equal to step.
+    wire [287:0] entry;
 
     generate
-        for (position = 0; position < 64; position = position + 1) begin : entries
-            for (slot = 0; slot < 4; slot = slot + 1) begin : entry_slots
-                assign entry[4*position + slot] = group_live[slot] &
-                    ~|((step[3:0] ^ group_pattern[256*slot + 4*position +: 4]) &
-                       group_mask[256*slot + 4*position +: 4]);
+        for (position = 0; position < 32; position = position + 1) begin : entries
+            for (slot = 0; slot < 9; slot = slot + 1) begin : entry_slots
+                assign entry[9*position + slot] = lane_live[slot] &
+                    ~|((step ^ lane_pattern[256*slot + 8*position +: 8]) &
+                       lane_mask[256*slot + 8*position +: 8]);
             end
         end
     endgenerate
@@ -530,20 +632,21 @@ module comparator_config #(
     always @(posedge core_clk)
         table_write_data <= entry;
 
-    // Every group has its own address and four enables, one per 16 positions,
-    // to bound the fanout; the copies must not be merged by synthesis. A
-    // table write left over from a reset is harmless for the same reason as
-    // a left-over application load.
+    // Every half has its own address and enable, to bound the fanout; the
+    // copies must not be merged by synthesis. A table write left over from a
+    // reset is harmless, because the rebuild record is still set.
     generate
-        for (copy = 0; copy < GROUPS; copy = copy + 1) begin : write_copies
+        for (half = 0; half < HALVES; half = half + 1) begin : write_copies
             (* keep *)
             always @(posedge core_clk)
-                table_write_address[4*copy +: 4] <= step[3:0];
+                table_write_address[8*half +: 8] <= step;
 
             (* keep *)
             always @(posedge core_clk)
-                table_write_enable[4*copy +: 4] <=
-                    {4{loader_state == LOADER_WRITE && group == copy}};
+                table_write_enable[half] <= loader_state == LOADER_WRITE && lane[3:2] == half;
+
+            always @(posedge core_clk)
+                table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];
         end
     endgenerate
 

@@ -22,7 +22,8 @@ mkdir -p "$out"
 if [ ! -f "$out/comparator_array.json" ] || [ -n "$RESYNTH" ]; then
     TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
         read_verilog $rtl/reset_sync.v $rtl/comparator_array.v $rtl/comparator_config.v
-        read_verilog $rtl/comparator_pipeline.v $rtl/comparator_slot_ram.v $here/comparator_array_ooc.v
+        read_verilog $rtl/comparator_pipeline.v $rtl/comparator_slot_ram.v $rtl/comparator_table_ram.v
+        read_verilog $here/comparator_array_ooc.v
         chparam -set SLOTS $slots comparator_array_ooc
         synth_ecp5 -top comparator_array_ooc -nowidelut -json $out/comparator_array.json
         tee -o $out/utilization.txt stat"

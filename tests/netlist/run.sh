@@ -30,7 +30,7 @@ verilator --binary --timing -j 6 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-s
     --output-split 20000 --output-split-cfuncs 2000 \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -I"$cells" \
     "$root/tests/unit/top/tb_probe_top.v" "$build/netlist.v" "$root/sim/cells_bridge.v" \
-    "$root/sim/cells_clock.v" "$root/sim/cells_ddr.v" "$root/tests/netlist/cells_bram.v" \
+    "$root/sim/cells_clock.v" "$root/sim/cells_ddr.v" "$root/sim/cells_bram.v" \
     "$cells/cells_sim.v" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "run.sh: netlist build failed"; exit 1; }
 

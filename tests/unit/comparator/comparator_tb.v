@@ -9,13 +9,16 @@ module comparator_tb;
     parameter SLOTS = 64;
     parameter SEED  = 1;
 
-    localparam LATENCY        = 7;
-    localparam HOLD_LIMIT     = 40;
-    localparam REBUILD_LIMIT  = 200 * SLOTS;
-    localparam QUEUE_SIZE     = 1024;
-    localparam CHECKS         = 14;
-    localparam LAST_PIPE      = (SLOTS + 7) / 8 - 1;
-    localparam LAST_GROUP     = (SLOTS - 8 * LAST_PIPE + 3) / 4 - 1;
+    localparam LATENCY          = 7;
+    localparam HOLD_LIMIT       = 280;
+    localparam READY_LIMIT      = 16;
+    localparam LANE_READY_LIMIT = 460;
+    localparam READY_TIMEOUT    = 4000;
+    localparam LANE_SLOTS       = 9;
+    localparam LANES            = (SLOTS + LANE_SLOTS - 1) / LANE_SLOTS;
+    localparam RESET_POINTS     = 360;
+    localparam QUEUE_SIZE       = 1024;
+    localparam CHECKS           = 15;
 
     // check numbers
     localparam CHECK_EMPTY      = 0;
@@ -27,11 +30,12 @@ module comparator_tb;
     localparam CHECK_REGISTERS  = 6;
     localparam CHECK_BUSY_WAIT  = 7;
     localparam CHECK_STREAMING  = 8;
-    localparam CHECK_SAME_GROUP = 9;
+    localparam CHECK_SAME_LANE  = 9;
     localparam CHECK_HOLD       = 10;
     localparam CHECK_RESET      = 11;
-    localparam CHECK_REBUILD    = 12;
+    localparam CHECK_READY      = 12;
     localparam CHECK_PROTOCOL   = 13;
+    localparam CHECK_KEPT       = 14;
 
     integer check_count [0:CHECKS-1];
     integer check_error [0:CHECKS-1];
@@ -121,11 +125,12 @@ module comparator_tb;
         check_name[CHECK_REGISTERS]  = "registers";
         check_name[CHECK_BUSY_WAIT]  = "busy_wait";
         check_name[CHECK_STREAMING]  = "commit_while_streaming";
-        check_name[CHECK_SAME_GROUP] = "same_group_commits";
+        check_name[CHECK_SAME_LANE]  = "same_lane_commits";
         check_name[CHECK_HOLD]       = "held_interval";
         check_name[CHECK_RESET]      = "reset_during_commit";
-        check_name[CHECK_REBUILD]    = "rebuild_after_reset";
+        check_name[CHECK_READY]      = "ready_after_reset";
         check_name[CHECK_PROTOCOL]   = "bus_and_window_protocol";
+        check_name[CHECK_KEPT]       = "slots_kept_through_reset";
     end
 
     // ------------------------------------------------------------------------
@@ -147,7 +152,6 @@ module comparator_tb;
     reg [6:0]   pending_slot [0:7];
     integer     pending_head;
     integer     pending_tail;
-    reg         rebuild_pending;
 
     function [15:0] evaluate;
         input [255:0] window;
@@ -417,8 +421,19 @@ module comparator_tb;
     integer     stream_rate = 100;
     integer     stream_check = CHECK_RANDOM;
     integer     focus_slot = -1;
+    integer     focus_lane = -1;
     reg [255:0] focus_pattern [0:1];
     reg [255:0] focus_mask [0:1];
+
+    function integer lane_slot;
+        input integer lane;
+        input integer position;
+        begin
+            lane_slot = LANE_SLOTS * lane + position;
+            if (lane_slot >= SLOTS)
+                lane_slot = SLOTS - 1;
+        end
+    endfunction
 
     function [255:0] window_from;
         input [255:0] pattern;
@@ -443,6 +458,8 @@ module comparator_tb;
         begin
             kind = random_below(20);
             slot = random_below(SLOTS);
+            if (focus_lane >= 0 && kind >= 8 && kind < 14)
+                slot = lane_slot(focus_lane, random_below(LANE_SLOTS));
             if (focus_slot >= 0 && kind < 8)
                 next_window = window_from(focus_pattern[kind % 2], focus_mask[kind % 2],
                                           kind >= 6 ? 1 : 0);
@@ -457,11 +474,19 @@ module comparator_tb;
         end
     endfunction
 
+    // A window offered while the input is held enters on the first edge after
+    // the held interval. With a focus slot it is made from the new contents,
+    // which the tables must hold by then.
+    reg window_taken = 1'b0;
+
     always @(negedge core_clk)
-        if (!(window_valid && !window_ready)) begin
+        if (!window_valid || window_taken) begin
             window_valid = stream_on && random_below(100) < stream_rate;
             if (window_valid) begin
-                window_data = next_window(0);
+                if (focus_slot >= 0 && !window_ready)
+                    window_data = window_from(focus_pattern[1], focus_mask[1], 0);
+                else
+                    window_data = next_window(0);
                 window_tag  = window_tag + 8'd1;
             end
         end
@@ -485,35 +510,37 @@ module comparator_tb;
     reg        hold_for_commit = 1'b0;
 
     integer    stall_cycles = 0;
+    reg        recovering = 1'b1;
     reg        unmodelled_commit = 1'b0;
+    reg        unmodelled_done = 1'b0;
 
     always @(posedge core_clk) begin
         cycle = cycle + 1;
 
         if (!core_reset) begin
-            // end of a held interval: the pending commit goes live
-            if (window_ready && !window_ready_last) begin
-                if (rebuild_pending) begin
-                    for (index = 0; index < SLOTS; index = index + 1)
-                        make_live(index);
-                    rebuild_pending = 1'b0;
-                end else if (pending_head != pending_tail) begin
+            // end of a held interval: the oldest pending commit goes live
+            if (window_ready && !window_ready_last && recovering)
+                recovering = 1'b0;
+            else if (window_ready && !window_ready_last) begin
+                if (pending_head != pending_tail) begin
                     make_live(pending_slot[pending_head % 8]);
                     pending_head = pending_head + 1;
                     if (pending_head == pending_tail && cycle - commit_cycle > commit_longest)
                         commit_longest = cycle - commit_cycle;
-                    check(CHECK_HOLD, hold_length <= HOLD_LIMIT);
-                    if (hold_length > hold_longest)
-                        hold_longest = hold_length;
                 end
+                if (unmodelled_commit)
+                    unmodelled_done = 1'b1;
+                check(CHECK_HOLD, hold_length <= HOLD_LIMIT);
+                if (hold_length > hold_longest)
+                    hold_longest = hold_length;
             end
 
             if (!window_ready)
                 hold_length = window_ready_last ? 1 : hold_length + 1;
 
-            // stalls only while a commit or rebuild is outstanding
-            if (!window_ready && !rebuild_pending && pending_head == pending_tail &&
-                !unmodelled_commit)
+            // stalls only while a commit is outstanding or after a reset
+            if (!window_ready && !recovering && pending_head == pending_tail &&
+                !(unmodelled_commit && !unmodelled_done))
                 stall_cycles = stall_cycles + 1;
 
             if (window_valid && window_ready) begin
@@ -547,6 +574,7 @@ module comparator_tb;
             end
         end
         window_ready_last <= window_ready;
+        window_taken = window_valid && window_ready && !core_reset;
     end
 
     task run_windows;
@@ -580,26 +608,50 @@ module comparator_tb;
     // Reset
     // ------------------------------------------------------------------------
 
-    task reset_and_rebuild;
+    integer ready_cycles;
+    reg     reset_in_hold;
+    reg     reset_in_flight;
+    reg     reset_twice;
+
+    // The ready time is the number of clock edges from the release of
+    // core_reset to the first edge at which a window can enter. A second
+    // reset is applied interrupt_after edges into the recovery if the input
+    // is still held then, and the time is taken from its release.
+    task reset_core;
         input integer assert_delay;
+        input integer interrupt_after;
         integer waited;
         begin
             #(assert_delay);
-            core_reset = 1'b1;
-            rebuild_pending = 1'b1;
-            pending_head = 0;
-            pending_tail = 0;
-            expected_head = 0;
-            expected_tail = 0;
+            reset_in_hold   = !window_ready;
+            reset_in_flight = unmodelled_commit && !unmodelled_done &&
+                              !(window_ready && !window_ready_last);
+            reset_twice     = 1'b0;
+            core_reset      = 1'b1;
+            recovering      = 1'b1;
+            unmodelled_done = 1'b1;
+            pending_head    = 0;
+            pending_tail    = 0;
+            expected_head   = 0;
+            expected_tail   = 0;
             repeat (3) @(posedge core_clk);
             #1 core_reset = 1'b0;
-            waited = 0;
-            while (!window_ready && waited < REBUILD_LIMIT) begin
-                @(posedge core_clk);
+
+            waited = 1;
+            @(negedge core_clk);
+            while (!window_ready && waited < READY_TIMEOUT) begin
+                if (waited == interrupt_after && !reset_twice) begin
+                    reset_twice = 1'b1;
+                    core_reset  = 1'b1;
+                    repeat (2) @(posedge core_clk);
+                    #1 core_reset = 1'b0;
+                    waited = 0;
+                end
+                @(negedge core_clk);
                 waited = waited + 1;
             end
-            check(CHECK_REBUILD, window_ready);
-            @(posedge core_clk);
+            ready_cycles = waited;
+            check(CHECK_READY, window_ready);
         end
     endtask
 
@@ -610,8 +662,9 @@ module comparator_tb;
     reg [255:0] old_pattern, new_pattern, old_mask, new_mask, read_pattern, read_mask;
     reg [7:0]   old_application, new_application;
     reg [31:0]  value, read_control;
-    integer     slot, other, round, offset, outcome_old, outcome_new, group_first;
-    integer     rebuild_cycles;
+    integer     slot, other, round, offset, lane, lane_first, lane_end, point, span;
+    integer     outcome_old, outcome_new, outcome_rebuilt, resets_in_hold, resets_twice;
+    integer     power_up_cycles, ready_longest, lane_ready_longest;
     reg         is_old, is_new;
 
     initial begin
@@ -619,19 +672,14 @@ module comparator_tb;
         cycle = 0;
         pending_head = 0;
         pending_tail = 0;
-        rebuild_pending = 1'b1;
+        ready_longest = 0;
+        lane_ready_longest = 0;
         clear_model;
 
-        // reset and empty configuration
-        repeat (4) @(posedge core_clk);
-        #1 core_reset = 1'b0;
-        round = 0;
-        while (!window_ready && round < REBUILD_LIMIT) begin
-            @(posedge core_clk);
-            round = round + 1;
-        end
-        check(CHECK_REBUILD, window_ready);
-        rebuild_cycles = round;
+        // power-up with every slot disabled
+        reset_core(1, 0);
+        power_up_cycles = ready_cycles;
+        check(CHECK_READY, ready_cycles <= READY_LIMIT);
         run_windows(300, CHECK_EMPTY);
 
         // registers after reset
@@ -722,15 +770,22 @@ module comparator_tb;
         check_readback(22, CHECK_BUSY_WAIT);
         run_windows(300, CHECK_BUSY_WAIT);
 
-        // commits while windows stream
+        // Commits while windows stream, neighbours in the lane watched. Many
+        // new pattern bytes are at the top of the byte range, and every third
+        // pattern is all ones under whole-byte masks, because those table rows
+        // are written last in the held interval.
         stream_rate = 100;
         for (round = 0; round < 12; round = round + 1) begin
             slot = round < 4 ? round : random_below(SLOTS);
             focus_slot = slot;
+            focus_lane = slot / LANE_SLOTS;
             focus_pattern[0] = live_pattern[slot];
             focus_mask[0]    = live_mask[slot];
             new_pattern = random_256(0);
-            new_mask    = random_mask(1 + random_below(7));
+            for (index = 0; index < 32; index = index + 1)
+                if (round % 3 == 2 || random_below(2) == 0)
+                    new_pattern[8*index +: 8] = 8'd255 - random_below(round % 3 == 2 ? 1 : 4);
+            new_mask    = random_mask(round % 3 == 2 ? 1 + random_below(2) : 1 + random_below(7));
             focus_pattern[1] = new_pattern;
             focus_mask[1]    = new_mask;
             stream_check = CHECK_STREAMING;
@@ -742,13 +797,16 @@ module comparator_tb;
             drain_results;
         end
 
-        // two slots of one group in turn while windows stream
+        // two slots of one lane in turn while windows stream
         for (round = 0; round < 6; round = round + 1) begin
-            group_first = 4 * random_below((SLOTS + 3) / 4 - 1);
-            slot  = group_first + random_below(2);
-            other = slot + 1 + random_below(2);
-            stream_check = CHECK_SAME_GROUP;
+            lane       = random_below((SLOTS - 3) / LANE_SLOTS + 1);
+            lane_first = LANE_SLOTS * lane;
+            lane_end   = lane_first + LANE_SLOTS < SLOTS ? lane_first + LANE_SLOTS : SLOTS;
+            slot  = lane_first + random_below(3);
+            other = slot + 1 + random_below(lane_end - slot - 1);
+            stream_check = CHECK_SAME_LANE;
             focus_slot = slot;
+            focus_lane = lane;
             old_pattern = random_256(0);
             old_mask = random_mask(1);
             focus_pattern[0] = old_pattern;  focus_mask[0] = old_mask;
@@ -763,32 +821,43 @@ module comparator_tb;
             repeat (30) @(posedge core_clk);
             stream_on = 1'b0;
             drain_results;
-            check_readback(slot, CHECK_SAME_GROUP);
-            check_readback(other, CHECK_SAME_GROUP);
+            check_readback(slot, CHECK_SAME_LANE);
+            check_readback(other, CHECK_SAME_LANE);
         end
         focus_slot = -1;
+        focus_lane = -1;
 
-        // tables rebuilt after a plain reset; a few tables are scrambled first
-        // as a reset during a table write would leave them
-        @(negedge core_clk);
-        dut.pipes[0].pipeline.groups[0].positions[0].match_table.contents =
-            random_256(0);
-        dut.pipes[LAST_PIPE].pipeline.groups[LAST_GROUP].positions[63].match_table.contents =
-            random_256(0);
-        dut.pipes[LAST_PIPE / 2].pipeline.groups[0].positions[31].match_table.contents =
-            64'd0;
-        reset_and_rebuild(2);
-        run_windows(3000, CHECK_REBUILD);
-        bus_read_word(16'h0413, value);  check(CHECK_REBUILD, value == 32'd0);
+        // slots kept through resets with no commit in flight
+        for (round = 0; round < 2 * LANES; round = round + 1)
+            commit_random_slot(lane_slot(round % LANES, random_below(LANE_SLOTS)),
+                               1 + random_below(7));
+        run_windows(500, CHECK_RANDOM);
+        for (round = 0; round < 4; round = round + 1) begin
+            if (round % 2 == 0)
+                commit_random_slot(random_below(SLOTS), 1 + random_below(7));
+            reset_core(1 + random_below(8), 0);
+            check(CHECK_READY, ready_cycles <= READY_LIMIT);
+            if (ready_cycles > ready_longest)
+                ready_longest = ready_cycles;
+            bus_read_word(16'h0413, value);  check(CHECK_REGISTERS, value == 32'd0);
+            run_windows(1000, CHECK_KEPT);
+        end
+        for (slot = 0; slot < SLOTS; slot = slot + 1)
+            check_readback(slot, CHECK_KEPT);
 
-        // reset at every point of a commit
-        slot = 4 * random_below((SLOTS + 3) / 4) + 1;
-        if (slot >= SLOTS)
-            slot = SLOTS - 1;
-        outcome_old = 0;
-        outcome_new = 0;
-        unmodelled_commit = 1'b1;
-        for (offset = 0; offset < 140; offset = offset + 1) begin
+        // Resets at points spread over a whole commit and a little beyond. A
+        // commit counts as in flight until its held interval ends. A slot read
+        // back as new with its commit in flight had its switch done, so its
+        // lane is rebuilt and the longer ready limit applies.
+        span = commit_longest + 40 < 2000 ? commit_longest + 40 : 2000;
+        outcome_old     = 0;
+        outcome_new     = 0;
+        outcome_rebuilt = 0;
+        resets_in_hold  = 0;
+        resets_twice    = 0;
+        for (point = 0; point < RESET_POINTS; point = point + 1) begin
+            lane = random_below(LANES);
+            slot = lane_slot(lane, random_below(LANE_SLOTS));
             old_pattern     = random_256(0);
             old_mask        = random_mask(1 + random_below(7));
             old_application = 8'd1 + random_below(255);
@@ -797,9 +866,17 @@ module comparator_tb;
             new_mask        = random_mask(1 + random_below(7));
             new_application = 8'd1 + random_below(255);
             stage_slot(new_pattern, new_mask, new_application, 1'b1);
+
+            unmodelled_commit = 1'b1;
+            unmodelled_done   = 1'b0;
             bus_write_word(16'h0411, slot);
+            if (point < 32)
+                offset = point;
+            else
+                offset = 32 + (point - 32) * (span - 32) / (RESET_POINTS - 32) +
+                         random_below((span - 32) / (RESET_POINTS - 32) + 1);
             repeat (offset) @(posedge core_clk);
-            reset_and_rebuild(1 + random_below(8));
+            reset_core(1 + random_below(8), point % 4 == 3 ? 2 + random_below(300) : 0);
 
             read_slot_words(slot, read_pattern, read_mask, read_control);
             is_old = read_pattern == old_pattern && read_mask == old_mask &&
@@ -807,24 +884,51 @@ module comparator_tb;
             is_new = read_pattern == new_pattern && read_mask == new_mask &&
                      read_control == {23'd1, new_application};
             check(CHECK_RESET, is_old || is_new);
+            check(CHECK_RESET, is_new || reset_in_flight);
+            if (is_new && reset_in_flight) begin
+                outcome_rebuilt = outcome_rebuilt + 1;
+                check(CHECK_READY, ready_cycles <= LANE_READY_LIMIT);
+                if (ready_cycles > lane_ready_longest)
+                    lane_ready_longest = ready_cycles;
+            end else begin
+                check(CHECK_READY, ready_cycles <= READY_LIMIT);
+                if (ready_cycles > ready_longest)
+                    ready_longest = ready_cycles;
+            end
+            if (ready_cycles > (is_new && reset_in_flight ? LANE_READY_LIMIT : READY_LIMIT) &&
+                check_error[CHECK_READY] <= 5)
+                $display("  got ready after %0d cycles, reset at offset %0d, slot %0d %0s%0s",
+                         ready_cycles, offset, slot, is_new ? "new" : "old",
+                         reset_twice ? ", second reset" : "");
+            if (reset_in_flight && reset_in_hold)
+                resets_in_hold = resets_in_hold + 1;
+            if (reset_twice)
+                resets_twice = resets_twice + 1;
+
             if (is_new) begin
-                outcome_new = outcome_new + 1;
+                if (!reset_in_flight)
+                    outcome_new = outcome_new + 1;
                 committed_pattern[slot]     = new_pattern;
                 committed_mask[slot]        = new_mask;
                 committed_application[slot] = new_application;
             end else
                 outcome_old = outcome_old + 1;
+            committed_enable[slot] = 1'b1;
             make_live(slot);
-            check_readback(slot ^ 1, CHECK_RESET);
+            check_readback(lane_slot(lane, random_below(LANE_SLOTS)), CHECK_RESET);
 
             focus_slot = slot;
+            focus_lane = lane;
             focus_pattern[0] = old_pattern;  focus_mask[0] = old_mask;
             focus_pattern[1] = new_pattern;  focus_mask[1] = new_mask;
-            run_windows(60, CHECK_RESET);
+            run_windows(80, CHECK_RESET);
         end
         focus_slot = -1;
+        focus_lane = -1;
         unmodelled_commit = 1'b0;
-        check(CHECK_RESET, outcome_old > 0 && outcome_new > 0);
+        check(CHECK_RESET, outcome_old > 0 && outcome_new > 0 && outcome_rebuilt > 0 &&
+                           resets_in_hold > 0);
+        check(CHECK_READY, resets_twice > 0);
 
         // final random pass
         for (round = 0; round < 8; round = round + 1)
@@ -835,9 +939,13 @@ module comparator_tb;
         check(CHECK_PROTOCOL, stall_cycles == 0);
 
         // summary
-        $display("SLOTS %0d: rebuild %0d cycles, commit %0d cycles, longest held interval %0d cycles, reset outcomes %0d old %0d new",
-                 SLOTS, rebuild_cycles, commit_longest, hold_longest, outcome_old,
-                 outcome_new);
+        $display("SLOTS %0d: ready after power-up %0d cycles, after reset %0d, after a lane rebuild %0d",
+                 SLOTS, power_up_cycles, ready_longest, lane_ready_longest);
+        $display("SLOTS %0d: commit %0d cycles, longest held interval %0d cycles",
+                 SLOTS, commit_longest, hold_longest);
+        $display("SLOTS %0d: %0d resets over %0d cycles, %0d old, %0d new after the commit, %0d new with the lane rebuilt, %0d in the held interval, %0d repeated",
+                 SLOTS, RESET_POINTS, span, outcome_old, outcome_new, outcome_rebuilt,
+                 resets_in_hold, resets_twice);
         round = 0;
         for (index = 0; index < CHECKS; index = index + 1) begin
             if (check_error[index] == 0 && check_count[index] > 0) begin

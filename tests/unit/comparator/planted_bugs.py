@@ -4,11 +4,15 @@
 # ============================================================================
 """usage: planted_bugs.py [BUG ...]
 
-Each bug is planted in a copy of the sources under build/comparator/planted
-and must make its named check fail. A replacement that does not apply
-counts as a failure.
+The comparator sources are copied once and must pass unplanted. Each bug is
+then planted in a copy of them and must make its named check fail. A
+replacement that does not apply counts as a failure. The copies go under
+BUILD_DIRECTORY/planted (default build/comparator), and JOBS bugs run at a
+time (default 2).
 """
 
+import concurrent.futures
+import glob
 import os
 import re
 import shutil
@@ -16,27 +20,34 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-SOURCES = ["comparator_array.v", "comparator_config.v", "comparator_pipeline.v",
-           "comparator_slot_ram.v"]
+WORK = os.path.join(os.environ.get("BUILD_DIRECTORY",
+                                   os.path.join(ROOT, "build", "comparator")), "planted")
+SOURCES = [os.path.basename(path)
+           for path in glob.glob(os.path.join(ROOT, "rtl", "comparator_*.v"))] + ["reset_sync.v"]
 
 # name: (file, original text, planted text, slot count, check that must fail);
 # the texts can also be lists of replacements made together
 BUGS = {
     "mask_inverted": (
         "comparator_config.v",
-        "group_mask[256*slot + 4*position +: 4]);",
-        "~group_mask[256*slot + 4*position +: 4]);",
+        "lane_mask[256*slot + 8*position +: 8]);",
+        "~lane_mask[256*slot + 8*position +: 8]);",
         64, "directed_slots"),
     "application_zero_live": (
         "comparator_config.v",
-        "group_application[8*slot +: 8] != 8'd0;",
+        "lane_application[8*slot +: 8] != 8'd0;",
         "1'b1;",
         64, "directed_slots"),
     "empty_slots_live": (
         "comparator_config.v",
-        "                                    group_enable[slot] &&\n"
-        "                                    group_application[8*slot +: 8] != 8'd0;",
-        "                                    1'b1;",
+        "                                   lane_enable[slot] &&\n"
+        "                                   lane_application[8*slot +: 8] != 8'd0;",
+        "                                   1'b1;",
+        64, "directed_slots"),
+    "match_without_slot": (
+        "comparator_pipeline.v",
+        "        match_next       = 1'b0;",
+        "        match_next       = 1'b1;",
         64, "empty_configuration"),
     "highest_slot_wins": (
         "comparator_pipeline.v",
@@ -44,9 +55,9 @@ BUGS = {
         "for (index = 0; index < SLOT_COUNT; index = index + 1)",
         64, "priority_ties"),
     "position_dropped": (
-        "comparator_pipeline.v",
-        "table_out[256*(slot/4) + 16*quarter + 12 + slot%4];",
-        "table_out[256*(slot/4) + 16*quarter +  8 + slot%4];",
+        "comparator_array.v",
+        "table_out[1152*(slot/36) + 36*position + slot%36];",
+        "table_out[1152*(slot/36) + 36*(position == 31 ? 30 : position) + slot%36];",
         64, "random_slots"),
     "slot_number_wraps": (
         "comparator_array.v",
@@ -75,26 +86,37 @@ BUGS = {
         64, "busy_wait"),
     "applications_switch_early": (
         "comparator_config.v",
-        "                    if (step == 6'd63) begin\n"
-        "                        window_hold  <= 1'b1;",
-        "                    if (step == 6'd63) begin\n"
-        "                        application_load[group] <= 1'b1;\n"
-        "                        window_hold  <= 1'b1;",
+        "application_load[copy] <= loader_state == LOADER_WRITE && step == 8'd255",
+        "application_load[copy] <= (loader_state == LOADER_WRITE && step == 8'd255 ||\n"
+        "                                           loader_state == LOADER_READ && last_read)",
         64, "commit_while_streaming"),
     "no_hold_for_commit": (
         "comparator_config.v",
-        ["                    if (step == 6'd63) begin\n"
+        ["                    if (last_read) begin\n"
          "                        window_hold  <= 1'b1;",
-         "wire                 group_ready = pipeline_empty & ~|capture_valid;"],
-        ["                    if (step == 6'd63) begin\n"
-         "                        window_hold  <= rebuild;",
-         "wire                 group_ready = ~|capture_valid;"],
+         "wire lane_ready = pipeline_empty & ~|capture_valid;"],
+        ["                    if (last_read) begin\n"
+         "                        window_hold  <= recovery;",
+         "wire lane_ready = ~|capture_valid;"],
+        64, "commit_while_streaming"),
+    "hold_released_early": (
+        "comparator_config.v",
+        "                LOADER_WRITE:\n"
+        "                    if (step == 8'd255)\n"
+        "                        loader_state <= LOADER_FINISH;",
+        "                LOADER_WRITE: begin\n"
+        "                    if (step == 8'd254)\n"
+        "                        window_hold  <= 1'b0;\n"
+        "                    if (step == 8'd255)\n"
+        "                        loader_state <= LOADER_FINISH;\n"
+        "                end",
         64, "commit_while_streaming"),
     "neighbour_from_spare_area": (
         "comparator_config.v",
-        "ram_read_address <= {read_slot, group_area[step[5:4]], step[3:0]};",
-        "ram_read_address <= {read_slot, group_area[step[5:4]] ^ (!rebuild && read_slot != commit_slot), step[3:0]};",
-        64, "same_group_commits"),
+        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]], step[3:0]};",
+        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]] ^\n"
+        "                (!recovery && read_slot[SLOT_BITS-1:0] != commit_slot), step[3:0]};",
+        64, "same_lane_commits"),
     "hold_covers_read": (
         "comparator_config.v",
         "                LOADER_SWITCH: begin\n",
@@ -104,19 +126,60 @@ BUGS = {
     "switch_mid_copy": (
         "comparator_config.v",
         "switch_select[slot] <= loader_state == LOADER_COPY && step[4] &&",
-        "switch_select[slot] <= loader_state == LOADER_COPY && step == 6'd8 &&",
+        "switch_select[slot] <= loader_state == LOADER_COPY && step == 8'd8 &&",
         64, "reset_during_commit"),
     "active_area_reset": (
         "comparator_config.v",
-        "            loader_state     <= LOADER_SELECT;\n",
-        "            loader_state     <= LOADER_SELECT;\n"
-        "            active_area      <= {SLOTS{1'b0}};\n",
+        "            loader_state <= LOADER_RESTART;\n",
+        "            loader_state <= LOADER_RESTART;\n"
+        "            active_area  <= {SLOTS{1'b0}};\n",
         64, "reset_during_commit"),
-    "rebuild_skips_last_group": (
+    "rebuild_flag_not_set": (
         "comparator_config.v",
-        "wire                 last_group  = group == FINAL_GROUP[GROUP_BITS-1:0];",
-        "wire                 last_group  = group == FINAL_GROUP[GROUP_BITS-1:0] - 1'b1;",
-        70, "rebuild_after_reset"),
+        "            rebuild_pending <= 1'b1;",
+        "            rebuild_pending <= 1'b0;",
+        64, "reset_during_commit"),
+    "rebuild_of_lane_zero": (
+        "comparator_config.v",
+        "                        lane         <= rebuild_lane;",
+        "                        lane         <= 4'd0;",
+        70, "reset_during_commit"),
+    "rebuild_after_every_reset": (
+        "comparator_config.v",
+        "                    if (rebuild_pending) begin",
+        "                    if (1'b1) begin",
+        64, "ready_after_reset"),
+    "rebuild_after_every_reset_four_state": (
+        "comparator_config.v",
+        "                    if (rebuild_pending) begin",
+        "                    if (1'b1) begin",
+        64, "comparator_array"),
+    "lane_rebuilt_twice": (
+        "comparator_config.v",
+        "                    window_hold  <= 1'b0;\n"
+        "                    loader_busy  <= 1'b0;\n"
+        "                    loader_state <= LOADER_IDLE;\n"
+        "                end",
+        "                    window_hold  <= recovery;\n"
+        "                    loader_busy  <= recovery;\n"
+        "                    loader_state <= recovery ? LOADER_SELECT : LOADER_IDLE;\n"
+        "                end",
+        64, "ready_after_reset"),
+    "applications_reloaded_by_reset": (
+        "comparator_array.v",
+        "assign slot_load[slot]               = application_load[slot/9];",
+        "assign slot_load[slot]               = application_load[slot/9] | pipeline_reset;",
+        64, "slots_kept_through_reset"),
+    "table_address_off_by_one": (
+        "comparator_config.v",
+        "table_write_address[8*half +: 8] <= step;",
+        "table_write_address[8*half +: 8] <= step + 8'd1;",
+        64, "directed_slots"),
+    "byte_enable_of_next_lane": (
+        "comparator_config.v",
+        "table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];",
+        "table_byte_enable[4*half +: 4] <= 4'b0011 << lane[1:0];",
+        64, "commit_while_streaming"),
     "ready_held_high": (
         "comparator_config.v",
         "            bus_ready <= 1'b0;\n\n            case (bus_state)",
@@ -125,14 +188,24 @@ BUGS = {
 }
 
 
+SNAPSHOT = os.path.join(WORK, "snapshot")
+
+
+def run_suite(rtl, folder, slots):
+    environment = dict(os.environ, RTL_DIRECTORY=rtl,
+                       BUILD_DIRECTORY=os.path.join(folder, "unit"))
+    command = [os.path.join(ROOT, "tests", "unit", "comparator", "run.sh")] + slots
+    return subprocess.run(command, env=environment, capture_output=True, text=True)
+
+
 def plant(name):
     file_name, original, planted, slots, check = BUGS[name]
-    folder = os.path.join(ROOT, "build", "comparator", "planted", name)
+    folder = os.path.join(WORK, name)
     rtl = os.path.join(folder, "rtl")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(rtl)
     for source in SOURCES:
-        shutil.copy(os.path.join(ROOT, "rtl", source), rtl)
+        shutil.copy(os.path.join(SNAPSHOT, source), rtl)
 
     path = os.path.join(rtl, file_name)
     text = open(path).read()
@@ -144,10 +217,7 @@ def plant(name):
         text = text.replace(before, after)
     open(path, "w").write(text)
 
-    environment = dict(os.environ, RTL_DIRECTORY=rtl,
-                       BUILD_DIRECTORY=os.path.join(folder, "unit"))
-    result = subprocess.run([os.path.join(ROOT, "tests", "unit", "comparator", "run.sh"),
-                             str(slots)], env=environment, capture_output=True, text=True)
+    result = run_suite(rtl, folder, [str(slots)])
     failing = re.findall(r"FAIL (\w+)", result.stdout)
     if check in failing:
         return True, "fails " + ", ".join(sorted(set(failing)))
@@ -156,11 +226,27 @@ def plant(name):
 
 def main():
     names = sys.argv[1:] or list(BUGS)
+    unknown = [name for name in names if name not in BUGS]
+    if unknown:
+        print("unknown bug: " + ", ".join(unknown))
+        sys.exit(1)
+
+    # one copy of the sources for every run, checked unplanted first
+    shutil.rmtree(SNAPSHOT, ignore_errors=True)
+    os.makedirs(SNAPSHOT)
+    for source in SOURCES:
+        shutil.copy(os.path.join(ROOT, "rtl", source), SNAPSHOT)
+    reference = run_suite(SNAPSHOT, os.path.join(WORK, "reference"), [])
+    if reference.returncode != 0:
+        print(reference.stdout, end="")
+        print("unplanted sources fail, no bug planted")
+        sys.exit(1)
+
     caught = 0
-    for name in names:
-        ok, detail = plant(name)
-        caught += ok
-        print("%-32s %s  %s" % (name, "caught " if ok else "MISSED ", detail), flush=True)
+    with concurrent.futures.ThreadPoolExecutor(int(os.environ.get("JOBS", "2"))) as pool:
+        for name, (ok, detail) in zip(names, pool.map(plant, names)):
+            caught += ok
+            print("%-32s %s  %s" % (name, "caught " if ok else "MISSED ", detail), flush=True)
     print("%d passed, %d failed" % (caught, len(names) - caught))
     sys.exit(0 if caught == len(names) else 1)
 

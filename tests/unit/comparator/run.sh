@@ -25,7 +25,7 @@ for slots in $slot_counts; do
             "$root/tests/unit/comparator/comparator_tb.v" \
             "$rtl/comparator_array.v" "$rtl/comparator_config.v" \
             "$rtl/comparator_pipeline.v" "$rtl/comparator_slot_ram.v" \
-            "$root/sim/cells_lutram.v" \
+            "$rtl/comparator_table_ram.v" "$root/sim/cells_bram.v" \
             > "$out/build.log" 2>&1; then
         echo "SLOTS $slots: build failed (see $out/build.log)"
         failed=$((failed + 1))
@@ -53,7 +53,7 @@ if iverilog -g2005 -o "$out/xreset.vvp" -s tb_comparator_xreset \
         "$root/tests/unit/comparator/tb_comparator_xreset.v" \
         "$rtl/reset_sync.v" "$rtl/comparator_array.v" "$rtl/comparator_config.v" \
         "$rtl/comparator_pipeline.v" "$rtl/comparator_slot_ram.v" \
-        "$root/sim/cells_lutram.v" > "$out/build.log" 2>&1; then
+        "$rtl/comparator_table_ram.v" "$root/sim/cells_bram.v" > "$out/build.log" 2>&1; then
     timeout 120 vvp -n "$out/xreset.vvp" > "$out/run.log" 2>&1
     grep -E "^(PASS|FAIL)|^  error" "$out/run.log" | sed "s/^/[xreset] /"
     summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$out/run.log" | tail -n 1)

@@ -92,6 +92,26 @@ module tb_comparator_xreset;
                 fail("unknown bus_read_data with bus_ready");
         end
 
+    // ready within 16 edges of the core reset release, no commit in flight
+    integer since_release = 0;
+    reg     ready_pending = 1'b0;
+    integer ready_count   = 0;
+
+    always @(posedge core_clk)
+        if (core_reset !== 1'b0) begin
+            since_release = 0;
+            ready_pending = 1'b1;
+        end else if (ready_pending) begin
+            since_release = since_release + 1;
+            if (window_ready === 1'b1) begin
+                ready_pending = 1'b0;
+                ready_count   = ready_count + 1;
+            end else if (since_release >= 16) begin
+                ready_pending = 1'b0;
+                fail("window_ready late after reset");
+            end
+        end
+
     // ------------------------------------------------------------------------
     // Bus and windows
     // ------------------------------------------------------------------------
@@ -213,6 +233,8 @@ module tb_comparator_xreset;
         bus_access(1'b0, 16'h0413, 32'd0);
         if (read_value !== 32'd0)
             fail("commit count after reset");
+        if (ready_count != 2)
+            fail("ready not seen after both resets");
 
         if (failures == 0)
             $display("PASS comparator_array four-state reset: no unknown control output after reset");

@@ -118,7 +118,7 @@ behavioural=0
 primitive=0
 sampling=0
 compile behavioural $forward
-compile primitive -DSYNTHESIS $forward "$root/tests/netlist/cells_bram.v"
+compile primitive -DSYNTHESIS $forward "$root/sim/cells_bram.v"
 compile sampling ${forward/$rtl\/sync_bits.v/$root/tests/unit/rx/sync_bits_sampling.v}
 
 # -------------------------------------------------------------------- cases

@@ -16,8 +16,9 @@
 // Covers the settings synth_ecp5 writes: 9 and 18 bits on each port with a
 // write mode each, or 36 bits written on port A and read on port B, with
 // chip select decode, clock inversion, both reset modes and the output
-// register. Any other width or a non-zero INITVAL stops the simulation at
-// time zero, and an unlisted parameter fails the build.
+// register. Any other width, a non-zero INITVAL or a 36-bit block with
+// unequal REGMODE settings stops the simulation at time zero, and an
+// unlisted parameter fails the build.
 //
 // The array holds 1024 rows of 18 bits. A 9-bit word is one half of a row,
 // and a 36-bit word is an even row (bits 17:0) and the odd row above it.
@@ -99,11 +100,25 @@ module DP16KD (
                                INITVAL_36, INITVAL_37, INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B,
                                INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F};
 
+    // In 36-bit mode DOA leaves the port A output register and DOB the port B
+    // one, both clocked on the read side, as nextpnr times them. Different
+    // REGMODE settings would give the halves different latencies.
+    localparam SPLIT_REGISTERS = WIDE && (REGMODE_A != REGMODE_B);
+
+    // $stop, because the lint run reads this file as Verilog-2005
     initial begin
-        if (!SUPPORTED)
-            $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (INITIALIZED)
-            $fatal(1, "DP16KD %m: INITVAL contents are not modelled");
+        if (!SUPPORTED) begin
+            $display("ERROR DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+            $stop;
+        end
+        if (INITIALIZED) begin
+            $display("ERROR DP16KD %m: INITVAL contents are not modelled");
+            $stop;
+        end
+        if (SPLIT_REGISTERS) begin
+            $display("ERROR DP16KD %m: 36-bit mode with REGMODE_A and REGMODE_B unequal is not modelled");
+            $stop;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -245,7 +260,7 @@ module DP16KD (
             register_wide <= latch_wide;
         end
 
-    wire [17:0] out_a = WIDE ? ((REGMODE_B == "OUTREG") ? register_wide : latch_wide)
+    wire [17:0] out_a = WIDE ? ((REGMODE_A == "OUTREG") ? register_wide : latch_wide)
                              : ((REGMODE_A == "OUTREG") ? register_a : latch_a);
     wire [17:0] out_b = (REGMODE_B == "OUTREG") ? register_b : latch_b;
 
