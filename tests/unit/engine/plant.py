@@ -23,8 +23,8 @@ FAULTS = {
         '15 0', 'init pass answers initializing'),
     'no_queue_merge': (
         'flow_engine_queue.v',
-        'wire [CANDIDATES-1:0]    candidate_hit = entry_hit;',
-        'wire [CANDIDATES-1:0]    candidate_hit = {{DEPTH{1\'b0}}, entry_hit[OLD-1:0]};',
+        'wire           match   = window[s] && &compare_quads[QUADS*(SLOTS + s) +: QUADS];',
+        "wire           match   = 1'b0;",
         '4 1', 'lookup then insert, same flow'),
     'no_same_cycle_snoop': (
         'flow_engine.v',
@@ -169,6 +169,16 @@ FAULTS = {
         "drive_stage   <= {drive_stage[0], take_write};",
         "drive_stage   <= {drive_stage[0] && !port_reset, take_write};",
         '4 1', 'sram reset between clock edges'),
+    'newest_not_cleared': (
+        'flow_engine_queue.v',
+        'else if (same)',
+        "else if (1'b0)",
+        '4 1', 'lookup then insert, same flow'),
+    'window_never_retires': (
+        'flow_engine_queue.v',
+        'else if (issued[OLD-2] && retire_slot == s)',
+        "else if (1'b0)",
+        '4 1', 'random traffic with backpressure'),
 }
 
 
