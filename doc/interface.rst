@@ -384,7 +384,10 @@ Keys answered from an entry in progress, and hand-overs, are not counted at
 
 Each port p has 16 words at 0x0200 + 16p + w, listed below. The counters are
 32 bits, wrap, are cleared by a core reset and are kept through a receive
-reset. Words 7 to 15 read 0.
+reset. Words 7 to 15 read 0. A read or write of words 0 to 6 is answered
+within 48 ``core_clk`` cycles, because the upper bits of every port counter
+sit in one block RAM that a sweep visits once every 42 cycles. The value
+read is the count at the cycle of the sweep's visit.
 
 ====  ==================  =====================================================
 Word  Counter             Counts

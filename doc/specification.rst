@@ -278,8 +278,8 @@ one central table. The units are listed below.
 Unit                    Count  Sees                                            Holds
 ======================  =====  ==============================================  =================================================
 port sequencer          6      its port's key, window and tail records, the    a ring of 16 frames in progress with their
-                               answers of both bank fronts to its port, the    windows, its port counters, its generation
-                               comparator results of its port
+                               answers of both bank fronts to its port, the    windows, its generation, and sends its port
+                               comparator results of its port                  counters' steps each cycle
 bank front              2      the keys and ends of its bank from all six      16 in-progress entries, 32 waiting keys, a
                                ports, its bank's responses                     64-deep end FIFO, its bank's epoch
 request switch          1      lookup and end offers of six ports, steered by  round-robin pointers and output registers

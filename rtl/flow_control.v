@@ -87,7 +87,7 @@ module flow_control #(
     wire [PORTS*32-1:0]   port_record_data;
     wire [PORTS-1:0]      port_record_last;
     wire [PORTS*7-1:0]    sequencer_events;
-    wire [PORTS*224-1:0]  port_counters;
+    wire [PORTS*37-1:0]   counter_steps;
 
     // Answers, sequencer order (bank b of port p at 2p + b)
     wire [PORTS*2-1:0]    answer_valid;
@@ -176,7 +176,7 @@ module flow_control #(
                 .record_data      (port_record_data[32*port +: 32]),
                 .record_last      (port_record_last[port]),
                 .events           (sequencer_events[7*port +: 7]),
-                .port_counters    (port_counters[224*port +: 224]));
+                .counter_steps    (counter_steps[37*port +: 37]));
         end
     endgenerate
 
@@ -366,7 +366,7 @@ module flow_control #(
         .sequencer_events    (sequencer_events),
         .front_events        (front_events),
         .tick                (sweep_start),
-        .port_counters       (port_counters),
+        .counter_steps       (counter_steps),
         .now                 (now),
         .theta               (theta),
         .tick_period         (tick_period),

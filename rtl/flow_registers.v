@@ -10,7 +10,7 @@ module flow_registers #(
     input  wire [PORTS*7-1:0]    sequencer_events,
     input  wire [2*20-1:0]       front_events,
     input  wire                  tick,
-    input  wire [PORTS*224-1:0]  port_counters,
+    input  wire [PORTS*37-1:0]   counter_steps,
     input  wire [7:0]            now,
     output reg  [7:0]            theta,
     output reg  [31:0]           tick_period,
@@ -90,7 +90,9 @@ module flow_registers #(
     integer counter_index;
     integer low_index;
     integer ring_index;
-    integer group_port;
+    integer visit_index;
+
+    genvar port_counter;
 
     // ------------------------------------------------------------------------
     // Local resets
@@ -286,17 +288,198 @@ module flow_registers #(
     end
 
     // ------------------------------------------------------------------------
+    // Port counters
+    // ------------------------------------------------------------------------
+
+    // Port counter n is word n % 7 of port n / 7. The steps of a port are
+    // packed as frame (1 bit), bytes (16), FCS error, runt, receive error,
+    // intake drops (16) and no lookup.
+    localparam PORT_COUNTERS = 7 * PORTS;
+    localparam PORT_NUMBER   = $clog2(PORT_COUNTERS);
+
+    // The port counters have their own sweep, because the event sweep keeps
+    // both ports of its block RAM busy. A pending flag holds one carry, so a
+    // low part must not wrap twice in the PORT_COUNTERS cycles between two
+    // visits, and its range must be at least PORT_COUNTERS times the largest
+    // step of one cycle. That gives 6 bits for the counters that step by at
+    // most 1 (64 >= 42) and 22 bits for bytes and intake drops, which step
+    // by up to 65,535 (4,194,304 >= 2,752,470).
+    localparam PORT_NARROW = $clog2(PORT_COUNTERS);
+    localparam PORT_WIDE   = $clog2(PORT_COUNTERS * 65535);
+    localparam PORT_HIGH   = 32 - PORT_NARROW;
+
+    function is_wide;
+        input integer number;
+        begin
+            is_wide = number % 7 == 1 || number % 7 == 5;
+        end
+    endfunction
+
+    function integer step_offset;
+        input integer number;
+        begin
+            case (number % 7)
+                0:       step_offset = 0;
+                1:       step_offset = 1;
+                2:       step_offset = 17;
+                3:       step_offset = 18;
+                4:       step_offset = 19;
+                5:       step_offset = 20;
+                default: step_offset = 36;
+            endcase
+        end
+    endfunction
+
+    reg  [37*PORTS-1:0]      steps;
+    reg  [PORT_COUNTERS-1:0] port_ring;
+    reg  [PORT_NUMBER-1:0]   port_sweep_number;
+
+    wire [PORT_WIDE*PORT_COUNTERS-1:0] port_visit_lows;
+    wire [PORT_COUNTERS-1:0]           port_visit_carries;
+
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset) begin
+            steps             <= {37*PORTS{1'b0}};
+            port_ring         <= {{PORT_COUNTERS-1{1'b0}}, 1'b1};
+            port_sweep_number <= {PORT_NUMBER{1'b0}};
+        end else begin
+            steps             <= counter_steps;
+            port_ring         <= {port_ring[PORT_COUNTERS-2:0], port_ring[PORT_COUNTERS-1]};
+            port_sweep_number <= port_sweep_number == PORT_COUNTERS - 1 ? {PORT_NUMBER{1'b0}}
+                                                                        : port_sweep_number + 6'd1;
+        end
+
+    // Low parts and pending carries
+    generate
+        for (port_counter = 0; port_counter < PORT_COUNTERS; port_counter = port_counter + 1) begin : port_low
+            if (is_wide(port_counter)) begin : wide
+                reg  [PORT_WIDE-1:0] part;
+                reg                  pending;
+                wire [PORT_WIDE-1:0] stepped = part + {{PORT_WIDE-16{1'b0}},
+                                                       steps[37*(port_counter/7) + step_offset(port_counter) +: 16]};
+
+                always @(posedge core_clk or posedge counter_reset)
+                    if (counter_reset) begin
+                        part    <= {PORT_WIDE{1'b0}};
+                        pending <= 1'b0;
+                    end else begin
+                        part    <= stepped;
+                        pending <= (part[PORT_WIDE-1] && !stepped[PORT_WIDE-1])
+                                   || (pending && !port_ring[port_counter]);
+                    end
+
+                assign port_visit_lows[PORT_WIDE*port_counter +: PORT_WIDE] = port_ring[port_counter]
+                                                                              ? part : {PORT_WIDE{1'b0}};
+                assign port_visit_carries[port_counter] = port_ring[port_counter] && pending;
+            end else begin : narrow
+                reg  [PORT_NARROW-1:0] part;
+                reg                    pending;
+                wire [PORT_NARROW-1:0] stepped = part + {{PORT_NARROW-1{1'b0}},
+                                                         steps[37*(port_counter/7) + step_offset(port_counter)]};
+
+                always @(posedge core_clk or posedge counter_reset)
+                    if (counter_reset) begin
+                        part    <= {PORT_NARROW{1'b0}};
+                        pending <= 1'b0;
+                    end else begin
+                        part    <= stepped;
+                        pending <= (part[PORT_NARROW-1] && !stepped[PORT_NARROW-1])
+                                   || (pending && !port_ring[port_counter]);
+                    end
+
+                assign port_visit_lows[PORT_WIDE*port_counter +: PORT_WIDE] = port_ring[port_counter]
+                                                                              ? {{PORT_WIDE-PORT_NARROW{1'b0}}, part}
+                                                                              : {PORT_WIDE{1'b0}};
+                assign port_visit_carries[port_counter] = port_ring[port_counter] && pending;
+            end
+        end
+    endgenerate
+
+    // Port sweep stage 1: pending flag and low part of the visited counter
+    reg                   port_visit_carry;
+    reg [PORT_WIDE-1:0]   port_visit_low;
+    reg                   port_visit_wide;
+    reg [PORT_NUMBER-1:0] port_visit_number;
+
+    reg                   port_ring_carry;
+    reg [PORT_WIDE-1:0]   port_ring_low;
+    reg                   port_ring_wide;
+
+    always @* begin
+        port_ring_carry = |port_visit_carries;
+        port_ring_low   = {PORT_WIDE{1'b0}};
+        port_ring_wide  = 1'b0;
+        for (visit_index = 0; visit_index < PORT_COUNTERS; visit_index = visit_index + 1) begin
+            port_ring_low = port_ring_low | port_visit_lows[PORT_WIDE*visit_index +: PORT_WIDE];
+            if (is_wide(visit_index))
+                port_ring_wide = port_ring_wide | port_ring[visit_index];
+        end
+    end
+
+    // Port sweep stage 2: high bits plus the carry, written back
+    reg                   port_sum_carry;
+    reg [PORT_WIDE-1:0]   port_sum_low;
+    reg                   port_sum_wide;
+    reg [PORT_NUMBER-1:0] port_sum_number;
+    reg                   port_clearing;
+    reg [PORT_HIGH-1:0]   port_high_read;
+    reg [PORT_HIGH-1:0]   port_high_registered;
+
+    wire                 port_clearing_next = port_clearing && port_sum_number != PORT_COUNTERS - 1;
+    wire [PORT_HIGH-1:0] port_high_sum      = port_high_registered + {{PORT_HIGH-1{1'b0}}, port_sum_carry};
+
+    always @(posedge core_clk or posedge counter_reset)
+        if (counter_reset) begin
+            port_visit_carry  <= 1'b0;
+            port_visit_low    <= {PORT_WIDE{1'b0}};
+            port_visit_wide   <= 1'b0;
+            port_visit_number <= {PORT_NUMBER{1'b0}};
+            port_sum_carry    <= 1'b0;
+            port_sum_low      <= {PORT_WIDE{1'b0}};
+            port_sum_wide     <= 1'b0;
+            port_sum_number   <= {PORT_NUMBER{1'b0}};
+            port_clearing     <= 1'b1;
+        end else begin
+            port_visit_carry  <= port_ring_carry;
+            port_visit_low    <= port_ring_low;
+            port_visit_wide   <= port_ring_wide;
+            port_visit_number <= port_sweep_number;
+            port_sum_carry    <= port_visit_carry;
+            port_sum_low      <= port_visit_low;
+            port_sum_wide     <= port_visit_wide;
+            port_sum_number   <= port_visit_number;
+            port_clearing     <= port_clearing_next;
+        end
+
+    // Cleared by the first sweep after a reset, as the event counters. A
+    // wide counter uses only the low 32 - PORT_WIDE bits of its word.
+    (* ram_style = "block" *)
+    reg [PORT_HIGH-1:0] port_high_parts [0:(1 << PORT_NUMBER)-1];
+
+    always @(posedge core_clk)
+        port_high_read <= port_high_parts[port_sweep_number];
+
+    always @(posedge core_clk) begin
+        port_high_registered <= port_clearing_next ? {PORT_HIGH{1'b0}} : port_high_read;
+        port_high_parts[port_sum_number] <= port_high_sum;
+    end
+
+    wire [31:0] port_sum_value = port_sum_wide ? {port_high_sum[31-PORT_WIDE:0], port_sum_low}
+                                               : {port_high_sum, port_sum_low[PORT_NARROW-1:0]};
+
+    // ------------------------------------------------------------------------
     // Register bus
     // ------------------------------------------------------------------------
 
     // A read is decoded in one cycle and selected in the next three. A
-    // counter read instead waits for the sweep to reach its counter and
-    // takes the value there.
+    // counter or port counter read instead waits for its sweep to reach the
+    // counter and takes the value there.
     reg        bus_pending;
     reg        bus_decoded;
     reg        bus_grouped;
     reg        bus_selected;
     reg        counter_waiting;
+    reg        port_waiting;
     reg        bus_pending_write;
     reg [15:0] bus_pending_address;
     reg [31:0] bus_pending_data;
@@ -304,60 +487,30 @@ module flow_registers #(
     wire [15:0] counter_offset = bus_pending_address - 16'h0110;
     wire [15:0] port_offset    = bus_pending_address - 16'h0200;
 
+    wire [PORT_NUMBER-1:0] port_counter_number = {port_offset[6:4], 3'd0} - {3'd0, port_offset[6:4]}
+                                                 + {2'd0, port_offset[3:0]};
+
     reg        select_theta;
     reg        select_period;
     reg        select_now;
     reg        select_counter;
     reg        select_port;
     reg [4:0]  counter_number;
-    reg [2:0]  port_number;
-    reg [3:0]  port_word;
+
+    reg [PORT_NUMBER-1:0] port_number;
 
     wire       counter_found = counter_waiting && sum_number == counter_number;
+    wire       port_found    = port_waiting && port_sum_number == port_number;
 
-    reg [32*PORTS-1:0]  port_groups;
-    reg [31:0]          counter_value;
-    reg [31:0]          port_value;
-    reg [31:0]          read_value;
+    reg [31:0] counter_value;
+    reg [31:0] port_value;
+    reg [31:0] read_value;
 
-    function [31:0] port_select;
-        input [223:0] words;
-        input [3:0]   word;
-        begin
-            case (word)
-                4'd0:    port_select = words[31:0];
-                4'd1:    port_select = words[63:32];
-                4'd2:    port_select = words[95:64];
-                4'd3:    port_select = words[127:96];
-                4'd4:    port_select = words[159:128];
-                4'd5:    port_select = words[191:160];
-                4'd6:    port_select = words[223:192];
-                default: port_select = 32'd0;
-            endcase
-        end
-    endfunction
-
-    function [31:0] word_select;
-        input [255:0] words;
-        input integer count;
-        input [2:0]   number;
-        integer       k;
-        begin
-            word_select = 32'd0;
-            for (k = 0; k < 8; k = k + 1)
-                if (k < count && number == k[2:0])
-                    word_select = words[32*k +: 32];
-        end
-    endfunction
-
-    // The port selection is made in two registered steps, first within
-    // each port, then across the ports.
     always @(posedge core_clk) begin
-        for (group_port = 0; group_port < PORTS; group_port = group_port + 1)
-            port_groups[32*group_port +: 32] <= port_select(port_counters[224*group_port +: 224], port_word);
-        port_value <= word_select({{256-32*PORTS{1'b0}}, port_groups}, PORTS, port_number);
         if (counter_found)
             counter_value <= {high_sum, sum_low};
+        if (port_found)
+            port_value <= port_sum_value;
     end
 
     always @* begin
@@ -379,10 +532,10 @@ module flow_registers #(
         select_period  <= bus_pending_address == 16'h0101;
         select_now     <= bus_pending_address == 16'h0102;
         select_counter <= bus_pending_address >= 16'h0110 && counter_offset < COUNTERS;
-        select_port    <= bus_pending_address >= 16'h0200 && port_offset < 16 * PORTS;
+        select_port    <= bus_pending_address >= 16'h0200 && port_offset < 16 * PORTS
+                          && port_offset[3:0] < 4'd7;
         counter_number <= counter_offset[4:0];
-        port_number    <= port_offset[6:4];
-        port_word      <= port_offset[3:0];
+        port_number    <= port_counter_number;
     end
 
     always @(posedge core_clk)
@@ -397,6 +550,7 @@ module flow_registers #(
             bus_grouped         <= 1'b0;
             bus_selected        <= 1'b0;
             counter_waiting     <= 1'b0;
+            port_waiting        <= 1'b0;
             bus_pending_write   <= 1'b0;
             bus_pending_address <= 16'd0;
             bus_pending_data    <= 32'd0;
@@ -406,13 +560,17 @@ module flow_registers #(
             tick_period_written <= 1'b0;
         end else begin
             bus_decoded         <= bus_pending;
-            bus_grouped         <= bus_decoded && !select_counter;
-            bus_selected        <= bus_grouped || counter_found;
+            bus_grouped         <= bus_decoded && !select_counter && !select_port;
+            bus_selected        <= bus_grouped || counter_found || port_found;
             bus_ready           <= bus_selected;
             if (bus_decoded && select_counter)
                 counter_waiting <= 1'b1;
             else if (counter_found)
                 counter_waiting <= 1'b0;
+            if (bus_decoded && select_port)
+                port_waiting <= 1'b1;
+            else if (port_found)
+                port_waiting <= 1'b0;
             tick_period_written <= bus_pending && bus_pending_write && bus_pending_address == 16'h0101;
             if (bus_pending) begin
                 bus_pending <= 1'b0;
@@ -423,7 +581,7 @@ module flow_registers #(
                     tick_period <= bus_pending_data < PERIOD_MINIMUM ? PERIOD_MINIMUM
                                                                      : bus_pending_data;
             end else if (bus_select && !bus_pending && !bus_decoded && !bus_grouped && !counter_waiting
-                         && !bus_selected && !bus_ready) begin
+                         && !port_waiting && !bus_selected && !bus_ready) begin
                 bus_pending         <= 1'b1;
                 bus_pending_write   <= bus_write;
                 bus_pending_address <= bus_address;

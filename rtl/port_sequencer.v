@@ -49,7 +49,7 @@ module port_sequencer #(
     output wire [31:0]   record_data,
     output wire          record_last,
     output reg  [6:0]    events,
-    output wire [223:0]  port_counters
+    output wire [36:0]   counter_steps
 );
 
     localparam SLOTS = 16;
@@ -1613,16 +1613,17 @@ module port_sequencer #(
         end
 
     // ------------------------------------------------------------------------
-    // Port counters
+    // Port counter steps
     // ------------------------------------------------------------------------
 
-    reg [31:0] frames;
-    reg [31:0] bytes;
-    reg [31:0] fcs_errors;
-    reg [31:0] runts;
-    reg [31:0] receive_errors;
-    reg [31:0] intake_drops;
-    reg [31:0] no_lookup_frames;
+    // The counters themselves are kept by the flow registers
+    reg        frame_step;
+    reg [15:0] byte_step;
+    reg        fcs_error_step;
+    reg        runt_step;
+    reg        receive_error_step;
+    reg [15:0] drop_step;
+    reg        no_lookup_step;
 
     reg [15:0] drops_last;
     reg        drops_primed;
@@ -1632,33 +1633,33 @@ module port_sequencer #(
     // before the reset are then never counted twice.
     always @(posedge core_clk or posedge sequencer_reset)
         if (sequencer_reset) begin
-            frames           <= 32'd0;
-            bytes            <= 32'd0;
-            fcs_errors       <= 32'd0;
-            runts            <= 32'd0;
-            receive_errors   <= 32'd0;
-            intake_drops     <= 32'd0;
-            no_lookup_frames <= 32'd0;
-            drops_primed     <= 1'b0;
+            frame_step         <= 1'b0;
+            fcs_error_step     <= 1'b0;
+            runt_step          <= 1'b0;
+            receive_error_step <= 1'b0;
+            no_lookup_step     <= 1'b0;
+            drops_primed       <= 1'b0;
         end else begin
             if (!down)
                 drops_primed <= 1'b1;
-            if (drops_primed)
-                intake_drops <= intake_drops + {16'd0, drop_count - drops_last};
-            if (tail_staged_valid) begin
-                frames         <= frames + 32'd1;
-                bytes          <= bytes + {16'd0, tail_staged_length};
-                fcs_errors     <= fcs_errors + {31'd0, !tail_staged_fcs_ok};
-                runts          <= runts + {31'd0, tail_staged_runt};
-                receive_errors <= receive_errors + {31'd0, tail_staged_rx_error};
-            end
-            if (key_staged_valid && !key_staged_lookup)
-                no_lookup_frames <= no_lookup_frames + 32'd1;
+            frame_step         <= tail_staged_valid;
+            fcs_error_step     <= tail_staged_valid && !tail_staged_fcs_ok;
+            runt_step          <= tail_staged_valid && tail_staged_runt;
+            receive_error_step <= tail_staged_valid && tail_staged_rx_error;
+            no_lookup_step     <= key_staged_valid && !key_staged_lookup;
         end
 
-    always @(posedge core_clk)
+    // The byte and drop steps have no reset, so their clears map to the
+    // synchronous reset of the flip-flops instead of a LUT a bit. Both
+    // clear on the first clock of a core reset, before the flow registers
+    // leave theirs.
+    always @(posedge core_clk) begin
         drops_last <= drop_count;
+        byte_step  <= tail_staged_valid ? tail_staged_length : 16'd0;
+        drop_step  <= drops_primed ? drop_count - drops_last : 16'd0;
+    end
 
-    assign port_counters = {no_lookup_frames, intake_drops, receive_errors, runts, fcs_errors, bytes, frames};
+    assign counter_steps = {no_lookup_step, drop_step, receive_error_step, runt_step, fcs_error_step,
+                            byte_step, frame_step};
 
 endmodule

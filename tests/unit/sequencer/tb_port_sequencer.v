@@ -79,7 +79,7 @@ module tb_port_sequencer;
     wire [31:0]  record_data;
     wire         record_last;
     wire [6:0]   events;
-    wire [223:0] port_counters;
+    wire [36:0]  counter_steps;
 
     port_sequencer #(.PORT(PORT), .VARIANT(VARIANT), .BUCKET_BITS(BUCKET_BITS)) dut (
         .core_clk (core_clk), .core_reset (core_reset),
@@ -97,7 +97,24 @@ module tb_port_sequencer;
         .stat_valid (stat_valid), .stat_taken (stat_taken), .stat_data (stat_data),
         .record_valid (record_valid), .record_ready (record_ready), .record_data (record_data),
         .record_last (record_last),
-        .events (events), .port_counters (port_counters));
+        .events (events), .counter_steps (counter_steps));
+
+    // Port counters summed from the steps and cleared by a core reset, as
+    // the flow registers keep them
+    reg [223:0] port_counters = 224'd0;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            port_counters <= 224'd0;
+        else begin
+            port_counters[31:0]    <= port_counters[31:0] + {31'd0, counter_steps[0]};
+            port_counters[63:32]   <= port_counters[63:32] + {16'd0, counter_steps[16:1]};
+            port_counters[95:64]   <= port_counters[95:64] + {31'd0, counter_steps[17]};
+            port_counters[127:96]  <= port_counters[127:96] + {31'd0, counter_steps[18]};
+            port_counters[159:128] <= port_counters[159:128] + {31'd0, counter_steps[19]};
+            port_counters[191:160] <= port_counters[191:160] + {16'd0, counter_steps[35:20]};
+            port_counters[223:192] <= port_counters[223:192] + {31'd0, counter_steps[36]};
+        end
 
     offer_sink #(.WIDTH(61))               lookups     (.clk (core_clk), .valid (lookup_valid),
                                                         .data (lookup_data), .taken (lookup_taken));
@@ -224,7 +241,7 @@ module tb_port_sequencer;
     always @(stat_valid or stat_data)                                  between_edges("statistics offer");
     always @(record_valid or record_data or record_last)               between_edges("record stream");
     always @(events)                                                   between_edges("events");
-    always @(port_counters)                                            between_edges("port counters");
+    always @(counter_steps)                                            between_edges("counter steps");
 
     // ------------------------------------------------------------------------
     // Frames

@@ -100,8 +100,30 @@ BUGS = {
         "registers"),
     "port_word_1_reads_word_0": (
         "flow_registers.v",
-        "4'd1:    port_select = words[63:32];",
-        "4'd1:    port_select = words[31:0];",
+        "+ {2'd0, port_offset[3:0]};",
+        "+ {2'd0, port_offset[3:0] == 4'd1 ? 4'd0 : port_offset[3:0]};",
+        "registers"),
+    "port_carry_lost_before_visit": (
+        "flow_registers.v",
+        "pending <= (part[PORT_NARROW-1] && !stepped[PORT_NARROW-1])\n"
+        "                                   || (pending && !port_ring[port_counter]);",
+        "pending <= part[PORT_NARROW-1] && !stepped[PORT_NARROW-1];",
+        "registers"),
+    "port_wide_carry_lost_before_visit": (
+        "flow_registers.v",
+        "pending <= (part[PORT_WIDE-1] && !stepped[PORT_WIDE-1])\n"
+        "                                   || (pending && !port_ring[port_counter]);",
+        "pending <= part[PORT_WIDE-1] && !stepped[PORT_WIDE-1];",
+        "registers"),
+    "port_wide_low_part_too_narrow": (
+        "flow_registers.v",
+        "localparam PORT_WIDE   = $clog2(PORT_COUNTERS * 65535);",
+        "localparam PORT_WIDE   = 21;",
+        "registers"),
+    "port_counters_kept_through_core_reset": (
+        "flow_registers.v",
+        "port_clearing     <= 1'b1;",
+        "port_clearing     <= 1'b0;",
         "registers"),
     "theta_takes_0": (
         "flow_registers.v",

@@ -42,7 +42,7 @@ module tb_flow_registers #(
 
     reg  [PORTS*7-1:0]   sequencer_events = {PORTS*7{1'b0}};
     reg  [39:0]          front_events     = 40'd0;
-    reg  [PORTS*224-1:0] port_counters;
+    reg  [PORTS*37-1:0]  counter_steps = {PORTS*37{1'b0}};
     reg  [1:0]           bank_down  = 2'b00;
     reg  [1:0]           sweep_done = 2'b00;
     reg                  bus_select = 1'b0;
@@ -73,7 +73,7 @@ module tb_flow_registers #(
         .sequencer_events    (sequencer_events),
         .front_events        (front_events),
         .tick                (sweep_start),
-        .port_counters       (port_counters),
+        .counter_steps       (counter_steps),
         .now                 (now),
         .theta               (theta),
         .tick_period         (tick_period),
@@ -217,6 +217,57 @@ module tb_flow_registers #(
         end
 
     // ------------------------------------------------------------------------
+    // Port counter model
+    // ------------------------------------------------------------------------
+
+    // Steps of one port: frame, bytes (16 bits), FCS error, runt, receive
+    // error, intake drops (16 bits), no lookup
+    function [15:0] step_of;
+        input [PORTS*37-1:0] steps;
+        input integer        port;
+        input integer        word;
+        begin
+            case (word)
+                0:       step_of = {15'd0, steps[37*port]};
+                1:       step_of = steps[37*port + 1 +: 16];
+                2:       step_of = {15'd0, steps[37*port + 17]};
+                3:       step_of = {15'd0, steps[37*port + 18]};
+                4:       step_of = {15'd0, steps[37*port + 19]};
+                5:       step_of = steps[37*port + 20 +: 16];
+                default: step_of = {15'd0, steps[37*port + 36]};
+            endcase
+        end
+    endfunction
+
+    // Step kinds: none, random, the largest of every field every cycle
+    localparam STEPS_NONE    = 0,
+               STEPS_RANDOM  = 1,
+               STEPS_LARGEST = 2;
+
+    reg [31:0] port_expected [0:PORTS*7-1];
+    integer    step_kind = STEPS_NONE;
+    integer    step_port;
+    integer    step_word;
+
+    always @(posedge clk)
+        if (reset) begin
+            for (step_port = 0; step_port < PORTS * 7; step_port = step_port + 1)
+                port_expected[step_port] = 32'd0;
+            counter_steps <= {PORTS*37{1'b0}};
+        end else begin
+            for (step_port = 0; step_port < PORTS; step_port = step_port + 1)
+                for (step_word = 0; step_word < 7; step_word = step_word + 1)
+                    port_expected[7*step_port + step_word] = port_expected[7*step_port + step_word]
+                                                             + {16'd0, step_of(counter_steps, step_port, step_word)};
+            for (step_port = 0; step_port < PORTS; step_port = step_port + 1)
+                case (step_kind)
+                    STEPS_RANDOM:  counter_steps[37*step_port +: 37] <= {$random(state), $random(state)};
+                    STEPS_LARGEST: counter_steps[37*step_port +: 37] <= {37{1'b1}};
+                    default:       counter_steps[37*step_port +: 37] <= 37'd0;
+                endcase
+        end
+
+    // ------------------------------------------------------------------------
     // Bank fronts: sweep passes
     // ------------------------------------------------------------------------
 
@@ -291,7 +342,7 @@ module tb_flow_registers #(
 
     // A wait that never ends fails the run
     always @(posedge clk)
-        if (cycle > 60000) begin
+        if (cycle > 200000) begin
             $display("FAIL time-out at cycle %0d", cycle);
             failed = failed + 1;
             $display("%0d passed, %0d failed", passed, failed);
@@ -310,11 +361,41 @@ module tb_flow_registers #(
     integer ticks_before;
     integer port_number;
     integer word_number;
+    integer slowest;
+    integer ready_errors;
+    integer outside;
     reg     [31:0] value;
+    reg     [31:0] before;
+
+    // Reads words 0 to 15 of ports 0 to 7 against the model
+    integer read_port;
+    integer read_word;
+    integer read_errors;
+    reg [31:0] read_expected;
+
+    task read_ports;
+        input [8*48-1:0] name;
+        begin
+            read_errors = 0;
+            for (read_port = 0; read_port < 8; read_port = read_port + 1)
+                for (read_word = 0; read_word < 16; read_word = read_word + 1) begin
+                    read(16'h0200 + 16 * read_port + read_word);
+                    read_expected = read_port < PORTS && read_word < 7 ? port_expected[7*read_port + read_word]
+                                                                       : 32'd0;
+                    if (read_data !== read_expected) begin
+                        if (read_errors < 4)
+                            $display("  error: port %0d word %0d read %h, expected %h", read_port, read_word,
+                                     read_data, read_expected);
+                        read_errors = read_errors + 1;
+                    end
+                    slowest      = bus_cycles > slowest ? bus_cycles : slowest;
+                    ready_errors = ready_errors + (ready_cycles != 1);
+                end
+            check(read_errors == 0, name);
+        end
+    endtask
 
     initial begin
-        for (number = 0; number < PORTS * 7; number = number + 1)
-            port_counters[32*number +: 32] = $random(state);
         sweep_delay[0] = 10;
         sweep_delay[1] = 30;
         repeat (3) @(posedge clk);
@@ -362,25 +443,6 @@ module tb_flow_registers #(
         read(16'h01FF);
         errors = errors + (read_data != 0);
         check(errors == 0, "unused words read 0");
-
-        // --------------------------------------------------------------------
-        // Port counters
-        // --------------------------------------------------------------------
-
-        errors = 0;
-        for (port_number = 0; port_number < 8; port_number = port_number + 1)
-            for (word_number = 0; word_number < 16; word_number = word_number + 1) begin
-                read(16'h0200 + 16 * port_number + word_number);
-                value = port_number < PORTS && word_number < 7
-                        ? port_counters[224*port_number + 32*word_number +: 32] : 32'd0;
-                if (read_data != value) begin
-                    if (errors < 4)
-                        $display("  error: port %0d word %0d read %h, expected %h", port_number,
-                                 word_number, read_data, value);
-                    errors = errors + 1;
-                end
-            end
-        check(errors == 0, "port counter words 0 to 6, others 0");
 
         // --------------------------------------------------------------------
         // Counters under random event pulses, with ticks
@@ -469,6 +531,68 @@ module tb_flow_registers #(
         check(shortest == 1200 && longest == 1200, "new period applied");
         read(16'h0127);
         check(read_data == tick_count, "tick counter");
+
+        // --------------------------------------------------------------------
+        // Port counters
+        // --------------------------------------------------------------------
+
+        // Every word of eight ports with the counters at rest, against the
+        // model, with the slowest answer and any second ready cycle noted
+        slowest      = 0;
+        ready_errors = 0;
+        read_ports("port counters after the reset, other words 0");
+        step_kind = STEPS_LARGEST;
+        repeat (3000) @(posedge clk);
+        step_kind = STEPS_NONE;
+        repeat (4) @(posedge clk);
+        read_ports("port counters after 3,000 largest steps");
+
+        // Reads while the counters step lie between the counts at select
+        // and at ready
+        step_kind = STEPS_RANDOM;
+        outside   = 0;
+        for (number = 0; number < 300; number = number + 1) begin
+            port_number = {$random(state)} % PORTS;
+            word_number = {$random(state)} % 7;
+            @(negedge clk);
+            before = port_expected[7*port_number + word_number];
+            read(16'h0200 + 16 * port_number + word_number);
+            if (read_data - before > port_expected[7*port_number + word_number] - before) begin
+                if (outside < 4)
+                    $display("  error: port %0d word %0d read %h while counting from %h to %h", port_number,
+                             word_number, read_data, before, port_expected[7*port_number + word_number]);
+                outside = outside + 1;
+            end
+            slowest      = bus_cycles > slowest ? bus_cycles : slowest;
+            ready_errors = ready_errors + (ready_cycles != 1);
+        end
+        check(outside == 0, "port counter read while counting");
+        repeat (3000) @(posedge clk);
+        step_kind = STEPS_NONE;
+        repeat (4) @(posedge clk);
+        read_ports("port counters after random steps");
+
+        // The byte and intake drop counters pass 2^32 after 65,536 cycles
+        // of largest steps
+        step_kind = STEPS_LARGEST;
+        repeat (66000) @(posedge clk);
+        step_kind = STEPS_NONE;
+        repeat (4) @(posedge clk);
+        $display("  bytes of port 0 at %h after the wrap", port_expected[1]);
+        read_ports("port counters wrapped at 32 bits");
+        $display("  port counter reads answered in up to %0d cycles", slowest);
+        check(slowest <= 48 && ready_errors == 0, "port counter read answered within 48 cycles, ready one cycle");
+
+        // A core reset clears them
+        step_kind = STEPS_LARGEST;
+        repeat (200) @(posedge clk);
+        step_kind = STEPS_NONE;
+        @(negedge clk);
+        reset = 1'b1;
+        repeat (3) @(posedge clk);
+        #1 reset = 1'b0;
+        repeat (2) @(posedge clk);
+        read_ports("port counters cleared by a core reset");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
