@@ -105,6 +105,9 @@ ALLOW  := $(if $(filter 1,$(STRICT)),,--timing-allow-fail)
 ROUTER ?= router2
 SEEDS  := 1 2 3 4
 
+# Placement and routing threads of one run
+THREADS ?= 4
+
 SHELL_LOCK := constraints/shell_lock.txt
 LOCKED     ?= 1
 LOCKING    := $(if $(filter 1,$(LOCKED)),--pre-place flow/shell_lock.py --pre-route flow/shell_lock.py)
@@ -115,14 +118,14 @@ pnr_variant = $(word 1,$(subst -s, ,$*))
 pnr_seed    = $(word 2,$(subst -s, ,$*))
 
 $(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-$$(word 1,$$(subst -s, ,$$*))/probe_top.json FORCE
-	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) --router $(ROUTER) $(ALLOW) $(LOCKING)" \
+	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) --router $(ROUTER) --threads $(THREADS) $(ALLOW) $(LOCKING)" \
 	    $< $(PLAN) $(LPF) flow/pin_plan.py $(LOCK_FILES)
 
 $(BUILD)/pnr-%/report.json: $(BUILD)/pnr-%/inputs.sha256
 	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(@D)/probe.lpf
 	diff $(@D)/probe.lpf $(LPF)
 	SHELL_LOCK=$(SHELL_LOCK) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json \
-	    --lpf $(LPF) --placer static --seed $(pnr_seed) --router $(ROUTER) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
+	    --lpf $(LPF) --placer static --seed $(pnr_seed) --router $(ROUTER) --threads $(THREADS) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q \
 	    > $(@D)/scripts.log
 
