@@ -164,7 +164,7 @@ Entry    Covered by
 1.12     flow manager unit suite; flow-start events compared in every testbench case
 1.13     comparator unit suite (a core reset at each of 360 points of a commit, and ``slots_kept_through_reset``)
 1.14     testbench ``short_tick`` (several ticks) and ``short_tick_wraps`` (800 ticks, three wraps of ``now``, on a build with 128 buckets a bank)
-1.15     comparator resource count (4 block RAMs at 64 slots, 5 at 70)
+1.15     comparator resource count (slot configuration RAM of 4 block RAMs at 64 slots, 5 at 70)
 1.16     forwarding unit suite (``drift``, 1,518-byte frames without a lookup at 200 ppm either way, no underrun); testbench ``forward_drift`` (900 such frames a port with receive clocks 200 ppm fast and slow, long set)
 2.1      bank engine unit suite; SRAM model contention check in every testbench case
 2.2      testbench ``bulk_unmatched``, flow manager unit suite

@@ -885,8 +885,9 @@ Domain            Reset by                             Effect
                                                        ``now`` restarts at 0 and the entries keep their timestamps, so
                                                        their ages are taken against the new ``now``. Commands not yet
                                                        answered get no response, and a record being sent is completed
-                                                       with words of all ones. The array tables are rebuilt from the
-                                                       configuration RAM, which keeps the committed slots, and the
+                                                       with words of all ones. The array's match tables keep the
+                                                       committed slots, a lane whose commit the reset interrupted is
+                                                       rebuilt from the configuration RAM (section 7), and the
                                                        statistics RAM is cleared before updates are taken.
 ``sram_clk``      power-up, PLL A unlocked,            Both engines lose their pending tables and write queues. The
                   domain reset bit 8                   flow manager answers the keys outstanding at each bank as
@@ -1111,24 +1112,30 @@ parser, hash, window                    6      4           24     24      alloca
 flow engine                             2      6           12     12      request and response FIFOs, 3 each
                                                                           (512 x 108 bits)
 SRAM controller                         2      2           4      4       allocation
-comparator array                        1      0           0      0       match tables in LUT RAM
+bank front                              2      1           2      2       end FIFO (64 x 28 bits)
+comparator array                        1      64          64     64      match tables, 32 bytes x 2 halves
+                                                                          (256 x 36 bits)
 slot configuration RAM                  1      4           4      4       64 slots x 2 areas x 16 words x 36 bits
-statistics                              1      9           9      9       1,536 counter pairs of 96 bits, 3 x 3
+statistics                              1      11          11     11      1,536 counter pairs of 96 bits in 11 lanes
+                                                                          (2,048 x 9 bits)
+flow registers                          1      2           2      2       upper bits of 27 event counters (32 x 24)
+                                                                          and 42 port counters (64 x 26)
 host bridge, register bus               1      8           8      8       command and response FIFOs 2 each
                                                                           (512 x 49 bits), record FIFO 1
                                                                           (512 x 33 bits), allocation
 tap export                              1      24          24     0       record FIFO 16, sampler and export 8
-inline forwarding                       1      24          0      24      6 buffers of 4 (8,192 x 9 bits)
-total of 208                                               121    121
+inline forwarding                       1      26          0      26      6 buffers of 4 (8,192 x 9 bits), policy
+                                                                          host copy 1, counts 1
+total of 208                                               191    193
 ======================================  =====  ==========  =====  ======  ===========================================
 
 At 70 slots the slot configuration RAM needs 2,240 words and therefore 5
-block RAMs, so both variants use 122.
+block RAMs, so both variants use one more. The match tables serve up to 72
+slots.
 
-This allocation predates the flow manager split. The port sequencers keep
-their windows and keys in block RAM (78 in the tap, 48 in the inline unit),
-and the counts after synthesis, 130 for the tap and 108 for the inline unit,
-are given in section 13.9.
+The port sequencers also keep their windows and keys in block RAM (78 in the
+tap, 48 in the inline unit), and the counts after synthesis, 200 for the tap
+and 180 for the inline unit, are given in section 13.9.
 
 13.9 Resources after synthesis
 ------------------------------
@@ -1136,7 +1143,7 @@ are given in section 13.9.
 The cells of each unit after synthesis are listed below beside the
 estimates of the requirements' unit table, for the tap and then for the
 inline unit. Each unit was synthesized with its hierarchy kept
-(``make unit-table``, commit 478ce91), so the totals are somewhat above those
+(``make unit-table``, commit cf494e8), so the totals are somewhat above those
 of the flattened build. The flow manager's units have no row in the
 requirements' table.
 
@@ -1144,42 +1151,42 @@ requirements' table.
 Unit                                           Count  LUT4    CCU2C  FF      DPR16X4  DP16KD  LUT est.  BRAM est.
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,970  846    16,038  0        6       19,200    60
-bank: flow engine, SRAM controller, FIFOs      2      15,685  244    9,572   176      12      8,000     16
-comparator array and arbiter                   1      4,006   35     7,204   1,032    4       11,500    0
-statistics                                     1      758     58     841     0        9       1,500     9
-host bridge, register bus, identity registers  1      877     107    906     16       5       2,500     8
-port sequencers                                6      10,773  1,116  8,964   264      78      none      none
-bank fronts                                    2      6,236   102    4,224   266      0       none      none
+bank: flow engine, SRAM controller, FIFOs      2      11,651  256    7,802   284      12      8,000     16
+comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
+statistics                                     1      564     58     841     0        11      1,500     9
+host bridge, register bus, identity registers  1      900     107    912     16       5       2,500     8
+port sequencers                                6      10,537  444    7,554   282      78      none      none
+bank fronts                                    2      4,732   110    4,146   222      2       none      none
 request switch                                 1      1,160   0      213     0        0       none      none
 classifier switch                              1      1,628   0      295     0        0       none      none
 verdict merge                                  1      724     0      217     0        0       none      none
-flow registers and tick control                1      2,005   501    1,582   0        0       none      none
-tap export and sampler                         1      563     207    653     9        16      2,500     24
+flow registers and tick control                1      991     417    1,687   0        2       none      none
+tap export and sampler                         1      566     207    653     9        16      2,500     24
 bypass watchdog and MDIO                       1      188     6      172     0        0       none      none
-clocks, resets, idle transmitters              1      124     60     172     0        0       none      none
-whole design, kept hierarchy                          59,703  3,282  51,053  1,763    130
+clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
+whole design, kept hierarchy                          53,429  2,566  48,029  821      200
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 Unit                                           Count  LUT4    CCU2C  FF      DPR16X4  DP16KD  LUT est.  BRAM est.
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,964  846    16,038  0        6       19,200    60
-bank: flow engine, SRAM controller, FIFOs      2      15,636  244    9,572   176      12      8,000     16
-comparator array and arbiter                   1      4,006   35     7,204   1,032    4       11,500    0
-statistics                                     1      758     58     841     0        9       1,500     9
-host bridge, register bus, identity registers  1      907     113    906     16       5       2,500     8
-port sequencers                                6      8,522   1,110  7,290   258      48      none      none
-bank fronts                                    2      6,242   102    4,224   266      0       none      none
+bank: flow engine, SRAM controller, FIFOs      2      11,654  256    7,802   284      12      8,000     16
+comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
+statistics                                     1      564     58     841     0        11      1,500     9
+host bridge, register bus, identity registers  1      928     113    912     16       5       2,500     8
+port sequencers                                6      8,244   438    5,646   222      48      none      none
+bank fronts                                    2      4,758   110    4,146   222      2       none      none
 request switch                                 1      1,160   0      213     0        0       none      none
 classifier switch                              1      1,628   0      295     0        0       none      none
 verdict merge                                  1      724     0      217     0        0       none      none
-flow registers and tick control                1      2,005   501    1,582   0        0       none      none
-inline forwarding and policy                   1      8,144   1,421  7,555   165      24      4,000     24
+flow registers and tick control                1      991     417    1,687   0        2       none      none
+inline forwarding and policy                   1      7,284   1,013  7,630   121      26      4,000     24
 bypass watchdog and MDIO                       1      442     56     579     0        0       none      none
-clocks, resets, idle transmitters              1      124     60     172     0        0       none      none
-whole design, kept hierarchy                          65,268  4,546  56,688  1,913    108
+clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
+whole design, kept hierarchy                          58,159  3,422  53,505  873      180
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
-After packing, the tap takes 76,933 of the 83,640 TRELLIS_COMB sites (91 %)
-and 130 block RAMs, and the inline unit 87,060 (104 %) and 108, so the inline
-unit does not fit the device as built.
+After packing (commit cf494e8), the tap takes 63,830 of the 83,640
+TRELLIS_COMB sites (76 %) and 200 block RAMs, and the inline unit 71,622
+(86 %) and 180.

@@ -52,7 +52,7 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another) with the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another, `THREADS=n` threads, default 4) with the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
 | `make shell-lock` | writes `constraints/shell_lock.txt` from the tap placed with `LOCKED=0` |
 | `make shell-check` | compares every shell cell, net and site of the two routed images |
 | `make unit-table` | cells of each unit after synthesis with the units kept whole |
@@ -69,9 +69,9 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from the RTL of commit cfccc5c and the run records
+The figures below come from the RTL of commit cf494e8 and the run records
 named with them; a record names its own commit where it is older. The
-testbench's full set passes 83 cases with its 6 listed misses (item 21),
+testbench's full set passes 85 cases with its 4 listed misses (item 21),
 and each of its 76 planted faults is caught (`make -C tb faults`). What is
 met:
 
@@ -107,14 +107,23 @@ met:
   the commands after it are answered in order once every pulsed domain is
   out of reset, a host reset included (interface specification, section
   2.1). A bank front decides every end with that end's own entry.
+- Both variants place: the tap packs to 63,830 of the 83,640 TRELLIS_COMB
+  sites (76 %) and 200 of the 208 block RAMs, the inline unit to 71,622
+  (86 %) and 180, after the cuts of `runs/area_cuts/record.md` (comparator
+  match tables in block RAM, a ring write queue in the bank engine, port and
+  event counters with their upper bits in block RAM, and smaller sequencers,
+  bank fronts and forwarder). The placement pictures are in
+  `runs/pnr_sixth`.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
   The bridge's unit bench runs the bridge with the real reset control.
-- Out of context (`runs/ooc_*`): port sequencer 133.10/137.85 MHz (tap) and
-  158.03/151.19 MHz (inline), request switch 158.33/164.96, classifier switch
-  145.35/146.05, flow registers with tick control 164.20/167.36, bank engine
-  100.41/100.26 MHz on `sram_clk` against 100, tap export 139.70/142.67,
-  bridge `core_clk` 160.98/154.94, watchdog 212.13/190.51 and MDIO master
-  190.99/193.80 MHz against 133 MHz.
+- Out of context against 133 MHz unless noted: comparator array
+  145.84/144.32, bank front 136.00/137.12/135.37/136.86, flow registers with
+  tick control 156.40/160.00, statistics 154.39/152.74, bank engine
+  101.90/103.21/100.77/101.71 MHz on `sram_clk` against 100
+  (`runs/area_cuts/record.md`); request switch 158.33/164.96, classifier
+  switch 145.35/146.05, tap export 139.70/142.67, bridge `core_clk`
+  160.98/154.94, watchdog 212.13/190.51 and MDIO master 190.99/193.80
+  (`runs/ooc_*`, earlier commits).
 - The host bridge moves one word a cycle in both directions (unit bench
   `tests/unit/bridge` and testbench `bridge_rate`).
 - The half-period path from the SRAM's falling-edge input registers to the
@@ -134,37 +143,40 @@ met:
 Every item below is open. A failing test stays in and is reported as a
 listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
-1. Neither variant is placed and routed, so the layout, its timing and its
-   sign-off checks (hold, crossing, half-period SRAM capture, shell) do not
-   exist for the split design. The tap of this work did not place: the
-   static placer did not finish strict legalisation in 96 minutes, and the
-   heap placer found no legal site for a flip-flop, or ran 60 minutes without
-   a result when allowed unlimited attempts (`runs/pnr_fifth/record.md`).
-   `core_clk` stays at its best routed figure, 76.06 MHz against 100 MHz
-   (tap, netlist C of commit 6bb9f66, `runs/pnr_third/record.md`). The cause
-   is area (item 2).
-2. The device is too full. The tap packs to 75,137 LUT4 sites of 83,640
-   (89 %) plus 3,526 RAMW LUTs, 77,032 TRELLIS_COMB; the inline unit to
-   84,177 LUT4 sites (100 %), 87,132 TRELLIS_COMB, and cannot be placed. Both
-   need to come below about 80 %. The forwarder alone is 8,144 LUT4 against
-   the 4,000 of the unit table, and the split flow manager takes about 28,000
-   LUT4 in either variant (specification, section 13.9). No cut within reach
-   keeps the unit behaviour and brings both below 80 %; the largest are the
-   comparator's match tables in block RAM (about 6,000 sites) and the engine's
-   write queue as a ring (2,000 to 2,800), neither made
-   (`runs/area_study/record.md`).
+1. Neither variant is routed, so the layout's timing and its sign-off checks
+   (hold, crossing, half-period SRAM capture, shell) do not exist for the
+   current design. Both variants place with the static placer, but no router
+   run finished: router2 held near 70,000 overused wires on the tap and
+   90,000 on the inline unit, and router1 still had over 200,000 of about
+   300,000 arcs to route when stopped (`runs/pnr_sixth/record.md`). A
+   congestion map of the tap spreads the overuse over every unit and peaks
+   in the centre of the die; the tap of the first record, without the split
+   manager's wide links, routed at 85 % of the logic sites. The heap placer finds no
+   legal site for some flip-flops even at 76 %. The placer estimates
+   `core_clk` at 63 MHz (tap) and 61 MHz (inline) against 100 MHz, and
+   several receive clocks, `sram_clk`, the bridge clock and the forwarder's
+   `tx_clk` below their targets; the best routed `core_clk` stays 76.06 MHz
+   (tap, netlist C of commit 6bb9f66, `runs/pnr_third/record.md`).
+2. The device stays full. The tap uses 76 % of the logic sites and 96 % of
+   the block RAMs, the inline unit 86 % and 87 %. The forwarder is about
+   10,000 LUT sites against the 4,000 of the unit table, and the split flow
+   manager about 19,800 LUT4 in the tap and 17,500 in the inline unit
+   (specification, section 13.9). The cuts left are listed in `runs/area_cuts/record.md`; a second
+   pass over the forwarder and MDIO found no cut that keeps the behaviour at
+   the ports and shows in the full flow.
 3. The shell lock is proved only on netlist C (`runs/shell_lock/record.md`).
-   The shell changed since (receive ports give byte streams, the bank
-   engine's new order, the full-rate bridge and its domain-reset wait), so
-   `constraints/shell_lock.txt` is not in the tree and `make pnr-tap` needs
-   `LOCKED=0` until a routed tap of the new netlist writes it again.
-4. Out-of-context targets missed: the bank front reaches 130.46 and 127.65 MHz
-   against 133 MHz (`runs/ooc_front/record.md`); the bridge's `host_clk`
-   124.66 and 126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds)
-   against 133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` stays
-   near 117 MHz against 167 and below its 125 MHz clock
-   (`runs/ooc_forward/record.md`). The verdict merge was not timed again
-   after its record stream changed (last figure 135.92 MHz).
+   The shell changed since, so `constraints/shell_lock.txt` is not in the
+   tree and `make pnr-tap` needs `LOCKED=0` until a routed tap of the new
+   netlist writes it again.
+4. Out-of-context targets missed: the port sequencer of the tap reaches
+   132.86, 142.59, 136.69 and 133.67 MHz on seeds 1 to 4 against 133
+   (`runs/area_cuts/record.md`), its seed 1 failing on the record stream's
+   window word after a window block RAM; the bridge's `host_clk` 124.66 and
+   126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds) against
+   133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` 136.86 and
+   131.93 MHz (heap placer) against 167 (`runs/area_cuts/record.md`). The
+   verdict merge was not timed again after its record stream changed (last
+   figure 135.92 MHz).
 5. The port sequencer's `key_ready`, `window_ready` and `tail_ready` depend on
    the sequence number of the record shown at its input, not only on its own
    registers, against the rule of specification section 5.1; its suite lists
@@ -184,10 +196,18 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    the specification but has no RTL test yet. The bank pipeline model passes
    within the five-minute limit only with many threads (224 s on 15); it fails
    the limit on 3 threads.
-9. Test gaps: the sequencer suite does not catch the planted defect that
-   drops the waiting-slot check of the direct release path; 36 of the front
-   suite's 52 planted defects no longer apply to the reworked front and were
-   not re-aimed; line coverage was not measured again on the new RTL. The
+9. Test gaps: the sequencer suite does not catch two of its planted
+   defects, the one that drops the waiting-slot check of the direct release
+   path and the one that lets a no-match end go without waiting for its tail
+   (the slower no-match release path is never exercised); line coverage was
+   not measured again on the new RTL. The comparator suite applies resets
+   only with the window stream drained, and no check at the ports can see
+   its hold released one cycle early (the first window after the hold reads
+   the table one edge after the last write lands). The front suite does not
+   check the end FIFO's drain rate or its fill at exactly 64. The equivalence
+   of the ring write queue and of the reworked forwarder with the designs
+   they replaced was checked by random simulation outside the repository,
+   not by proof. The
    scoreboard accepts an unclassified verdict flagged pending-table-full
    without checking that the table was full, except in `front_end_refill`.
    In simulation both bridge FIFOs come up in the same cycle, so
@@ -216,8 +236,10 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     and it has no aging or bank latency.
 17. The 70-slot closure of both variants is not done.
 18. Release checks not run: four seeds of both variants without
-    `--timing-allow-fail`, the bitstream, and the netlist smoke test and
-    line coverage on the new RTL.
+    `--timing-allow-fail`, the bitstream, and line coverage on the new RTL.
+    The netlist smoke test (`make netlist-tap`) stops before simulating,
+    because `tests/netlist/check_cells.py` finds a `$_TBUF_` cell in the
+    netlist that has no model.
 19. The half-period SRAM capture check has run only on one bank's port
     placed alone; its register count of 72 and the full design's arrivals
     are unchecked, because no routed image exists. Its 1.0 ns margin rests on
@@ -227,15 +249,28 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     waiting until the port is found absent (53 us), and commands wait that
     long.
 21. The testbench's full set runs every CI case on the inline unit as well,
-    and six of its cases are listed misses there (`tb/known_misses.txt`).
-    In `reset_tx` and `first_cycle_tx` a frame cut at the pins by the
-    transmit reset in its last 8 byte times is counted as sent, against
-    interface specification 3.6 and specification 10.3: the forwarder counts
-    and retires a frame when its last byte is read, 7 to 8 `tx_clk` cycles
-    before the byte reaches the pins. In `drop_count_core_reset` the intake
-    drops of ports 1 to 3 read 0 after the second core reset where 1 is
-    expected (seed 1; seeds 2 and 3 pass); not analysed. The export and
-    bridge-rate cases fail there because they need the tap. The forwarding
-    checks accept a frame missing or cut within 70 us before a receive or
-    transmit reset and leave counter events within about 1 us of a core
-    reset's end open, so they are weaker near resets.
+    and four of its cases are listed misses there (`tb/known_misses.txt`).
+    In `reset_tx` a frame cut at the pins by the transmit reset in its last
+    8 byte times is counted as sent, against interface specification 3.6
+    and specification 10.3: the forwarder counts and retires a frame when
+    its last byte is read, 7 to 8 `tx_clk` cycles before the byte reaches
+    the pins. `first_cycle_tx`, which showed the same deviation at commit
+    ae34a5a, passes on seeds 1 to 3 at cf494e8, so it is no longer listed,
+    but the deviation is still in the RTL. `drop_count_core_reset` on the
+    inline unit reads intake drops of 0 after the second core reset where 1
+    is expected on some seeds (seed 2 at cf494e8, ports 1 and 4; seed 1 at
+    ae34a5a); it passes on seeds 1 and 3 at cf494e8, so it is not listed,
+    and its cause was not analysed. The export and bridge-rate cases fail
+    there because they need the tap. The forwarding checks accept a frame
+    missing or cut within 70 us before a receive or transmit reset and leave
+    counter events within about 1 us of a core reset's end open, so they are
+    weaker near resets.
+22. Register reads that wait for a counter sweep: the flow manager's
+    counters answer within 33 `core_clk` cycles and the port counters within
+    48 (interface specification, sections 3.3 and 3.4), where other
+    registers answer within a few cycles.
+23. A comparator commit now holds the array input for up to 280 cycles
+    (263 measured) where it held it for 32, because the loader writes all 256
+    words of a lane's match tables (specification, section 7). A host that
+    commits slots back to back therefore takes most of the array's input
+    time while it does so.
