@@ -57,8 +57,13 @@ pin-plan:
 $(BUILD)/synth-%/inputs.sha256: FORCE
 	flow/stamp.sh $@ "$$(yosys -V) VARIANT=$(VARIANT_$*)" $(RTL) flow/synth.tcl
 
+# The threaded opt_clean of this Yosys crashed now and then on the inline
+# unit (a segmentation fault in one run, a double free in another), so every
+# synthesis run keeps Yosys to one thread.
+YOSYS_THREADS := YOSYS_MAX_THREADS=1
+
 $(BUILD)/synth-%/probe_top.json: $(BUILD)/synth-%/inputs.sha256
-	VARIANT=$(VARIANT_$*) NETLIST=$@ STATISTICS=$(@D)/stat.txt SOURCES="$(RTL)" \
+	$(YOSYS_THREADS) VARIANT=$(VARIANT_$*) NETLIST=$@ STATISTICS=$(@D)/stat.txt SOURCES="$(RTL)" \
 	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(BUILD)/synth-%/summary.txt: $(BUILD)/synth-%/probe_top.json
@@ -175,7 +180,7 @@ shell-check: $(BUILD)/pnr-tap-s$(SEED)/report.json $(BUILD)/pnr-inline-s$(SEED)/
 
 $(BUILD)/units-%/stat.txt: $(BUILD)/synth-%/inputs.sha256 flow/unit_table.tcl
 	mkdir -p $(@D)
-	VARIANT=$(VARIANT_$*) STATISTICS=$@ SOURCES="$(RTL)" yosys -q -l $(@D)/synth.log -c flow/unit_table.tcl
+	$(YOSYS_THREADS) VARIANT=$(VARIANT_$*) STATISTICS=$@ SOURCES="$(RTL)" yosys -q -l $(@D)/synth.log -c flow/unit_table.tcl
 
 unit-table: $(BUILD)/units-tap/stat.txt $(BUILD)/units-inline/stat.txt
 	python3 flow/unit_table.py $(BUILD)/units-tap/stat.txt

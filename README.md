@@ -146,9 +146,11 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 1. Neither variant is routed, so the layout's timing and its sign-off checks
    (hold, crossing, half-period SRAM capture, shell) do not exist for the
    current design. Both variants place with the static placer, but no router
-   run finished: router2 held near 70,000 overused wires on the tap and
-   90,000 on the inline unit, and router1 still had over 200,000 of about
-   300,000 arcs to route when stopped (`runs/pnr_sixth/record.md`). A
+   run finished: router2 brought the tap's overused wires down to 64,571 and
+   then let them grow again (73,590 after nine iterations; 107,158 on the
+   inline unit after eleven), and router1 still had 201,259 of 301,404 arcs
+   (tap) and 182,059 of 331,128 (inline) to route when stopped after about
+   90 minutes (`runs/pnr_sixth/record.md`). A
    congestion map of the tap spreads the overuse over every unit and peaks
    in the centre of the die; the tap of the first record, without the split
    manager's wide links, routed at 85 % of the logic sites. The heap placer finds no
@@ -274,3 +276,9 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     words of a lane's match tables (specification, section 7). A host that
     commits slots back to back therefore takes most of the array's input
     time while it does so.
+24. The threaded `opt_clean` of the installed Yosys crashed in two of about
+    ten syntheses of the inline unit (a segmentation fault in a CI run and a
+    double free in a trial run), on RTL that synthesized cleanly otherwise.
+    Every synthesis run of the Makefile therefore sets `YOSYS_MAX_THREADS=1`;
+    three inline runs passed that way with the same cell counts. The cause in
+    Yosys was not looked into.
