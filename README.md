@@ -276,8 +276,8 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     words of a lane's match tables (specification, section 7). A host that
     commits slots back to back therefore takes most of the array's input
     time while it does so.
-24. The threaded `opt_clean` of the installed Yosys crashed in two of about
-    ten syntheses of the inline unit (a segmentation fault in a CI run and a
+24. The threaded `opt_clean` of the installed Yosys crashed in two of seven
+    syntheses of the inline unit run here (a segmentation fault in a CI run and a
     double free in a trial run), on RTL that synthesized cleanly otherwise.
     Every synthesis run of the Makefile therefore sets `YOSYS_MAX_THREADS=1`;
     three inline runs passed that way with the same cell counts. The cause in
