@@ -191,7 +191,6 @@ manager's verdict output against the 1,793 ns allowed there. The margin is
 small, and the receive port's 260 ns allowance is a measured figure rather
 than a design limit.
 
-Findings 5, 6 and 16 are covered in simulation only. The inline unit does
-not fit the device (104 % of the logic sites after packing, specification,
-section 13.9), so it has not been placed, and the forwarder's ``tx_clk``
-misses its out-of-context target.
+Findings 5, 6 and 16 are covered in simulation only, because neither
+variant has been routed, and the forwarder's ``tx_clk`` misses its
+out-of-context target.
