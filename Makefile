@@ -105,17 +105,22 @@ pack-inline: $(BUILD)/pack-inline/summary.txt
 STRICT ?= 0
 ALLOW  := $(if $(filter 1,$(STRICT)),,--timing-allow-fail)
 
-# router2 negotiates congestion across every net at once, where router1
-# stalled with 360,000 arcs left on the split tap at 91 % of the logic sites.
-ROUTER ?= router2
+# With the block RAM floorplan router1 brings the tap down steadily, where
+# router2 stops near 29,000 overused wires and then lets them grow.
+ROUTER ?= router1
 SEEDS  := 1 2 3 4
 
 # Placement and routing threads of one run
 THREADS ?= 4
 
+# Every block RAM is bound to the site that the floorplan table gives it
+# before placement, ahead of the shell lock.
+FLOORPLAN       := constraints/block_ram_floorplan.csv
+FLOORPLAN_FILES := $(FLOORPLAN) flow/floorplan.py
+
 SHELL_LOCK := constraints/shell_lock.txt
 LOCKED     ?= 1
-LOCKING    := $(if $(filter 1,$(LOCKED)),--pre-place flow/shell_lock.py --pre-route flow/shell_lock.py)
+LOCKING    := --pre-place flow/floorplan.py $(if $(filter 1,$(LOCKED)),--pre-place flow/shell_lock.py --pre-route flow/shell_lock.py)
 LOCK_FILES := $(if $(filter 1,$(LOCKED)),$(SHELL_LOCK) flow/shell_lock.py)
 
 .SECONDEXPANSION:
@@ -124,12 +129,12 @@ pnr_seed    = $(word 2,$(subst -s, ,$*))
 
 $(BUILD)/pnr-%/inputs.sha256: $(BUILD)/synth-$$(word 1,$$(subst -s, ,$$*))/probe_top.json FORCE
 	flow/stamp.sh $@ "$$(nextpnr-ecp5 --version 2>&1) $(DEVICE) --placer static --seed $(pnr_seed) --router $(ROUTER) --threads $(THREADS) $(ALLOW) $(LOCKING)" \
-	    $< $(PLAN) $(LPF) flow/pin_plan.py $(LOCK_FILES)
+	    $< $(PLAN) $(LPF) flow/pin_plan.py $(FLOORPLAN_FILES) $(LOCK_FILES)
 
 $(BUILD)/pnr-%/report.json: $(BUILD)/pnr-%/inputs.sha256
 	python3 flow/pin_plan.py --quiet --csv $(PLAN) --netlist $(BUILD)/synth-$(pnr_variant)/probe_top.json --lpf $(@D)/probe.lpf
 	diff $(@D)/probe.lpf $(LPF)
-	SHELL_LOCK=$(SHELL_LOCK) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json \
+	SHELL_LOCK=$(SHELL_LOCK) FLOORPLAN=$(FLOORPLAN) FLOORPLAN_VARIANT=$(pnr_variant) nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth-$(pnr_variant)/probe_top.json \
 	    --lpf $(LPF) --placer static --seed $(pnr_seed) --router $(ROUTER) --threads $(THREADS) $(ALLOW) $(LOCKING) --report $@ --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/probe_top.config -l $(@D)/pnr.log -q \
 	    > $(@D)/scripts.log

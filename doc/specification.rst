@@ -1190,3 +1190,65 @@ whole design, kept hierarchy                          58,159  3,422  53,505  873
 After packing (commit cf494e8), the tap takes 63,830 of the 83,640
 TRELLIS_COMB sites (76 %) and 200 block RAMs, and the inline unit 71,622
 (86 %) and 180.
+
+14 Floorplan
+============
+
+14.1 Block RAM sites
+--------------------
+
+The device has 208 block RAMs in four rows, at Y 22, 46, 70 and 82, with 52
+sites to a row numbered 0 to 51 from left to right. Every block RAM is bound
+to its site before placement (``constraints/block_ram_floorplan.csv``, applied
+by ``flow/floorplan.py``), and placement fails when a block RAM has no site
+or two share one. A unit's block RAMs lie together in one segment of a row
+near its pins or its receive port, so its logic can be placed beside them.
+The two tables of one comparator position, one from each half, sit side by
+side, because the loader writes both from the same compare bits. The shell's
+block RAMs take the same sites in both variants.
+
+The sites of each unit are listed below.
+
+=============================  ====  ===========  ============
+Unit                           Row   Tap sites    Inline sites
+=============================  ====  ===========  ============
+receive port 0                 46    0            0
+receive port 1                 22    13           13
+receive port 2                 46    51           51
+receive port 3                 70    51           51
+receive port 4                 82    36           36
+receive port 5                 82    50           50
+host bridge                    22    14-18        14-18
+bank A                         82    0-5          0-5
+bank B                         22    45-50        45-50
+bank front A                   82    6            6
+bank front B                   22    51           51
+statistics                     22    19-29        19-29
+flow registers                 22    30-31        30-31
+comparator configuration       70    0-3          0-3
+comparator positions 0-17      46    14-49        14-49
+comparator positions 18-31     70    4-31         4-31
+port sequencer 0               46    1-13         1-8
+port sequencer 1               22    0-12         0-7
+port sequencer 2               22    32-44        36-43
+port sequencer 3               70    38-50        42-49
+port sequencer 4               82    23-35        23-30
+port sequencer 5               82    37-49        41-48
+tap export                     82    7-22         none
+forwarding direction 0         46    none         9-12
+forwarding direction 1         22    none         8-11
+forwarding direction 2         22    none         32-35
+forwarding direction 3         70    none         38-41
+forwarding direction 4         82    none         31-34
+forwarding direction 5         82    none         37-40
+forwarding counts, policy      82    none         7-8
+=============================  ====  ===========  ============
+
+14.2 Shell
+----------
+
+The receive ports, the banks and the host bridge form the shell, which both
+variants share. ``make shell-lock`` writes the sites of its cells in a
+routed tap to ``constraints/shell_lock.txt``, and both variants are then
+placed with those cells bound, so the inline unit is placed around the same
+shell. The other cells are placed freely.

@@ -191,6 +191,39 @@ lock_file=$build/unparsed.lock
 expect lock_unparsed_line error "shell lock: error: .*unparsed\\.lock:2: unparsed line" \
     place_shown unparsed_lock 1 1 --pre-place "$script"
 
+# --------------------------------------------------------- block RAM floorplan
+# The pair has one block RAM (shell.table_memory). Site 5 of row 46 is X15.
+floorplan_run() {
+    local name=$1 table=$2 variant=$3
+    printf '%b' "$table" > "$build/$name.csv"
+    FLOORPLAN=$build/$name.csv FLOORPLAN_VARIANT=$variant nextpnr-ecp5 $device --json "$build/pair0.json" \
+        --lpf "$here/shell_pair.lpf" --placer static --seed 1 --pre-place "$root/flow/floorplan.py" \
+        --no-route --write "$build/$name.json" -l "$build/$name.log" -q
+}
+
+expect floorplan_bound 0 "^floorplan: .*, tap: 1 block RAMs bound\$" \
+    floorplan_run floorplan_good "# test\nboth, shell, 46, 5, 1\ninline, core, 70, 0, 4\n" tap
+expect floorplan_site 0 "^shell.table_memory.0.0 X15/Y46/EBR" python3 -c "
+import json, sys
+cells = json.load(open(sys.argv[1]))['modules']['top']['cells']
+print('shell.table_memory.0.0', cells['shell.table_memory.0.0']['attributes']['NEXTPNR_BEL'])" \
+    "$build/floorplan_good.json"
+expect floorplan_unclaimed error "1 block RAMs have no group, first shell.table_memory.0.0" \
+    floorplan_run floorplan_unclaimed "tap, core, 46, 5, 1\n" tap
+expect floorplan_too_many error "group shell has 1 block RAMs, the table places more" \
+    floorplan_run floorplan_too_many "both, shell, 46, 5, 2\n" tap
+expect floorplan_bad_row error "entry 1: no block RAM row 47" \
+    floorplan_run floorplan_bad_row "both, shell, 47, 5, 1\n" tap
+expect floorplan_outside_row error "entry 1: sites 51 to 52 lie outside the row" \
+    floorplan_run floorplan_outside_row "both, shell, 46, 51, 2\n" tap
+expect floorplan_bad_variant error "variant 'both' is not one of tap, inline" \
+    floorplan_run floorplan_bad_variant "both, shell, 46, 5, 1\n" both
+expect floorplan_no_entry error "no entry for the inline" \
+    floorplan_run floorplan_no_entry "tap, shell, 46, 5, 1\n" inline
+expect floorplan_no_table error "FLOORPLAN names no table" \
+    env FLOORPLAN= FLOORPLAN_VARIANT=tap nextpnr-ecp5 $device --json "$build/pair0.json" \
+    --lpf "$here/shell_pair.lpf" --pre-place "$root/flow/floorplan.py" --no-route -q
+
 # ------------------------------------------------------------ capture check
 # One SRAM port on the bank A pins and clock input of probe.lpf: 62 pins,
 # each with a LOCATE and an IOBUF line, and the clock frequency.
