@@ -23,8 +23,8 @@ The repository is laid out as follows.
 |---|---|
 | `rtl/` | synthesizable Verilog, one module a file, top level `probe_top` |
 | `sim/` | behavioural models of the ECP5 primitives, for simulation only |
-| `constraints/` | hand pin plan (`pin_plan.csv`), the LPF generated from it, and the shell lock written by `flow/shell_lock.py` |
-| `flow/` | synthesis script, pin-plan generator and checker, report parsers, crossing check, placement picture |
+| `constraints/` | hand pin plan (`pin_plan.csv`), the LPF generated from it, the block RAM floorplan and the shell lock written by `flow/shell_lock.py` |
+| `flow/` | synthesis script, pin-plan generator and checker, block RAM floorplan, report parsers, crossing, hold, capture and shell checks, wire-demand estimate, placement picture |
 | `model/` | bit-exact C++ reference model, traffic generator `rfgen`, `rfmodel`, occupancy run |
 | `tb/` | Verilator top-level testbench against the reference model |
 | `tests/unit/` | unit testbenches, one folder a unit, each with its own `run.sh` |
@@ -52,7 +52,7 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another, `THREADS=n` threads, default 4) with the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another, `THREADS=n` threads, default 4, router1 unless `ROUTER=router2`) with the block RAM floorplan, the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
 | `make shell-lock` | writes `constraints/shell_lock.txt` from the tap placed with `LOCKED=0` |
 | `make shell-check` | compares every shell cell, net and site of the two routed images |
 | `make unit-table` | cells of each unit after synthesis with the units kept whole |
@@ -69,8 +69,10 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from the RTL of commit cf494e8 and the run records
-named with them; a record names its own commit where it is older. The
+The figures below come from the RTL of commit cf494e8, which is the RTL of
+this commit, and the run records named with them; a record names its own
+commit where it is older. The floorplan figures come from the flow of
+commit 5f396d4. The
 testbench's full set passes 85 cases with its 4 listed misses (item 21),
 and each of its 76 planted faults is caught (`make -C tb faults`). What is
 met:
@@ -107,13 +109,18 @@ met:
   the commands after it are answered in order once every pulsed domain is
   out of reset, a host reset included (interface specification, section
   2.1). A bank front decides every end with that end's own entry.
+- Every block RAM has its site in a floorplan (specification, section 14.1,
+  `constraints/block_ram_floorplan.csv`), bound before placement by
+  `flow/floorplan.py`, which stops the run when a block RAM has no site or
+  two share one (flow-check suite, 65 passed). It cuts the tap's wire
+  demand by 18 % and router2's overuse by half (`runs/pnr_seventh`).
 - Both variants place: the tap packs to 63,830 of the 83,640 TRELLIS_COMB
   sites (76 %) and 200 of the 208 block RAMs, the inline unit to 71,622
   (86 %) and 180, after the cuts of `runs/area_cuts/record.md` (comparator
   match tables in block RAM, a ring write queue in the bank engine, port and
   event counters with their upper bits in block RAM, and smaller sequencers,
   bank fronts and forwarder). The placement pictures are in
-  `runs/pnr_sixth`.
+  `runs/pnr_sixth` and, with the floorplan, `runs/pnr_seventh`.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
   The bridge's unit bench runs the bridge with the real reset control.
 - Out of context against 133 MHz unless noted: comparator array
@@ -145,20 +152,30 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
 1. Neither variant is routed, so the layout's timing and its sign-off checks
    (hold, crossing, half-period SRAM capture, shell) do not exist for the
-   current design. Both variants place with the static placer, but no router
-   run finished: router2 brought the tap's overused wires down to 64,571 and
-   then let them grow again (73,590 after nine iterations; 107,158 on the
-   inline unit after eleven), and router1 still had 201,259 of 301,404 arcs
-   (tap) and 182,059 of 331,128 (inline) to route when stopped after about
-   90 minutes (`runs/pnr_sixth/record.md`). A
-   congestion map of the tap spreads the overuse over every unit and peaks
-   in the centre of the die; the tap of the first record, without the split
-   manager's wide links, routed at 85 % of the logic sites. The heap placer finds no
-   legal site for some flip-flops even at 76 %. The placer estimates
-   `core_clk` at 63 MHz (tap) and 61 MHz (inline) against 100 MHz, and
-   several receive clocks, `sram_clk`, the bridge clock and the forwarder's
-   `tx_clk` below their targets; the best routed `core_clk` stays 76.06 MHz
-   (tap, netlist C of commit 6bb9f66, `runs/pnr_third/record.md`).
+   current design. The cause is the netlist's wire demand
+   (`flow/wire_demand.py`, `runs/pnr_seventh/record.md`): placed, the tap
+   needs 967,313 tiles of wire against 528,203 for netlist C of commit
+   6bb9f66, which routed at the same logic use, and three quarters of the
+   difference lies in the 10,398 nets that reach a block RAM, now that 200
+   of the 208 are used. Three attempts have missed: static placement with
+   router2 and router1 (64,571 overused wires at best, `runs/pnr_sixth`);
+   the block RAM floorplan with router2, which cuts the demand to 792,667
+   tiles and the overuse to a floor of 28,920 wires; and heap placement
+   with the floorplan (27,310 wires, the best router2 figure) and router1
+   on the floorplanned images, which still had 11,647 of 301,404 arcs
+   (tap, after 10,584 s) and 107,697 of 331,128 (inline) to route when
+   stopped
+   (`runs/pnr_seventh/record.md`). The overuse lies beside the block RAM
+   rows of the comparator's tables and is spread over every unit, with the
+   receive ports, the port sequencers and the comparator's table loader
+   the largest shares. The next fix is in the design: the sequencers'
+   window memories (eight block RAMs each, read 288 bits at a time), the
+   six 264-bit compare offers that meet at the classifier switch, and the
+   loader's broadcasts to the 288 table-bit compares. The placer estimates
+   `core_clk` at 63 to 67 MHz against 100 MHz, and several receive clocks,
+   `sram_clk` and the forwarder's `tx_clk` below their targets; the best
+   routed `core_clk` stays 76.06 MHz (tap, netlist C,
+   `runs/pnr_third/record.md`).
 2. The device stays full. The tap uses 76 % of the logic sites and 96 % of
    the block RAMs, the inline unit 86 % and 87 %. The forwarder is about
    10,000 LUT sites against the 4,000 of the unit table, and the split flow
