@@ -69,9 +69,11 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from the RTL of commit cf494e8, which is the RTL of
-this commit, and the run records named with them; a record names its own
-commit where it is older. The floorplan figures come from the flow of
+The figures below come from the RTL of commit cf494e8 and the run records
+named with them; a record names its own commit where it is older. The RTL
+of this commit differs from it only in the tap's port sequencers, which keep
+the key words of a frame in one block RAM instead of five, and the figures
+that cite `runs/key_memory/record.md` were measured on it. The floorplan figures come from the flow of
 commit 5f396d4. The
 testbench's full set passes 85 cases with its 4 listed misses (item 21),
 and each of its 76 planted faults is caught (`make -C tb faults`). What is
@@ -115,7 +117,9 @@ met:
   two share one (flow-check suite, 65 passed). It cuts the tap's wire
   demand by 18 % and router2's overuse by half (`runs/pnr_seventh`).
 - Both variants place: the tap packs to 63,830 of the 83,640 TRELLIS_COMB
-  sites (76 %) and 200 of the 208 block RAMs, the inline unit to 71,622
+  sites (76 %) and 200 of the 208 block RAMs (64,302 and 176 with the key
+  memory in one block RAM a sequencer, packed but not placed,
+  `runs/key_memory/record.md`), the inline unit to 71,622
   (86 %) and 180, after the cuts of `runs/area_cuts/record.md` (comparator
   match tables in block RAM, a ring write queue in the bank engine, port and
   event counters with their upper bits in block RAM, and smaller sequencers,
@@ -123,8 +127,9 @@ met:
   `runs/pnr_sixth` and, with the floorplan, `runs/pnr_seventh`.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
   The bridge's unit bench runs the bridge with the real reset control.
-- Out of context against 133 MHz unless noted: comparator array
-  145.84/144.32, bank front 136.00/137.12/135.37/136.86, flow registers with
+- Out of context against 133 MHz unless noted: port sequencer of the tap
+  144.07/144.61/136.46/138.37 on seeds 1 to 4 (`runs/key_memory/record.md`),
+  comparator array 145.84/144.32, bank front 136.00/137.12/135.37/136.86, flow registers with
   tick control 156.40/160.00, statistics 154.39/152.74, bank engine
   101.90/103.21/100.77/101.71 MHz on `sram_clk` against 100
   (`runs/area_cuts/record.md`); request switch 158.33/164.96, classifier
@@ -176,8 +181,9 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    `sram_clk` and the forwarder's `tx_clk` below their targets; the best
    routed `core_clk` stays 76.06 MHz (tap, netlist C,
    `runs/pnr_third/record.md`).
-2. The device stays full. The tap uses 76 % of the logic sites and 96 % of
-   the block RAMs, the inline unit 86 % and 87 %. The forwarder is about
+2. The device stays full. The tap uses 77 % of the logic sites and 85 % of
+   the block RAMs (`runs/key_memory/record.md`), the inline unit 86 % and
+   87 %. The forwarder is about
    10,000 LUT sites against the 4,000 of the unit table, and the split flow
    manager about 19,800 LUT4 in the tap and 17,500 in the inline unit
    (specification, section 13.9). The cuts left are listed in `runs/area_cuts/record.md`; a second
@@ -187,10 +193,7 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    The shell changed since, so `constraints/shell_lock.txt` is not in the
    tree and `make pnr-tap` needs `LOCKED=0` until a routed tap of the new
    netlist writes it again.
-4. Out-of-context targets missed: the port sequencer of the tap reaches
-   132.86, 142.59, 136.69 and 133.67 MHz on seeds 1 to 4 against 133
-   (`runs/area_cuts/record.md`), its seed 1 failing on the record stream's
-   window word after a window block RAM; the bridge's `host_clk` 124.66 and
+4. Out-of-context targets missed: the bridge's `host_clk` 124.66 and
    126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds) against
    133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` 136.86 and
    131.93 MHz (heap placer) against 167 (`runs/area_cuts/record.md`). The
