@@ -31,7 +31,6 @@ module comparator_array #(
     localparam HALVES = (SLOTS + 35) / 36;
     localparam PIPES  = (SLOTS + 7) / 8;
     localparam BLOCKS = (PIPES + 3) / 4;
-    localparam GROUPS = 16;
     localparam STAGES = 7;
 
     genvar pipe, half, position, part, slot;
@@ -80,12 +79,12 @@ module comparator_array #(
     // Configuration and table loader
     // ------------------------------------------------------------------------
 
-    wire [8*GROUPS*HALVES-1:0] table_write_address;
-    wire [4*GROUPS*HALVES-1:0] table_byte_enable;
-    wire [GROUPS*HALVES-1:0]   table_write_enable;
-    wire [287:0]               table_write_data;
-    wire [LANES-1:0]           application_load;
-    wire [71:0]                application_data;
+    wire [8*HALVES-1:0] table_write_address;
+    wire [4*HALVES-1:0] table_byte_enable;
+    wire [HALVES-1:0]   table_write_enable;
+    wire [287:0]        table_write_data;
+    wire [LANES-1:0]    application_load;
+    wire [71:0]         application_data;
 
     comparator_config #(
         .SLOTS (SLOTS)
@@ -113,7 +112,6 @@ module comparator_array #(
     // ------------------------------------------------------------------------
     // One block RAM for each window byte and half of the slots, addressed by
     // the byte. Bit 9*lane + b of a half holds slot 36*half + 9*lane + b.
-    // Two neighbouring positions of a half share a set of write registers.
 
     // bits of slots past SLOTS are written as zero and never read
     /* verilator lint_off UNUSEDSIGNAL */
@@ -123,13 +121,11 @@ module comparator_array #(
     generate
         for (half = 0; half < HALVES; half = half + 1) begin : halves
             for (position = 0; position < 32; position = position + 1) begin : positions
-                localparam SET = GROUPS*half + position/2;
-
                 comparator_table_ram match_table (
                     .core_clk      (core_clk),
-                    .write_enable  (table_write_enable[SET]),
-                    .byte_enable   (table_byte_enable[4*SET +: 4]),
-                    .write_address (table_write_address[8*SET +: 8]),
+                    .write_enable  (table_write_enable[half]),
+                    .byte_enable   (table_byte_enable[4*half +: 4]),
+                    .write_address (table_write_address[8*half +: 8]),
                     .write_data    ({4{table_write_data[9*position +: 9]}}),
                     .read_address  (input_window[8*position +: 8]),
                     .read_data     (table_out[1152*half + 36*position +: 36])

@@ -11,15 +11,14 @@ module comparator_config #(
     input  wire                 pipeline_empty,
     output reg                  window_hold,
 
-    // per half of the slots and group of two positions, and per lane of
-    // nine slots, written out for tools that need the port widths before
-    // the local parameters
-    output reg  [128*((SLOTS+35)/36)-1:0] table_write_address,
-    output reg  [64*((SLOTS+35)/36)-1:0]  table_byte_enable,
-    output reg  [16*((SLOTS+35)/36)-1:0]  table_write_enable,
-    output reg  [287:0]                   table_write_data,
-    output reg  [(SLOTS+8)/9-1:0]         application_load,
-    output reg  [71:0]                    application_data,
+    // per half of the slots and per lane of nine slots, written out for
+    // tools that need the port widths before the local parameters
+    output reg  [8*((SLOTS+35)/36)-1:0] table_write_address,
+    output reg  [4*((SLOTS+35)/36)-1:0] table_byte_enable,
+    output reg  [(SLOTS+35)/36-1:0]     table_write_enable,
+    output reg  [287:0]                 table_write_data,
+    output reg  [(SLOTS+8)/9-1:0]       application_load,
+    output reg  [71:0]                  application_data,
 
     input  wire                 bus_select,
     input  wire                 bus_write,
@@ -31,7 +30,6 @@ module comparator_config #(
 
     localparam LANES        = (SLOTS + 8) / 9;
     localparam HALVES       = (SLOTS + 35) / 36;
-    localparam GROUPS       = 16;
     localparam SLOT_BITS    = $clog2(SLOTS);
     localparam ADDRESS_BITS = SLOT_BITS + 5;
 
@@ -64,7 +62,7 @@ module comparator_config #(
     localparam [2:0] BUS_DATA    = 3'd4;
     localparam [2:0] BUS_STAGING = 3'd5;
 
-    genvar slot, position, half, group, copy;
+    genvar slot, position, half, copy;
     integer index, member, candidate, lane_index, capture_index;
 
     // ------------------------------------------------------------------------
@@ -357,46 +355,31 @@ module comparator_config #(
 
     // Step, commit slot and area are loaded before each use, and the reset
     // state of the loader loads step first, so they need no reset.
-    wire step_clear = loader_state == LOADER_IDLE && commit_start ||
-                      loader_state == LOADER_SELECT ||
-                      loader_state == LOADER_DRAIN && lane_ready;
-    wire step_count = loader_state == LOADER_COPY || loader_state == LOADER_READ ||
-                      loader_state == LOADER_WRITE;
-
     always @(posedge core_clk) begin
         // the commit is taken only while the loader is idle
         if (~loader_busy)
             commit_slot <= request_data[SLOT_BITS-1:0];
 
-        if (loader_state == LOADER_IDLE && commit_start)
-            commit_area <= ~commit_part[request_data[6:4]];
+        case (loader_state)
+            LOADER_IDLE:
+                if (commit_start) begin
+                    commit_area <= ~commit_part[request_data[6:4]];
+                    step        <= 8'd0;
+                end
+
+            LOADER_COPY, LOADER_READ, LOADER_WRITE:
+                step <= step + 8'd1;
+
+            LOADER_SELECT:
+                step <= 8'd0;
+
+            LOADER_DRAIN:
+                if (lane_ready)
+                    step <= 8'd0;
+
+            default: ;
+        endcase
     end
-
-    (* keep *)
-    always @(posedge core_clk)
-        if (step_clear)
-            step <= 8'd0;
-        else if (step_count)
-            step <= step + 8'd1;
-
-    // Every group of two table positions has its own copy of step for its
-    // entries and table addresses, to bound the fanout and span of step. The
-    // block RAM floorplan puts positions 0 to 17 of a half on one row and 18
-    // to 31 on another, so groups of two never span both rows and have the
-    // same size on each. The copies and step itself must not be merged by
-    // synthesis.
-    reg [8*GROUPS-1:0] group_step;
-
-    generate
-        for (group = 0; group < GROUPS; group = group + 1) begin : step_copies
-            (* keep *)
-            always @(posedge core_clk)
-                if (step_clear)
-                    group_step[8*group +: 8] <= 8'd0;
-                else if (step_count)
-                    group_step[8*group +: 8] <= step + 8'd1;
-        end
-    endgenerate
 
     // lane of the commit slot, stable from the copy on
     always @(posedge core_clk) begin
@@ -618,31 +601,17 @@ module comparator_config #(
     // slot that is not live gets zero entries and never matches.
     // It is registered, which is safe because the application and enable
     // words are captured early in the read and the writes start after it.
-    // Each group of positions has its own copy for its entries, and neither
-    // the copies nor lane_live must be merged by synthesis.
-    wire [8:0]          slot_live;
-    reg  [8:0]          lane_live;
-    reg  [9*GROUPS-1:0] group_live;
+    reg [8:0] lane_live;
 
     generate
         for (slot = 0; slot < 9; slot = slot + 1) begin : live
-            assign slot_live[slot] = lane_exists[slot] &&
-                                     lane_enable[slot] &&
-                                     lane_application[8*slot +: 8] != 8'd0;
-
-            (* keep *)
-            always @(posedge core_clk)
-                lane_live[slot] <= slot_live[slot];
-
-            always @(posedge core_clk)
+            always @(posedge core_clk) begin
+                lane_live[slot] <= lane_exists[slot] &&
+                                   lane_enable[slot] &&
+                                   lane_application[8*slot +: 8] != 8'd0;
                 application_data[8*slot +: 8] <=
                     lane_live[slot] ? lane_application[8*slot +: 8] : 8'd0;
-        end
-
-        for (group = 0; group < GROUPS; group = group + 1) begin : live_copies
-            (* keep *)
-            always @(posedge core_clk)
-                group_live[9*group +: 9] <= slot_live;
+            end
         end
     endgenerate
 
@@ -653,8 +622,8 @@ module comparator_config #(
     generate
         for (position = 0; position < 32; position = position + 1) begin : entries
             for (slot = 0; slot < 9; slot = slot + 1) begin : entry_slots
-                assign entry[9*position + slot] = group_live[9*(position/2) + slot] &
-                    ~|((group_step[8*(position/2) +: 8] ^ lane_pattern[256*slot + 8*position +: 8]) &
+                assign entry[9*position + slot] = lane_live[slot] &
+                    ~|((step ^ lane_pattern[256*slot + 8*position +: 8]) &
                        lane_mask[256*slot + 8*position +: 8]);
             end
         end
@@ -663,27 +632,21 @@ module comparator_config #(
     always @(posedge core_clk)
         table_write_data <= entry;
 
-    // Every group of positions in a half has its own address and enables,
-    // so each register drives the two block RAMs of its group. The copies
-    // must not be merged by synthesis. A table write left over from a reset
-    // is harmless, because the rebuild record is still set.
+    // Every half has its own address and enable, to bound the fanout; the
+    // copies must not be merged by synthesis. A table write left over from a
+    // reset is harmless, because the rebuild record is still set.
     generate
-        for (half = 0; half < HALVES; half = half + 1) begin : write_halves
-            for (group = 0; group < GROUPS; group = group + 1) begin : write_copies
-                localparam SET = GROUPS*half + group;
+        for (half = 0; half < HALVES; half = half + 1) begin : write_copies
+            (* keep *)
+            always @(posedge core_clk)
+                table_write_address[8*half +: 8] <= step;
 
-                (* keep *)
-                always @(posedge core_clk)
-                    table_write_address[8*SET +: 8] <= group_step[8*group +: 8];
+            (* keep *)
+            always @(posedge core_clk)
+                table_write_enable[half] <= loader_state == LOADER_WRITE && lane[3:2] == half;
 
-                (* keep *)
-                always @(posedge core_clk)
-                    table_write_enable[SET] <= loader_state == LOADER_WRITE && lane[3:2] == half;
-
-                (* keep *)
-                always @(posedge core_clk)
-                    table_byte_enable[4*SET +: 4] <= 4'b0001 << lane[1:0];
-            end
+            always @(posedge core_clk)
+                table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];
         end
     endgenerate
 

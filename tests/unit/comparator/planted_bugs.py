@@ -40,9 +40,9 @@ BUGS = {
         64, "directed_slots"),
     "empty_slots_live": (
         "comparator_config.v",
-        "                                     lane_enable[slot] &&\n"
-        "                                     lane_application[8*slot +: 8] != 8'd0;",
-        "                                     1'b1;",
+        "                                   lane_enable[slot] &&\n"
+        "                                   lane_application[8*slot +: 8] != 8'd0;",
+        "                                   1'b1;",
         64, "directed_slots"),
     "match_without_slot": (
         "comparator_pipeline.v",
@@ -172,29 +172,13 @@ BUGS = {
         64, "slots_kept_through_reset"),
     "table_address_off_by_one": (
         "comparator_config.v",
-        "table_write_address[8*SET +: 8] <= group_step[8*group +: 8];",
-        "table_write_address[8*SET +: 8] <= group_step[8*group +: 8] + 8'd1;",
-        64, "directed_slots"),
-    "last_group_step_ahead": (
-        "comparator_config.v",
-        "group_step[8*group +: 8] <= step + 8'd1;",
-        "group_step[8*group +: 8] <= step + (group == 15 ? 8'd2 : 8'd1);",
-        64, "directed_slots"),
-    "last_group_never_live": (
-        "comparator_config.v",
-        "group_live[9*group +: 9] <= slot_live;",
-        "group_live[9*group +: 9] <= group == 15 ? 9'h000 : slot_live;",
-        64, "directed_slots"),
-    "last_group_not_written": (
-        "comparator_config.v",
-        "table_write_enable[SET] <= loader_state == LOADER_WRITE && lane[3:2] == half;",
-        "table_write_enable[SET] <= loader_state == LOADER_WRITE && lane[3:2] == half &&\n"
-        "                                                group != 15;",
+        "table_write_address[8*half +: 8] <= step;",
+        "table_write_address[8*half +: 8] <= step + 8'd1;",
         64, "directed_slots"),
     "byte_enable_of_next_lane": (
         "comparator_config.v",
-        "table_byte_enable[4*SET +: 4] <= 4'b0001 << lane[1:0];",
-        "table_byte_enable[4*SET +: 4] <= 4'b0011 << lane[1:0];",
+        "table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];",
+        "table_byte_enable[4*half +: 4] <= 4'b0011 << lane[1:0];",
         64, "commit_while_streaming"),
     "ready_held_high": (
         "comparator_config.v",
