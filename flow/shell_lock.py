@@ -371,6 +371,7 @@ def apply_lock(context, path, strength):
 
     skipped = []
     renamed = []
+    moved = []
     bound = 0
     preplaced = 0
     for number in sorted(lock):
@@ -395,7 +396,23 @@ def apply_lock(context, path, strength):
             constrained = dict(pairs(info.attrs)).get("BEL")
             if constrained is not None and str(constrained) != bel:
                 raise LockError("%s is constrained to %s, the lock gives %s" % (cell, constrained, bel))
-            if info.bel:
+            # The packer places the global buffers before any script runs, and
+            # their order depends on every clock of the netlist, so a buffer
+            # may sit on another buffer site than in the reference. It is
+            # moved, and a buffer on its locked site takes its old one.
+            if info.bel and str(info.bel) != bel and design.types[cell] == "DCCA" and bel in bels:
+                moved_from = str(info.bel)
+                other = context.getBoundBelCell(bel)
+                if other is not None and other.type != "DCCA":
+                    raise LockError("%s: site %s already holds %s" % (cell, bel, other.name))
+                context.unbindBel(moved_from)
+                if other is not None:
+                    context.unbindBel(bel)
+                    context.bindBel(moved_from, other, other.belStrength)
+                context.bindBel(bel, info, strength)
+                moved.append((cell, moved_from, bel, other.name if other is not None else None))
+                bound += 1
+            elif info.bel:
                 if info.bel != bel:
                     raise LockError("%s was placed at %s before placement, the lock gives %s"
                                     % (cell, info.bel, bel))
@@ -421,6 +438,9 @@ def apply_lock(context, path, strength):
           % (bound, preplaced, len(skipped), len(lock)))
     for number, key, reason in skipped:
         print("shell lock: group %d (%s) not bound, %s" % (number, key, reason))
+    for cell, old, new, other in moved:
+        print("shell lock: global buffer %s moved from %s to %s%s"
+              % (cell, old, new, ", %s moved to %s" % (other, old) if other else ""))
     print("shell lock: %d cells named differently from the reference" % len(renamed))
     for key, cell, reference in renamed[:20]:
         print("shell lock: %s here, %s in the reference (%s)" % (cell, reference, key))
