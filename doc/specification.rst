@@ -677,8 +677,11 @@ slots 9k to 9k + 8 form a lane, which is one 9-bit byte lane of the RAM word.
 After the switch the loader reads the nine slots of the committed slot's
 lane, holds the array input while the pipeline drains, writes the lane's 256
 words in the 32 RAMs of its half and switches the lane's applications and
-enables in the same held interval. A window is therefore compared with either
-the old or the new contents of a slot. The input is held for at most 280
+enables in the same held interval. The lane is read by group of four window
+bytes, the pattern and mask words of that group for all nine slots, and each
+group computes the table words of its positions from its own words and
+writes them through its own write registers. A window is therefore compared
+with either the old or the new contents of a slot. The input is held for at most 280
 ``core_clk`` cycles per commit. The match tables and applications keep their contents through a
 core reset. A flag without reset marks the lane from its switch until its
 tables are written, and after a core reset the loader rebuilds only that
@@ -1209,8 +1212,14 @@ by ``flow/floorplan.py``), and placement fails when a block RAM has no site
 or two share one. A unit's block RAMs lie together in one segment of a row
 near its pins or its receive port, so its logic can be placed beside them.
 The two tables of one comparator position, one from each half, sit side by
-side, because the loader writes both from the same compare bits. The shell's
-block RAMs take the same sites in both variants.
+side, because the loader writes both from the same compare bits. A group of
+four positions shares one set of loader registers, so no group spans two
+rows. Positions 0-15 fill row 46 from left to right. Positions 16-31 fill row
+70 by group from right to left, positions 28-31 at sites 4-11 beside the
+configuration RAM and positions 16-19 at sites 28-35, nearest positions 12-15.
+The loader's chain of lane words then runs from the configuration RAM through
+the groups in that order and ends at positions 0-3. The shell's block RAMs
+take the same sites in both variants.
 
 The sites of each unit are listed below.
 
@@ -1231,8 +1240,8 @@ bank front B                   22    51           51
 statistics                     22    19-29        19-29
 flow registers                 22    30-31        30-31
 comparator configuration       70    0-3          0-3
-comparator positions 0-17      46    14-49        14-49
-comparator positions 18-31     70    4-31         4-31
+comparator positions 0-15      46    14-45        14-45
+comparator positions 16-31     70    4-35         4-35
 port sequencer 0               46    1-9          1-8
 port sequencer 1               22    0-8          0-7
 port sequencer 2               22    32-40        36-43
