@@ -408,7 +408,7 @@ def apply_lock(context, path, strength):
                 context.unbindBel(moved_from)
                 if other is not None:
                     context.unbindBel(bel)
-                    context.bindBel(moved_from, other, other.belStrength)
+                    context.bindBel(moved_from, other, strength)
                 context.bindBel(bel, info, strength)
                 moved.append((cell, moved_from, bel, other.name if other is not None else None))
                 bound += 1
@@ -416,6 +416,9 @@ def apply_lock(context, path, strength):
                 if info.bel != bel:
                     raise LockError("%s was placed at %s before placement, the lock gives %s"
                                     % (cell, info.bel, bel))
+                if design.types[cell] == "DCCA":
+                    context.unbindBel(bel)
+                    context.bindBel(bel, info, strength)
                 preplaced += 1
             else:
                 if bel not in bels:
