@@ -19,7 +19,7 @@ VARIANT_inline := 1
 export TMPDIR := /tmp
 
 .PHONY: all lint unit pin-plan \
-        synth-tap synth-inline pack-tap pack-inline pnr-tap pnr-inline pnr-seeds \
+        synth-shell synth-tap synth-inline shell-netlist-check pack-tap pack-inline pnr-tap pnr-inline pnr-seeds \
         shell-lock shell-check unit-table netlist-tap netlist-inline FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -54,23 +54,36 @@ pin-plan:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(BUILD)/synth-%/inputs.sha256: FORCE
-	flow/stamp.sh $@ "$$(yosys -V) VARIANT=$(VARIANT_$*)" $(RTL) flow/synth.tcl
-
 # The threaded opt_clean of this Yosys crashed now and then on the inline
 # unit (a segmentation fault in one run, a double free in another), so every
 # synthesis run keeps Yosys to one thread.
 YOSYS_THREADS := YOSYS_MAX_THREADS=1
 
+# Shell modules, mapped once and read unchanged by both variants
+SHELL_NETLIST := $(BUILD)/synth-shell/shell.json
+
+$(BUILD)/synth-shell/inputs.sha256: FORCE
+	flow/stamp.sh $@ "$$(yosys -V)" $(RTL) flow/shell.tcl
+
+$(SHELL_NETLIST): $(BUILD)/synth-shell/inputs.sha256
+	$(YOSYS_THREADS) SHELL_NETLIST=$@ SOURCES="$(RTL)" yosys -q -l $(@D)/synth.log -c flow/shell.tcl
+
+$(BUILD)/synth-%/inputs.sha256: $(SHELL_NETLIST) FORCE
+	flow/stamp.sh $@ "$$(yosys -V) VARIANT=$(VARIANT_$*)" $(RTL) flow/synth.tcl $(SHELL_NETLIST)
+
 $(BUILD)/synth-%/probe_top.json: $(BUILD)/synth-%/inputs.sha256
-	$(YOSYS_THREADS) VARIANT=$(VARIANT_$*) NETLIST=$@ STATISTICS=$(@D)/stat.txt SOURCES="$(RTL)" \
-	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(YOSYS_THREADS) VARIANT=$(VARIANT_$*) SHELL_NETLIST=$(SHELL_NETLIST) NETLIST=$@ STATISTICS=$(@D)/stat.txt \
+	    SOURCES="$(RTL)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 
 $(BUILD)/synth-%/summary.txt: $(BUILD)/synth-%/probe_top.json
 	python3 flow/report.py --synth $(@D)/stat.txt --output $@
 
+synth-shell: $(SHELL_NETLIST)
 synth-tap: $(BUILD)/synth-tap/summary.txt
 synth-inline: $(BUILD)/synth-inline/summary.txt
+
+shell-netlist-check: $(BUILD)/synth-tap/probe_top.json $(BUILD)/synth-inline/probe_top.json
+	python3 flow/shell_netlist_check.py --shell $(SHELL_NETLIST) $^
 
 # ----------------------------------------------------------------------------
 # Packing
@@ -229,4 +242,4 @@ faults:
 model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
-ci: lint model-test $(UNIT_SUITES:%=unit-%) tb-test lpf-check pack-tap pack-inline faults
+ci: lint model-test $(UNIT_SUITES:%=unit-%) tb-test lpf-check pack-tap pack-inline shell-netlist-check faults

@@ -1262,7 +1262,36 @@ forwarding counts, policy      82    none         7-8
 ----------
 
 The receive ports, the banks and the host bridge form the shell, which both
-variants share. ``make shell-lock`` writes the sites of its cells in a
-routed tap to ``constraints/shell_lock.txt``, and both variants are then
-placed with those cells bound, so the inline unit is placed around the same
-shell. The other cells are placed freely.
+variants share. Its four modules are ``rx_port``, ``host_bridge`` and the
+two parameterisations of ``flow_bank``. They are kept as their own hierarchy
+in every synthesis run, so no constant of either core is propagated into
+them. The shell is synthesized once, in a run that maps the whole tap, and
+only the mapped shell modules are written. Each variant is then mapped in
+full, and its own shell modules are replaced by those of the shell netlist
+before its netlist is written. Both netlists therefore contain the same
+shell cells under the same names, and the core of each variant is mapped
+exactly as it would be with its own shell.
+
+``make shell-lock`` writes the sites of the shell cells in a routed tap to
+``constraints/shell_lock.txt``, and both variants are then placed with those
+cells bound, so the inline unit is placed around the same shell. The other
+cells are placed freely.
+
+The stages that build and check the shell are listed below. A stage runs
+again when the content of one of its inputs changes, so a new shell
+netlist synthesizes both variants again.
+
+===================  ===================================  ==============================================
+Target               Inputs                               Result
+===================  ===================================  ==============================================
+synth-shell          RTL, ``flow/shell.tcl``              ``synth-shell/shell.json``, the shell modules
+synth-tap            RTL, ``flow/synth.tcl``, shell       tap netlist with the shared shell
+synth-inline         RTL, ``flow/synth.tcl``, shell       inline netlist with the shared shell
+shell-netlist-check  shell, both netlists                 fails unless all three hold identical modules
+shell-lock           routed tap placed with ``LOCKED=0``  ``constraints/shell_lock.txt``
+shell-check          both netlists, both routed images    fails unless every shell cell shares its site
+===================  ===================================  ==============================================
+
+The shell netlist check compares the ports, attributes, cells and net names
+of every shell module and the shell instances of both top modules. A
+missing module, a module left as a black box or any difference fails it.

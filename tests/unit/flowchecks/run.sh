@@ -172,6 +172,28 @@ expect shell_no_shell_module 1 "shell_check: error: .*shell module absent_module
     python3 "$root/flow/shell_check.py" --module absent_module $netlists \
     --routed "$build/reference.json" "$build/locked1.json"
 
+# ---------------------------------------------------- shell netlist check
+# One LUT of the shell altered, then the shell module renamed away
+python3 - "$build/pair1.json" "$build/pair_altered.json" "$build/pair_renamed.json" <<'EOF'
+import json, sys
+netlist = json.load(open(sys.argv[1]))
+cells = netlist["modules"]["pair_shell"]["cells"]
+name = sorted(name for name, cell in cells.items() if cell["type"] == "LUT4")[0]
+init = cells[name]["parameters"]["INIT"]
+cells[name]["parameters"]["INIT"] = init[:-1] + ("1" if init[-1] == "0" else "0")
+json.dump(netlist, open(sys.argv[2], "w"))
+netlist["modules"]["other_shell"] = netlist["modules"].pop("pair_shell")
+json.dump(netlist, open(sys.argv[3], "w"))
+EOF
+netlist_check="python3 $root/flow/shell_netlist_check.py --module pair_shell --count 1"
+expect shell_netlist_same 0 "^RESULT: PASS" $netlist_check "$build/pair0.json" "$build/pair1.json"
+expect shell_netlist_altered_cell 1 "^FAIL module pair_shell: 1 cells differ between .*pair0\\.json and .*pair_altered\\.json, first " \
+    $netlist_check "$build/pair0.json" "$build/pair_altered.json"
+expect shell_netlist_altered_reference 1 "^FAIL module pair_shell: 1 cells differ between .*pair_altered\\.json and .*pair1\\.json" \
+    $netlist_check --shell "$build/pair_altered.json" "$build/pair0.json" "$build/pair1.json"
+expect shell_netlist_missing_module 1 "shell_netlist_check: error: .*pair_renamed\\.json: shell module pair_shell missing" \
+    $netlist_check "$build/pair0.json" "$build/pair_renamed.json"
+
 # ------------------------------------------------------------ lock failures
 expect lock_moved_after_placement error "shell lock: error: 1 locked cells moved" \
     place_shown moved1 1 3 --pre-place "$script" --pre-route "$here/move_cell.py" --pre-route "$script"
