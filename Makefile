@@ -177,7 +177,7 @@ $(BUILD)/pnr-%/placement.png: $(BUILD)/pnr-%/report.json
 $(BUILD)/pnr-%/probe_top.bit: $(BUILD)/pnr-%/report.json
 	ecppack --compress $(@D)/probe_top.config $@
 
-pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt hold.txt capture.txt placement.png)
+pnr_outputs = $(addprefix $(BUILD)/pnr-$(1)-s$(2)/,summary.txt crossings.txt hold.txt capture.txt placement.png probe_top.bit)
 
 pnr-tap: $(call pnr_outputs,tap,$(SEED))
 pnr-inline: $(call pnr_outputs,inline,$(SEED))
