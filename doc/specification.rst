@@ -1161,7 +1161,7 @@ Unit                                           Count  LUT4    CCU2C  FF      DPR
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,970  846    16,038  0        6       19,200    60
 bank: flow engine, SRAM controller, FIFOs      2      11,651  256    7,802   284      12      8,000     16
-comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
+comparator array and arbiter                   1      5,339   87     7,517   8        68      11,500    0
 statistics                                     1      564     58     841     0        11      1,500     9
 host bridge, register bus, identity registers  1      900     107    912     16       5       2,500     8
 port sequencers                                6      11,026  444    8,022   282      54      none      none
@@ -1173,7 +1173,7 @@ flow registers and tick control                1      991     417    1,687   0  
 tap export and sampler                         1      566     207    653     9        16      2,500     24
 bypass watchdog and MDIO                       1      188     6      172     0        0       none      none
 clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
-whole design, kept hierarchy                          53,918  2,566  48,497  821      176
+whole design, kept hierarchy                          54,582  2,598  48,742  821      176
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
@@ -1181,7 +1181,7 @@ Unit                                           Count  LUT4    CCU2C  FF      DPR
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,964  846    16,038  0        6       19,200    60
 bank: flow engine, SRAM controller, FIFOs      2      11,654  256    7,802   284      12      8,000     16
-comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
+comparator array and arbiter                   1      5,339   87     7,517   8        68      11,500    0
 statistics                                     1      564     58     841     0        11      1,500     9
 host bridge, register bus, identity registers  1      928     113    912     16       5       2,500     8
 port sequencers                                6      8,199   438    5,646   222      48      none      none
@@ -1193,11 +1193,11 @@ flow registers and tick control                1      991     417    1,687   0  
 inline forwarding and policy                   1      7,284   1,013  7,630   121      26      4,000     24
 bypass watchdog and MDIO                       1      442     56     579     0        0       none      none
 clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
-whole design, kept hierarchy                          58,114  3,422  53,505  873      180
+whole design, kept hierarchy                          58,778  3,454  53,750  873      180
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
-After packing, the tap takes 64,302 of the 83,640 TRELLIS_COMB sites
-(77 %) and 176 block RAMs, and the inline unit 71,654 (86 %) and 180.
+After packing, the tap takes 64,218 of the 83,640 TRELLIS_COMB sites
+(77 %) and 176 block RAMs, and the inline unit 71,927 (86 %) and 180.
 
 14 Floorplan
 ============
