@@ -191,6 +191,6 @@ manager's verdict output against the 1,793 ns allowed there. The margin is
 small, and the receive port's 260 ns allowance is a measured figure rather
 than a design limit.
 
-Findings 5, 6 and 16 are covered in simulation only, because neither
-variant has been routed, and the forwarder's ``tx_clk`` misses its
+Findings 5, 6 and 16 are covered in simulation only, because the inline
+unit has not been routed, and the forwarder's ``tx_clk`` misses its
 out-of-context target.

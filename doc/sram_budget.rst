@@ -153,9 +153,10 @@ route to the fabric register, its setup time and the clock skew must stay
 within half a period less a margin of 1.0 ns. The margin allows 0.67 ns for
 a duty cycle of 45 % to 55 %, the 0.2 ns of tJ, and 0.13 ns for clock skew,
 which the SDF file gives as zero. The duty cycle and the skew allowance are
-assumed. With the bank A port alone on its pins (flowchecks suite, seed 1)
-the latest arrival is 1.51 ns against the 5.67 ns allowed. No routed image
-of the full design has been checked.
+assumed. On the routed tap of the eighth place-and-route record (seeds 2
+and 3) all 72 paths pass, the latest arriving at 3.46 ns and 3.57 ns
+against the 5.67 ns allowed. The inline unit has not been routed, so its
+paths are unchecked.
 
 5 Bus turnaround
 ================

@@ -41,8 +41,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, runs the reference model's unit tests, every unit suite,
 the testbench's CI set on the tap and the inline unit's cases, checks the generated
-LPF against the pin plan, synthesizes both variants with `synth_ecp5
--nowidelut` and packs them for the device with `nextpnr-ecp5 --pack-only`, and
+LPF against the pin plan, synthesizes the shell once and both variants
+around it with `synth_ecp5 -nowidelut`, checks that the two netlists hold
+the same shell, packs them for the device with `nextpnr-ecp5 --pack-only`, and
 runs the planted faults of `tests/cases/planted_faults.csv`, each of which
 must be caught. `build/` holds every result; a stage reruns when the content
 of its inputs changes.
@@ -52,7 +53,7 @@ Other targets, run outside CI:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi models (needs the `rumur` package) |
-| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another, `THREADS=n` threads, default 4, router1 unless `ROUTER=router2`) with the block RAM floorplan, the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock |
+| `make pnr-tap`, `make pnr-inline` | full place and route on the committed seed (`SEED=n` for another, `THREADS=n` threads, default 4, router1 unless `ROUTER=router2`) with the block RAM floorplan, the shell lock, the crossing check, the hold check, the half-period SRAM capture check, the placement picture and the bitstream; `LOCKED=0` places without the lock; with `make -k` the checks and the bitstream are made when a clock fails |
 | `make shell-lock` | writes `constraints/shell_lock.txt` from the tap placed with `LOCKED=0` |
 | `make shell-check` | compares every shell cell, net and site of the two routed images |
 | `make unit-table` | cells of each unit after synthesis with the units kept whole |
@@ -71,13 +72,16 @@ one of these tools is missing.
 
 The figures below come from the RTL of commit cf494e8 and the run records
 named with them; a record names its own commit where it is older. The RTL
-of this commit differs from it only in the tap's port sequencers, which keep
-the key words of a frame in one block RAM instead of five, and the figures
-that cite `runs/key_memory/record.md` were measured on it. The floorplan figures come from the flow of
-commit 5f396d4. The
-testbench's full set passes 85 cases with its 4 listed misses (item 21),
-and each of its 76 planted faults is caught (`make -C tb faults`). What is
-met:
+of this commit differs from cf494e8 in two units: the tap's port sequencers
+keep the key words of a frame in one block RAM instead of five
+(`runs/key_memory/record.md`), and the comparator's table loader reads a
+lane group by group beside its tables (`runs/pnr_eighth/record.md`,
+section 1). The testbench's CI set (46 of 46), the unit suites, lint and the
+flow-check suite were run on this RTL; the testbench's full set and its
+planted faults were last run on cf494e8, where the full set passes 85 cases
+with its 4 listed misses (item 22) and each of the 76 planted faults is
+caught (`make -C tb faults`). The routed figures come from the tap of
+cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
   SRAM timing budget and the review table, with the flow manager split
@@ -116,20 +120,26 @@ met:
   `flow/floorplan.py`, which stops the run when a block RAM has no site or
   two share one (flow-check suite, 65 passed). It cuts the tap's wire
   demand by 18 % and router2's overuse by half (`runs/pnr_seventh`).
-- Both variants place: the tap packs to 63,830 of the 83,640 TRELLIS_COMB
-  sites (76 %) and 200 of the 208 block RAMs (64,302 and 176 with the key
-  memory in one block RAM a sequencer, packed but not placed,
-  `runs/key_memory/record.md`), the inline unit to 71,622
-  (86 %) and 180, after the cuts of `runs/area_cuts/record.md` (comparator
-  match tables in block RAM, a ring write queue in the bank engine, port and
-  event counters with their upper bits in block RAM, and smaller sequencers,
-  bank fronts and forwarder). The placement pictures are in
-  `runs/pnr_sixth` and, with the floorplan, `runs/pnr_seventh`.
+- The tap routes. On cf494e8 it packs to 63,830 of the 83,640
+  TRELLIS_COMB sites (76 %) and 200 of the 208 block RAMs, and with the
+  floorplan, the static placer and router1 it routed on seeds 2 and 3 in
+  about 2 h 40 min (`runs/pnr_eighth/record.md`, with its picture). Every
+  clock but `core_clk` meets its target there: `sram_clk` 84.4 and 86.2 MHz
+  against 75, the bridge clock 123.4 and 128.3 against 100, and every
+  receive clock 132.3 MHz or more against 125. On both images the crossing
+  check (109 crossings, least skew margin 0.561 ns), the hold check (no
+  negative slack, worst 0.042 ns) and the half-period SRAM capture check
+  (72 registers, latest arrival 3.57 ns against 5.67 ns) pass, and
+  `ecppack` writes the bitstream. The placed wire demand of the tap falls
+  from 792,667 tiles on cf494e8 to 739,978 on this RTL, which packs to
+  64,218 sites (77 %) and 176 block RAMs. The inline unit packs to 71,927
+  sites (86 %) and 180 block RAMs and places, but has not routed.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
   The bridge's unit bench runs the bridge with the real reset control.
 - Out of context against 133 MHz unless noted: port sequencer of the tap
   144.07/144.61/136.46/138.37 on seeds 1 to 4 (`runs/key_memory/record.md`),
-  comparator array 145.84/144.32, bank front 136.00/137.12/135.37/136.86, flow registers with
+  comparator array 147.69/161.76 (this RTL, `runs/pnr_eighth/record.md`),
+  bank front 136.00/137.12/135.37/136.86, flow registers with
   tick control 156.40/160.00, statistics 154.39/152.74, bank engine
   101.90/103.21/100.77/101.71 MHz on `sram_clk` against 100
   (`runs/area_cuts/record.md`); request switch 158.33/164.96, classifier
@@ -140,13 +150,16 @@ met:
   `tests/unit/bridge` and testbench `bridge_rate`).
 - The half-period path from the SRAM's falling-edge input registers to the
   fabric is bounded after routing by `flow/capture_check.py` from the routed
-  SDF (SRAM interface budget, section 4); on one bank's port alone the latest
-  arrival is 1.51 ns against 5.67 ns. Its suite plants eleven faults, each
-  caught.
-- The shell lock holds on netlist C: every one of 57,769 shell cells on its
-  reference site in a locked inline and a locked tap run, the shell check
-  passing on both (`runs/shell_lock/record.md`). The hold check finds no
-  negative hold slack on those images (worst 0.228 ns on `core_clk`).
+  SDF (SRAM interface budget, section 4). Its suite plants eleven faults,
+  each caught.
+- Both variants take one synthesized shell: `make synth-shell` synthesizes
+  the receive ports, the bridge and both banks once, each variant reads
+  that netlist in, and `make shell-netlist-check` (in CI) fails when the
+  two netlists' shells differ (specification, section 14.2). The shell lock
+  (`constraints/shell_lock.txt`, written by `flow/shell_lock.py` from the
+  tap of this RTL placed on seed 1) binds every one of its 40,893 groups in
+  the tap. On netlist C the lock and the shell check held in both variants
+  (`runs/shell_lock/record.md`).
 - The crossing check, the pin plan and the planted faults (F001 to F008, each
   caught) as before.
 
@@ -155,70 +168,66 @@ met:
 Every item below is open. A failing test stays in and is reported as a
 listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
-1. Neither variant is routed, so the layout's timing and its sign-off checks
-   (hold, crossing, half-period SRAM capture, shell) do not exist for the
-   current design. The cause is the netlist's wire demand
-   (`flow/wire_demand.py`, `runs/pnr_seventh/record.md`): placed, the tap
-   needs 967,313 tiles of wire against 528,203 for netlist C of commit
-   6bb9f66, which routed at the same logic use, and three quarters of the
-   difference lies in the 10,398 nets that reach a block RAM, now that 200
-   of the 208 are used. Three attempts have missed: static placement with
-   router2 and router1 (64,571 overused wires at best, `runs/pnr_sixth`);
-   the block RAM floorplan with router2, which cuts the demand to 792,667
-   tiles and the overuse to a floor of 28,920 wires; and heap placement
-   with the floorplan (27,310 wires, the best router2 figure) and router1
-   on the floorplanned images, which still had 11,647 of 301,404 arcs
-   (tap, after 10,584 s) and 107,697 of 331,128 (inline) to route when
-   stopped
-   (`runs/pnr_seventh/record.md`). The overuse lies beside the block RAM
-   rows of the comparator's tables and is spread over every unit, with the
-   receive ports, the port sequencers and the comparator's table loader
-   the largest shares. The next fix is in the design: the sequencers'
-   window memories (eight block RAMs each, read 288 bits at a time), the
-   six 264-bit compare offers that meet at the classifier switch, and the
-   loader's broadcasts to the 288 table-bit compares. The placer estimates
-   `core_clk` at 63 to 67 MHz against 100 MHz, and several receive clocks,
-   `sram_clk` and the forwarder's `tx_clk` below their targets; the best
-   routed `core_clk` stays 76.06 MHz (tap, netlist C,
-   `runs/pnr_third/record.md`).
-2. The device stays full. The tap uses 77 % of the logic sites and 85 % of
-   the block RAMs (`runs/key_memory/record.md`), the inline unit 86 % and
-   87 %. The forwarder is about
+1. `core_clk` fails in the routed tap: 80.0 and 79.5 MHz against 100 MHz
+   (cf494e8, seeds 2 and 3, `runs/pnr_eighth/record.md`), 509 endpoints
+   below 10 ns on seed 2. The worst paths start at block RAM outputs that
+   have no output register (4.85 ns clock to output): the banks' response
+   FIFOs into the bank fronts' response decode (-2.50 ns) and the
+   sequencers' window memories into the classifier switch's six-way merge
+   (-1.90 ns, 254 endpoints). The next fix is a register on both outputs.
+   The routed images exist only for cf494e8; the tap of this RTL was still
+   routing when this record was written (section 6 of the record).
+2. The inline unit has not routed. Router1 left 89,463 arcs of cf494e8's
+   inline unit after 9,710 s, when it was stopped, and router2 meets a
+   floor near 29,000 overused wires on the tap (`runs/pnr_seventh`). Its
+   routed timing, its hold and capture checks and the shell check therefore
+   do not exist. The wire demand comes mostly from the receive ports and the
+   port sequencers (about a quarter each), with the sequencers' window
+   memories (eight block RAMs each, read 288 bits at a time) and their
+   264-bit compare offers to the classifier switch the largest single
+   parts; the loader's lane shift register now spans two block RAM rows
+   (27,719 tiles).
+3. The device stays full. The tap uses 77 % of the logic sites and 85 % of
+   the block RAMs, the inline unit 86 % and 87 %. The forwarder is about
    10,000 LUT sites against the 4,000 of the unit table, and the split flow
    manager about 19,800 LUT4 in the tap and 17,500 in the inline unit
    (specification, section 13.9). The cuts left are listed in `runs/area_cuts/record.md`; a second
    pass over the forwarder and MDIO found no cut that keeps the behaviour at
    the ports and shows in the full flow.
-3. The shell lock is proved only on netlist C (`runs/shell_lock/record.md`).
-   The shell changed since, so `constraints/shell_lock.txt` is not in the
-   tree and `make pnr-tap` needs `LOCKED=0` until a routed tap of the new
-   netlist writes it again.
-4. Out-of-context targets missed: the bridge's `host_clk` 124.66 and
+4. The shell lock of this RTL binds all of the tap's 40,893 groups, but in
+   the inline unit 331 groups are left unbound ("cluster differs"), because
+   the packer puts some shell cells in a slice with different core logic
+   there; that was seen with placement stopped after the lock, and no
+   locked inline run has been placed to the end on this RTL. On the inline
+   netlist before the shell was shared, 14,491 groups were unbound. The
+   lock was written from a placed tap, not a routed one as `make
+   shell-lock` expects.
+5. Out-of-context targets missed: the bridge's `host_clk` 124.66 and
    126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds) against
    133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` 136.86 and
    131.93 MHz (heap placer) against 167 (`runs/area_cuts/record.md`). The
    verdict merge was not timed again after its record stream changed (last
    figure 135.92 MHz).
-5. The port sequencer's `key_ready`, `window_ready` and `tail_ready` depend on
+6. The port sequencer's `key_ready`, `window_ready` and `tail_ready` depend on
    the sequence number of the record shown at its input, not only on its own
    registers, against the rule of specification section 5.1; its suite lists
    the case as a miss.
-6. A port sequencer keeps one record in flight, so at line rate of new flows
+7. A port sequencer keeps one record in flight, so at line rate of new flows
    some flow-start records and samples are dropped and counted (tap event
    drops); flow starts are also dropped right after a core reset (5 in
    `drop_count_core_reset`).
-7. Full-rate bridge output needs the host to hold TXE_N high for at least two
+8. Full-rate bridge output needs the host to hold TXE_N high for at least two
    edges whenever it raises it (interface specification, section 1.5). This
    is an assumed property of the host's FIFO chip and has not been checked
    against a datasheet.
-8. The message model's design run has one bank front; two fronts were decided
+9. The message model's design run has one bank front; two fronts were decided
    only with one flow per bank and no bank reset, and two fronts with a bank
    reset and three frames a port timed out undecided. Its counterexample of
    an entry left in its hit walk after a port reset is fixed in the model and
    the specification but has no RTL test yet. The bank pipeline model passes
    within the five-minute limit only with many threads (224 s on 15); it fails
    the limit on 3 threads.
-9. Test gaps: the sequencer suite does not catch two of its planted
+10. Test gaps: the sequencer suite does not catch two of its planted
    defects, the one that drops the waiting-slot check of the direct release
    path and the one that lets a no-match end go without waiting for its tail
    (the slower no-match release path is never exercised); line coverage was
@@ -228,8 +237,9 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    the table one edge after the last write lands). The front suite does not
    check the end FIFO's drain rate or its fill at exactly 64. The equivalence
    of the ring write queue and of the reworked forwarder with the designs
-   they replaced was checked by random simulation outside the repository,
-   not by proof. The
+   they replaced, and of the table loader's group order with the loader
+   before it, was checked by random simulation outside the repository, not
+   by proof. The
    scoreboard accepts an unclassified verdict flagged pending-table-full
    without checking that the table was full, except in `front_end_refill`.
    In simulation both bridge FIFOs come up in the same cycle, so
@@ -237,40 +247,41 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    four edges longer; the first-cycle cases take the first edge at which both
    FIFOs are up and the resets released as the bridge's earliest push, as the
    testbench does not observe `reset_busy`.
-10. The watchdog's receive activity includes RX_ER-only states, so a false
+11. The watchdog's receive activity includes RX_ER-only states, so a false
     carrier with no frame retired in the next window could trip it. Its
     heartbeats catch a stopped clock or a domain held in reset, not a hung
     flow manager.
-11. A bank front holds 16 in-progress entries and a sequencer 16 frames
+12. A bank front holds 16 in-progress entries and a sequencer 16 frames
     (specification, section 13.5). Six ports of minimum frames that all open
     flows in one bank fill the entries, and that bank's keys then wait at the
     request switch.
-12. RXC of ports 4 and 5 enter on general-routing clock pins of bank 3, so
+13. RXC of ports 4 and 5 enter on general-routing clock pins of bank 3, so
     their clock delay differs from the other ports.
-13. Pin timing of RGMII and the bridge is not analysed; nextpnr does not time
+14. Pin timing of RGMII and the bridge is not analysed; nextpnr does not time
     I/O, and only the SRAM interface has its hand budget.
-14. The crossing check cannot time block RAM storage paths and leaves
+15. The crossing check cannot time block RAM storage paths and leaves
     clock-network skew to its 1.0 ns margin; the crossings of the watchdog
     and the forwarder are not yet in the specification's crossing table.
-15. The first-cycle cases cannot hold a record or a bank request waiting
+16. The first-cycle cases cannot hold a record or a bank request waiting
     across a reset, because the reset empties the FIFO.
-16. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
+17. The occupancy run can only bound the collision rate below 2.2e-6 per flow,
     and it has no aging or bank latency.
-17. The 70-slot closure of both variants is not done.
-18. Release checks not run: four seeds of both variants without
-    `--timing-allow-fail`, the bitstream, and line coverage on the new RTL.
+18. The 70-slot closure of both variants is not done.
+19. Release checks not run: four seeds of both variants without
+    `--timing-allow-fail`, a bitstream of the inline unit and of this RTL's
+    tap (the routed tap of cf494e8 has one, never loaded into a device), and
+    line coverage on the new RTL.
     The netlist smoke test (`make netlist-tap`) stops before simulating,
     because `tests/netlist/check_cells.py` finds a `$_TBUF_` cell in the
     netlist that has no model.
-19. The half-period SRAM capture check has run only on one bank's port
-    placed alone; its register count of 72 and the full design's arrivals
-    are unchecked, because no routed image exists. Its 1.0 ns margin rests on
-    an assumed PLL duty cycle of 45 % to 55 % and clock skew, which the SDF
-    gives as zero.
-20. A receive reset requested while the port's RXC stops keeps the bridge
+20. The half-period SRAM capture check has run on the routed tap of
+    cf494e8 only; the inline unit's 72 paths are unchecked. Its 1.0 ns
+    margin rests on an assumed PLL duty cycle of 45 % to 55 % and clock
+    skew, which the SDF gives as zero.
+21. A receive reset requested while the port's RXC stops keeps the bridge
     waiting until the port is found absent (53 us), and commands wait that
     long.
-21. The testbench's full set runs every CI case on the inline unit as well,
+22. The testbench's full set runs every CI case on the inline unit as well,
     and four of its cases are listed misses there (`tb/known_misses.txt`).
     In `reset_tx` a frame cut at the pins by the transmit reset in its last
     8 byte times is counted as sent, against interface specification 3.6
@@ -287,16 +298,16 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     missing or cut within 70 us before a receive or transmit reset and leave
     counter events within about 1 us of a core reset's end open, so they are
     weaker near resets.
-22. Register reads that wait for a counter sweep: the flow manager's
+23. Register reads that wait for a counter sweep: the flow manager's
     counters answer within 33 `core_clk` cycles and the port counters within
     48 (interface specification, sections 3.3 and 3.4), where other
     registers answer within a few cycles.
-23. A comparator commit now holds the array input for up to 280 cycles
+24. A comparator commit now holds the array input for up to 280 cycles
     (263 measured) where it held it for 32, because the loader writes all 256
     words of a lane's match tables (specification, section 7). A host that
     commits slots back to back therefore takes most of the array's input
     time while it does so.
-24. The threaded `opt_clean` of the installed Yosys crashed in two of seven
+25. The threaded `opt_clean` of the installed Yosys crashed in two of seven
     syntheses of the inline unit run here (a segmentation fault in a CI run and a
     double free in a trial run), on RTL that synthesized cleanly otherwise.
     Every synthesis run of the Makefile therefore sets `YOSYS_MAX_THREADS=1`;
