@@ -175,8 +175,10 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
    FIFOs into the bank fronts' response decode (-2.50 ns) and the
    sequencers' window memories into the classifier switch's six-way merge
    (-1.90 ns, 254 endpoints). The next fix is a register on both outputs.
-   The routed images exist only for cf494e8; the tap of this RTL was still
-   routing when this record was written (section 6 of the record).
+   The routed images exist only for cf494e8. The tap of this RTL, placed
+   with the shell lock, had about 41,000 arcs left after 7,500 s of router1
+   on two seeds when it was stopped, although its placed wire demand is
+   7 % lower (section 6 of the record).
 2. The inline unit has not routed. Router1 left 89,463 arcs of cf494e8's
    inline unit after 9,710 s, when it was stopped, and router2 meets a
    floor near 29,000 overused wires on the tap (`runs/pnr_seventh`). Its

@@ -158,8 +158,17 @@ or at the time of writing).
 | N2 | inline, seeds 1 and 2 | | stopped by the lock, see above |
 | N3 | inline, seed 1 (shell before sharing) | 197,913 | 1,365 s, stopped |
 | N3 | inline, seed 2 (shell before sharing) | 205,863 | 1,030 s, stopped |
-| N3 | tap, seed 1 | 55,124 | 3,624 s, still routing when this record was committed |
-| N3 | tap, seed 2 | 52,413 | 3,523 s, still routing when this record was committed |
+| N3 | tap, seed 1 | 41,033 | 7,513 s, stopped |
+| N3 | tap, seed 2 | 40,699 | 7,342 s, stopped |
+
+N3's tap did not route in the time left. Its runs kept pace with N1 to
+about 3,500 s and then slowed: near 5,100 s N1's seed 2 had 28,757
+arcs left and N3's seeds 48,288 and 42,098, and in the last 1,000 s before
+they were stopped N3's seeds gained only 10 and 22 arcs. The lower wire demand of N3 did
+not make it route sooner, so the demand estimate does not rank these
+netlists for router1, and the lock, which fixes the shell where N2's
+placement put it, may cost more than the demand saves. This was not
+separated here (no unlocked N3 run).
 
 The placer's estimates for N3's tap were 64.63 and 62.56 MHz on `core_clk`
 (seeds 1 and 2), against 67.07 to 68.39 MHz for N1 on seeds 1 to 3, so they do not show the
@@ -167,6 +176,7 @@ lower demand.
 
 ## 7 Not run
 
-The inline unit routed, the shell check, four seeds without
+The current RTL's tap routed, the inline unit routed, the shell check, an
+unlocked run of N3, four seeds without
 `--timing-allow-fail`, the netlist smoke test and line coverage on the new
 RTL.
