@@ -480,7 +480,7 @@ listed below. They are 32 bits, wrap and are cleared by a core reset.
 ====  ==================  =======================================================
 Word  Counter             Counts
 ====  ==================  =======================================================
-0     frames sent         frames whose last byte was sent
+0     frames sent         frames whose last byte left the transmit pins
 1     policy drops        frames dropped by policy
 2     remarked            frames sent with a new DSCP
 3     late                frames passed at their deadline without a verdict

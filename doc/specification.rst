@@ -793,8 +793,11 @@ then starts with at most 212 of its bytes buffered, and its preamble leaves
 1.864 us after its first preamble byte arrived, earlier than that of a frame
 held to its deadline (218 bytes buffered, 1.914 us).
 
-A frame retires when its last byte has been sent, or when it is dropped by
-policy, on overflow or by a reset.
+A frame retires from its buffer when its last byte has been read for the
+transmitter, or when it is dropped by policy, on overflow or by a reset. It
+is counted as sent once both halves of its last byte have left the transmit
+pins, 8 ``tx_clk`` cycles after that byte is read, so a frame cut short by
+a transmit reset is not counted.
 
 10.4 Watchdog
 -------------
@@ -880,9 +883,10 @@ Domain            Reset by                             Effect
                                                        emptied, a frame of direction i being sent is ended with TX_ER,
                                                        and its frames retire. Port counters are kept.
 ``tx_clk``        power-up, PLL B unlocked,            Transmit pins go idle, so a frame being sent is cut short with a
-                  domain reset bit 6                   bad FCS. Inline: every direction buffer and the verdict FIFO are
-                                                       emptied, frames arriving meanwhile are dropped as overflows, and
-                                                       their verdicts are discarded. Tap: no other effect.
+                  domain reset bit 6                   bad FCS and not counted as sent. Inline: every direction buffer
+                                                       and the verdict FIFO are emptied, frames arriving meanwhile are
+                                                       dropped as overflows, and their verdicts are discarded. Tap: no
+                                                       other effect.
 ``core_clk``      power-up, PLL A unlocked,            The flow manager, comparator loader, statistics and registers
                   domain reset bit 7                   restart, and registers return to their defaults. Every record,
                                                        request, response, command, bridge response and record FIFO, and

@@ -170,6 +170,7 @@ module inline_forward #(
             wire        symbol_fcs;
             wire [1:0]  symbol_fcs_index;
             wire        symbol_fcs_bad;
+            wire        symbol_last;
 
             wire        sent;
             wire        dropped;
@@ -247,7 +248,7 @@ module inline_forward #(
                 .symbol_fcs        (symbol_fcs),
                 .symbol_fcs_index  (symbol_fcs_index),
                 .symbol_fcs_bad    (symbol_fcs_bad),
-                .sent              (sent),
+                .symbol_last       (symbol_last),
                 .dropped           (dropped),
                 .late              (late),
                 .underrun          (underrun),
@@ -271,7 +272,9 @@ module inline_forward #(
                 .symbol_fcs        (symbol_fcs),
                 .symbol_fcs_index  (symbol_fcs_index),
                 .symbol_fcs_bad    (symbol_fcs_bad),
+                .symbol_last       (symbol_last),
                 .read_data         (read_data),
+                .sent              (sent),
                 .remarked          (remarked),
                 .phy_txc           (phy_txc[OUT]),
                 .phy_txd           (phy_txd[4*OUT +: 4]),

@@ -40,8 +40,8 @@ module inline_forward_queue #(
     output reg         symbol_fcs,
     output reg  [1:0]  symbol_fcs_index,
     output reg         symbol_fcs_bad,
+    output reg         symbol_last,
 
-    output reg         sent,
     output reg         dropped,
     output reg         late,
     output reg         underrun,
@@ -397,7 +397,7 @@ module inline_forward_queue #(
             frame_start  <= 1'b0;
             symbol_data  <= 1'b0;
             symbol_error <= 1'b0;
-            sent         <= 1'b0;
+            symbol_last  <= 1'b0;
             dropped      <= 1'b0;
             late         <= 1'b0;
             underrun     <= 1'b0;
@@ -409,7 +409,7 @@ module inline_forward_queue #(
             frame_start  <= start;
             symbol_data  <= issue;
             symbol_error <= state == DATA && (down || starve || (complete && cut_held));
-            sent         <= complete && !cut_held;
+            symbol_last  <= complete && !cut_held;
             dropped      <= drop;
             late         <= start && head_late && !head_have && !bypass;
             underrun     <= starve;

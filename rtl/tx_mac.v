@@ -17,8 +17,10 @@ module tx_mac (
     input  wire       symbol_fcs,
     input  wire [1:0] symbol_fcs_index,
     input  wire       symbol_fcs_bad,
+    input  wire       symbol_last,
     input  wire [8:0] read_data,
 
+    output reg        sent,
     output reg        remarked,
     output wire       phy_txc,
     output wire [3:0] phy_txd,
@@ -59,11 +61,12 @@ module tx_mac (
     // A byte leaves the buffer's output register two edges after its symbol,
     // so the symbol is delayed to match.
 
-    reg [1:0] delay_kind  [0:1];
+    reg [2:0] delay_kind  [0:1];
     reg [3:0] delay_flags [0:1];
 
     reg       s1_data;
     reg       s1_error;
+    reg       s1_last;
     reg       s1_fcs;
     reg [1:0] s1_fcs_index;
     reg       s1_fcs_bad;
@@ -74,15 +77,17 @@ module tx_mac (
 
     always @(posedge tx_clk or posedge reset)
         if (reset) begin
-            delay_kind[0] <= 2'b00;
-            delay_kind[1] <= 2'b00;
+            delay_kind[0] <= 3'b000;
+            delay_kind[1] <= 3'b000;
             s1_data       <= 1'b0;
             s1_error      <= 1'b0;
+            s1_last       <= 1'b0;
         end else begin
-            delay_kind[0] <= {symbol_error, symbol_data};
+            delay_kind[0] <= {symbol_last, symbol_error, symbol_data};
             delay_kind[1] <= delay_kind[0];
             s1_data       <= delay_kind[1][0];
             s1_error      <= delay_kind[1][1];
+            s1_last       <= delay_kind[1][2];
         end
 
     always @(posedge tx_clk) begin
@@ -108,6 +113,7 @@ module tx_mac (
 
     reg       s2_data;
     reg       s2_error;
+    reg       s2_last;
     reg       s2_fcs;
     reg [1:0] s2_fcs_index;
     reg       s2_fcs_bad;
@@ -163,9 +169,11 @@ module tx_mac (
         if (reset) begin
             s2_data  <= 1'b0;
             s2_error <= 1'b0;
+            s2_last  <= 1'b0;
         end else begin
             s2_data  <= s1_data;
             s2_error <= s1_error;
+            s2_last  <= s1_last;
         end
 
     // ------------------------------------------------------------------------
@@ -193,6 +201,7 @@ module tx_mac (
 
     reg       s3_data;
     reg       s3_error;
+    reg       s3_last;
     reg       s3_fcs;
     reg [1:0] s3_fcs_index;
     reg       s3_fcs_bad;
@@ -230,10 +239,12 @@ module tx_mac (
         if (reset) begin
             s3_data  <= 1'b0;
             s3_error <= 1'b0;
+            s3_last  <= 1'b0;
             remarked <= 1'b0;
         end else begin
             s3_data  <= s2_data;
             s3_error <= s2_error;
+            s3_last  <= s2_last;
             remarked <= at_tos && apply;
         end
 
@@ -247,6 +258,7 @@ module tx_mac (
     reg  [2:0]  preamble_left;
     reg         out_enable;
     reg         out_error;
+    reg         out_last;
     reg  [7:0]  out_byte;
 
     wire [31:0] fcs      = s3_fcs_bad ? crc : ~crc;
@@ -263,20 +275,24 @@ module tx_mac (
             preamble_left <= 3'd0;
             out_enable    <= 1'b0;
             out_error     <= 1'b0;
+            out_last      <= 1'b0;
             out_byte      <= 8'd0;
         end else if (frame_start) begin
             preamble_left <= 3'd7;
             out_enable    <= 1'b1;
             out_error     <= 1'b0;
+            out_last      <= 1'b0;
             out_byte      <= PREAMBLE_BYTE;
         end else if (preamble_left != 3'd0) begin
             preamble_left <= preamble_left - 3'd1;
             out_enable    <= 1'b1;
             out_error     <= 1'b0;
+            out_last      <= 1'b0;
             out_byte      <= preamble_left == 3'd1 ? SFD_BYTE : PREAMBLE_BYTE;
         end else begin
             out_enable <= s3_data || s3_error;
             out_error  <= s3_error || (s3_data && s3_er);
+            out_last   <= s3_last;
             if (!s3_data)
                 out_byte <= 8'd0;
             else if (s3_fcs && applied)
@@ -321,5 +337,23 @@ module tx_mac (
         .RST  (1'b0),
         .Q    (phy_txc)
     );
+
+    // ------------------------------------------------------------------------
+    // Frame sent
+    // ------------------------------------------------------------------------
+    // A frame counts as sent one cycle after the output registers took its
+    // last byte, when both halves of that byte have left the pins. A reset
+    // before then holds the pins idle and clears the count with them.
+
+    reg driven_last;
+
+    always @(posedge tx_clk or posedge reset)
+        if (reset) begin
+            driven_last <= 1'b0;
+            sent        <= 1'b0;
+        end else begin
+            driven_last <= out_last;
+            sent        <= driven_last;
+        end
 
 endmodule

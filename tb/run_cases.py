@@ -67,6 +67,8 @@ FAULTS = [
     ("fwd_after_reset", "forward_counters", "reset_rx_register", "inline"),
     ("fwd_reset_late", "forward_frame", "reset_tx", "inline"),
     ("fwd_core_reset", "forward_counters", "reset_core", "inline"),
+    ("sent_whole", "forward_counters", "sent_count_tx_reset", "inline"),
+    ("no_late_cut", "case", "sent_count_tx_reset", "inline"),
     ("forward_gap", "forward_gap", "forward_policy", "inline"),
     ("forward_timing", "forward_timing", "forward_policy", "inline"),
     ("release_time", "watchdog", "watchdog_host_release", "inline"),

@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <map>
 #include <random>
+#include <utility>
 
 #include "forward.hpp"
 #include "host.hpp"
@@ -445,6 +446,122 @@ void forward_overflow()
 }
 
 // ----------------------------------------------------------------------------
+// Frames sent around transmit resets
+// ----------------------------------------------------------------------------
+// Hits of known flows keep every direction busy while the transmit domain is
+// reset again and again. A frame that a reset cuts short at the pins, even in
+// its last byte, must not count as sent. The resets fall 7 to 10 us apart at
+// random and most frames are minimum frames, so some resets land in the last
+// 8 bytes of a frame on some port.
+void sent_count_tx_reset()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+    std::mt19937_64 random{0x5E17};
+
+    // Learn
+    std::array<std::vector<Flow>, port_count> flows;
+    for (int port = 0; port < port_count; ++port)
+        for (int index = 0; index < 4; ++index) {
+            Flow flow = tcp(0x0A270000u + uint32_t(port << 8 | index), uint16_t(44000 + 8 * port + index),
+                            0x0A278001, 80, port);
+            unit.client(flow, text_payload("GET /count HTTP/1.1\r\n"), 0x18, "greeting");
+            flows[size_t(port)].push_back(flow);
+        }
+    unit.wait_quiet();
+    simulation().run_until(
+        [] {
+            for (int port = 0; port < port_count; ++port)
+                if (transmit(port).in_frame())
+                    return false;
+            return true;
+        },
+        20 * us, "transmitters idle before the run");
+    std::array<std::array<uint32_t, 8>, direction_count> before{}, after{};
+    if (!unit.read_forward_counters(before))
+        return;
+    Time begin = simulation().now();
+
+    // Hits at line rate, three in four of 64 bytes and the rest of 68 to 164
+    constexpr int frames_each = 170;
+    for (int count = 0; count < frames_each; ++count)
+        for (int port = 0; port < port_count; ++port) {
+            size_t length = random() % 4 ? 64 : 64 + 4 * (1 + random() % 25);
+            std::vector<uint8_t> payload(length - 58);
+            for (size_t index = 0; index < payload.size(); ++index)
+                payload[index] = uint8_t(count + index);
+            FrameSpec spec = client_spec(flows[size_t(port)][size_t(count % 4)], "");
+            spec.payload = payload;
+            send_spec(port, spec, "hit");
+        }
+
+    // Transmit resets, each written once the previous one is answered
+    constexpr int reset_count = 10;
+    Time next = simulation().now() + 10 * us;
+    for (int index = 0; index < reset_count; ++index) {
+        simulation().run_until([next] { return simulation().now() >= next; }, 20 * us, "next reset");
+        if (unit.phys_idle())
+            log().fail("case", "traffic ended before transmit reset " + std::to_string(index + 1));
+        unit.domain_reset(reset_bit::tx);
+        next += 7 * us + Time(random() % 3001) * ns;
+    }
+    unit.wait_verdicts();
+    unit.finish();
+    if (!unit.forward_checked || !unit.read_forward_counters(after)) {
+        log().fail("case", "the forwarded frames or the direction counters were not checked");
+        return;
+    }
+
+    int transmit_resets = 0;
+    for (const ResetPeriod& period : forward_check().transmit_resets)
+        transmit_resets += period.asserted >= begin;
+    if (transmit_resets != reset_count)
+        log().fail("case", std::to_string(transmit_resets) + " transmit resets seen at the forwarder, expected " +
+                               std::to_string(reset_count));
+
+    // Counter increase against the frames that left the pins whole
+    std::array<int, 10> by_left{};
+    for (int direction = 0; direction < direction_count; ++direction) {
+        const DirectionResult& result = forward_check().results[size_t(direction)];
+        int whole = int(std::count_if(result.whole_ends.begin(), result.whole_ends.end(),
+                                      [begin](Time end) { return end >= begin; }));
+        if (board.inject == "sent_whole" && !board.injected) {
+            board.injected = true;
+            --whole;
+        }
+        uint32_t rise = after[size_t(direction)][forward_word::sent] - before[size_t(direction)][forward_word::sent];
+        for (int left : result.transmit_cuts)
+            ++by_left[size_t(std::min(left, 9))];
+        log().note("direction " + std::to_string(direction) + ": frames sent rose by " + std::to_string(rise) + ", " +
+                   std::to_string(whole) + " frames left port " + std::to_string(direction ^ 1) + " whole, " +
+                   std::to_string(result.transmit_cuts.size()) + " cut by a transmit reset");
+        if (int64_t(rise) != whole)
+            log().fail("forward_counters", "direction " + std::to_string(direction) + " frames sent rose by " +
+                                               std::to_string(rise) + " over the run, but " + std::to_string(whole) +
+                                               " frames left the transmit pins whole");
+    }
+
+    // Cuts by the bytes still to send
+    if (board.inject == "no_late_cut") {
+        board.injected = true;
+        for (int left = 1; left <= 8; ++left)
+            by_left[9] += std::exchange(by_left[size_t(left)], 0);
+    }
+    std::string text = "frames cut by a transmit reset, by bytes still to send:";
+    int late_cuts = 0;
+    for (int left = by_left[0] ? 0 : 1; left <= 8; ++left) {
+        text += " " + std::to_string(left) + ": " + std::to_string(by_left[size_t(left)]) + ",";
+        late_cuts += left > 0 ? by_left[size_t(left)] : 0;
+    }
+    log().note(text + " 9 or more: " + std::to_string(by_left[9]));
+    if (late_cuts == 0)
+        log().fail("case", "no frame was cut by a transmit reset with 1 to 8 bytes still to send, so the count of "
+                           "such a frame went untested");
+}
+
+// ----------------------------------------------------------------------------
 // Watchdog
 // ----------------------------------------------------------------------------
 // A window is 2,420 cycles of the 310 MHz / 128 oscillator model. A stop is
@@ -726,6 +843,7 @@ std::vector<Case> inline_cases()
         {"forward_next_frame", "inline", forward_next_frame},
         {"forward_latency_worst", "inline", forward_latency_worst},
         {"forward_overflow", "inline", forward_overflow},
+        {"sent_count_tx_reset", "inline", sent_count_tx_reset},
         {"forward_drift", "inline_full", [] { forward_drift(900); }},
         {"watchdog_host_release", "inline", watchdog_host_release},
         {"watchdog_pll", "inline", watchdog_pll},

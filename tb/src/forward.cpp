@@ -72,7 +72,7 @@ struct Received {
 
     // Around a reset of its receive port or of tx_clk
     bool exposed = false;         // in its buffer at a reset, so it may be emptied or sent cut
-    Time emptied_at = 0;          // the latest such reset
+    Time emptied_at = 0;          // the first such reset
     bool overflow_possible = false;
     bool overflow_certain = false;
 };
@@ -223,20 +223,23 @@ void ForwardCheck::check(const std::array<std::array<uint32_t, 8>, direction_cou
             // A receive reset empties the buffer and loses the frames that
             // start while the port is down. A transmit reset empties the
             // buffer and drops the frames that start meanwhile as overflows.
+            // Resets can follow each other within a buffer's span, and the
+            // first one after the frame's start is the one that empties it.
+            auto emptied_by = [&entry](Time asserted) {
+                entry.emptied_at = entry.exposed ? std::min(entry.emptied_at, asserted) : asserted;
+                entry.exposed = true;
+            };
             for (const ResetPeriod& period : receive_down) {
                 Time up = released_or_now(period);
                 if (inside(entry.start, before(period.asserted, buffer_span), up + crossing_span)) {
-                    entry.exposed = true;
-                    entry.emptied_at = std::max(entry.emptied_at, period.asserted);
+                    emptied_by(period.asserted);
                     entry.overflow_possible = entry.overflow_possible || entry.start + crossing_span >= up;
                 }
             }
             for (const ResetPeriod& period : transmit_resets) {
                 Time up = released_or_now(period);
-                if (inside(entry.start, before(period.asserted, buffer_span), period.asserted + crossing_span)) {
-                    entry.exposed = true;
-                    entry.emptied_at = std::max(entry.emptied_at, period.asserted);
-                }
+                if (inside(entry.start, before(period.asserted, buffer_span), period.asserted + crossing_span))
+                    emptied_by(period.asserted);
                 if (inside(entry.start, before(period.asserted, crossing_span), up + crossing_span))
                     entry.overflow_possible = true;
                 if (inside(entry.start, period.asserted + crossing_span, before(up, crossing_span)))
@@ -314,17 +317,22 @@ void ForwardCheck::check(const std::array<std::array<uint32_t, 8>, direction_cou
                                                           bytes.begin());
             };
 
+            // A reset between the two edges of the last byte leaves it with
+            // TX_ER, and its high nibble may still match, so such a frame is
+            // never whole
             size_t found = received.size();
             bool partial = false;
+            size_t left = 0;
             for (size_t index = cursor; index < received.size() && found == received.size(); ++index) {
                 for (const Outcome& outcome : received[index].outcomes)
-                    if (!outcome.absent && outcome.bytes == frame->bytes)
+                    if (!outcome.absent && outcome.bytes == frame->bytes && !ends_with_error(*frame))
                         found = index;
                 if (found == received.size() && cut_candidate && (received[index].exposed || received[index].cut))
                     for (const Outcome& outcome : received[index].outcomes)
-                        if (!outcome.absent && prefix_of(outcome.bytes)) {
+                        if (!outcome.absent && prefix_of(outcome.bytes) && !partial) {
                             found = index;
                             partial = true;
+                            left = outcome.bytes.size() - kept;
                         }
             }
             cut_short[position] = partial || (found == received.size() && cut_candidate);
@@ -380,6 +388,8 @@ void ForwardCheck::check(const std::array<std::array<uint32_t, 8>, direction_cou
             // A cut caused by a reset is no underrun, though a receive reset
             // may let the buffer run empty first
             bool at_receive_reset = reset_near(receive_down, frame->end);
+            if (partial && at_transmit_reset)
+                result.transmit_cuts.push_back(int(left));
             if (partial && !at_transmit_reset)
                 event(forward_word::underruns, true, !at_receive_reset, frame->end, frame->end);
             if (partial && !at_transmit_reset && !at_receive_reset && !entry.cut)
@@ -452,8 +462,11 @@ void ForwardCheck::check(const std::array<std::array<uint32_t, 8>, direction_cou
         }
 
         for (size_t position = 0; position < sent.size(); ++position)
-            if (!cut_short[position])
+            if (!cut_short[position]) {
                 event(forward_word::sent, true, true, sent[position].end, sent[position].end);
+                if (matched_to[position] < received.size())
+                    result.whole_ends.push_back(sent[position].end);
+            }
 
         result.policy_low = total[forward_word::policy_drops].low;
         result.policy_high = total[forward_word::policy_drops].high;

@@ -38,6 +38,8 @@ struct DirectionResult {
     std::vector<Time> latencies;          // receive pins to transmit pins, first preamble byte
     Time worst_latency = 0;
     std::string worst_frame;
+    std::vector<Time> whole_ends;         // last byte of every frame sent whole
+    std::vector<int> transmit_cuts;       // bytes still to send of frames cut by a transmit reset
 };
 
 // One assertion of a reset port of the forwarder; released is 0 while held

@@ -284,22 +284,15 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     waiting until the port is found absent (53 us), and commands wait that
     long.
 22. The testbench's full set runs every CI case on the inline unit as well,
-    and four of its cases are listed misses there (`tb/known_misses.txt`).
-    In `reset_tx` a frame cut at the pins by the transmit reset in its last
-    8 byte times is counted as sent, against interface specification 3.6
-    and specification 10.3: the forwarder counts and retires a frame when
-    its last byte is read, 7 to 8 `tx_clk` cycles before the byte reaches
-    the pins. `first_cycle_tx`, which showed the same deviation at commit
-    ae34a5a, passes on seeds 1 to 3 at cf494e8, so it is no longer listed,
-    but the deviation is still in the RTL. `drop_count_core_reset` on the
-    inline unit reads intake drops of 0 after the second core reset where 1
-    is expected on some seeds (seed 2 at cf494e8, ports 1 and 4; seed 1 at
-    ae34a5a); it passes on seeds 1 and 3 at cf494e8, so it is not listed,
-    and its cause was not analysed. The export and bridge-rate cases fail
-    there because they need the tap. The forwarding checks accept a frame
-    missing or cut within 70 us before a receive or transmit reset and leave
-    counter events within about 1 us of a core reset's end open, so they are
-    weaker near resets.
+    and three of its cases are listed misses there (`tb/known_misses.txt`):
+    the export and bridge-rate cases need the tap. `drop_count_core_reset`
+    on the inline unit reads intake drops of 0 after the second core reset
+    where 1 is expected on some seeds (seed 2 at cf494e8, ports 1 and 4;
+    seed 1 at ae34a5a); it passes on seeds 1 and 3 at cf494e8, so it is not
+    listed, and its cause was not analysed. The forwarding checks accept a
+    frame missing or cut within 70 us before a receive or transmit reset and
+    leave counter events within about 1 us of a core reset's end open, so
+    they are weaker near resets.
 23. Register reads that wait for a counter sweep: the flow manager's
     counters answer within 33 `core_clk` cycles and the port counters within
     48 (interface specification, sections 3.3 and 3.4), where other
