@@ -79,9 +79,9 @@ module comparator_array #(
     // Configuration and table loader
     // ------------------------------------------------------------------------
 
-    wire [63:0]         table_write_address;
-    wire [31:0]         table_byte_enable;
-    wire [8*HALVES-1:0] table_write_enable;
+    wire [8*HALVES-1:0] table_write_address;
+    wire [4*HALVES-1:0] table_byte_enable;
+    wire [HALVES-1:0]   table_write_enable;
     wire [287:0]        table_write_data;
     wire [LANES-1:0]    application_load;
     wire [71:0]         application_data;
@@ -112,7 +112,6 @@ module comparator_array #(
     // ------------------------------------------------------------------------
     // One block RAM for each window byte and half of the slots, addressed by
     // the byte. Bit 9*lane + b of a half holds slot 36*half + 9*lane + b.
-    // The tables of a group of four positions share their write registers.
 
     // bits of slots past SLOTS are written as zero and never read
     /* verilator lint_off UNUSEDSIGNAL */
@@ -124,9 +123,9 @@ module comparator_array #(
             for (position = 0; position < 32; position = position + 1) begin : positions
                 comparator_table_ram match_table (
                     .core_clk      (core_clk),
-                    .write_enable  (table_write_enable[HALVES*(position/4) + half]),
-                    .byte_enable   (table_byte_enable[4*(position/4) +: 4]),
-                    .write_address (table_write_address[8*(position/4) +: 8]),
+                    .write_enable  (table_write_enable[half]),
+                    .byte_enable   (table_byte_enable[4*half +: 4]),
+                    .write_address (table_write_address[8*half +: 8]),
                     .write_data    ({4{table_write_data[9*position +: 9]}}),
                     .read_address  (input_window[8*position +: 8]),
                     .read_data     (table_out[1152*half + 36*position +: 36])

@@ -11,12 +11,11 @@ module comparator_config #(
     input  wire                 pipeline_empty,
     output reg                  window_hold,
 
-    // per group of four positions, half of the slots and lane of nine
-    // slots, written out for tools that need the port widths before the
-    // local parameters
-    output reg  [63:0]                  table_write_address,
-    output reg  [31:0]                  table_byte_enable,
-    output reg  [8*((SLOTS+35)/36)-1:0] table_write_enable,
+    // per half of the slots and per lane of nine slots, written out for
+    // tools that need the port widths before the local parameters
+    output reg  [8*((SLOTS+35)/36)-1:0] table_write_address,
+    output reg  [4*((SLOTS+35)/36)-1:0] table_byte_enable,
+    output reg  [(SLOTS+35)/36-1:0]     table_write_enable,
     output reg  [287:0]                 table_write_data,
     output reg  [(SLOTS+8)/9-1:0]       application_load,
     output reg  [71:0]                  application_data,
@@ -63,7 +62,7 @@ module comparator_config #(
     localparam [2:0] BUS_DATA    = 3'd4;
     localparam [2:0] BUS_STAGING = 3'd5;
 
-    genvar slot, position, half, group, copy;
+    genvar slot, position, half, copy;
     integer index, member, candidate, lane_index, capture_index;
 
     // ------------------------------------------------------------------------
@@ -276,7 +275,7 @@ module comparator_config #(
 
     // read data arrives four clocks after its step
     reg  [3:0] capture_valid;
-    reg  [7:0] capture_read [0:2];
+    reg  [7:0] capture_step [0:2];
 
     wire last_read  = step == 8'd143;
     wire lane_ready = pipeline_empty & ~|capture_valid;
@@ -493,43 +492,23 @@ module comparator_config #(
         else
             ram_write_enable <= loader_state == LOADER_COPY && !step[4];
 
-    // The lane is read by group of four positions: pattern word g and mask
-    // word 8+g of each of the nine slots, then the next group. Read k is word
-    // 8*mask + group of member (k % 18) / 2, with mask = k % 2 and group =
-    // k / 18. Slot numbers past SLOTS wrap in the read address; their words
-    // are read but the slots are never live.
+    // slot numbers past SLOTS wrap in the read address; their words are
+    // read but the slots are never live
     reg  [6:0]  read_slot;
-    reg  [3:0]  read_member;
-    reg         read_mask;
-    reg  [2:0]  read_group;
-    wire [6:0]  lane_first = {lane[3:0], 3'd0} + {3'd0, lane};
-    wire [15:0] read_area  = {7'd0, lane_area};
+    wire [15:0] read_area = {7'd0, lane_area};
 
     always @(posedge core_clk) begin
         ram_write_address <= {commit_slot, commit_area, step[3:0]};
         ram_write_data    <= copy_word;
 
-        if (loader_state == LOADER_SELECT) begin
-            read_slot   <= lane_first;
-            read_member <= 4'd0;
-            read_mask   <= 1'b0;
-            read_group  <= 3'd0;
-        end else if (loader_state == LOADER_READ) begin
-            read_mask <= ~read_mask;
-            if (read_mask && read_member == 4'd8) begin
-                read_slot   <= lane_first;
-                read_member <= 4'd0;
-                read_group  <= read_group + 3'd1;
-            end else if (read_mask) begin
-                read_slot   <= read_slot + 7'd1;
-                read_member <= read_member + 4'd1;
-            end
-        end
+        if (loader_state == LOADER_SELECT)
+            read_slot <= {lane[3:0], 3'd0} + {3'd0, lane};
+        else if (loader_state == LOADER_READ && step[3:0] == 4'd15)
+            read_slot <= read_slot + 7'd1;
 
         // the loader owns the read port while it reads; readback waits for it
         if (loader_state == LOADER_READ)
-            ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[read_member],
-                                 read_mask, read_group};
+            ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]], step[3:0]};
         else
             ram_read_address <= {readback_slot[SLOT_BITS-1:0], readback_area, bus_word};
     end
@@ -545,41 +524,49 @@ module comparator_config #(
             capture_valid <= {capture_valid[2:0], loader_state == LOADER_READ};
 
     always @(posedge core_clk) begin
-        capture_read[0] <= {read_group, read_mask, read_member};
-        capture_read[1] <= capture_read[0];
-        capture_read[2] <= capture_read[1];
+        capture_step[0] <= step;
+        capture_step[1] <= capture_step[0];
+        capture_step[2] <= capture_step[1];
     end
 
     // The 144 pattern and mask words of the lane enter a shift register in
     // read order, so the slot RAM output drives one register a bit and its
-    // own output registers stay next to their blocks. Read k ends at bits
-    // 32*k, so each group of positions finds its 18 words in 576 adjacent
-    // bits and the chain crosses from one group to the next with 32 wires.
-    // The shift enable has a copy for each group to bound its fanout; the
-    // copies must not be merged.
+    // own output registers stay next to their blocks. Word 16*slot + word
+    // ends at bits 32*(16*slot + word) after the read. The shift enable has a
+    // copy for each slot to bound its fanout; the copies must not be merged.
     reg [4607:0] lane_words;
-    reg [7:0]    shift_enable;
+    reg [8:0]    shift_enable;
 
     generate
-        for (group = 0; group < 8; group = group + 1) begin : shifts
+        for (slot = 0; slot < 9; slot = slot + 1) begin : shifts
             (* keep *)
             always @(posedge core_clk)
-                shift_enable[group] <= capture_valid[2];
+                shift_enable[slot] <= capture_valid[2];
 
-            if (group == 7) begin : head
+            if (slot == 8) begin : head
                 always @(posedge core_clk)
-                    if (shift_enable[group])
-                        lane_words[4607:4032] <= {ram_read_data[31:0], lane_words[4607:4064]};
+                    if (shift_enable[slot])
+                        lane_words[4607:4096] <= {ram_read_data[31:0], lane_words[4607:4128]};
             end else begin : body
                 always @(posedge core_clk)
-                    if (shift_enable[group])
-                        lane_words[576*group +: 576] <= lane_words[576*group + 32 +: 576];
+                    if (shift_enable[slot])
+                        lane_words[512*slot +: 512] <= lane_words[512*slot + 32 +: 512];
             end
         end
     endgenerate
 
+    wire [2303:0] lane_pattern;
+    wire [2303:0] lane_mask;
+
+    generate
+        for (slot = 0; slot < 9; slot = slot + 1) begin : lane_slots
+            assign lane_pattern[256*slot +: 256] = lane_words[512*slot +: 256];
+            assign lane_mask[256*slot +: 256]    = lane_words[512*slot + 256 +: 256];
+        end
+    endgenerate
+
     // application and enable bits of the lane's slots, by one-hot slot and
-    // pattern word 0-2 in step with capture_valid[3]
+    // word in step with capture_valid[3]
     reg [8:0]  capture_slot;
     reg [2:0]  capture_word;
     reg [71:0] lane_application;
@@ -588,9 +575,9 @@ module comparator_config #(
     always @(posedge core_clk) begin
         for (capture_index = 0; capture_index < 9; capture_index = capture_index + 1)
             capture_slot[capture_index] <= capture_valid[2] &&
-                                           capture_read[2][3:0] == capture_index[3:0];
+                                           capture_step[2][7:4] == capture_index[3:0];
         for (capture_index = 0; capture_index < 3; capture_index = capture_index + 1)
-            capture_word[capture_index] <= capture_read[2][7:4] == {capture_index[2:0], 1'b0};
+            capture_word[capture_index] <= capture_step[2][3:0] == capture_index[3:0];
     end
 
     generate
@@ -614,77 +601,52 @@ module comparator_config #(
     // slot that is not live gets zero entries and never matches.
     // It is registered, which is safe because the application and enable
     // words are captured early in the read and the writes start after it.
-    wire [8:0] slot_live;
-    reg  [8:0] lane_live;
+    reg [8:0] lane_live;
 
     generate
         for (slot = 0; slot < 9; slot = slot + 1) begin : live
-            assign slot_live[slot] = lane_exists[slot] &&
-                                     lane_enable[slot] &&
-                                     lane_application[8*slot +: 8] != 8'd0;
-
-            (* keep *)
-            always @(posedge core_clk)
-                lane_live[slot] <= slot_live[slot];
-
-            always @(posedge core_clk)
+            always @(posedge core_clk) begin
+                lane_live[slot] <= lane_exists[slot] &&
+                                   lane_enable[slot] &&
+                                   lane_application[8*slot +: 8] != 8'd0;
                 application_data[8*slot +: 8] <=
                     lane_live[slot] ? lane_application[8*slot +: 8] : 8'd0;
+            end
         end
     endgenerate
 
-    // Every group of four positions computes its 36 entries beside its own
-    // words and drives the eight tables of its positions, which are placed
-    // side by side. Its copies of step, the live bits and the write registers
-    // must not be merged by synthesis, nor lane_live with the live copies.
-    // The step copy follows step only while the tables are written, which is
-    // the only time it is used. A table write left over from a reset is
-    // harmless, because the rebuild record is still set.
+    // Entry 9*position + slot is the table bit of the lane's slot for the
+    // window byte at that position equal to step.
+    wire [287:0] entry;
+
     generate
-        for (group = 0; group < 8; group = group + 1) begin : groups
-            wire [575:0] words = lane_words[576*group +: 576];
-            reg  [7:0]   group_step;
-            reg  [8:0]   group_live;
-            wire [35:0]  entry;
-
-            (* keep *)
-            always @(posedge core_clk)
-                if (loader_state == LOADER_WRITE)
-                    group_step <= group_step + 8'd1;
-                else
-                    group_step <= 8'd0;
-
-            (* keep *)
-            always @(posedge core_clk)
-                group_live <= slot_live;
-
-            // entry 9*position + slot is the table bit of the lane's slot
-            // for window byte 4*group + position equal to step
-            for (position = 0; position < 4; position = position + 1) begin : entries
-                for (slot = 0; slot < 9; slot = slot + 1) begin : entry_slots
-                    assign entry[9*position + slot] = group_live[slot] &
-                        ~|((group_step ^ words[64*slot + 8*position +: 8]) &
-                           words[64*slot + 32 + 8*position +: 8]);
-                end
+        for (position = 0; position < 32; position = position + 1) begin : entries
+            for (slot = 0; slot < 9; slot = slot + 1) begin : entry_slots
+                assign entry[9*position + slot] = lane_live[slot] &
+                    ~|((step ^ lane_pattern[256*slot + 8*position +: 8]) &
+                       lane_mask[256*slot + 8*position +: 8]);
             end
+        end
+    endgenerate
 
+    always @(posedge core_clk)
+        table_write_data <= entry;
+
+    // Every half has its own address and enable, to bound the fanout; the
+    // copies must not be merged by synthesis. A table write left over from a
+    // reset is harmless, because the rebuild record is still set.
+    generate
+        for (half = 0; half < HALVES; half = half + 1) begin : write_copies
+            (* keep *)
             always @(posedge core_clk)
-                table_write_data[36*group +: 36] <= entry;
+                table_write_address[8*half +: 8] <= step;
 
             (* keep *)
             always @(posedge core_clk)
-                table_write_address[8*group +: 8] <= group_step;
+                table_write_enable[half] <= loader_state == LOADER_WRITE && lane[3:2] == half;
 
-            (* keep *)
             always @(posedge core_clk)
-                table_byte_enable[4*group +: 4] <= 4'b0001 << lane[1:0];
-
-            for (half = 0; half < HALVES; half = half + 1) begin : write_halves
-                (* keep *)
-                always @(posedge core_clk)
-                    table_write_enable[HALVES*group + half] <=
-                        loader_state == LOADER_WRITE && lane[3:2] == half;
-            end
+                table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];
         end
     endgenerate
 

@@ -207,7 +207,6 @@ module port_sequencer #(
     wire [SLOTS-1:0] record_held;
     wire             record_window_read;
     wire [4:0]       record_window_index;
-    wire             key_words_due;
     wire [2:0]       tap_drops;
 
     // A record packet of a dropped frame still reads its slot, so intake
@@ -369,7 +368,7 @@ module port_sequencer #(
             window_aligned <= !down_event && (window_aligned || window_take);
             tail_aligned   <= !down_event && (tail_aligned || tail_take);
 
-            key_open <= running && !down && !reset_wait && !lookup_valid && !key_take && !key_words_due;
+            key_open <= running && !down && !reset_wait && !lookup_valid && !key_take;
 
             key_expected_fits    <= key_expected_next;
             window_expected_fits <= window_expected_next;
@@ -1302,83 +1301,64 @@ module port_sequencer #(
 
             // Key memory
 
-            // The five words of a key share one block, at {seq bits 4:0,
-            // word}: lo_addr, hi_addr, both ports, signature and {proto,
-            // bank, bucket} with reverse in bit 32. Word 0 is written while
-            // the key is shown, like a window, and the other four are loaded
-            // into a register with it and written in the four cycles after
-            // the take. Key intake stays closed for those cycles, so the
-            // register is never reloaded before it has been written out, and
-            // a record reads a frame's key words far later than that.
-            wire [31:0]  key_output;
-            reg          key_reverse;
-            wire         key_read;
-            wire [2:0]   key_read_word;
+            // Five words of each key are kept for the records, one block
+            // each: lo_addr, hi_addr, both ports, signature and {reverse,
+            // proto, bank, bucket}. A key is written while it is shown, like
+            // a window, and a word is read with the other blocks' outputs
+            // cleared.
+            wire [31:0] key_output;
+            reg         key_reverse;
+            wire        key_read;
+            wire [2:0]  key_read_word;
 
-            wire [131:0] key_rest = {key_tuple[104], 8'd0, key_tuple[7:0], key_bank, key_bucket,
-                                     1'b0, key_signature, 1'b0, key_tuple[71:56], key_tuple[23:8],
-                                     1'b0, key_tuple[55:24]};
-            reg          key_writing;
-            wire         key_load = key_valid && record_open && !key_writing;
-            reg  [2:0]   key_write_word;
-            reg  [4:0]   key_write_frame;
-            reg  [131:0] key_held;
-            wire [35:0]  key_slice;
-            reg          record_read_protocol;      // word 4 of a sample in the read stage
-            reg  [31:0]  key_word;
+            wire [159:0] key_words = {key_tuple[104], 7'd0, key_tuple[7:0], key_bank, key_bucket, key_signature,
+                                      key_tuple[71:56], key_tuple[23:8], key_tuple[55:24], key_tuple[103:72]};
+            wire [4:0]   key_clear = key_read ? ~(5'd1 << key_read_word) : 5'd0;
+            wire [179:0] key_slices;
+            wire [23:0]  key_fields = key_slices[167:144];
+            reg  [31:0]  key_word_first;
+            reg  [31:0]  key_word_second;
+            reg  [23:0]  key_word_fields;
 
-            assign key_words_due = key_writing && key_write_word != 3'd4;
-
-            always @(posedge core_clk or posedge sequencer_reset)
-                if (sequencer_reset)
-                    key_writing <= 1'b0;
-                else if (key_take)
-                    key_writing <= 1'b1;
-                else if (key_write_word == 3'd4)
-                    key_writing <= 1'b0;
-
-            always @(posedge core_clk) begin
-                key_write_word <= key_writing ? key_write_word + 3'd1 : 3'd1;
-                if (key_load) begin
-                    key_held        <= key_rest;
-                    key_write_frame <= key_seq[4:0];
-                end else if (key_writing)
-                    key_held <= {33'd0, key_held[131:33]};
+            for (g = 0; g < 5; g = g + 1) begin : key_slice
+                port_sequencer_memory #(
+                    .WIDTH  (36),
+                    .STAGES (1)
+                ) keys (
+                    .core_clk      (core_clk),
+                    .write_enable  (key_valid && record_open),
+                    .write_address ({4'd0, key_seq[4:0]}),
+                    .write_data    ({4'd0, key_words[32 * g +: 32]}),
+                    .read_enable   (key_read),
+                    .clear         (key_clear[g]),
+                    .hold          (1'b0),
+                    .read_address  ({4'd0, record_high, record_slot}),
+                    .read_data     (key_slices[36 * g +: 36]));
             end
 
-            port_sequencer_memory #(
-                .WIDTH  (36),
-                .STAGES (1)
-            ) keys (
-                .core_clk      (core_clk),
-                .write_enable  (key_load || key_writing),
-                .write_address (key_writing ? {1'b0, key_write_frame, key_write_word}
-                                            : {1'b0, key_seq[4:0], 3'd0}),
-                .write_data    (key_writing ? {3'd0, key_held[32:0]} : {4'd0, key_tuple[103:72]}),
-                .read_enable   (key_read),
-                .clear         (1'b0),
-                .hold          (1'b0),
-                .read_address  ({1'b0, record_high, record_slot, key_read_word}),
-                .read_data     (key_slice));
+            // Words are merged by OR in pairs, because the blocks can be
+            // placed far apart. A sample takes the protocol of word 4 in bits
+            // 15:8 and the flow start its low three bytes.
+            always @(posedge core_clk)
+                if (!record_read_key) begin
+                    key_word_first  <= 32'd0;
+                    key_word_second <= 32'd0;
+                    key_word_fields <= 24'd0;
+                end else begin
+                    key_word_first  <= key_slices[31:0] | key_slices[67:36];
+                    key_word_second <= key_slices[103:72] | key_slices[139:108];
+                    key_word_fields <= record_sample ? {8'd0, key_fields[23:16], 8'd0} : key_fields;
+                end
 
-            // A sample takes the protocol of word 4 in bits 15:8 and the flow
-            // start its low three bytes
-            always @(posedge core_clk) begin
-                record_read_protocol <= key_read && record_sample && key_read_word == 3'd4;
-                if (!record_read_key)
-                    key_word <= 32'd0;
-                else if (record_read_protocol)
-                    key_word <= {16'd0, key_slice[23:16], 8'd0};
-                else
-                    key_word <= key_slice[31:0];
+            always @(posedge core_clk)
                 if (record_read_key)
-                    key_reverse <= key_slice[32];
-            end
+                    key_reverse <= key_slices[175];
 
-            assign key_output = key_word;
+            assign key_output = key_word_first | key_word_second | {8'd0, key_word_fields};
 
             /* verilator lint_off UNUSEDSIGNAL */
-            wire unused_key_bits = &{1'b0, key_slice[35:33]};
+            wire unused_key_bits = &{1'b0, key_slices[35:32], key_slices[71:68], key_slices[107:104],
+                                     key_slices[143:140], key_slices[179:176], key_slices[174:168]};
             /* verilator lint_on UNUSEDSIGNAL */
 
             // Record stream
@@ -1567,7 +1547,6 @@ module port_sequencer #(
         end else begin : no_records
             assign record_active       = 1'b0;
             assign record_held         = {SLOTS{1'b0}};
-            assign key_words_due       = 1'b0;
             assign record_window_read  = 1'b0;
             assign record_window_index = 5'd0;
             assign window_clear        = 8'd0;

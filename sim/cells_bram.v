@@ -13,15 +13,20 @@
 // ----------------------------------------------------------------------------
 // DP16KD
 // ----------------------------------------------------------------------------
-// Covers the settings synth_ecp5 writes: 9 and 18 bits on each port with a
-// write mode each, or 36 bits written on port A and read on port B, with
-// chip select decode, clock inversion, both reset modes and the output
-// register. Any other width, a non-zero INITVAL or a 36-bit block with
+// Covers the settings synth_ecp5 writes: 1, 2 or 4 bits on both ports, 9
+// and 18 bits on each port with a write mode each, or 36 bits written on
+// port A and read on port B, with chip select decode, clock inversion, both
+// reset modes and the output register. Any other width, a 1, 2 or 4-bit port
+// paired with a 9 or 18-bit one, a non-zero INITVAL or a 36-bit block with
 // unequal REGMODE settings stops the simulation at time zero, and an
 // unlisted parameter fails the build.
 //
 // The array holds 1024 rows of 18 bits. A 9-bit word is one half of a row,
 // and a 36-bit word is an even row (bits 17:0) and the odd row above it.
+// In the 1, 2 and 4-bit modes a row holds 16 bits, the ninth bit of each
+// byte left out, and address bits 3 to 0 pick the word within the row,
+// lowest bits first. This layout is the model's own and cannot be seen,
+// because a narrow port is never paired with a 9 or 18-bit one.
 // A read of the address the other port writes on the same edge returns the
 // old data. synth_ecp5 does not rely on transparency between ports.
 
@@ -82,11 +87,14 @@ module DP16KD (
     // Settings check
     // ------------------------------------------------------------------------
 
-    localparam WIDE = (DATA_WIDTH_A == 36);
+    localparam WIDE     = (DATA_WIDTH_A == 36);
+    localparam NARROW_A = (DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4);
+    localparam NARROW_B = (DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4);
 
     localparam SUPPORTED = WIDE ? (DATA_WIDTH_B == 36)
-                                : (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18)
-                                  && (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18);
+                         : (NARROW_A || NARROW_B) ? (NARROW_A && NARROW_B)
+                         : (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18)
+                           && (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18);
 
     localparam INITIALIZED = |{INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05,
                                INITVAL_06, INITVAL_07, INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B,
@@ -142,8 +150,16 @@ module DP16KD (
     wire reset_a = (RESETMODE == "ASYNC") && RSTA;
     wire reset_b = (RESETMODE == "ASYNC") && RSTB;
 
+    // Word mask and address alignment of the 1, 2 and 4-bit modes
+    localparam [15:0] WORD_MASK_A = NARROW_A ? (16'd1 << DATA_WIDTH_A) - 16'd1 : 16'd0;
+    localparam [15:0] WORD_MASK_B = NARROW_B ? (16'd1 << DATA_WIDTH_B) - 16'd1 : 16'd0;
+    localparam [3:0]  ALIGN_A     = (DATA_WIDTH_A == 4) ? 4'b1100 : (DATA_WIDTH_A == 2) ? 4'b1110 : 4'b1111;
+    localparam [3:0]  ALIGN_B     = (DATA_WIDTH_B == 4) ? 4'b1100 : (DATA_WIDTH_B == 2) ? 4'b1110 : 4'b1111;
+
     // Output latches ahead of the optional output registers. In 36-bit
     // mode port B fills both, so port A leaves its own latch alone.
+    // Below 36 bits a port writes only the bits of its own word, so the two
+    // ports can write different words of one row on the same edge.
     reg [17:0] memory [0:1023];
     reg [17:0] latch_a;
     reg [17:0] latch_b;
@@ -154,6 +170,8 @@ module DP16KD (
 
     // Contents and outputs start at zero, as configuration leaves them
     integer row;
+    integer position_a;
+    integer position_b;
     initial begin
         for (row = 0; row < 1024; row = row + 1)
             memory[row] = 18'd0;
@@ -174,10 +192,20 @@ module DP16KD (
     wire        half_a   = (DATA_WIDTH_A == 9) && address_a[3];
     wire [17:0] old_a    = memory[row_a];
     wire [17:0] upper_a  = memory[row_a + 10'd1];
-    wire [17:0] merged_a = (DATA_WIDTH_A == 9) ? (half_a ? {data_a[8:0], old_a[8:0]} : {old_a[17:9], data_a[8:0]})
+    wire [3:0]  offset_a = address_a[3:0] & ALIGN_A;
+    wire [15:0] mask_a   = WORD_MASK_A << offset_a;
+    wire [15:0] bits_a   = {old_a[16:9], old_a[7:0]};
+    wire [15:0] narrow_a = (bits_a & ~mask_a) | ((data_a[15:0] << offset_a) & mask_a);
+    wire [17:0] merged_a = NARROW_A ? {old_a[17], narrow_a[15:8], old_a[8], narrow_a[7:0]}
+                         : (DATA_WIDTH_A == 9) ? (half_a ? {data_a[8:0], old_a[8:0]} : {old_a[17:9], data_a[8:0]})
                          : {address_a[1] ? data_a[17:9] : old_a[17:9], address_a[0] ? data_a[8:0] : old_a[8:0]};
-    wire [17:0] read_a   = (DATA_WIDTH_A == 9) ? {9'd0, half_a ? old_a[17:9] : old_a[8:0]} : old_a;
-    wire [17:0] new_a    = (DATA_WIDTH_A == 9) ? {9'd0, data_a[8:0]} : merged_a;
+    wire [17:0] read_a   = NARROW_A ? {2'd0, (bits_a >> offset_a) & WORD_MASK_A}
+                         : (DATA_WIDTH_A == 9) ? {9'd0, half_a ? old_a[17:9] : old_a[8:0]} : old_a;
+    wire [17:0] new_a    = NARROW_A ? {2'd0, data_a[15:0] & WORD_MASK_A}
+                         : (DATA_WIDTH_A == 9) ? {9'd0, data_a[8:0]} : merged_a;
+    wire [17:0] update_a = NARROW_A ? {1'b0, mask_a[15:8], 1'b0, mask_a[7:0]}
+                         : (DATA_WIDTH_A == 9) ? (half_a ? 18'h3FE00 : 18'h001FF)
+                         : {{9{address_a[1]}}, {9{address_a[0]}}};
 
     always @(posedge clock_a or posedge reset_a)
         if (reset_a)
@@ -192,7 +220,9 @@ module DP16KD (
             end
         end else if (CEA && select_a) begin
             if (WEA) begin
-                memory[row_a] <= merged_a;
+                for (position_a = 0; position_a < 18; position_a = position_a + 1)
+                    if (update_a[position_a])
+                        memory[row_a][position_a] <= merged_a[position_a];
                 if (WRITEMODE_A == "WRITETHROUGH")
                     latch_a <= new_a;
                 else if (WRITEMODE_A == "READBEFOREWRITE")
@@ -210,10 +240,20 @@ module DP16KD (
     wire        half_b   = (DATA_WIDTH_B == 9) && address_b[3];
     wire [17:0] old_b    = memory[row_b];
     wire [17:0] upper_b  = memory[row_b + 10'd1];
-    wire [17:0] merged_b = (DATA_WIDTH_B == 9) ? (half_b ? {data_b[8:0], old_b[8:0]} : {old_b[17:9], data_b[8:0]})
+    wire [3:0]  offset_b = address_b[3:0] & ALIGN_B;
+    wire [15:0] mask_b   = WORD_MASK_B << offset_b;
+    wire [15:0] bits_b   = {old_b[16:9], old_b[7:0]};
+    wire [15:0] narrow_b = (bits_b & ~mask_b) | ((data_b[15:0] << offset_b) & mask_b);
+    wire [17:0] merged_b = NARROW_B ? {old_b[17], narrow_b[15:8], old_b[8], narrow_b[7:0]}
+                         : (DATA_WIDTH_B == 9) ? (half_b ? {data_b[8:0], old_b[8:0]} : {old_b[17:9], data_b[8:0]})
                          : {address_b[1] ? data_b[17:9] : old_b[17:9], address_b[0] ? data_b[8:0] : old_b[8:0]};
-    wire [17:0] read_b   = (DATA_WIDTH_B == 9) ? {9'd0, half_b ? old_b[17:9] : old_b[8:0]} : old_b;
-    wire [17:0] new_b    = (DATA_WIDTH_B == 9) ? {9'd0, data_b[8:0]} : merged_b;
+    wire [17:0] read_b   = NARROW_B ? {2'd0, (bits_b >> offset_b) & WORD_MASK_B}
+                         : (DATA_WIDTH_B == 9) ? {9'd0, half_b ? old_b[17:9] : old_b[8:0]} : old_b;
+    wire [17:0] new_b    = NARROW_B ? {2'd0, data_b[15:0] & WORD_MASK_B}
+                         : (DATA_WIDTH_B == 9) ? {9'd0, data_b[8:0]} : merged_b;
+    wire [17:0] update_b = NARROW_B ? {1'b0, mask_b[15:8], 1'b0, mask_b[7:0]}
+                         : (DATA_WIDTH_B == 9) ? (half_b ? 18'h3FE00 : 18'h001FF)
+                         : {{9{address_b[1]}}, {9{address_b[0]}}};
 
     always @(posedge clock_b or posedge reset_b)
         if (reset_b) begin
@@ -227,7 +267,9 @@ module DP16KD (
             latch_b    <= upper_b;
         end else if (CEB && select_b) begin
             if (WEB) begin
-                memory[row_b] <= merged_b;
+                for (position_b = 0; position_b < 18; position_b = position_b + 1)
+                    if (update_b[position_b])
+                        memory[row_b][position_b] <= merged_b[position_b];
                 if (WRITEMODE_B == "WRITETHROUGH")
                     latch_b <= new_b;
                 else if (WRITEMODE_B == "READBEFOREWRITE")

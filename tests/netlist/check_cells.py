@@ -9,7 +9,7 @@ import sys
 # Primitives with a behavioural model in this run
 MODELLED = {
     "LUT4", "PFUMX", "L6MUX21", "CCU2C", "TRELLIS_FF", "TRELLIS_IO", "TRELLIS_DPR16X4",
-    "DP16KD", "EHXPLLL", "OSCG", "DCCA", "IDDRX1F", "ODDRX1F",
+    "DP16KD", "EHXPLLL", "OSCG", "DCCA", "IDDRX1F", "ODDRX1F", "$_TBUF_",
 }
 
 with open(sys.argv[1]) as netlist:

@@ -7,7 +7,8 @@
 # Yosys, with this repository's models listed first so they take precedence.
 # The installed TRELLIS_IO tests its enable for Z, which Verilator cannot
 # build, and the installed DP16KD is an empty black box whose outputs would
-# read as zero, so both come from here, as do the clock and DDR models.
+# read as zero, so both come from here, as do the clock and DDR models and
+# the tristate buffer that Yosys leaves on the MDIO pin.
 
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -31,7 +32,7 @@ verilator --binary --timing -j 6 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-s
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -I"$cells" \
     "$root/tests/unit/top/tb_probe_top.v" "$build/netlist.v" "$root/sim/cells_bridge.v" \
     "$root/sim/cells_clock.v" "$root/sim/cells_ddr.v" "$root/sim/cells_bram.v" \
-    "$cells/cells_sim.v" > "$build/build.log" 2>&1 \
+    "$root/sim/cells_tristate.v" "$cells/cells_sim.v" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "run.sh: netlist build failed"; exit 1; }
 
 set +e

@@ -30,8 +30,8 @@ SOURCES = [os.path.basename(path)
 BUGS = {
     "mask_inverted": (
         "comparator_config.v",
-        "words[64*slot + 32 + 8*position +: 8]);",
-        "~words[64*slot + 32 + 8*position +: 8]);",
+        "lane_mask[256*slot + 8*position +: 8]);",
+        "~lane_mask[256*slot + 8*position +: 8]);",
         64, "directed_slots"),
     "application_zero_live": (
         "comparator_config.v",
@@ -40,9 +40,9 @@ BUGS = {
         64, "directed_slots"),
     "empty_slots_live": (
         "comparator_config.v",
-        "                                     lane_enable[slot] &&\n"
-        "                                     lane_application[8*slot +: 8] != 8'd0;",
-        "                                     1'b1;",
+        "                                   lane_enable[slot] &&\n"
+        "                                   lane_application[8*slot +: 8] != 8'd0;",
+        "                                   1'b1;",
         64, "directed_slots"),
     "match_without_slot": (
         "comparator_pipeline.v",
@@ -113,9 +113,9 @@ BUGS = {
         64, "commit_while_streaming"),
     "neighbour_from_spare_area": (
         "comparator_config.v",
-        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[read_member],",
-        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[read_member] ^\n"
-        "                (!recovery && read_slot[SLOT_BITS-1:0] != commit_slot),",
+        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]], step[3:0]};",
+        "ram_read_address <= {read_slot[SLOT_BITS-1:0], read_area[step[7:4]] ^\n"
+        "                (!recovery && read_slot[SLOT_BITS-1:0] != commit_slot), step[3:0]};",
         64, "same_lane_commits"),
     "hold_covers_read": (
         "comparator_config.v",
@@ -172,39 +172,14 @@ BUGS = {
         64, "slots_kept_through_reset"),
     "table_address_off_by_one": (
         "comparator_config.v",
-        "table_write_address[8*group +: 8] <= group_step;",
-        "table_write_address[8*group +: 8] <= group_step + 8'd1;",
+        "table_write_address[8*half +: 8] <= step;",
+        "table_write_address[8*half +: 8] <= step + 8'd1;",
         64, "directed_slots"),
     "byte_enable_of_next_lane": (
         "comparator_config.v",
-        "table_byte_enable[4*group +: 4] <= 4'b0001 << lane[1:0];",
-        "table_byte_enable[4*group +: 4] <= 4'b0011 << lane[1:0];",
+        "table_byte_enable[4*half +: 4] <= 4'b0001 << lane[1:0];",
+        "table_byte_enable[4*half +: 4] <= 4'b0011 << lane[1:0];",
         64, "commit_while_streaming"),
-    "one_group_step_ahead": (
-        "comparator_config.v",
-        "group_step <= group_step + 8'd1;",
-        "group_step <= group_step + (group == 5 ? 8'd2 : 8'd1);",
-        64, "directed_slots"),
-    "one_group_slots_dead": (
-        "comparator_config.v",
-        "group_live <= slot_live;",
-        "group_live <= group == 2 ? 9'd0 : slot_live;",
-        64, "directed_slots"),
-    "one_group_writes_other_half": (
-        "comparator_config.v",
-        "loader_state == LOADER_WRITE && lane[3:2] == half;",
-        "loader_state == LOADER_WRITE && lane[3:2] == (group == 7 ? 1 - half : half);",
-        64, "random_slots"),
-    "controls_from_mask_words": (
-        "comparator_config.v",
-        "capture_read[2][7:4] == {capture_index[2:0], 1'b0};",
-        "capture_read[2][7:4] == {capture_index[2:0], 1'b1};",
-        64, "directed_slots"),
-    "groups_read_out_of_order": (
-        "comparator_config.v",
-        "read_mask, read_group};",
-        "read_mask, read_group ^ 3'd1};",
-        70, "random_slots"),
     "ready_held_high": (
         "comparator_config.v",
         "            bus_ready <= 1'b0;\n\n            case (bus_state)",

@@ -66,7 +66,7 @@ MUTANTS = [
     ("ring_full_ignored", "port_sequencer.v",
      "wire       key_fits         = !key_aligned ||", "wire       key_fits         = 1'b1 || !key_aligned ||"),
     ("key_while_offer_pending", "port_sequencer.v",
-     "!reset_wait && !lookup_valid && !key_take && !key_words_due;", "!reset_wait && !key_take && !key_words_due;"),
+     "!reset_wait && !lookup_valid && !key_take;", "!reset_wait && !key_take;"),
     ("results_of_other_ports", "port_sequencer.v",
      "result_staged         <= result_valid && result_tag[7:5] == THIS_PORT;",
      "result_staged         <= result_valid;"),
@@ -165,11 +165,6 @@ MUTANTS = [
     ("blank_flag_lost", "port_sequencer.v",
      "blank_memory[window_staged_seq[3:0]] <= window_staged_blank;",
      "blank_memory[window_staged_seq[3:0]] <= 1'b0;"),
-    ("key_taken_while_writing", "port_sequencer.v",
-     "&& !key_take && !key_words_due;", "&& !key_take;"),
-    ("key_word_4_unwritten", "port_sequencer.v",
-     "else if (key_write_word == 3'd4)\n                    key_writing <= 1'b0;",
-     "else if (key_write_word == 3'd3)\n                    key_writing <= 1'b0;"),
 ]
 
 

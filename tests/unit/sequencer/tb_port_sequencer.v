@@ -26,8 +26,7 @@ module tb_port_sequencer;
 
     // Scoreboard error classes
     localparam K_INTAKE = 0, K_LOOKUP = 1, K_VERDICT = 2, K_COMPARE = 3, K_END = 4, K_STAT = 5,
-               K_FLOW_START = 6, K_SAMPLE = 7, K_PROTOCOL = 8, K_RESET = 9, K_READY = 10,
-               K_KEY_WORDS = 11, KINDS = 12;
+               K_FLOW_START = 6, K_SAMPLE = 7, K_PROTOCOL = 8, K_RESET = 9, K_READY = 10, KINDS = 11;
 
     localparam [14:0] BUCKET_MASK = 15'h7FFF >> (15 - BUCKET_BITS);
 
@@ -243,50 +242,6 @@ module tb_port_sequencer;
     always @(record_valid or record_data or record_last)               between_edges("record stream");
     always @(events)                                                   between_edges("events");
     always @(counter_steps)                                            between_edges("counter steps");
-
-    // ------------------------------------------------------------------------
-    // Key memory writes
-    // ------------------------------------------------------------------------
-
-    // The tap keeps a key's five words in one block and writes four of them
-    // after the take. Every word of a taken key must be written before the
-    // next key is taken and before a record reads any word at its address.
-    // A read returns the contents from before the write at the same edge.
-    generate
-        if (VARIANT == 0) begin : key_memory_check
-            reg [4:0] words_due [0:31];
-            reg [4:0] due_any;
-            integer   frame;
-
-            initial
-                for (frame = 0; frame < 32; frame = frame + 1)
-                    words_due[frame] = 5'd0;
-
-            always @(posedge core_clk) begin
-                due_any = 5'd0;
-                for (frame = 0; frame < 32; frame = frame + 1)
-                    due_any = due_any | words_due[frame];
-                if (dut.tap_records.key_read
-                    && (words_due[dut.tap_records.keys.read_address[7:3]] != 5'd0
-                        || dut.key_take && dut.key_seq[4:0] == dut.tap_records.keys.read_address[7:3])) begin
-                    $sformat(text, "record reads word %0d of key %0d before all its words are written",
-                             dut.tap_records.keys.read_address[2:0], dut.tap_records.keys.read_address[7:3]);
-                    board_error(K_KEY_WORDS, text);
-                end
-                if (dut.key_take) begin
-                    if (due_any != 5'd0)
-                        board_error(K_KEY_WORDS, "key taken before every word of the previous key is written");
-                    words_due[dut.key_seq[4:0]] = 5'b11111;
-                end
-                if (dut.tap_records.keys.write_enable && dut.tap_records.keys.write_address[2:0] <= 3'd4)
-                    words_due[dut.tap_records.keys.write_address[7:3]][dut.tap_records.keys.write_address[2:0]]
-                        = 1'b0;
-                if (core_reset)
-                    for (frame = 0; frame < 32; frame = frame + 1)
-                        words_due[frame] = 5'd0;
-            end
-        end
-    endgenerate
 
     // ------------------------------------------------------------------------
     // Frames
@@ -1273,9 +1228,6 @@ module tb_port_sequencer;
             $sformat(text, "sample offers for unmatched windows, tap only (%0d bad)",
                      bad_sample + kind_errors[K_SAMPLE]);
             check(bad_sample == 0 && kind_errors[K_SAMPLE] == 0, text);
-            $sformat(text, "key words written before the next key and before any record read (%0d bad)",
-                     kind_errors[K_KEY_WORDS]);
-            check(kind_errors[K_KEY_WORDS] == 0, text);
             $sformat(text, "port reset messages as expected (%0d bad)", kind_errors[K_RESET]);
             check(kind_errors[K_RESET] == 0, text);
             $sformat(text, "link protocols kept (%0d offer errors, %0d other)", sink_errors(0) - sink_errors_base,
