@@ -54,6 +54,7 @@ FAULTS = [
     ("refill_image", "sram_image", "front_end_refill", "tap"),
     ("refill_counter", "manager_counters", "front_end_refill", "tap"),
     ("refill_pending", "pending", "front_end_refill", "tap"),
+    ("verdict_cover", "case", "verdict_after_rx_reset", "tap"),
     # checks of the bank fronts' ports, which only a split flow manager has
     ("front_key", "front_link", "handshake_greeting", "tap"),
     ("front_offer", "model", "handshake_greeting", "tap"),

@@ -366,6 +366,13 @@ module tb_top #(
                        `PATH_MANAGER.compare_valid, `PATH_MANAGER.compare_ready,
                        `PATH_MANAGER.stat_valid, `PATH_MANAGER.stat_ready});
 
+        // A verdict shown in the cycle in which its port goes down was loaded
+        // at the edge that raised port_down, where no registered logic can
+        // hold it back, so it is taken before the levels of this edge
+        if (`PATH_MANAGER.verdict_valid)
+            tb_verdict({29'd0, `PATH_MANAGER.verdict_port}, {24'd0, `PATH_MANAGER.verdict_seq},
+                       {30'd0, `PATH_MANAGER.verdict_class}, {24'd0, `PATH_MANAGER.verdict_app});
+
         if (`PATH_MANAGER.port_down != port_down_last || `PATH_MANAGER.drop_count != drop_count_last ||
             core_reset != core_reset_last || bank_down != bank_down_last ||
             bank_ready != bank_ready_last || sram_reset != sram_reset_last)
@@ -418,9 +425,6 @@ module tb_top #(
         if (`PATH_MANAGER.response_valid[1] && `PATH_MANAGER.response_ready[1])
             tb_manager_response(1, `PATH_MANAGER.response_data[173:87]);
 
-        if (`PATH_MANAGER.verdict_valid)
-            tb_verdict({29'd0, `PATH_MANAGER.verdict_port}, {24'd0, `PATH_MANAGER.verdict_seq},
-                       {30'd0, `PATH_MANAGER.verdict_class}, {24'd0, `PATH_MANAGER.verdict_app});
         if (`PATH_MANAGER.stat_valid && `PATH_MANAGER.stat_ready)
             tb_stat({29'd0, `PATH_MANAGER.stat_port}, {24'd0, `PATH_MANAGER.stat_app},
                     {16'd0, `PATH_MANAGER.stat_bytes});

@@ -1356,6 +1356,103 @@ void waiting_burst_fairness()
                   [](const Frame& frame) { return frame.note == "other port"; });
 }
 
+// Long hits of one flow on port 1 get their verdicts while still arriving,
+// and a receive reset of the port is written so that its crossing goes down
+// near the moment a verdict leaves the flow manager, 5 ns later each round.
+// The round times come from a hit and a reset taken alone first, so they
+// follow the lookup and reset latencies of the build.
+void verdict_after_rx_reset()
+{
+    if (!start({"http_get"}))
+        return;
+    Probe& unit = probe();
+    Scoreboard& board = scoreboard();
+
+    // Stalls of the bridge chip would move the reset by up to 80 ns
+    host().rxf_stall_rate = 0;
+    host().txe_stall_rate = 0;
+
+    Flow flow = tcp_flow(0x0A160001, 53000, 0x0A160101, 80, 1, 0);
+    unit.client(flow, text("GET /reset HTTP/1.1\r\n"), 0x18, "greeting");
+    unit.wait_quiet();
+
+    auto start_of = [](const Frame& frame) -> Time {
+        for (const auto& [id, time] : phy(frame.port).frame_starts)
+            if (id == frame.id)
+                return time;
+        return 0;
+    };
+    auto long_hit = [&](int round) -> size_t {
+        Frame& frame = unit.client(flow, std::vector<uint8_t>(1000, uint8_t('a' + round % 26)), 0x18, "long hit");
+        size_t index = size_t(frame.index);
+        simulation().run_until([&] { return start_of(board.frames(1)[index]) != 0; }, 20 * us, "long hit started");
+        return index;
+    };
+
+    // Writes the receive reset of port 1 at the given time and returns the
+    // edge at which the flow manager saw the port go down
+    auto reset_port = [&](Time at) -> Time {
+        if (simulation().now() < at)
+            simulation().run_for(at - simulation().now());
+        int generation = board.generation(1);
+        uint64_t command = host().write(reg::domain_reset, 1u << 1);
+        simulation().run_until([&] { return host().done(command); }, 50 * us, "receive reset answered");
+        simulation().run_until(
+            [&] { return board.generation(1) != generation && board.down_intervals(1).back().second != 0; }, 50 * us,
+            "port 1 up again");
+        simulation().run_for(3 * us);
+        return board.generation(1) != generation ? board.down_intervals(1).back().first : 0;
+    };
+
+    // Verdict time of a hit and latency of the reset write, each alone
+    size_t first = long_hit(0);
+    unit.wait_verdicts();
+    const Frame& alone = board.frames(1)[first];
+    Time written = simulation().now();
+    Time down = reset_port(written);
+    if (!alone.verdict_seen || down == 0) {
+        log().fail("case", "no verdict for the long hit or no port reset seen");
+        return;
+    }
+    Time verdict_after = alone.verdict_time - start_of(alone);
+    Time latency = down - written;
+    log().note("long hit verdict " + std::to_string(verdict_after / ns) + " ns after its start, port down " +
+               std::to_string(latency / ns) + " ns after the reset write");
+
+    // Rounds from 60 ns before to 60 ns after the verdict
+    int before = 0, in_flight = 0, after = 0;
+    for (int round = 0; round < 25; ++round) {
+        size_t index = long_hit(round + 1);
+        Time offset = Time(5 * round) * ns;
+        down = reset_port(start_of(board.frames(1)[index]) + verdict_after - latency - 60 * ns + offset);
+        const Frame& hit = board.frames(1)[index];
+        bool answered = hit.response_time != 0 && down != 0 && hit.response_time < down;
+        bool released = hit.verdict_seen && hit.verdict_time <= down;
+        if (board.inject == "verdict_cover")
+            released = released || answered;
+        before += released;
+        in_flight += answered && !released;
+        after += !answered && !released;
+
+        auto from_down = [down](Time time) { return (double(time) - double(down)) / double(ns); };
+        char line[160];
+        std::snprintf(line, sizeof line, "round %d: from the port going down, lookup result %.0f ns, verdict %s", round,
+                      hit.response_time ? from_down(hit.response_time) : 0.0,
+                      hit.verdict_seen ? (std::to_string(int(from_down(hit.verdict_time))) + " ns").c_str() : "none");
+        log().note(line);
+    }
+    if (board.inject == "verdict_cover")
+        board.injected = true;
+    unit.finish();
+
+    log().note(std::to_string(before) + " rounds with the verdict out when the port went down, " +
+               std::to_string(in_flight) + " with it in flight, " + std::to_string(after) + " with the lookup result "
+               "still to come");
+    if (before == 0 || in_flight == 0 || after == 0)
+        log().fail("case", "the resets did not span the verdict of the long hit, so a verdict in flight at the "
+                           "port reset went untested");
+}
+
 }  // namespace
 
 const std::vector<Case>& cases()
@@ -1390,6 +1487,7 @@ const std::vector<Case>& cases()
         {"reset_rx_waiting_keys", "ci", reset_rx_waiting_keys},
         {"verdict_latency_worst", "ci", verdict_latency_worst},
         {"waiting_burst_fairness", "ci", waiting_burst_fairness},
+        {"verdict_after_rx_reset", "ci", verdict_after_rx_reset},
         {"short_tick_wraps", "small", [] { tick_wraps(800); }},
         {"generated_mixed", "full", [] { generated("traffic_mixed.cfg", 0); }},
         {"generated_line_rate", "full", [] { generated("traffic_linerate.cfg", 600); }},

@@ -199,6 +199,8 @@ public:
     Counts expected_count(int port, int app) const;
     std::array<int, port_count> skipped_drops() const { return skipped_drops_; }
     int generation(int port) const { return generation_[port]; }
+    // Rises and falls of port_down, a fall of 0 while the port is down
+    const std::vector<std::pair<Time, Time>>& down_intervals(int port) const { return down_intervals_[port]; }
     // Intake drops since the last core reset, counted from the moment each
     // port's crossing is up again after it (the specification's rule), or
     // from the reset itself for the central manager
