@@ -307,13 +307,9 @@ results, ``now`` and θ are broadcast from registers and taken every cycle.
 A port sequencer takes its records in order. Windows and tails are taken as
 they arrive, because the three records of a frame share one crossing FIFO
 (section 13.5) and a record left waiting would hold back the next frame's
-key. A key is taken when its ring slot (seq bits 3:0) is free. In the tap a
-key is taken no sooner than five cycles after the previous one, because the
-sequencer writes the key's words for the records in the four cycles after
-the take. The receive port shows its next key six cycles after a take at
-the earliest, so this never delays a key. A key marked no lookup gets its
-verdict at once. Any other key is offered to the request switch, which
-passes it to the bank front of hash bit 0. A sequencer has at
+key. A key is taken when its ring slot (seq bits 3:0) is free. A key marked
+no lookup gets its verdict at once. Any other key is offered to the request
+switch, which passes it to the bank front of hash bit 0. A sequencer has at
 most one lookup offer outstanding. While the bank front refuses it, the
 sequencer takes no further key but keeps taking windows, tails, answers and
 results.
@@ -677,11 +673,8 @@ slots 9k to 9k + 8 form a lane, which is one 9-bit byte lane of the RAM word.
 After the switch the loader reads the nine slots of the committed slot's
 lane, holds the array input while the pipeline drains, writes the lane's 256
 words in the 32 RAMs of its half and switches the lane's applications and
-enables in the same held interval. The lane is read by group of four window
-bytes, the pattern and mask words of that group for all nine slots, and each
-group computes the table words of its positions from its own words and
-writes them through its own write registers. A window is therefore compared
-with either the old or the new contents of a slot. The input is held for at most 280
+enables in the same held interval. A window is therefore compared with either
+the old or the new contents of a slot. The input is held for at most 280
 ``core_clk`` cycles per commit. The match tables and applications keep their contents through a
 core reset. A flag without reset marks the lane from its switch until its
 tables are written, and after a core reset the loader rebuilds only that
@@ -1144,11 +1137,9 @@ At 70 slots the slot configuration RAM needs 2,240 words and therefore 5
 block RAMs, so both variants use one more. The match tables serve up to 72
 slots.
 
-The port sequencers also keep their windows in block RAM, eight blocks
-each, and in the tap a ninth block holds the five key words of each frame
-for the records (54 blocks in the tap, 48 in the inline unit). The counts
-after synthesis, 176 for the tap and 180 for the inline unit, are given in
-section 13.9.
+The port sequencers also keep their windows and keys in block RAM (78 in the
+tap, 48 in the inline unit), and the counts after synthesis, 200 for the tap
+and 180 for the inline unit, are given in section 13.9.
 
 13.9 Resources after synthesis
 ------------------------------
@@ -1156,8 +1147,8 @@ section 13.9.
 The cells of each unit after synthesis are listed below beside the
 estimates of the requirements' unit table, for the tap and then for the
 inline unit. Each unit was synthesized with its hierarchy kept
-(``make unit-table``), so the totals are somewhat above those of the
-flattened build. The flow manager's units have no row in the
+(``make unit-table``, commit cf494e8), so the totals are somewhat above those
+of the flattened build. The flow manager's units have no row in the
 requirements' table.
 
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
@@ -1165,10 +1156,10 @@ Unit                                           Count  LUT4    CCU2C  FF      DPR
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,970  846    16,038  0        6       19,200    60
 bank: flow engine, SRAM controller, FIFOs      2      11,651  256    7,802   284      12      8,000     16
-comparator array and arbiter                   1      5,339   87     7,517   8        68      11,500    0
+comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
 statistics                                     1      564     58     841     0        11      1,500     9
 host bridge, register bus, identity registers  1      900     107    912     16       5       2,500     8
-port sequencers                                6      11,026  444    8,022   282      54      none      none
+port sequencers                                6      10,537  444    7,554   282      78      none      none
 bank fronts                                    2      4,732   110    4,146   222      2       none      none
 request switch                                 1      1,160   0      213     0        0       none      none
 classifier switch                              1      1,628   0      295     0        0       none      none
@@ -1177,7 +1168,7 @@ flow registers and tick control                1      991     417    1,687   0  
 tap export and sampler                         1      566     207    653     9        16      2,500     24
 bypass watchdog and MDIO                       1      188     6      172     0        0       none      none
 clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
-whole design, kept hierarchy                          54,582  2,598  48,742  821      176
+whole design, kept hierarchy                          53,429  2,566  48,029  821      200
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
@@ -1185,10 +1176,10 @@ Unit                                           Count  LUT4    CCU2C  FF      DPR
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 receive port: MAC, parser, hash, record FIFO   6      14,964  846    16,038  0        6       19,200    60
 bank: flow engine, SRAM controller, FIFOs      2      11,654  256    7,802   284      12      8,000     16
-comparator array and arbiter                   1      5,339   87     7,517   8        68      11,500    0
+comparator array and arbiter                   1      4,675   55     7,272   8        68      11,500    0
 statistics                                     1      564     58     841     0        11      1,500     9
 host bridge, register bus, identity registers  1      928     113    912     16       5       2,500     8
-port sequencers                                6      8,199   438    5,646   222      48      none      none
+port sequencers                                6      8,244   438    5,646   222      48      none      none
 bank fronts                                    2      4,758   110    4,146   222      2       none      none
 request switch                                 1      1,160   0      213     0        0       none      none
 classifier switch                              1      1,628   0      295     0        0       none      none
@@ -1197,11 +1188,12 @@ flow registers and tick control                1      991     417    1,687   0  
 inline forwarding and policy                   1      7,284   1,013  7,630   121      26      4,000     24
 bypass watchdog and MDIO                       1      442     56     579     0        0       none      none
 clocks, resets, idle transmitters              1      137     60     227     0        0       none      none
-whole design, kept hierarchy                          58,778  3,454  53,750  873      180
+whole design, kept hierarchy                          58,159  3,422  53,505  873      180
 =============================================  =====  ======  =====  ======  =======  ======  ========  =========
 
-After packing, the tap takes 64,218 of the 83,640 TRELLIS_COMB sites
-(77 %) and 176 block RAMs, and the inline unit 71,927 (86 %) and 180.
+After packing (commit cf494e8), the tap takes 63,830 of the 83,640
+TRELLIS_COMB sites (76 %) and 200 block RAMs, and the inline unit 71,622
+(86 %) and 180.
 
 14 Floorplan
 ============
@@ -1216,14 +1208,8 @@ by ``flow/floorplan.py``), and placement fails when a block RAM has no site
 or two share one. A unit's block RAMs lie together in one segment of a row
 near its pins or its receive port, so its logic can be placed beside them.
 The two tables of one comparator position, one from each half, sit side by
-side, because the loader writes both from the same compare bits. A group of
-four positions shares one set of loader registers, so no group spans two
-rows. Positions 0-15 fill row 46 from left to right. Positions 16-31 fill row
-70 by group from right to left, positions 28-31 at sites 4-11 beside the
-configuration RAM and positions 16-19 at sites 28-35, nearest positions 12-15.
-The loader's chain of lane words then runs from the configuration RAM through
-the groups in that order and ends at positions 0-3. The shell's block RAMs
-take the same sites in both variants.
+side, because the loader writes both from the same compare bits. The shell's
+block RAMs take the same sites in both variants.
 
 The sites of each unit are listed below.
 
@@ -1244,14 +1230,14 @@ bank front B                   22    51           51
 statistics                     22    19-29        19-29
 flow registers                 22    30-31        30-31
 comparator configuration       70    0-3          0-3
-comparator positions 0-15      46    14-45        14-45
-comparator positions 16-31     70    4-35         4-35
-port sequencer 0               46    1-9          1-8
-port sequencer 1               22    0-8          0-7
-port sequencer 2               22    32-40        36-43
-port sequencer 3               70    38-46        42-49
-port sequencer 4               82    23-31        23-30
-port sequencer 5               82    37-45        41-48
+comparator positions 0-17      46    14-49        14-49
+comparator positions 18-31     70    4-31         4-31
+port sequencer 0               46    1-13         1-8
+port sequencer 1               22    0-12         0-7
+port sequencer 2               22    32-44        36-43
+port sequencer 3               70    38-50        42-49
+port sequencer 4               82    23-35        23-30
+port sequencer 5               82    37-49        41-48
 tap export                     82    7-22         none
 forwarding direction 0         46    none         9-12
 forwarding direction 1         22    none         8-11
