@@ -55,7 +55,7 @@ def load(path):
     return tops[0]
 
 
-def measure(top):
+def placed_nets(top):
     types, sites = {}, {}
     for name, cell in top["cells"].items():
         types[name] = cell["type"]
@@ -82,7 +82,11 @@ def measure(top):
                     drivers[bit] = name
                 else:
                     loads[bit].append(name)
+    return types, sites, drivers, loads
 
+
+def measure(top):
+    types, sites, drivers, loads = placed_nets(top)
     by_kind, nets_by_kind = Counter(), Counter()
     by_unit, by_pair = Counter(), Counter()
     for bit, users in loads.items():
