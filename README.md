@@ -70,18 +70,18 @@ one of these tools is missing.
 
 ## Status
 
-The figures below come from the RTL of commit cf494e8 and the run records
+The figures below come from the RTL of this commit and the run records
 named with them; a record names its own commit where it is older. The RTL
-of this commit differs from cf494e8 in two units: the tap's port sequencers
-keep the key words of a frame in one block RAM instead of five
-(`runs/key_memory/record.md`), and the comparator's table loader reads a
-lane group by group beside its tables (`runs/pnr_eighth/record.md`,
-section 1). The testbench's CI set (46 of 46), the unit suites, lint and the
-flow-check suite were run on this RTL; the testbench's full set and its
-planted faults were last run on cf494e8, where the full set passes 85 cases
-with its 4 listed misses (item 22) and each of the 76 planted faults is
-caught (`make -C tb faults`). The routed figures come from the tap of
-cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
+differs from that of commit cf494e8 in the forwarder only, which counts a
+frame as sent once its last byte has left the transmit pins
+(specification, section 10.3). The tap sequencers' key memory and the
+group-wise table loader that followed cf494e8 were withdrawn, because the
+tap routed slower with them (`runs/pnr_ninth/record.md`). The tap
+therefore synthesizes to the netlist that routed in
+`runs/pnr_eighth/record.md` (netlist N1), with the same placement on seed 2.
+The testbench's CI set, full set, planted faults and line coverage, the
+unit suites, lint, the flow-check suite and the netlist smoke test were run
+on this RTL. What is met:
 
 - The specification, the interface specification, the pin and bank plan, the
   SRAM timing budget and the review table, with the flow manager split
@@ -94,9 +94,9 @@ cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
   states, 26 s on 15 threads, `runs/model_messages/record.md`) and the bank
   pipeline model with the new order (28,547,849 states,
   `runs/model_bank/record.md`).
-- The testbench's CI set passes, 46 of 46, at full width against the model
-  with every verdict, counter, statistic, record and the final SRAM contents
-  checked: the old cases, six-port line rate with no intake drop, each domain
+- The testbench's CI set passes 47 of its 48 cases (the other is the listed
+  miss of item 26) at full width against the model with every verdict,
+  counter, statistic, record and the final SRAM contents checked: the old cases, six-port line rate with no intake drop, each domain
   reset alone in mid-traffic and the first access after it, the split's cases
   (`unmatched_pair_line_rate`, `bank_overload_recovers`,
   `reset_rx_waiting_keys`, `verdict_latency_worst`,
@@ -105,8 +105,13 @@ cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
   watchdog cases, and the cases of the bridge around domain resets
   (`bridge_count_power_up`, `bridge_after_host_reset`,
   `bridge_after_core_reset`) and of ends reaching a bank front in successive
-  cycles (`front_end_refill`). Each of those four failed on the RTL before
-  its change. The worst verdict at the flow manager's output is 1,746 ns
+  cycles (`front_end_refill`), and `sent_count_tx_reset`, in which no frame
+  cut at the pins by a transmit reset counts as sent. Each of those five
+  failed on the RTL before its change. The full set passes 87
+  cases with the listed misses of items 22 and 26, each of the 79 planted faults
+  of `make -C tb faults` is caught, and the CI set covers 98.0 % of the
+  RTL's lines (4,705 of 4,802, `make -C tb coverage`; `crc64_xz.v` is the
+  one file below 90 %, at 39.5 %). The worst verdict at the flow manager's output is 1,746 ns
   against the 1,793 ns that the budget allows there (82-byte headers, six
   ports, one bank), and 1,254 ns against 1,441 ns at line rate. The largest
   frame-start latency at the pins is 1,659 ns (`forward_latency_worst`,
@@ -120,26 +125,28 @@ cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
   `flow/floorplan.py`, which stops the run when a block RAM has no site or
   two share one (flow-check suite, 65 passed). It cuts the tap's wire
   demand by 18 % and router2's overuse by half (`runs/pnr_seventh`).
-- The tap routes. On cf494e8 it packs to 63,830 of the 83,640
-  TRELLIS_COMB sites (76 %) and 200 of the 208 block RAMs, and with the
-  floorplan, the static placer and router1 it routed on seeds 2 and 3 in
-  about 2 h 40 min (`runs/pnr_eighth/record.md`, with its picture). Every
-  clock but `core_clk` meets its target there: `sram_clk` 84.4 and 86.2 MHz
+- The tap routes. It packs to 63,830 of the 83,640 TRELLIS_COMB sites
+  (76 %) and 200 of the 208 block RAMs, and with the floorplan, the static
+  placer and router1 it routed on seeds 2 and 3 in about 2 h 40 min
+  (`runs/pnr_eighth/record.md`, with its picture), and on this RTL
+  again to the same routed images (`runs/pnr_ninth/record.md`). Every clock
+  but `core_clk` meets its target there: `sram_clk` 84.4 and 86.2 MHz
   against 75, the bridge clock 123.4 and 128.3 against 100, and every
   receive clock 132.3 MHz or more against 125. On both images the crossing
   check (109 crossings, least skew margin 0.561 ns), the hold check (no
   negative slack, worst 0.042 ns) and the half-period SRAM capture check
   (72 registers, latest arrival 3.57 ns against 5.67 ns) pass, and
-  `ecppack` writes the bitstream. The placed wire demand of the tap falls
-  from 792,667 tiles on cf494e8 to 739,978 on this RTL, which packs to
-  64,218 sites (77 %) and 176 block RAMs. The inline unit packs to 71,927
-  sites (86 %) and 180 block RAMs and places, but has not routed.
+  `ecppack` writes the bitstream. The inline unit packs to 71,927 sites
+  (86 %) and 180 block RAMs and places, but has not routed.
 - Unit suites of every unit pass; the port sequencer suite lists one miss.
   The bridge's unit bench runs the bridge with the real reset control.
+- The netlist smoke test passes on both variants (`make netlist-tap`,
+  `make netlist-inline`, 35 checks each) with models of the tristate
+  buffer and of the narrow block RAM modes, and `tests/unit/models` checks
+  the block RAM model against a reference memory.
 - Out of context against 133 MHz unless noted: port sequencer of the tap
-  144.07/144.61/136.46/138.37 on seeds 1 to 4 (`runs/key_memory/record.md`),
-  comparator array 147.69/161.76 (this RTL, `runs/pnr_eighth/record.md`),
-  bank front 136.00/137.12/135.37/136.86, flow registers with
+  132.86/142.59/136.69/133.67 on seeds 1 to 4, comparator array
+  145.84/144.32, bank front 136.00/137.12/135.37/136.86, flow registers with
   tick control 156.40/160.00, statistics 154.39/152.74, bank engine
   101.90/103.21/100.77/101.71 MHz on `sram_clk` against 100
   (`runs/area_cuts/record.md`); request switch 158.33/164.96, classifier
@@ -157,8 +164,9 @@ cf494e8 (netlist N1 of `runs/pnr_eighth/record.md`). What is met:
   that netlist in, and `make shell-netlist-check` (in CI) fails when the
   two netlists' shells differ (specification, section 14.2). The shell lock
   (`constraints/shell_lock.txt`, written by `flow/shell_lock.py` from the
-  tap of this RTL placed on seed 1) binds every one of its 40,893 groups in
-  the tap. On netlist C the lock and the shell check held in both variants
+  routed tap of seed 2) binds all but one of its 40,893 groups in the inline
+  unit, where the packer clusters some shell cells otherwise than in the
+  tap. On netlist C the lock and the shell check held in both variants
   (`runs/shell_lock/record.md`).
 - The crossing check, the pin plan and the planted faults (F001 to F008, each
   caught) as before.
@@ -169,41 +177,38 @@ Every item below is open. A failing test stays in and is reported as a
 listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 
 1. `core_clk` fails in the routed tap: 80.0 and 79.5 MHz against 100 MHz
-   (cf494e8, seeds 2 and 3, `runs/pnr_eighth/record.md`), 509 endpoints
-   below 10 ns on seed 2. The worst paths start at block RAM outputs that
-   have no output register (4.85 ns clock to output): the banks' response
-   FIFOs into the bank fronts' response decode (-2.50 ns) and the
-   sequencers' window memories into the classifier switch's six-way merge
-   (-1.90 ns, 254 endpoints). The next fix is a register on both outputs.
-   The routed images exist only for cf494e8. The tap of this RTL, placed
-   with the shell lock, had about 41,000 arcs left after 7,500 s of router1
-   on two seeds when it was stopped, although its placed wire demand is
-   7 % lower (section 6 of the record).
+   (seeds 2 and 3, `runs/pnr_eighth/record.md`, the same netlist and
+   placement as this RTL's tap), 509 endpoints below 10 ns on seed 2. The
+   worst paths start at block RAM outputs that have no output register
+   (4.85 ns clock to output): the banks' response FIFOs into the bank
+   fronts' response decode (-2.50 ns) and the sequencers' window memories
+   into the classifier switch's six-way merge (-1.90 ns, 254 endpoints).
+   The next fix is a register on both outputs.
 2. The inline unit has not routed. Router1 left 89,463 arcs of cf494e8's
-   inline unit after 9,710 s, when it was stopped, and router2 meets a
-   floor near 29,000 overused wires on the tap (`runs/pnr_seventh`). Its
-   routed timing, its hold and capture checks and the shell check therefore
-   do not exist. The wire demand comes mostly from the receive ports and the
-   port sequencers (about a quarter each), with the sequencers' window
-   memories (eight block RAMs each, read 288 bits at a time) and their
-   264-bit compare offers to the classifier switch the largest single
-   parts; the loader's lane shift register now spans two block RAM rows
-   (27,719 tiles).
-3. The device stays full. The tap uses 77 % of the logic sites and 85 % of
+   inline unit after 9,710 s, and 127,702 and 116,616 arcs of 983d94b's
+   after about 4,900 s, when the runs were stopped; router2 meets a floor
+   near 29,000 overused wires on the tap (`runs/pnr_seventh`). Its routed
+   timing, its hold, crossing and capture checks, its bitstream and the
+   shell check therefore do not exist. Its placed wire demand is
+   12 % above the tap's (`runs/pnr_ninth/record.md`), mostly in
+   the receive ports and the port sequencers, with the sequencers' window
+   memories (eight block RAMs each, read 288 bits at a time), their 264-bit
+   compare offers to the classifier switch and the forwarder the largest
+   single parts. Two changes that cut the tap's estimated demand by 7 %
+   made router1 slower and were withdrawn, so a cut must be judged by a
+   routed run.
+3. The device stays full. The tap uses 76 % of the logic sites and 96 % of
    the block RAMs, the inline unit 86 % and 87 %. The forwarder is about
    10,000 LUT sites against the 4,000 of the unit table, and the split flow
    manager about 19,800 LUT4 in the tap and 17,500 in the inline unit
    (specification, section 13.9). The cuts left are listed in `runs/area_cuts/record.md`; a second
    pass over the forwarder and MDIO found no cut that keeps the behaviour at
    the ports and shows in the full flow.
-4. The shell lock of this RTL binds all of the tap's 40,893 groups, but in
-   the inline unit 331 groups are left unbound ("cluster differs"), because
-   the packer puts some shell cells in a slice with different core logic
-   there; that was seen with placement stopped after the lock, and no
-   locked inline run has been placed to the end on this RTL. On the inline
-   netlist before the shell was shared, 14,491 groups were unbound. The
-   lock was written from a placed tap, not a routed one as `make
-   shell-lock` expects.
+4. With the shell lock, in which all but one of the inline unit's 40,893
+   groups are bound, the static placer's strict legalisation of the inline
+   unit's other cells did not end within an hour on two seeds of 983d94b,
+   nor within 58 minutes of its run on seed 2 of this RTL, so no locked
+   inline image exists and the shell check cannot run.
 5. Out-of-context targets missed: the bridge's `host_clk` 124.66 and
    126.15 MHz on seeds 1 and 2 (108.74 to 124.70 over eight seeds) against
    133 (`runs/ooc_export/record.md`); the forwarder's `tx_clk` 136.86 and
@@ -232,17 +237,14 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
 10. Test gaps: the sequencer suite does not catch two of its planted
    defects, the one that drops the waiting-slot check of the direct release
    path and the one that lets a no-match end go without waiting for its tail
-   (the slower no-match release path is never exercised); line coverage was
-   not measured again on the new RTL. The comparator suite applies resets
+   (the slower no-match release path is never exercised). The comparator suite applies resets
    only with the window stream drained, and no check at the ports can see
    its hold released one cycle early (the first window after the hold reads
    the table one edge after the last write lands). The front suite does not
    check the end FIFO's drain rate or its fill at exactly 64. The equivalence
    of the ring write queue and of the reworked forwarder with the designs
-   they replaced, and of the table loader's group order with the loader
-   before it, was checked by random simulation outside the repository, not
-   by proof. The
-   scoreboard accepts an unclassified verdict flagged pending-table-full
+   they replaced was checked by random simulation outside the repository,
+   not by proof. The scoreboard accepts an unclassified verdict flagged pending-table-full
    without checking that the table was full, except in `front_end_refill`.
    In simulation both bridge FIFOs come up in the same cycle, so
    `bridge_count_power_up` needs the board to hold the response FIFO down
@@ -270,12 +272,9 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     and it has no aging or bank latency.
 18. The 70-slot closure of both variants is not done.
 19. Release checks not run: four seeds of both variants without
-    `--timing-allow-fail`, a bitstream of the inline unit and of this RTL's
-    tap (the routed tap of cf494e8 has one, never loaded into a device), and
-    line coverage on the new RTL.
-    The netlist smoke test (`make netlist-tap`) stops before simulating,
-    because `tests/netlist/check_cells.py` finds a `$_TBUF_` cell in the
-    netlist that has no model.
+    `--timing-allow-fail` (`core_clk` fails on the tap and the inline unit
+    has not routed) and a bitstream of the inline unit. The tap's bitstream
+    was never loaded into a device.
 20. The half-period SRAM capture check has run on the routed tap of
     cf494e8 only; the inline unit's 72 paths are unchecked. Its 1.0 ns
     margin rests on an assumed PLL duty cycle of 45 % to 55 % and clock
@@ -284,8 +283,9 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     waiting until the port is found absent (53 us), and commands wait that
     long.
 22. The testbench's full set runs every CI case on the inline unit as well,
-    and three of its cases are listed misses there (`tb/known_misses.txt`):
-    the export and bridge-rate cases need the tap. `drop_count_core_reset`
+    and four of its cases are listed misses there (`tb/known_misses.txt`):
+    the export and bridge-rate cases need the tap, and
+    `verdict_after_rx_reset` is item 26. `drop_count_core_reset`
     on the inline unit reads intake drops of 0 after the second core reset
     where 1 is expected on some seeds (seed 2 at cf494e8, ports 1 and 4;
     seed 1 at ae34a5a); it passes on seeds 1 and 3 at cf494e8, so it is not
@@ -308,3 +308,29 @@ listed miss (`tb/known_misses.txt`, `tests/unit/*/known_misses.txt`).
     Every synthesis run of the Makefile therefore sets `YOSYS_MAX_THREADS=1`;
     three inline runs passed that way with the same cell counts. The cause in
     Yosys was not looked into.
+26. A verdict of a frame dropped by a receive reset can still leave the
+    flow manager one or two `core_clk` cycles after the port's `port_down`
+    rises, against specification sections 5.7 and 12. The port sequencer
+    acts on `port_down` one edge late and keeps a verdict already offered
+    across the reset, and the verdict merge takes offers without regard to
+    `port_down`. `verdict_after_rx_reset` shows it on both variants and is a
+    listed miss. In the inline unit such a verdict reaches its direction's
+    queue after the queue was emptied and is counted as a stray verdict, so
+    no frame takes it. On the inline unit the same case also finds that a
+    frame started in the two `tx_clk` cycles before the receive reset
+    reaches its queue leaves the pins as preamble and start delimiter only,
+    without the TX_ER that section 12 requires. The fix (a registered
+    `port_down` mask in the verdict merge, and the sequencer withdrawing its
+    offer on the reset) passed the case and the CI set on a copy of the RTL
+    but is not in this RTL, whose layout was in progress. A verdict shown
+    in the first cycle of a port's down period was loaded at the edge that
+    raised `port_down`, so the testbench counts it as released before the
+    reset.
+27. A receive reset can drop the statistics update of a frame whose verdict
+    was released one or two cycles before the sequencer saw the reset,
+    because the sequencer clears its statistics pick, against specification
+    section 8 (every frame with a verdict and a tail is counted). It was seen
+    with a reset during a burst of waiting-key answers (a 1,522-byte first
+    frame on port 0 and 15 minimum frames of its flow on port 1) and in 40
+    line-rate resets, in runs outside the repository; no committed case
+    covers it.
